@@ -1,0 +1,399 @@
+Riobamba-ECE interface
+======================
+
+Riobamba-ECE copies source extents into the data members of a Reed-Solomon stripe and computes the three parity members of every 256-byte segment it fills.
+Software sets the code over the register ring, then posts one descriptor per source extent.
+The engine reads the source on ``m0_``, writes the data to its destination member on ``m0_``, accumulates parity in its own memories, writes each segment's parity on ``m1_`` and posts a 64-bit record for each segment, strictly in zone order.
+
+This document gives every port, register and format, and the outcome wherever two requests can meet on one address or resource.
+Times are in ``clk`` cycles unless stated.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - port
+     - dir
+     - clock
+     - function
+   * - ``clk``
+     - in
+     - 
+     - core clock, 1.0 GHz
+   * - ``rst_n``
+     - in
+     - async
+     - core reset, active low
+   * - ``clk_ring``
+     - in
+     - 
+     - ring clock, 200 MHz, asynchronous to ``clk``
+   * - ``rst_ring_n``
+     - in
+     - async
+     - ring reset, active low
+   * - ``desc_valid``, ``desc_ready``, ``desc_data[127:0]``
+     - in, out, in
+     - ``clk``
+     - descriptor port, valid/ready
+   * - ``rec_valid``, ``rec_ready``, ``rec_data[63:0]``
+     - out, in, out
+     - ``clk``
+     - record port, valid/ready
+   * - ``ring_in_valid``, ``ring_in_data[47:0]``
+     - in
+     - ``clk_ring``
+     - ring frames from the previous node
+   * - ``ring_out_valid``, ``ring_out_data[47:0]``
+     - out
+     - ``clk_ring``
+     - ring frames to the next node
+   * - ``ring_node_id[5:0]``
+     - in
+     - static
+     - this node's ring address, a strap
+   * - ``m0_ar*``, ``m0_r*``, ``m0_aw*``, ``m0_w*``, ``m0_b*``
+     - 
+     - ``clk``
+     - AXI4 manager for source reads and data writes
+   * - ``m1_aw*``, ``m1_w*``, ``m1_b*``
+     - 
+     - ``clk``
+     - AXI4 write-only manager for parity
+   * - ``hbi_valid``, ``hbi_data[511:0]``, ``hbi_strb[63:0]``, ``hbi_tag[22:0]``
+     - in
+     - ``clk``
+     - host bus from the west
+   * - ``hbo_valid``, ``hbo_data[511:0]``, ``hbo_strb[63:0]``, ``hbo_tag[22:0]``
+     - out
+     - ``clk``
+     - host bus to the east, two cycles later
+   * - ``scan_en``, ``scan_in[9:0]``, ``scan_out[9:0]``
+     - in, in, out
+     - both
+     - scan shift; ``scan_en`` is 0 in functional mode and ``scan_out`` is then of no meaning
+
+Both AXI4 managers carry only the signals listed in the plan's port table.
+The fabric defaults the rest (``axlock``, ``axcache``, ``axprot``, ``axqos`` and user signals).
+
+Descriptor format
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - bits
+     - field
+     - meaning
+   * - ``[39:0]``
+     - source
+     - byte address of the extent's first source byte, any alignment
+   * - ``[55:40]``
+     - length
+     - bytes in the extent, 1 to 4,096
+   * - ``[59:56]``
+     - member
+     - destination data member, 0 to k - 1
+   * - ``[63:60]``
+     - 
+     - reserved, write 0
+   * - ``[87:64]``
+     - segment
+     - destination segment of the first byte
+   * - ``[95:88]``
+     - offset
+     - byte offset of the first byte within that segment
+   * - ``[111:96]``
+     - tag
+     - returned in records
+   * - ``[127:112]``
+     - 
+     - reserved, write 0
+
+Byte ``i`` of the extent (``0 <= i < length``) is read from ``source + i`` and written to member ``member`` at destination address ``base[member] + 256 * segment + offset + i``.
+An extent may run on into later segments, up to 16 segments counted from its first (``offset + length <= 4096``).
+The descriptor is rejected (see Errors) when its member is k or more, its length is zero, ``offset + length`` exceeds 4,096, or its first segment lies behind the window.
+
+Segment indices are unsigned 24-bit numbers and do not wrap. A zone must end at least 16 segments below 2^24.
+
+Records
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - bits
+     - field
+     - meaning
+   * - ``[31:0]``
+     - pointer
+     - retired or discarded: the segment index plus one (the new write pointer). Rejected: the descriptor's segment field.
+   * - ``[47:32]``
+     - tag
+     - retired or discarded: the tag of the last accepted descriptor that contributed bytes to the segment (0 if none). Rejected: the descriptor's tag.
+   * - ``[55:48]``
+     - flags
+     - bit 0 read SLVERR, bit 1 read DECERR, bit 2 data write SLVERR, bit 3 data write DECERR, bit 4 parity write SLVERR, bit 5 parity write DECERR, bit 6 member overflow, bit 7 reserved (0)
+   * - ``[59:56]``
+     - reason
+     - rejected only, otherwise 0: bit 0 member of k or more, bit 1 zero length, bit 2 over 16 segments, bit 3 segment behind the window
+   * - ``[61:60]``
+     - 
+     - reserved, 0
+   * - ``[63:62]``
+     - kind
+     - 0 retired, 1 discarded, 2 rejected
+
+A retired record is posted once the segment's data bytes from all k data members are accumulated, its parity has been written on ``m1_`` and every write response of the segment, data and parity, has returned.
+The flags of a retired or discarded record are the OR of the error responses of every read burst, data write burst and parity write burst of that segment.
+Records leave in the order in which they are posted. Retired and discarded records are in zone order.
+The record port holds up to four records, and retirement waits while it is full.
+
+Normal operation
+----------------
+
+Configuration
+~~~~~~~~~~~~~
+
+Software writes k, the coefficients and the 11 member base addresses over the ring, then writes APPLY.
+Data member ``j`` (0 to k - 1) uses ``base[j]``, and parity member ``p`` (0 to 2) uses ``base[8 + p]``.
+Parity byte ``b`` of parity member ``p`` in a segment is the XOR over ``j < k`` of ``coef[p][j] * D[j][b]`` in GF(2^8) with the polynomial 0x11D, where ``D[j][b]`` is byte ``b`` of data member ``j``'s segment.
+
+The engine takes the applied set (the copy) only when it is idle, that is with the descriptor queue empty, no segment open and nothing owed on either manager.
+``desc_ready`` stays low until the core holds a valid copy.
+
+Window and issue order
+~~~~~~~~~~~~~~~~~~~~~~
+
+Segments are processed in a window of 16 consecutive segment indices.
+The first descriptor accepted after a core reset or after a completed copy arms the window: its segment becomes the window's first segment.
+The command processor must post descriptors in the order of their first segment.
+
+The descriptor queue holds eight descriptors.
+Each extent is cut into pieces, one for each destination segment that it touches.
+The read issuer issues the pieces of all queued descriptors oldest segment first, and pieces of one segment in the order in which their descriptors were accepted.
+A piece is held until its segment is inside the window. A held piece holds back only the pieces of later segments.
+The window moves on by one segment as its first segment retires.
+
+A segment closes when each of the k data members has exactly 256 bytes accumulated in it.
+It is then drained: its 24 parity words leave on ``m1_`` as three 8-beat bursts, one per parity member, with ``awid`` equal to ``8 + p``.
+Its record follows once those writes and all of the segment's data writes have been acknowledged.
+
+Data path and rates
+~~~~~~~~~~~~~~~~~~~
+
+Each piece is read as one or two INCR bursts of 32-byte beats (``arsize`` 5), split only at 4 KiB source boundaries, with ``araddr`` aligned down to 32 bytes.
+Each read burst has its own ``arid``. At most 32 read bursts are outstanding.
+Every beat of each piece is written to its destination as one INCR burst of at most eight beats, with ``awaddr`` aligned down to 32 bytes, ``awid`` equal to the data member and ``wstrb`` set for exactly the piece's bytes.
+Read data may return out of order between bursts, but the beats of one burst must not be interleaved with another burst's.
+``m0_rready`` is low only while the four-entry landing buffer is full.
+``m0_bready`` and ``m1_bready`` are always high outside reset.
+
+The throughput figure is the number of source beats accepted on ``m0_`` R per 1,000 ``clk`` cycles, counted from the first accepted beat to the last and rounded to the nearest integer.
+With ``m1_`` always ready and no other backpressure, the expected rates are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - workload (at least 64 segments)
+     - beats per 1,000 cycles
+   * - aligned 8+3 copy, 256-byte extents row by row
+     - 1,000
+   * - the same with source offsets 16 bytes from the destination's
+     - 500 at least
+   * - aligned 8+3 copy, 4 KiB extents per member
+     - near 1,000
+   * - aligned 2+3 copy, 256-byte extents (limited by ``m1_``: 16 source beats against 24 parity beats a segment)
+     - about 667
+
+Configuration apply during traffic
+----------------------------------
+
+Setting APPLY while descriptors are flowing lowers ``desc_ready`` only at a row boundary.
+From the first descriptor after the window was armed, the engine counts the bytes described by accepted descriptors.
+While an apply is pending, ``desc_ready`` stays high until every segment touched by an accepted descriptor is fully described (described bytes equal k x 256 times the number of segments from the window's first to the last one touched).
+``desc_ready`` then falls, the open segments complete and retire, and the copy is taken when the engine is idle.
+Descriptors accepted after the copy use the new set, and the first of them arms the window afresh.
+
+Errors
+------
+
+AXI4 error responses do not stop the engine.
+A read with SLVERR or DECERR delivers its data as returned, and every segment that the burst's piece belongs to carries the read flag.
+A write response with SLVERR or DECERR sets the data or parity write flag of its segment.
+EXOKAY is not expected and counts as OKAY.
+
+A rejected descriptor or a member overflow (more than 256 bytes of one member in one segment) halts the engine:
+
+#. A rejected descriptor posts a rejected record at once. An overflow posts nothing yet.
+#. No further piece is issued. Reads already issued complete, and their beats are accumulated and written as usual.
+#. Segments that close in zone order meanwhile retire as usual.
+#. Once nothing is in flight and nothing is owed, each segment still open is posted as discarded, in zone order, with no parity write. Queued descriptors are dropped without a record.
+#. Descriptors offered while halted are accepted and dropped without a record.
+#. The halt ends when the next APPLY completes. The window is then unarmed.
+
+Overlapping extents of one member in one segment are not detected unless that member's count passes 256.
+Their parity is then wrong, and both writes reach the destination in issue order.
+
+Register ring
+-------------
+
+Frames are 48 bits wide and move one node per ``clk_ring`` cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - bits
+     - field
+     - meaning
+   * - ``[47:46]``
+     - op
+     - 0 none, 1 write, 2 read request, 3 read response
+   * - ``[45:40]``
+     - node
+     - destination node
+   * - ``[39:32]``
+     - index
+     - register index
+   * - ``[31:0]``
+     - data
+     - write data, or read data in a response
+
+``ring_out_valid`` and ``ring_out_data`` are ``ring_in_valid`` and ``ring_in_data`` one ``clk_ring`` cycle later, with two changes for a valid frame whose node equals ``ring_node_id``.
+A write is performed and passed on unchanged.
+A read request is passed on as a read response carrying the register's value.
+Frames with op 0 or for another node pass unchanged.
+While ``rst_ring_n`` is asserted, frames are dropped and ``ring_out_valid`` is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 8 16 48
+
+   * - index
+     - name
+     - access
+     - reset
+     - contents
+   * - 0x00
+     - ID
+     - R
+     - 0x0ECE0001
+     - identification
+   * - 0x01
+     - CONTROL
+     - W
+     - 0
+     - bit 0 APPLY: writing 1 loads the shadow set and raises PENDING. Reads 0.
+   * - 0x02
+     - STATUS
+     - R
+     - 0
+     - bit 0 PENDING, bit 1 SHADOW_VALID, bit 2 CONFIGURED (the core holds a valid copy), bit 3 HALTED, bit 4 IDLE
+   * - 0x03
+     - K
+     - RW
+     - 8
+     - ``[3:0]`` data member count. A write outside 2 to 8 is ignored.
+   * - 0x04 + 2p
+     - COEF_LO p
+     - RW
+     - 0
+     - byte ``j`` (bits ``8j+7:8j``) is ``coef[p][j]`` for data members 0 to 3
+   * - 0x05 + 2p
+     - COEF_HI p
+     - RW
+     - 0
+     - byte ``j`` is ``coef[p][4+j]`` for data members 4 to 7
+   * - 0x10 + 2m
+     - BASE_LO m
+     - RW
+     - 0
+     - ``[31:8]`` are bits 31:8 of ``base[m]``. Bits 7:0 read 0 and ignore writes.
+   * - 0x11 + 2m
+     - BASE_HI m
+     - RW
+     - 0
+     - ``[7:0]`` are bits 39:32 of ``base[m]``. Other bits read 0.
+
+Other indices read 0 and ignore writes. Member ``m`` runs from 0 to 10 (0x10 to 0x25).
+STATUS bits CONFIGURED, HALTED and IDLE come from the core through synchronizers, so they lag the core by up to three ``clk_ring`` cycles.
+
+Ring writes always land in the working registers.
+APPLY copies the working registers into the shadow set in one ``clk_ring`` cycle and raises PENDING.
+The core copies the shadow through a four-phase request and acknowledge. The shadow is frozen while the acknowledge is high.
+An APPLY written while the acknowledge is high loads the shadow when the acknowledge falls, and raises PENDING again.
+PENDING falls when a copy of the current shadow has completed.
+
+Outcomes where requests meet
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - requests
+     - outcome
+   * - ring write to a register during a core copy
+     - lands in the working register. The copy in progress takes the frozen shadow.
+   * - APPLY during a core copy
+     - deferred as above. A second copy follows.
+   * - two descriptors writing the same destination bytes
+     - written in issue order on one ``awid``. Parity is wrong. An overflow halts the engine if the member's count passes 256.
+   * - descriptors for the same segment and member, disjoint bytes
+     - both accepted. The segment closes when the member's bytes total 256.
+   * - an extent whose source overlaps a destination that the engine writes
+     - order free. Software must not post it.
+   * - a landed read beat and a pipeline read of the same staging bank
+     - the pipeline read goes first. The beat waits in the landing buffer.
+   * - an accumulator read and a write-back of another word in the same bank
+     - the read is delayed one cycle at the staging read.
+   * - a beat whose destination word is still being written back
+     - takes the written-back value from the bypass. Data is unchanged.
+   * - a parity drain read and a pipeline access of the same accumulator bank
+     - the pipeline goes first. The drain reads in a free cycle.
+   * - two outstanding read bursts on ``m0_``
+     - complete in any order, each uninterleaved.
+   * - data writes of two members
+     - use different ``awid`` values, so their responses are independent.
+   * - a full record port and a segment ready to retire
+     - retirement waits. Nothing is lost.
+
+Resets
+------
+
+``rst_n`` and ``rst_ring_n`` are asserted asynchronously at the pins and reach their domains through ``reset_sync``, whose output asserts and releases on that domain's clock edges, within four cycles of the pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - reset
+     - minimum length
+     - effect
+   * - ``rst_n`` alone
+     - 8 ``clk`` cycles
+     - Core logic returns to its reset state. The copy is lost, so ``desc_ready`` stays low until the core has copied the shadow again. The AXI4 interfaces are not reset: they withdraw no valid, finish every owed W burst with zero ``wstrb``, accept and drop every owed R beat and B response, and start nothing new. ``desc_ready`` stays low until nothing is owed. ``rec_valid`` is low. The ring domain continues, and a copy in progress is abandoned by both sides.
+   * - ``rst_ring_n`` alone
+     - 8 ``clk_ring`` cycles
+     - Ring registers return to reset values, the shadow set becomes invalid and PENDING clears. The ring ports drop frames. The core keeps its copy and runs on. A copy in progress is discarded by the core, whose acknowledge falls before its request.
+   * - both together
+     - 8 ``clk_ring`` cycles, overlapping
+     - Everything, the AXI4 interfaces included, returns to its reset state. ``desc_ready`` stays low until software applies a configuration.
+
+No port accepts a transfer while the logic behind it is in reset: ``desc_ready`` and ``rec_valid`` are low during a core reset, and the ring drops frames during a ring reset.
+The host bus has no reset and passes through whatever either reset does.
+
+Host bus
+--------
+
+``hbo_valid`` equals ``hbi_valid`` two ``clk`` cycles earlier, in every state of either reset.
+When ``hbo_valid`` is 1, ``hbo_data``, ``hbo_strb`` and ``hbo_tag`` equal ``hbi_data``, ``hbi_strb`` and ``hbi_tag`` of two cycles earlier.
+When it is 0 they hold their last values.
+The two stages contain no logic between the ports and their registers.
