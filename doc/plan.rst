@@ -1,0 +1,596 @@
+Riobamba-ECE plan
+=================
+
+Riobamba-ECE is the erasure-coded zone copy engine of the storage-array controller, which carries two of them.
+It is hardened as one flat ASAP7 block, ``riobamba_ece``, closed at 1.0 GHz at SS (0.63 V, 100 C) with ten SRAM macros.
+The engine copies source extents into the data members of a Reed-Solomon stripe and computes three parity members over two to eight data members in GF(2^8) with the polynomial 0x11D.
+Ports, registers and formats are specified in *Riobamba-ECE interface*, and the units and the signals between them in *Riobamba-ECE micro-architecture*.
+This document gives the reasoning behind the sizes, the rates and the physical design.
+
+Data flow
+---------
+
+A descriptor on the ``desc_`` port names one source extent and the destination member, segment and byte offset of its first byte.
+The descriptor queue holds it while the read issuer cuts it into pieces of one destination segment each.
+The read issuer reserves staging space for a piece and issues its reads on ``m0_``.
+Read beats return out of order between bursts and land in the staging RAMs through the landing buffer.
+The E0 scheduler reads them back in issue order, and the aligner rotates each 32-byte beat to its destination offset.
+Each aligned word goes two ways: to the data writer, which writes it on ``m0_``, and to the three parity columns, which multiply it by the coefficient of its data member and XOR the product into the partial parity of the segment in the accumulator RAMs.
+The retirement scoreboard closes segments in zone order once each data member has contributed 256 bytes.
+The parity drain then writes the 24 parity words of the closed segment on ``m1_``, and a record is posted once all writes of the segment have been acknowledged.
+
+The register ring and the configuration registers run on ``clk_ring``.
+The host bus passes straight through two register stages and shares nothing with the engine but the clock and the scan controls.
+
+Each parity column has ``LANES`` GF(2^8) multipliers, 32 as built.
+The parameter accepts 16 to 32, but at 16 a beat takes two passes and the rates below halve, so the throughput target holds it at 32.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - unit
+     - clock
+     - placed in
+   * - ``desc_queue``, ``read_issuer``, ``retire_scoreboard``
+     - ``clk``
+     - north, below the ``desc_`` and ``rec_`` pins
+   * - ``ring_node``, ``config_sync``
+     - ``clk_ring``, ``clk``
+     - north-east, below the ring pins
+   * - ``stage_buffer``
+     - ``clk``
+     - south-west, the landing buffer and ``m0_`` R registers in the port row and the staging macros above them
+   * - ``aligner``, ``data_writer``
+     - ``clk``
+     - south-center, toward the ``m0_`` W pins
+   * - ``parity_column`` (three)
+     - ``clk``
+     - south-east, each in the pin channel of its two accumulator macros
+   * - ``parity_drain``
+     - ``clk``
+     - south-east, the drain buffer beside the columns and the ``m1_`` registers in the port row
+   * - ``host_bus_pipe``
+     - ``clk``
+     - two fenced columns near one third and two thirds of the width
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 40 22
+
+   * - memory
+     - macros
+     - organization
+     - addressing
+   * - staging
+     - four fakeram_256x128
+     - two banks of 256 beats x 256 bits, each bank a pair of macros for the low and high halves, 512 beats (16 KiB) in all
+     - bank is staging beat bit 0, macro address is bits 8:1
+   * - accumulators
+     - six fakeram7_64x256
+     - two banks per parity member, 128 words of 256 bits per member, that is 16 segment slots x 8 words
+     - bank is word bit 0, macro address is ``{slot, word[2:1]}``
+
+The macros are single-ported, so each bank serves one read or one write per cycle.
+Read data is valid only in the cycle after a read with ``ce_in`` high, so it is registered or used in that cycle.
+The macros have no write mask and are written a whole word at a time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - macro
+     - count
+     - size
+     - area
+   * - fakeram_256x128
+     - 4
+     - 16.72 x 84.0 um
+     - 5,617.9 um²
+   * - fakeram7_64x256
+     - 6
+     - 33.25 x 46.8 um
+     - 9,336.6 um²
+   * - all macros
+     - 10
+     -
+     - 14,954.5 um²
+
+Both macros have all signal pins on their west edge on M4, and their supply pins are M4 stripes across their width.
+Their Liberty models come at one typical corner and are used at SS and FF alike.
+Timing figures that involve a macro therefore rest on a typical-only model and are estimates.
+
+Sizes and margins
+-----------------
+
+Read IDs and staging
+~~~~~~~~~~~~~~~~~~~~
+
+At one source beat per cycle, the number of beats in flight equals the read latency in cycles.
+An aligned piece is one burst of eight beats, so 32 read IDs keep 256 beats in flight and sustain full rate up to a read latency of 256 cycles.
+A beat keeps its staging reservation from its read request until the scheduler reads it, which is later than the release of its ID whenever a younger burst lands before an older one.
+The staging RAMs hold 512 beats, twice what the IDs can keep in flight.
+An older burst may therefore land up to 256 cycles after its younger neighbours before staging, rather than the ID pool, holds back issue.
+Shifted pieces take nine beats, which raises the beats in flight to 288 and leaves 224 beats of that margin.
+
+Landing buffer
+~~~~~~~~~~~~~~
+
+At full rate each staging bank takes one pipeline read and one landing write in two cycles, so both banks are busy in each cycle.
+Pipeline reads take priority.
+A landed beat that meets a read of its bank waits one cycle, after which the landing stream runs out of phase with the reads and waits no more until a new burst or a gap in ``m0_rvalid`` brings it back into phase.
+One entry per bank covers that wait.
+Two further entries cover the R port register and the cycle that ``m0_rready`` takes to fall, so four entries, written and emptied in any order, keep ``m0_rready`` high for uninterleaved returns at full rate.
+Interleaved returns can put all landing writes into one bank, which that bank can take only every other cycle, and the rate then falls to about 667 beats per 1,000 cycles.
+For that reason the fabric must not interleave bursts (see *Riobamba-ECE integration notes*, section Fabric).
+
+Descriptor queue
+~~~~~~~~~~~~~~~~
+
+The queue holds eight descriptors, one for each data member of a row at k = 8.
+A row of 256-byte extents, or a set of 4 KiB extents with one per member, is then present in full, and the read issuer can cut it row by row.
+An entry is freed when its last piece has been issued.
+With 4 KiB extents the entry of member 0 frees at the start of the last row, seven pieces (56 cycles at full rate) before the issuer needs the next row, and the command processor has that long to post the next descriptor without a gap.
+
+Window
+~~~~~~
+
+An extent covers at most 16 segments, and descriptors are posted in the order of their first segment.
+A window of 16 segments therefore holds the whole of any extent that starts at its first segment, so the oldest segment can always close.
+At the aligned rate a row takes 64 cycles, so the window spans 1,024 cycles of work.
+The first piece of a segment 16 rows ahead is due 1,024 cycles after the first piece of the oldest segment, which leaves about 960 cycles from the last read request of the oldest segment to its retirement before the window holds back issue.
+That time covers the read latency, the five pipeline stages, the drain and the write responses.
+
+Drain buffer
+~~~~~~~~~~~~
+
+In an aligned 8+3 copy each word op reads and then writes one bank, and consecutive ops alternate banks.
+Both banks of each column are then busy in each cycle, except during the eight first touches of each row, which write without reading.
+Each bank then has four free cycles per row, eight read slots per column in all, enough to read the eight words of a closed segment from each column.
+A drain read returns three words, one per column, while ``m1_`` takes one word per cycle.
+Over the eight first-touch cycles 24 words are read and 8 leave, so at least 16 words must be held.
+The drain buffer holds 24 words (6,144 bits), three columns x 8 words, which is the whole parity of a segment.
+The 8 words of margin let the drain read a segment in the first touches of one row whatever the state of ``m1_``.
+The 24 words then leave in 24 of the 64 cycles of the row.
+If a segment closes after the first touches of the next row have passed, its drain waits one row, which the window absorbs.
+
+W FIFO
+~~~~~~
+
+The scheduler issues a word op only while the eight-entry W FIFO of the data writer has at least four free entries.
+Four covers the ops at E1 and E2, the op being issued and the one cycle by which the registered free count lags.
+The other four entries ride out up to four cycles of ``m0_wready`` low before the pipeline stalls.
+
+Accumulate pipeline
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - edge
+     - register
+     - macro access
+   * - E0
+     - op issued by the scheduler, with word, slot, member, first-touch and bypass bits
+     - staging read of the bank of the beat (none for a flush op)
+   * - E1
+     - raw beat, coefficient matrix of the member of the op
+     -
+   * - E2
+     - aligned beat with byte mask
+     -
+   * - E3
+     - product in each column
+     - accumulator read of the word of the op, unless first touch or bypass
+   * - E4
+     - bypass register
+     - write-back of ``old XOR product``, ``product`` or ``bypass XOR product``
+
+Write-back comes four cycles after the staging read, against the six allowed.
+The two spare cycles may hold repeater stages between E2 and the columns, because the aligned beat travels up to about 170 um to the third column.
+Such stages leave the rules below unchanged, since these depend only on the one cycle between an accumulator read and the next write-back.
+
+Nothing after E0 stalls.
+The bank check and the W FIFO check are both made at E0, and a withheld op issues no staging read, whose data the macro would drive for one cycle only.
+The hazards are resolved as follows:
+
+* An op whose word is being written back at the edge of its read takes the bypass register instead of reading, in the next cycle.
+* An op issued one cycle after an op that writes the same bank is withheld for one cycle, unless it targets the same word (bypass) or is a first touch.
+* A first touch writes the product without a read. Its bit in the 16 x 8 touched map is set at issue and cleared for the whole slot by ``slot_free``, which comes only after the slot has been drained and retired.
+* A drain read uses an edge at which its bank has neither a pipeline read nor a write-back. All three columns read the same address.
+* A landed beat waits in the landing buffer while the pipeline reads its staging bank.
+
+The accumulator read-modify-write path runs from the read data of the macro through the XOR and the bypass multiplexer to its write data.
+Both ends are macro clock pins, so the early macro clock (see Clock tree) cancels on it.
+With the model's 218 ps clock-to-output and 50 ps setup, 702 ps remain at SS after the 30 ps uncertainty (an estimate).
+
+Issue order and scheduling
+--------------------------
+
+The window is unarmed after a core reset and after a completed configuration copy.
+The first descriptor accepted then arms it, and its segment becomes the first segment of the window.
+The read issuer issues pieces of all queued descriptors oldest segment first, and pieces of one segment in acceptance order.
+Each one-segment piece is held on its own until its segment lies inside the window.
+A held piece holds back only the pieces of later segments, so a 4 KiB extent enters the window one segment at a time as the window moves on, and the pipeline does not empty at extent boundaries.
+
+The scheduler starts a piece only when the slot FIFO of its member in the data writer has room (``dw_member_ok``).
+It then issues one op per source beat in staging order, each once its beat has landed and the W FIFO check passes, plus a flush op at the end of a piece only while the aligner still holds bytes.
+In an aligned copy consecutive words alternate banks, and a piece ends on word 7 (bank 1) while the next begins on word 0 (bank 0), so no op is withheld.
+Ops are withheld where pieces of a few words meet, such as back-to-back short extents whose boundary words share a bank.
+
+Configuration apply and copy
+----------------------------
+
+Ring writes land in the working registers.
+Writing APPLY copies them into the shadow set in one ``clk_ring`` cycle and raises PENDING.
+The core raises its copy request when the shadow is valid, the core is idle (queue empty, no segment open, nothing owed on either manager), and either PENDING is set or the core holds no valid copy.
+The ring side freezes the shadow and raises the acknowledge, and the core captures the shadow (``config_t``, 548 bits) under its synchronized acknowledge and lowers the request.
+A round whose acknowledge falls while the request is still high is discarded.
+An APPLY written while the acknowledge is high loads the shadow when it falls and raises PENDING again.
+
+An APPLY during traffic must not cut a row in two, because the segment would then never close, or would close with parity from two coefficient sets.
+From the first descriptor after the window was armed, the descriptor queue counts the described bytes.
+While an apply is pending, ``desc_ready`` stays high until each segment touched so far is fully described, that is k x 256 bytes for each segment from the first of the window to the last one touched.
+It then falls, the open segments retire, and the copy is taken when the core is idle.
+The first descriptor after the copy arms the window afresh.
+
+Errors
+------
+
+AXI4 error responses set flags in the records of their segments and do not stop the engine.
+A rejected descriptor (member of k or more, zero length, more than 16 segments, or a first segment behind the window) or a member overflow raises ``halt``.
+Halting stops piece issue, lets the issued reads complete and accumulate, and retires whatever closes in zone order.
+Once nothing is in flight and nothing is owed, the open segments are posted as discarded, in zone order, without a parity write.
+Queued descriptors and any offered while halted are dropped without a record.
+The next completed APPLY ends the halt and leaves the window unarmed.
+The record fields and the order of these steps are given in *Riobamba-ECE interface*, section Errors.
+
+Resets
+------
+
+``reset_sync`` contains two flip-flops with asynchronous set from the pin, followed by two flip-flops without reset.
+Its output asserts at the second clock edge after the pin falls and releases at the fourth edge after the pin rises, or at the fifth when the first stage resolves late.
+Both edges of the domain reset are therefore synchronous, which the synchronous reset of all other registers requires.
+There are three instances: ``core_reset`` (``rst_n`` on ``clk``), ``ring_reset`` (``rst_ring_n`` on ``clk_ring``) and ``ring_reset_core`` (``rst_ring_n`` on ``clk``).
+The AXI4 port logic takes ``axi_reset``, which is ``core_reset & ring_reset_core`` registered, and quiesces while ``core_reset`` alone is asserted.
+Both clocks must run while their resets are asserted.
+
+The minimum lengths below are set so that the assertion has reached all registers of the domain, and the registered resets derived from it, before the release enters the synchronizer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - reset
+     - chain from the pin falling
+     - minimum
+   * - ``rst_n`` alone
+     - two edges through ``reset_sync``, one for the clock gates to pass the reset to the core registers, and two for the registered ``axi_reset`` and the AXI4 port logic when the ring reset is also asserted, 5 ``clk`` edges in all
+     - 8 ``clk`` cycles, 3 of margin
+   * - ``rst_ring_n`` alone
+     - two edges through ``reset_sync`` and one to clear the acknowledge, PENDING and the valid flag of the shadow. The core sees the acknowledge fall and drops its request within three ``clk`` cycles (one ``clk_ring`` edge), and the ring's request synchronizer needs two more edges to show it low, 6 ``clk_ring`` edges in all
+     - 8 ``clk_ring`` cycles, 2 of margin
+   * - both together
+     - the ring chain above, and within the core two edges for ``ring_reset_core`` and two for ``axi_reset`` and the AXI4 port logic
+     - both pins asserted together for 8 ``clk_ring`` cycles (40 ``clk`` cycles)
+
+The accumulate pipeline needs no extra length, because its valid bits take the synchronous reset at one edge and the macro contents are not used again before a first touch.
+The margin on the ring side ensures that the ring domain does not leave reset while a request from an abandoned round still sits in its synchronizer.
+What each reset does at the ports is given in *Riobamba-ECE interface*, section Resets.
+
+Clocks and crossings
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 22 48
+
+   * - clock
+     - mode
+     - period
+     - uncertainty and source
+   * - ``clk``
+     - ``func``
+     - 1.0 ns
+     - 30 ps setup, 8 ps hold. Pin at the middle of the south edge.
+   * - ``clk_ring``
+     - ``func``
+     - 5.0 ns, asynchronous to ``clk``
+     - 150 ps setup, 8 ps hold. Pin on the north edge beside the ring pins.
+   * - both
+     - ``shift``
+     - 10 ns
+     - both clock ports driven from one tester clock and timed together
+
+Each unit sits behind at least one ``clock_gate``.
+Its enable includes the domain reset, so that synchronous resets take effect, and its test enable is ``scan_en``.
+The data registers of the host bus stages are gated by the valid of the stage before, and the valid registers are not gated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - crossing
+     - direction
+     - method
+   * - copy request
+     - ``clk`` to ``clk_ring``
+     - ``sync_cell``
+   * - copy acknowledge, PENDING, shadow valid
+     - ``clk_ring`` to ``clk``
+     - ``sync_cell`` each
+   * - shadow set (548 bits)
+     - ``clk_ring`` to ``clk``
+     - held bus, frozen while the acknowledge is high and captured under the synchronized acknowledge
+   * - CONFIGURED, HALTED, IDLE
+     - ``clk`` to ``clk_ring``
+     - ``sync_cell`` each, independent levels
+   * - ``rst_ring_n``
+     - pin to ``clk``
+     - ``reset_sync`` (``ring_reset_core``)
+
+The shadow is captured no earlier than the second ``clk`` edge after the acknowledge changes.
+Each crossing path is therefore bounded to one ``clk`` period (1.0 ns) counted without clock latency, which leaves a full cycle of margin on the shadow bus, and only its hold check is cut.
+
+Throughput
+----------
+
+The throughput figure is defined in *Riobamba-ECE interface*, section Data path and rates.
+Its cycle count runs from the cycle of the first accepted beat to the cycle of the last, both included, so one beat in each of N cycles gives 1,000.
+A 64-segment aligned run (4,096 beats) therefore reaches 1,000 only with at most two cycles without an accepted beat between its first and last beat.
+The sustained runs are at least 64 segments long, with ``m1_`` always ready and no backpressure, and also give the activity for power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 12 24
+
+   * - workload
+     - printed figure
+     - expected
+     - limited by
+   * - aligned 8+3, 256-byte extents row by row
+     - ``FIGURE aligned_beats_per_kcycle N``
+     - 1,000
+     - one op per cycle
+   * - the same, source offsets 16 bytes from the destination's
+     - ``FIGURE shifted_beats_per_kcycle N``
+     - 500 at least
+     - the E0 withhold rule, at worst
+   * - aligned 8+3, 4 KiB extents per member
+     - ``FIGURE coarse_beats_per_kcycle N``
+     - near 1,000
+     - descriptor refill and start-up
+   * - aligned 2+3, 256-byte extents
+     - ``FIGURE k2_beats_per_kcycle N``
+     - about 667
+     - ``m1_``
+
+Aligned, 1,000.
+Each source beat is one op, and aligned pieces hold no bytes at their end, so no flush op is issued.
+No op is withheld (see Issue order and scheduling).
+The drain reads each segment during the next row's first touches into its 24-word buffer, and ``m1_`` carries 24 words in every 64 cycles.
+Each staging bank takes one read and one landing write in every two cycles, the landing buffer absorbs the phase between them, and ``m0_`` W carries one word per cycle.
+
+Shifted, 500 at least.
+With the destination aligned and the source 16 bytes into a beat, a piece takes nine source beats for eight words.
+Its first beat completes no word and its last leaves no bytes held, so no flush op arises.
+The withhold rule delays an op by one cycle at most, after which the write that blocked it has passed, so at least one op, and with it one source beat, issues in every two cycles.
+The words of a shifted piece still alternate banks, so the figure is expected between 500 and 1,000, and only 500 is targeted by the specification.
+
+Coarse, near 1,000.
+The eight 4 KiB descriptors of a set are queued together and cut into one-segment pieces, so the op stream is the same as in the aligned run.
+The next set enters as entries free (see Descriptor queue), and each of its pieces waits for the window on its own.
+The figure stays below 1,000 by the start-up of the first row and any gap in descriptor refill.
+
+k = 2, about 667.
+A segment then has 16 source beats and 24 parity words, and ``m1_`` takes one word per cycle, so ``m1_`` allows 16 source beats per 24 cycles.
+The target covers 8+3 copies only, and this rate is stated for reference.
+
+Port timing
+-----------
+
+Each budget counts from the mean clock arrival at the port registers, and the hold budget is 0 ps at all ports.
+Drivers are BUFx4_ASAP7_75t_L and loads are 10 fF.
+The time left inside the block is the period less the outside budget and the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 20 20 20
+
+   * - ports
+     - clock
+     - outside (in, out)
+     - inside, in
+     - inside, out
+   * - ``m0_*``, ``m1_*``
+     - ``clk``
+     - 400, 450 ps
+     - 570 ps
+     - 520 ps
+   * - ``desc_*``, ``rec_*``
+     - ``clk``
+     - 550, 550 ps
+     - 420 ps
+     - 420 ps
+   * - ``hbi_*``, ``hbo_*``
+     - ``clk``
+     - 500, 500 ps
+     - 470 ps
+     - 470 ps
+   * - ``ring_*``
+     - ``clk_ring``
+     - 2.0, 2.0 ns
+     - 2.85 ns
+     - 2.85 ns
+   * - ``scan_in*``, ``scan_out*``
+     - both, ``shift``
+     - 3.0, 3.0 ns
+     - 6.85 ns at least
+     - 6.85 ns at least
+
+The inside figures include the setup time or clock-to-output delay of the register.
+Each ``clk`` port therefore has its register placed at the pin, with no logic between the pin and the register.
+The host bus legs are about 107 um each, the outer two within 470 ps and the middle one within a full cycle.
+Input ports may need hold buffers at FF, since their outside hold budget is 0 ps.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The core is a rectangle twice as wide as it is tall, at 46% utilization, counted as standard cells plus macros over the core area.
+The first estimate is 14,954.5 um² of macros and about 8,500 um² of cells (58,000 cells with a 16-word drain buffer and scan flip-flops).
+This gives 50,988 um², a core of about 320 x 160 um.
+The 24-word drain buffer adds 2,048 scan flip-flops (about 750 um² of SDFHx1), which raises the estimate to 52,611 um², about 324 x 162 um.
+The outline is recomputed from each synthesis until it is fixed (see RTL freeze).
+Macros take 29% of a 320 x 160 um core, and the low cell density leaves room for the wiring that dominates the center.
+
+Regions
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - region
+     - contents
+   * - south-west
+     - landing buffer and the ``m0_`` R and AR registers in a port row of about 11 um along the edge, then the four staging macros standing above it
+   * - south-center
+     - staging read register, aligner and data writer, with the ``m0_`` AW, W and B registers in the port row
+   * - south-east
+     - ``m1_`` registers in a port row of about 9 um, and above it three parity columns, each with two accumulator macros stacked and the lanes of the column in its pin channel to the west
+   * - middle band
+     - the host bus wiring across the full width above the macros, with its stage 1 fence near x = 107 um and its stage 2 fence near x = 213 um
+   * - north
+     - ``desc_queue``, ``read_issuer``, ``retire_scoreboard``, ``ring_node`` and ``config_sync`` along the north edge, placed around the fences and under the bus wiring
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+The positions below are for the first-estimate core of 320 x 160 um, in core coordinates, and move with the outline.
+Macros keep R0 or their mirror about the vertical axis (MY).
+The staging macros and the lower accumulator macros have their origins on a 0.432 um step in x and 2.16 um in y, which puts their M4 pins on track and their lower edges on the row grid, and the upper accumulator macros abut the lower ones.
+The pin side of each macro faces its channel, and its other sides are at the core edge, abutted to another macro, or behind a halo of about 1 um.
+The north faces have a halo of about 2 um to keep the cells of the middle band off the macro edge.
+The port rows include the halo below the macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 28 40
+
+   * - macro
+     - orientation
+     - lower-left corner (x, y in um)
+     - neighbours
+   * - staging 0
+     - MY
+     - 0, 10.8
+     - west side at the core edge, pins east into channel A
+   * - staging 1
+     - R0
+     - 29.4, 10.8
+     - pins west into channel A (about 13 um), east side abutted to staging 2
+   * - staging 2
+     - MY
+     - 46.1, 10.8
+     - pins east into channel B
+   * - staging 3
+     - R0
+     - 75.6, 10.8
+     - pins west into channel B (about 13 um), east side behind the halo
+   * - accumulator p, lower
+     - R0
+     - 185.3 + 51.0p, 8.6
+     - pins west into the lane channel of column p (about 18 um), top abutted to the upper macro
+   * - accumulator p, upper
+     - R0
+     - 185.3 + 51.0p, 55.4
+     - pins west into the same channel
+
+Column 2 ends at the east edge.
+The east sides of columns 0 and 1 face the lane channel of the next column behind the halo.
+The staging channels are sized for the 534 signal pins of a pair, and the lane channels for the multipliers, product and bypass registers of a column.
+Signals cross the macros on M5 to M7 only, because the macros block M1 to M4.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - edge
+     - ports, in order
+     - signals
+   * - south, west half
+     - ``m0_`` from west to east: R, AR, AW, W, B
+     - 684
+   * - south, middle
+     - ``clk``
+     - 1
+   * - south, east half
+     - ``m1_`` from west to east: AW, B, W
+     - 358
+   * - west
+     - ``hbi_`` from south to north: valid, tag, strb, data, each in ascending bit order
+     - 600
+   * - east
+     - ``hbo_``, each bit at the height of the matching ``hbi_`` bit
+     - 600
+   * - north
+     - ``rst_n``, ``desc_`` and ``rec_`` toward the west, ``ring_`` with ``clk_ring`` and ``rst_ring_n`` toward the east, and the ten ``scan_in``/``scan_out`` pairs spread along the edge
+     - 324
+
+North and south pins are on M5 and M7, on average about 0.23 um apart under ``m0_`` and 0.44 um under ``m1_``.
+The bus pins sit above the macros, from about y = 110 um to 158 um.
+On M4 alone they would take more than one track in two over that height, which leaves too little pin access, so they alternate between M4 and M6, 300 pins per layer at about 0.16 um (3.3 M4 tracks or 2.5 M6 tracks).
+The straight bus wires then take about 35% of the M4 and M6 tracks in that band across the full width, which is where congestion with the fan-out of the aligner is expected.
+Each stage fence (about 8.6 x 47.5 um) holds 600 scan flip-flops and two clock gates at about half density.
+
+Power grid
+~~~~~~~~~~
+
+The grid has M1 and M2 rails along the rows, narrow M5, M6 and M7 straps, and an M8 and M9 mesh whose straps are the supply pins of the block.
+Each macro joins the grid through M5 straps over its M4 supply stripes.
+The M5 to M7 straps are kept sparse, because signals need those layers to cross the macros.
+
+Static IR drop must stay within 2.5% per rail at SS, which is 15.75 mV at 0.63 V.
+The check counts 2.5 mW for each staging macro and 2.0 mW for each accumulator macro, 22 mW in all (34.9 mA per rail), with the cells' power taken from the activity of the sustained aligned run.
+The densest load is a staging pair, 5 mW on about 2,800 um².
+
+Clock tree
+~~~~~~~~~~
+
+The ``clk`` root is at the middle of the south edge, between the ``m0_`` and ``m1_`` port rows.
+The fakeram inputs need 50 ps of hold at all corners, so the macro clock pins are balanced early against their neighbouring registers, by 50 ps at FF, which is about 85 ps at SS.
+Paths from registers into the macros have over 400 ps of setup slack to pay for it, and paths out of the macros gain it.
+The ``clk_ring`` tree is small and local to the ring node and configuration registers in the north-east.
+
+Vt mix
+~~~~~~
+
+LVT is the main flavour.
+Timing repair may use SLVT on critical paths, and SLVT must stay at or below 25% of the standard cells in the netlist, counted without tap and filler cells.
+RVT may replace LVT where slack allows, to recover leakage.
+
+Scan
+~~~~
+
+Scan is full, with all flip-flops on chains except the reset synchronizers.
+There are ten chains, stitched by location, and the longest is at most 5% longer than the shortest.
+A lockup latch is inserted wherever a chain passes from one clock to the other.
+Each clock gate has ``scan_en`` as its test enable, so all flip-flops shift at 100 MHz in ``shift``.
+No chain ends on the first stage of a synchronizer.
+
+RTL freeze
+----------
+
+The RTL is not frozen yet.
+At freeze, the outline is recomputed from the cell area of the frozen netlist plus the macro area at 46% utilization, kept at 2:1, and fixed.
+It then joins the sign-off limits, and the macro positions above are scaled to it.
