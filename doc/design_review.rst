@@ -1,0 +1,111 @@
+Riobamba-ECE design review
+==========================
+
+The plan was reviewed against the requirements before design work began, by working concrete cases through it and recomputing its budgets.
+Each row gives a case that failed, its severity, the fix now in the plan or the reason for none, and the test or run that covers it.
+A cover marked planned is not yet a named run of the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - 1
+     - Aligned 8+3 copy, row by row. The accumulator banks are busy in each cycle outside the eight first touches of a row, and a drain read yields three words while ``m1_`` takes one. Without a buffer the drain steals 16 cycles per row, which gives 800 beats per 1,000 cycles.
+     - serious
+     - ``parity_drain`` holds 24 words (16 at least), read during first touches.
+     - Murphi pipeline model, bench run ``+test=workload_aligned``
+   * - 2
+     - The fabric returns beat j of each of 32 bursts in turn. The landing writes then fall into one staging bank, ``m0_rready`` falls, and the rate drops to 667.
+     - serious
+     - The fabric must not interleave bursts, which may still complete in any order. The four-entry landing buffer is written in any order.
+     - planned (bursts out of order at full rate, and interleaved beats with data checked and the rate printed)
+   * - 3
+     - A ring write during the core copy is lost, a copy taken halfway through the coefficient writes mixes two sets, ``rst_ring_n`` during the capture clears registers under it, and a descriptor right after both resets runs with reset coefficients.
+     - serious
+     - Ring writes land in the working registers. APPLY loads a shadow whose valid flag ``rst_ring_n`` clears. The core copies it when idle through a four-phase handshake, discards a torn round, and holds ``desc_ready`` low until a valid copy has landed.
+     - planned (ring writes during a copy, ``rst_ring_n`` in each cycle of the handshake, a descriptor in the first cycle after each reset)
+   * - 4
+     - ``rst_n`` falls with reads outstanding and a write burst partly sent. After release a reused read ID takes stale beats, new W beats complete the old burst, a stale B response retires a segment early, and ``awvalid`` is withdrawn before its handshake.
+     - serious
+     - The AXI4 port logic is reset only when both resets are asserted. Under ``rst_n`` alone it keeps its valids, completes started W bursts with zero strobes, accepts and drops owed R beats and B responses, and starts nothing, while ``desc_ready`` stays low.
+     - planned (core reset in mid-traffic on all channels of both managers, with the AXI4 protocol assertions of the testbench)
+   * - 5
+     - 4 KiB extents per member close 16 segments during the extent of the last member, and their 384 parity words leave only in later first touches, which gives 810.
+     - serious
+     - The descriptor queue holds eight descriptors, and the read issuer cuts them into one-segment pieces issued oldest segment first, so the copy runs row by row.
+     - bench run ``+test=coarse``
+   * - 6
+     - A beat stalls at E2 behind a write to its bank after the staging read of the next beat has been issued. That read data is driven for one cycle only and is lost.
+     - moderate
+     - The stall is decided at E0 from the destination word, and the staging read is withheld.
+     - Murphi pipeline model, and planned (back-to-back extents whose boundary words share a bank)
+   * - 7
+     - With k = 3, a repeated descriptor for member 1 or one for member 5 brings a segment to 768 bytes before member 2 arrives, and the segment closes without error. Member 5 also selects a coefficient beyond k, and an extent past the window hangs the engine.
+     - moderate
+     - Bytes are counted per member, and more than 256 is an overflow. A member of k or more, a zero length and an extent over 16 segments are rejected. Descriptors come in the order of their first segment.
+     - retirement model, and planned (error run with each bad descriptor)
+   * - 8
+     - The bursts of all members of a row share one ``awid``. An interconnect that orders B responses per ID holds each target behind the one before, and with 100 cycles of B latency the rate falls to about 80.
+     - moderate
+     - ``awid`` names the destination member, and a FIFO of segment slots per ID attributes each response.
+     - planned (memory model with a different B latency per member)
+   * - 9
+     - The only ASAP7 flip-flop with a reset (DFFASRHQNx1) has no scan version, and SDFHx1 has no reset pin. About 2,700 asynchronously reset flip-flops would each need a multiplexer, and the scan swap cannot convert them.
+     - moderate
+     - Only ``reset_sync`` asserts asynchronously, and all other registers have a synchronous reset.
+     - planned (scan shift simulation through all chains, and the reset runs)
+   * - 10
+     - The macro rule put each side other than the pin side at the core edge or against another macro. Eight of the ten macros broke it as drawn, and the stacks on the south edge left no row for the ``m1_`` registers.
+     - moderate
+     - The pin side faces its channel, and the other sides are at the core edge, abutted, or behind a stated halo. The parity columns stand on a port row of about 9 um.
+     - floorplan check in CI (pin sides, halos, orientation)
+   * - 11
+     - An early macro clock of 50 ps built at SS shrinks to about 30 ps at FF, so most of the 2,136 macro inputs still need a hold buffer.
+     - minor
+     - The offset is 50 ps at FF, about 85 ps at SS.
+     - hold at FF in sign-off, and the hold buffer count in the run record
+   * - 12
+     - A member base ending in 0xF80 gives a write burst from 0xF80 to 0x107F, across a 4 KiB boundary.
+     - minor
+     - Member base addresses are aligned to 256 bytes.
+     - planned (AXI4 assertion in the testbench that no burst crosses 4 KiB)
+   * - 13
+     - A flush word at the end of each aligned 256-byte extent takes nine cycles for eight beats, which gives 889.
+     - minor
+     - The aligner issues a flush word only while it holds bytes.
+     - bench run ``+test=workload_aligned``
+   * - 14
+     - At k = 2 a segment has 16 source beats and 24 parity beats on ``m1_``, which limits the rate to about 667.
+     - note
+     - None, because the target covers 8+3 copies only. The plan states the rate.
+     - planned (k = 2 run printing its rate)
+   * - 15
+     - An APPLY arrives while a segment is partly described. If ``desc_ready`` fell at once the segment would never close and the engine would hang, and a copy taken before it closed would mix two coefficient sets in its parity.
+     - serious
+     - While an apply is pending, ``desc_ready`` stays high until each touched segment is fully described (by the described-byte count) and then falls. The copy is taken when the engine is idle.
+     - planned (APPLY during traffic with a partly described segment)
+   * - 16
+     - The asynchronous assertion of a reset pin reaches registers with a synchronous reset at any time, so at one edge some of them take the reset and others do not.
+     - moderate
+     - ``reset_sync`` follows its two asynchronously set flip-flops with two flip-flops without reset, so both edges of the domain reset are synchronous. The minimum reset lengths include them.
+     - planned (resets at their minimum length, alone and together, from a random start state, and the clock-domain crossing check in sign-off)
+   * - 17
+     - A rejected descriptor or a member overflow leaves its segment unable to close, and the window and all later segments of the zone stall.
+     - serious
+     - The engine halts. Issued reads finish, closing segments retire, and once quiescent the open segments are discarded with records. Queued and new descriptors are dropped, and the next APPLY restarts the engine.
+     - retirement model, and planned (error run with each bad descriptor followed by APPLY and new traffic)
+   * - 18
+     - After a core reset, or for a new zone, nothing sets the first segment of the window, so the first descriptor is judged against a stale window and may be rejected or held for good.
+     - serious
+     - The first descriptor accepted after a core reset or a completed copy arms the window.
+     - planned (a descriptor in the first cycle after each reset, and a new zone after an APPLY)
+   * - 19
+     - An extent held whole until all its segments are inside the window lets a set of 4 KiB extents start only once the window has emptied, so the pipeline drains every 16 segments.
+     - moderate
+     - Each one-segment piece is held on its own until its segment is inside the window. The coarse figure is expected near 1,000.
+     - bench run ``+test=coarse``
