@@ -1,0 +1,42 @@
+set out [lindex $argv 0]
+set sources [lrange $argv 1 end]
+set top riobamba_ece
+set lib_dir $env(PLATFORM_DIR)/lib/NLDM
+file mkdir $out
+
+set_thread_count 8
+
+# slow corner, low threshold first so it sets the units
+read_liberty $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+read_liberty $lib_dir/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz
+read_liberty $lib_dir/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz
+read_liberty $lib_dir/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz
+read_liberty $lib_dir/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz
+
+# memories last, since their views are in ns
+read_liberty $lib_dir/fakeram_256x128.lib
+read_liberty $lib_dir/fakeram7_64x256.lib
+
+# cells kept out of mapping
+# every flop must have a scan twin for the swap after the floorplan, so the
+# Q-output and falling-edge flops are barred. Clock gates and lockup latches
+# are only placed by hand.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDF* ICG* DHL* DLL*}
+
+read_rtl -top $top $sources
+
+# register naming
+# registers keep their RTL names and polarity, because the sign-off
+# comparison against the RTL pairs them by name
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+read_sdc -read_dir /opt/signoff constraints/func.sdc
+
+synthesize -stages $out/synth_stages
+report_results
+report_cell_usage > $out/synth_cells.txt
+report_design_area >> $out/synth_cells.txt
+report_checks -path_count 20 > $out/synth_paths.txt
+write_netlist $out/synth.v

@@ -1,0 +1,8 @@
+# synthesis, place and route, simulation and equivalence, by the team's tools
+
+SYNTHESIZE = gatesyn tools/synth.tcl
+PLACE_AND_ROUTE = laypnr -exit
+SIMULATE = poppy sim --threads 4
+PROVE_EQUAL = tools/equivalence.sh
+
+TOOL_VERSIONS = gatesyn --version; laypnr --version; poppy --version; eqcheck --version
