@@ -1,0 +1,3 @@
+foreach lib $slow_libs {
+  read_liberty $lib
+}

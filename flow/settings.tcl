@@ -1,0 +1,55 @@
+set top riobamba_ece
+set build build/riobamba_ece
+set platform $::env(FLOW_HOME)/platforms/asap7
+set_thread_count 8
+
+# kit
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef]
+set macro_lefs [list $platform/lef/fakeram_256x128.lef $platform/lef/fakeram7_64x256.lef]
+set slow_libs [list \
+  $platform/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+  $platform/lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+  $platform/lib/NLDM/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
+  $platform/lib/NLDM/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
+  $platform/lib/NLDM/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
+  $platform/lib/NLDM/fakeram_256x128.lib \
+  $platform/lib/NLDM/fakeram7_64x256.lib]
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDF* ICG* DHL* DLL*}
+
+# constraints
+# asynchronous resets, bounded by a maximum delay
+set free_ports {rst_n rst_ring_n}
+
+# floorplan
+set site asap7sc7p5t
+set die_margin 4.32
+set core_width 320.544
+set core_height 159.84
+set stage_port_band 10.8
+set stage_channel 12.96
+set acc_port_row 8.64
+set acc_lane_channel 18.144
+set macro_halo 1.08
+set macro_top_halo 2.16
+set bus_band {110.16 157.68}
+set bus_fence_width 8.64
+set bus_pin_layers {M4 M6}
+set edge_pin_layers {M5 M7}
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# power grid
+set rail_width 0.018
+set strap_m5 {0.12 10.8}
+set strap_m6 {0.288 10.8}
+set strap_m7 {0.544 21.6}
+set mesh_m8 {1.6 43.2}
+set mesh_m9 {1.6 43.2}
+
+# placement
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.60
+set scan_chains 10
+set lockup_cell DLLx1_ASAP7_75t_L
