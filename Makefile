@@ -1,0 +1,111 @@
+TOP := riobamba_ece
+BUILD := build/$(TOP)
+LOGS := $(BUILD)/logs
+
+export FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export TMPDIR ?= /tmp
+
+include tools/tools.mk
+
+RTL := $(shell scripts/design_field files)
+FLOW_COMMON := flow/settings.tcl flow/kit.tcl flow/checks.tcl constraints/func.sdc
+
+.PHONY: all synth floorplan place picture equiv check early sim sim-verilator sim-simulator model ci signoff \
+        cts route final views gds lef lib spef netlist sdc clean FORCE
+
+all: place
+
+# stages are redone when the content of their inputs changes
+$(BUILD)/%.sum: FORCE
+	@scripts/content_sum $@ $(STAGE_INPUTS)
+
+define run_stage
+	@mkdir -p $(LOGS)
+	$(PLACE_AND_ROUTE) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 || { tail -40 $(LOGS)/$(1).log; exit 1; }
+endef
+
+# synthesis
+synth: $(BUILD)/synth.v
+$(BUILD)/synth.sum: STAGE_INPUTS = $(RTL) constraints/func.sdc tools/synth.tcl
+$(BUILD)/synth.v: $(BUILD)/synth.sum
+	@mkdir -p $(LOGS)
+	$(SYNTHESIZE) $(BUILD) $(RTL) > $(LOGS)/synth.log 2>&1 || { tail -40 $(LOGS)/synth.log; exit 1; }
+	@grep -E "^(cells|registers|area|worst slack)" $(LOGS)/synth.log
+
+# floorplan, power grid and scan flops
+floorplan: $(BUILD)/03_scan.odb
+$(BUILD)/01_floorplan.sum: STAGE_INPUTS = $(BUILD)/synth.v $(FLOW_COMMON) flow/floorplan.tcl flow/pins.tcl
+$(BUILD)/01_floorplan.sum: $(BUILD)/synth.v
+$(BUILD)/01_floorplan.odb: $(BUILD)/01_floorplan.sum
+	$(call run_stage,floorplan)
+
+$(BUILD)/02_grid.sum: STAGE_INPUTS = $(BUILD)/01_floorplan.odb flow/settings.tcl flow/grid.tcl
+$(BUILD)/02_grid.sum: $(BUILD)/01_floorplan.odb
+$(BUILD)/02_grid.odb: $(BUILD)/02_grid.sum
+	$(call run_stage,grid)
+
+$(BUILD)/03_scan.sum: STAGE_INPUTS = $(BUILD)/02_grid.odb flow/settings.tcl flow/scan_swap.tcl
+$(BUILD)/03_scan.sum: $(BUILD)/02_grid.odb
+$(BUILD)/03_scan.odb: $(BUILD)/03_scan.sum
+	$(call run_stage,scan_swap)
+
+# placement, scan chains and repair
+place: $(BUILD)/06_place.odb
+$(BUILD)/04_global.sum: STAGE_INPUTS = $(BUILD)/03_scan.odb $(FLOW_COMMON) flow/global_place.tcl
+$(BUILD)/04_global.sum: $(BUILD)/03_scan.odb
+$(BUILD)/04_global.odb: $(BUILD)/04_global.sum
+	$(call run_stage,global_place)
+
+$(BUILD)/05_stitch.sum: STAGE_INPUTS = $(BUILD)/04_global.odb $(FLOW_COMMON) flow/scan_stitch.tcl
+$(BUILD)/05_stitch.sum: $(BUILD)/04_global.odb
+$(BUILD)/05_stitch.odb: $(BUILD)/05_stitch.sum
+	$(call run_stage,scan_stitch)
+
+$(BUILD)/06_place.sum: STAGE_INPUTS = $(BUILD)/05_stitch.odb $(FLOW_COMMON) flow/place.tcl
+$(BUILD)/06_place.sum: $(BUILD)/05_stitch.odb
+$(BUILD)/06_place.odb: $(BUILD)/06_place.sum
+	$(call run_stage,place)
+	@cat $(BUILD)/reports/place_slack.txt
+
+picture: $(BUILD)/06_place.png
+$(BUILD)/06_place.png: $(BUILD)/06_place.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
+
+# checks of the placed design
+equiv: $(BUILD)/06_place.odb
+	$(PROVE_EQUAL) $(BUILD)/06_place.v $(BUILD)/equivalence $(RTL)
+
+check: $(BUILD)/06_place.odb
+	openroad -exit scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1 || { tail -30 $(LOGS)/check_floorplan.log; exit 1; }
+	@tail -3 $(LOGS)/check_floorplan.log
+
+early: $(BUILD)/06_place.odb
+	signoff run signoff/$(TOP).toml --early $(BUILD)/06_place.def --out $(BUILD)/signoff/early
+
+# simulation
+sim: sim-verilator sim-simulator
+
+sim-verilator:
+	scripts/run_bench verilator $(BUILD)/bench
+
+sim-simulator:
+	scripts/run_bench $(BUILD)/bench $(SIMULATE)
+
+model:
+	sh murphi/run.sh
+
+# continuous integration
+ci:
+	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(BUILD)/signoff/ci
+	$(MAKE) place equiv early check
+
+signoff: check
+	signoff run signoff/$(TOP).toml
+
+# later stages
+cts route final views gds lef lib spef netlist sdc:
+	@echo "$@: the clock tree, routing and hand-off views are not built yet"; exit 1
+
+clean:
+	rm -rf $(BUILD)
