@@ -14,6 +14,7 @@ const
   AW_OWED_BEFORE_ACC: true;
   PIECE_COUNT_RULE: true;
   CLOSED_SEGMENT_RULE: true;
+  BEHIND_WINDOW_RULE: true;
 
 type
   slot_t: 0..SLOTS-1;
@@ -82,6 +83,7 @@ var
   halted: boolean;
   rejected_used: boolean;
   overlap_used: boolean;
+  held: boolean;
   error_used: boolean;
   described: array [slot_t] of array [member_t] of units_t;
   last_touched: segment_t;
@@ -258,6 +260,7 @@ begin
   halted := false;
   rejected_used := false;
   overlap_used := false;
+  held := false;
   error_used := false;
   last_touched := NONE;
 
@@ -302,7 +305,7 @@ end;
 -- read issuer: one piece of a described extent
 ruleset offset: 0..SLOTS-1; m: member_t; size: size_t do
 rule "issue piece"
-  !halted
+  !halted & !held
   & oldest + offset < SEGMENTS
   & pipe_count < PIPE_DEPTH
   & described[slot_of(oldest + offset)][m] + size <= FULL + 1
@@ -319,29 +322,43 @@ begin
   endif;
   described[s][m] := described[s][m] + size;
 
+  -- every member of a closed segment already has 256 bytes
   if CLOSED_SEGMENT_RULE & board[s].state != OPEN then
-    -- every member of a closed segment already has 256 bytes
     board[s].overflow := true;
     true_overflow[g] := true;
     halt();
-  else
-    pipe[pipe_count].slot := s;
-    pipe[pipe_count].member := m;
-    pipe[pipe_count].units := size;
-    pipe[pipe_count].segment := g;
-    pipe[pipe_count].started := false;
-    pipe_count := pipe_count + 1;
-    board[s].pieces := board[s].pieces + 1;
-    if last_touched = NONE | g > last_touched then
-      last_touched := g;
-    endif;
+  endif;
+
+  pipe[pipe_count].slot := s;
+  pipe[pipe_count].member := m;
+  pipe[pipe_count].units := size;
+  pipe[pipe_count].segment := g;
+  pipe[pipe_count].started := false;
+  pipe_count := pipe_count + 1;
+  board[s].pieces := board[s].pieces + 1;
+  if last_touched = NONE | g > last_touched then
+    last_touched := g;
   endif;
 end;
 end;
 
+-- read issuer: a late overlapping piece whose segment has already left the window
+rule "piece behind the window"
+  !halted & !held & !overlap_used & oldest > 0 & oldest <= SEGMENTS
+==>
+begin
+  overlap_used := true;
+  if BEHIND_WINDOW_RULE then
+    halt();
+  else
+    held := true;
+  endif;
+end;
+
 -- descriptor queue: a rejected descriptor
+-- A held engine must finish without help, so no rejection rescues it.
 rule "reject descriptor"
-  !halted & !rejected_used & record_count < RECORD_DEPTH
+  !halted & !held & !rejected_used & record_count < RECORD_DEPTH
 ==>
 begin
   rejected_used := true;
@@ -475,7 +492,7 @@ begin
   s := acc_channel[0].slot;
   m := acc_channel[0].member;
   assert board[s].state != IDLE & segment_of(s) = acc_channel[0].segment "bytes for a slot that holds another segment";
-  assert board[s].state = OPEN "bytes for a segment that has closed";
+  assert board[s].state = OPEN | board[s].overflow "bytes for a segment that has closed";
   assert board[s].pieces > 0 "bytes for a piece never issued";
   board[s].pieces := board[s].pieces - 1;
   if board[s].count[m] + acc_channel[0].units > FULL then
@@ -535,13 +552,14 @@ end;
 rule "retire oldest segment"
   oldest < SEGMENTS & board[slot_of(oldest)].state = DRAINED
   & board[slot_of(oldest)].owed = 0 & record_count < RECORD_DEPTH
+  & (!CLOSED_SEGMENT_RULE | board[slot_of(oldest)].pieces = 0)
 ==>
 var
   s: slot_t;
 begin
   s := slot_of(oldest);
   assert settled(oldest) "record posted before every write of the segment settled";
-  assert forall m: member_t do board[s].count[m] = FULL endforall "segment retired without 256 bytes of every member";
+  assert board[s].overflow | forall m: member_t do board[s].count[m] = FULL endforall "segment retired without 256 bytes of every member";
   post_record(RETIRED, oldest, s);
   if oldest + SLOTS < SEGMENTS then
     open_slot(s);

@@ -83,7 +83,7 @@ verify retire "$here/retire.m" pass
 for rule in WITHHOLD_RULE BYPASS_COMPARES_SLOT DRAIN_WAITS_FOR_FREE_BANK; do
     break_rule "accumulate_no_$(echo $rule | tr 'A-Z' 'a-z')" "$here/accumulate.m" "$rule"
 done
-for rule in AW_OWED_BEFORE_ACC PIECE_COUNT_RULE CLOSED_SEGMENT_RULE; do
+for rule in AW_OWED_BEFORE_ACC PIECE_COUNT_RULE CLOSED_SEGMENT_RULE BEHIND_WINDOW_RULE; do
     break_rule "retire_no_$(echo $rule | tr 'A-Z' 'a-z')" "$here/retire.m" "$rule"
 done
 
