@@ -532,7 +532,7 @@ end;
 
 -- close in zone order
 rule "close oldest segment"
-  oldest < SEGMENTS & !discarding
+  oldest < SEGMENTS
   & board[slot_of(oldest)].state = OPEN & complete(slot_of(oldest))
 ==>
 begin
@@ -579,8 +579,10 @@ begin
   discarding := true;
 end;
 
+-- a complete segment still closes and retires between discards
 rule "discard oldest segment"
   discarding & oldest < SEGMENTS & last_touched != NONE & oldest <= last_touched
+  & board[slot_of(oldest)].state = OPEN & !complete(slot_of(oldest))
   & record_count < RECORD_DEPTH
 ==>
 var
