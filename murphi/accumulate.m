@@ -122,8 +122,8 @@ begin
   endif;
 end;
 
--- Products of every word but the watched one are zero. Control never
--- depends on data, so one watched word per run covers every word.
+-- products of every word but the watched one are zero. control never
+-- depends on data, so one watched word per run covers every word
 ruleset watch: 0..SLOTS * WORDS - 1 do
 startstate
 begin

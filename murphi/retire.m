@@ -356,7 +356,7 @@ begin
 end;
 
 -- descriptor queue: a rejected descriptor
--- A held engine must finish without help, so no rejection rescues it.
+-- a held engine must finish without help, so no rejection rescues it
 rule "reject descriptor"
   !halted & !held & !rejected_used & record_count < RECORD_DEPTH
 ==>
