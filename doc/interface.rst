@@ -180,7 +180,7 @@ The read issuer issues the pieces of all queued descriptors oldest segment first
 A piece is held until its segment is inside the window. A held piece holds back only the pieces of later segments.
 The window moves on by one segment as its first segment retires.
 
-A segment closes when each of the k data members has exactly 256 bytes accumulated in it.
+A segment closes when each of the k data members has exactly 256 bytes accumulated in it and every piece issued to it has been accumulated.
 It is then drained: its 24 parity words leave on ``m1_`` as three 8-beat bursts, one per parity member, with ``awid`` equal to ``8 + p``.
 Its record follows once those writes and all of the segment's data writes have been acknowledged.
 
@@ -237,6 +237,10 @@ A rejected descriptor or a member overflow (more than 256 bytes of one member in
 #. Once nothing is in flight and nothing is owed, each segment still open is posted as discarded, in zone order, with no parity write. Queued descriptors are dropped without a record.
 #. Descriptors offered while halted are accepted and dropped without a record.
 #. The halt ends when the next APPLY completes. The window is then unarmed.
+
+A piece that reaches a segment after the segment has closed also counts as a member overflow. Its bytes are still accumulated and written, and the segment's record carries flag bit 6.
+A piece whose segment has already retired is dropped without a read or write, and the engine halts as for an overflow. No record names that segment again.
+Both cases arise only from overlapping extents.
 
 Overlapping extents of one member in one segment are not detected unless that member's count passes 256.
 Their parity is then wrong, and both writes reach the destination in issue order.
