@@ -1,0 +1,93 @@
+include = "signoff/riobamba_ece.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/riobamba_ece/synth.v"
+def = "build/riobamba_ece/final.def"
+gds = "build/riobamba_ece/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.sv"]
+
+# clocks and resets take the drivers of the other ports
+[[timing.port]]
+name = "clk*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# scan ports in functional mode, where they have no function
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# functional ports in shift mode, held and sampled by the tester
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped for scan flops after the floorplan and stitched into ten chains after global placement"
+
+# ring to core
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.shadow*"]
+modes = ["func"]
+reason = "the shadow set is frozen while the acknowledge is high, and the core copies it only after the synchronized request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.*"]
+to = ["u_config_sync.u_*_sync.*", "u_pending_sync.*"]
+modes = ["func"]
+reason = "the request, the shadow's valid flag and the pending level reach the core through two-flop synchronizers"
+
+# core to ring
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.*", "status_configured", "status_halted", "status_idle"]
+to = ["u_ring_node.u_*_sync.*"]
+modes = ["func"]
+reason = "the acknowledge and the status bits reach the ring domain through two-flop synchronizers"
+
+# pin resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "rst_ring_n"]
+modes = ["func"]
+reason = "both resets are asserted asynchronously at the pins and released through reset_sync on each domain's clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "rst_ring_n"]
+modes = ["shift"]
+reason = "the resets are held inactive by the tester while the chains shift"
