@@ -7,6 +7,10 @@ source $platform/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# the tree will clock the memories early to buy hold at their inputs, so
+# repair sees that advance on their clock pins already
+set_clock_latency -$macro_clock_advance [get_pins *u_macro/clk]
+
 detailed_placement
 estimate_parasitics -placement
 repair_design

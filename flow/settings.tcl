@@ -24,15 +24,15 @@ set free_ports {rst_n rst_ring_n}
 # floorplan
 set site asap7sc7p5t
 set die_margin 4.32
-set core_width 320.544
-set core_height 159.84
+set core_width 362.88
+set core_height 181.44
 set stage_port_band 10.8
 set stage_channel 12.96
 set acc_port_row 8.64
 set acc_lane_channel 18.144
 set macro_halo 1.08
 set macro_top_halo 2.16
-set bus_band {110.16 157.68}
+set bus_band {112.32 176.04}
 set bus_fence_width 8.64
 set bus_pin_layers {M4 M6}
 set edge_pin_layers {M5 M7}
@@ -51,5 +51,6 @@ set mesh_m9 {1.6 43.2}
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.60
+set macro_clock_advance 85
 set scan_chains 10
 set lockup_cell DLLx1_ASAP7_75t_L
