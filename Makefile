@@ -71,6 +71,7 @@ $(BUILD)/06_place.odb: $(BUILD)/06_place.sum
 picture: $(BUILD)/06_place.png
 $(BUILD)/06_place.png: $(BUILD)/06_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
+	convert $(BUILD)/06_place_full.png -resize 1400x $@
 
 # checks of the placed design
 equiv: $(BUILD)/06_place.odb
@@ -104,8 +105,7 @@ signoff: check
 	signoff run signoff/$(TOP).toml
 
 # later stages
-cts route final views gds lef lib spef netlist sdc:
-	@echo "$@: the clock tree, routing and hand-off views are not built yet"; exit 1
+include flow/backend.mk
 
 clean:
 	rm -rf $(BUILD)

@@ -72,7 +72,7 @@ foreach inst $macros {
   if {$master eq "fakeram7_64x256" && $orient ne "R0"} {
     fault "$name faces its pins east, away from the aligner"
   }
-  if {$orient eq "MY"} {
+  if {$master eq "fakeram_256x128" && $orient eq "MY"} {
     incr east_facing
   }
   lassign [$inst getLocation] x y
