@@ -39,9 +39,13 @@ set_output_delay {*}$tester_clock -min 0 [get_ports {scan_out[*]}]
 # functional ports
 # the tester holds and samples every other port on the same clock, with the
 # budget of the scan ports
-set clock_ports [get_ports {clk clk_ring rst_n rst_ring_n scan_en scan_in[*]}]
-set held_inputs [remove_from_collection [all_inputs] $clock_ports]
-set sampled_outputs [remove_from_collection [all_outputs] [get_ports {scan_out[*]}]]
+set held_inputs [get_ports {desc_valid desc_data[*] rec_ready ring_in_valid ring_in_data[*] ring_node_id[*] hbi_*
+  m0_arready m0_rvalid m0_rdata[*] m0_rid[*] m0_rresp[*] m0_rlast m0_awready m0_wready m0_bvalid m0_bid[*] m0_bresp[*]
+  m1_awready m1_wready m1_bvalid m1_bid[*] m1_bresp[*]}]
+set sampled_outputs [get_ports {desc_ready rec_valid rec_data[*] ring_out_valid ring_out_data[*] hbo_*
+  m0_arvalid m0_araddr[*] m0_arid[*] m0_arlen[*] m0_arsize[*] m0_arburst[*] m0_rready
+  m0_awvalid m0_awaddr[*] m0_awid[*] m0_awlen[*] m0_awsize[*] m0_awburst[*] m0_wvalid m0_wdata[*] m0_wstrb[*] m0_wlast m0_bready
+  m1_awvalid m1_awaddr[*] m1_awid[*] m1_awlen[*] m1_awsize[*] m1_awburst[*] m1_wvalid m1_wdata[*] m1_wstrb[*] m1_wlast m1_bready}]
 set_input_delay {*}$tester_clock -max 3000 $held_inputs
 set_input_delay {*}$tester_clock -min 0 $held_inputs
 set_output_delay {*}$tester_clock -max 3000 $sampled_outputs
