@@ -1,0 +1,71 @@
+VIEWS := $(BUILD)/views
+BACKEND_COMMON := flow/settings.tcl constraints/func.sdc
+SIGNOFF_PARASITICS ?=
+PYTHON_EXE ?= python3
+
+.PHONY: eco
+
+# clock tree and repair at both corners
+cts: $(BUILD)/07_cts.odb
+$(BUILD)/07_cts.sum: STAGE_INPUTS = $(BUILD)/06_place.odb $(BACKEND_COMMON) flow/checks.tcl flow/cts.tcl
+$(BUILD)/07_cts.sum: $(BUILD)/06_place.odb
+$(BUILD)/07_cts.odb: $(BUILD)/07_cts.sum
+	$(call run_stage,cts)
+	@cat $(BUILD)/reports/cts_memories.txt
+
+# global and detailed routing, fill
+route: $(BUILD)/09_detail_route.odb
+$(BUILD)/08_global_route.sum: STAGE_INPUTS = $(BUILD)/07_cts.odb $(BACKEND_COMMON) flow/global_route.tcl
+$(BUILD)/08_global_route.sum: $(BUILD)/07_cts.odb
+$(BUILD)/08_global_route.odb: $(BUILD)/08_global_route.sum
+	$(call run_stage,global_route)
+	@head -1 $(BUILD)/reports/global_route_slack.txt
+
+$(BUILD)/09_detail_route.sum: STAGE_INPUTS = $(BUILD)/08_global_route.odb $(BACKEND_COMMON) flow/detail_route.tcl
+$(BUILD)/09_detail_route.sum: $(BUILD)/08_global_route.odb
+$(BUILD)/09_detail_route.odb: $(BUILD)/09_detail_route.sum
+	$(call run_stage,detail_route)
+	@head -2 $(BUILD)/reports/route_slack.txt
+
+# repair on extracted wires, passed through when nothing fails
+eco: $(BUILD)/10_eco.odb
+$(BUILD)/10_eco.sum: STAGE_INPUTS = $(BUILD)/09_detail_route.odb $(BACKEND_COMMON) flow/eco.tcl \
+  $(if $(SIGNOFF_PARASITICS),$(SIGNOFF_PARASITICS)/SS.spef $(SIGNOFF_PARASITICS)/FF.spef)
+$(BUILD)/10_eco.sum: $(BUILD)/09_detail_route.odb
+$(BUILD)/10_eco.odb: $(BUILD)/10_eco.sum
+	$(call run_stage,eco)
+	@cat $(BUILD)/reports/eco.txt
+
+# sign-off database, DEF and netlist
+final: $(BUILD)/final.def
+$(BUILD)/final.sum: STAGE_INPUTS = $(BUILD)/10_eco.odb flow/settings.tcl flow/kit.tcl flow/finish.tcl
+$(BUILD)/final.sum: $(BUILD)/10_eco.odb
+$(BUILD)/final.def: $(BUILD)/final.sum
+	$(call run_stage,finish)
+
+# layout with the kit's cells; the memories have no layout and stay empty
+gds: $(BUILD)/final.gds
+$(BUILD)/final.gds: $(BUILD)/final.def flow/gds_merge.py
+	$(PYTHON_EXE) flow/gds_merge.py --def $< --out $@ \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	    $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+	  --gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+	  --allow-empty '^fakeram' > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
+	@tail -1 $(LOGS)/gds.log
+
+# hand-off views, one corner a session
+views: lef lib spef netlist sdc
+lef: $(VIEWS)/$(TOP).lef
+lib: $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_ff.lib
+spef: $(VIEWS)/$(TOP)_ss.spef $(VIEWS)/$(TOP)_ff.spef
+netlist: $(VIEWS)/$(TOP).v
+sdc: $(VIEWS)/$(TOP).sdc
+
+$(BUILD)/views_%.sum: STAGE_INPUTS = $(BUILD)/final.def flow/settings.tcl constraints/func.sdc flow/views.tcl
+$(BUILD)/views_ss.sum $(BUILD)/views_ff.sum: $(BUILD)/final.def
+$(VIEWS)/$(TOP)_%.lib: $(BUILD)/views_%.sum
+	@mkdir -p $(LOGS)
+	VIEW_CORNER=$* $(PLACE_AND_ROUTE) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 || { tail -40 $(LOGS)/views_$*.log; exit 1; }
+$(VIEWS)/$(TOP)_%.spef: $(VIEWS)/$(TOP)_%.lib ;
+$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).sdc: $(VIEWS)/$(TOP)_ss.lib ;

@@ -1,0 +1,229 @@
+source flow/settings.tcl
+source flow/checks.tcl
+set_thread_count 6
+
+# both corners
+define_corners ss ff
+foreach lib $slow_libs {
+  read_liberty -corner ss $lib
+  read_liberty -corner ff [string map {_SS_ _FF_} $lib]
+}
+read_db $build/06_place.odb
+read_constraints constraints/func.sdc
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock M5-M7
+
+# the tree builder would put the memories on a macro tree of their own,
+# balanced far from their registers, so they come off the clock here and
+# get an early tap once the register tree stands
+set block [ord::get_db_block]
+set memories {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    [$inst findITerm clk] disconnect
+    lappend memories [$inst getName]
+  }
+}
+
+# register trees
+set tree_buffer BUFx12f_ASAP7_75t_L
+clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffer -max_skew 40 -max_slew 60
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc clock_arrival {pin scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+  if {![regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+    error "clk does not reach [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2}
+}
+
+proc mean_arrival {pins scene} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [clock_arrival $pin $scene]}]
+  }
+  expr {$sum / [llength $pins]}
+}
+
+proc location {pin} {
+  set block [ord::get_db_block]
+  lassign [[$block findITerm [get_full_name $pin]] getAvgXY] ok x y
+  set dbu [$block getDefUnits]
+  list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
+}
+
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# ungated nets of the clk tree, from its root buffer to the clock gates
+set ungated {}
+set front [get_nets clk]
+while {[llength $front]} {
+  set next {}
+  foreach net $front {
+    foreach load [get_pins -of_objects $net -filter "direction==input"] {
+      set inst [get_cells -of_objects $load]
+      if {![string match BUF* [get_property $inst ref_name]]} continue
+      set output [get_pins -of_objects $inst -filter "direction==output"]
+      lappend ungated [list $output [location $output] [clock_arrival $output ff]]
+      lappend next [get_nets -of_objects $output]
+    }
+  }
+  set front $next
+}
+
+# memory taps
+# each memory clock pin is fed from the nearest ungated tree net that is
+# early enough, through repeaters every 60 um and delay buffers at the pin,
+# until it sits 50 ps at FF before the registers that feed it. The fakeram
+# inputs need that much hold at every corner.
+set memory_early 50.0
+set driver_cell BUFx12f_ASAP7_75t_L
+set pin_driver_cell BUFx8_ASAP7_75t_L
+set delay_cell BUFx2_ASAP7_75t_L
+set repeater_reach 60.0
+set taps {}
+foreach name $memories {
+  set memory [get_cells $name]
+  set clock_pin [get_pins -of_objects $memory -filter "name==clk"]
+  set registers {}
+  foreach start [get_fanin -to [get_pins -of_objects $memory -filter "direction==input"] -startpoints_only] {
+    if {[get_property $start is_register_clock] && ![string match fakeram* [get_property [get_cells -of_objects $start] ref_name]]} {
+      lappend registers $start
+    }
+  }
+  set target [expr {[mean_arrival $registers ff] - $memory_early}]
+
+  set box [[$block findInst $name] getBBox]
+  set dbu [$block getDefUnits]
+  set pin [location $clock_pin]
+  if {[lindex $pin 0] - [$box xMin] / double($dbu) < [$box xMax] / double($dbu) - [lindex $pin 0]} {
+    set beside [list [expr {[$box xMin] / double($dbu) - 2.5}] [lindex $pin 1]]
+  } else {
+    set beside [list [expr {[$box xMax] / double($dbu) + 2.5}] [lindex $pin 1]]
+  }
+
+  set candidates {}
+  foreach net $ungated {
+    lassign $net output place arrival
+    if {$arrival < $target - 20} {
+      lappend candidates [list [distance $place $beside] $output $place $arrival]
+    }
+  }
+  set kept 0
+  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 5] {
+    lassign $candidate length output place
+    begin_trial
+    connect_pin [get_full_name [get_nets -of_objects $output]] [get_full_name $clock_pin]
+    set stops [expr {max(1, int(ceil($length / $repeater_reach)))}]
+    set made {}
+    for {set i 1} {$i <= $stops} {incr i} {
+      set x [expr {[lindex $place 0] + $i * ([lindex $beside 0] - [lindex $place 0]) / $stops}]
+      set y [expr {[lindex $place 1] + $i * ([lindex $beside 1] - [lindex $place 1]) / $stops}]
+      set cell [expr {$i == $stops ? $pin_driver_cell : $driver_cell}]
+      set last [insert_buffer -buffer_cell $cell -load_pins $clock_pin -location [list $x $y] -buffer_name memory_clock -net_name memory_clock]
+      lappend made $last
+    }
+    estimate_parasitics -placement
+    set arrival [clock_arrival $clock_pin ff]
+    while {$arrival < $target - 8 && [llength $made] < 16} {
+      set input [get_pins -of_objects [get_cells [$last getName]] -filter "direction==input"]
+      lappend made [insert_buffer -buffer_cell $delay_cell -load_pins $input -location $beside -buffer_name memory_clock -net_name memory_clock]
+      estimate_parasitics -placement
+      set arrival [clock_arrival $clock_pin ff]
+    }
+    if {$arrival < $target + 12} {
+      end_trial -keep
+      set kept 1
+      break
+    }
+    end_trial -undo
+  }
+  if {!$kept} {
+    error "no tap puts $name within 12 ps of its target"
+  }
+  lappend taps [list $name $registers [llength $made] [get_full_name [lindex $candidate 1]]]
+}
+
+# tap cells and nets stay as built
+set tap_cells [get_cells memory_clock*]
+set_dont_touch $tap_cells
+foreach cell $tap_cells {
+  set_dont_touch [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+}
+
+# port budgets from the mean clock arrival
+# the strict reader takes the clock arrival helper's own pin queries for
+# patterns once the tree stands, so this second reading is plain. The first
+# one above has already matched every pattern.
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+
+# repair at both corners
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement
+
+# reports
+estimate_parasitics -placement
+set reports $build/reports
+file mkdir $reports
+check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops > $reports/cts_constrained.txt
+set summary [open $reports/cts_memories.txt w]
+puts $summary [format "%-58s %8s %8s %8s %8s %7s  %s" memory regs_ff mem_ff regs_ss mem_ss buffers source]
+foreach tap $taps {
+  lassign $tap name registers buffers source
+  set clock_pin [get_pins -of_objects [get_cells $name] -filter "name==clk"]
+  puts $summary [format "%-58s %8.1f %8.1f %8.1f %8.1f %7d  %s" $name \
+    [mean_arrival $registers ff] [clock_arrival $clock_pin ff] \
+    [mean_arrival $registers ss] [clock_arrival $clock_pin ss] $buffers $source]
+}
+close $summary
+set sinks {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  if {![string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend sinks $pin
+  }
+}
+with_output_to_variable clock_text {
+  foreach scene {ss ff} {
+    puts "scene $scene"
+    set arrivals [lmap pin $sinks {clock_arrival $pin $scene}]
+    puts [format "clk registers: %d, insertion %.1f to %.1f ps, mean %.1f, skew %.1f" [llength $sinks] \
+      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [mean_arrival $sinks $scene] \
+      [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
+    report_clock_latency -scenes $scene -digits 1
+    report_clock_skew -scenes $scene -digits 1
+    report_clock_skew -hold -scenes $scene -digits 1
+  }
+}
+set file [open $reports/cts_clock.txt w]
+puts $file $clock_text
+close $file
+with_output_to_variable slack_text {
+  foreach scene {ss ff} {
+    puts "scene $scene"
+    report_checks -path_delay max -scenes $scene -format slack_only -digits 1
+    report_checks -path_delay min -scenes $scene -format slack_only -digits 1
+  }
+  report_tns -digits 1
+  report_tns -min -digits 1
+  report_design_area
+}
+set file [open $reports/cts_slack.txt w]
+puts $file $slack_text
+close $file
+report_checks -path_delay max -scenes ss -path_group clk -group_path_count 5 -fields {cap slew fanout} -digits 1 > $reports/cts_setup_paths.txt
+report_checks -path_delay min -scenes ff -path_group clk -group_path_count 5 -fields {cap slew fanout} -digits 1 > $reports/cts_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.txt
+
+write_db $build/07_cts.odb

@@ -1,0 +1,54 @@
+source flow/settings.tcl
+set_thread_count 6
+
+# both corners
+define_corners ss ff
+foreach lib $slow_libs {
+  read_liberty -corner ss $lib
+  read_liberty -corner ff [string map {_SS_ _FF_} $lib]
+}
+read_db $build/08_global_route.odb
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_extraction_rules_file $platform/rcx_patterns.rules
+set_dont_use $dont_use
+
+# routing
+set reports $build/reports
+file mkdir $reports
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/route_drc.rpt
+set markers [finish_route]
+set faults [check_wiring]
+
+# row fill
+# plain fillers only, since decap cells placed after routing can break
+# the spacing to wires already drawn
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement
+
+# extraction drops the router's patches, so the database is written first
+write_db $build/09_detail_route.odb
+
+# reports
+extract_parasitics -for_timing
+with_output_to_variable route_text {
+  puts "router markers: $markers"
+  puts "wiring faults: $faults"
+  foreach scene {ss ff} {
+    puts "scene $scene"
+    report_checks -path_delay max -scenes $scene -format slack_only -digits 1
+    report_checks -path_delay min -scenes $scene -format slack_only -digits 1
+  }
+  report_tns -digits 1
+  report_tns -min -digits 1
+  report_design_area
+}
+set file [open $reports/route_slack.txt w]
+puts $file $route_text
+close $file
+report_checks -path_delay max -scenes ss -path_group clk -group_path_count 5 -fields {cap slew fanout} -digits 1 > $reports/route_setup_paths.txt
+report_checks -path_delay min -scenes ff -path_group clk -group_path_count 5 -fields {cap slew fanout} -digits 1 > $reports/route_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_electrical.txt

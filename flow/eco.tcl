@@ -1,0 +1,75 @@
+source flow/settings.tcl
+set_thread_count 6
+
+# both corners
+define_corners ss ff
+foreach lib $slow_libs {
+  read_liberty -corner ss $lib
+  read_liberty -corner ff [string map {_SS_ _FF_} $lib]
+}
+read_db $build/09_detail_route.odb
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_extraction_rules_file $platform/rcx_patterns.rules
+set_dont_use $dont_use
+
+# parasitics
+# a sign-off run's own extraction is taken where its folder is given, and
+# the router's extraction otherwise
+set parasitics [expr {[info exists ::env(SIGNOFF_PARASITICS)] ? $::env(SIGNOFF_PARASITICS) : ""}]
+if {$parasitics ne ""} {
+  read_spef -corner ss $parasitics/SS.spef
+  read_spef -corner ff $parasitics/FF.spef
+  set source "sign-off parasitics in $parasitics"
+} else {
+  extract_parasitics -for_timing
+  set source "own extraction"
+}
+
+proc worst_slack {side} {
+  with_output_to_variable text {report_worst_slack -$side -digits 3}
+  regexp {worst slack \S+ (\S+)} $text -> slack
+  return $slack
+}
+
+proc limit_violations {} {
+  with_output_to_variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  regexp -all {VIOLATED} $text
+}
+
+set setup_before [worst_slack max]
+set hold_before [worst_slack min]
+set limits_before [limit_violations]
+set reports $build/reports
+file mkdir $reports
+
+# a clean design is passed on as it is, because a new extraction would
+# drop the router's patches from a database written after it
+if {$setup_before >= 0 && $hold_before >= 0 && $limits_before == 0} {
+  file copy -force $build/09_detail_route.odb $build/10_eco.odb
+  set file [open $reports/eco.txt w]
+  puts $file "eco: nothing to repair by $source (setup $setup_before, hold $hold_before, limit violations $limits_before)"
+  close $file
+  exit
+}
+
+# repair round
+remove_fillers
+repair_routed_timing -rounds 2 -hold_margin 5
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/eco_drc.rpt
+set markers [finish_route]
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement
+write_db $build/10_eco.odb
+
+extract_parasitics -for_timing
+set file [open $reports/eco.txt w]
+puts $file "eco: repaired by $source"
+puts $file "setup [format %.1f $setup_before] -> [format %.1f [worst_slack max]]"
+puts $file "hold [format %.1f $hold_before] -> [format %.1f [worst_slack min]]"
+puts $file "limit violations $limits_before -> [limit_violations]"
+puts $file "router markers $markers"
+close $file

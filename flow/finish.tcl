@@ -1,0 +1,12 @@
+source flow/settings.tcl
+source flow/kit.tcl
+set_thread_count 6
+read_db $build/10_eco.odb
+
+check_placement
+set faults [check_wiring -verbose]
+puts "finish: $faults wiring faults"
+
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog -remove_cells {FILLER* TAPCELL*} $build/final.v

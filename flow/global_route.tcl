@@ -1,0 +1,79 @@
+source flow/settings.tcl
+set_thread_count 6
+
+# both corners
+define_corners ss ff
+foreach lib $slow_libs {
+  read_liberty -corner ss $lib
+  read_liberty -corner ff [string map {_SS_ _FF_} $lib]
+}
+read_db $build/07_cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock M5-M7
+
+# layer adjustments
+# the crowding sits in the accumulator lane channels and at the staging
+# pins, where the memories take M1 to M4 and every pin enters on M4, so the
+# horizontal M4 and M6 keep nearly all their tracks and M2 and M3 keep room
+# for pin access
+set_global_routing_layer_adjustment M2 0.4
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4 0.1
+set_global_routing_layer_adjustment M5 0.15
+set_global_routing_layer_adjustment M6 0.05
+set_global_routing_layer_adjustment M7 0.15
+
+set reports $build/reports
+file mkdir $reports
+file delete $reports/congestion.rpt
+global_route -allow_congestion -congestion_report_file $reports/congestion.rpt
+
+# a few gcell edges over capacity are left to the detailed router, more
+# mean the layout has to change
+set congested 0
+if {[file exists $reports/congestion.rpt]} {
+  set file [open $reports/congestion.rpt]
+  set congested [regexp -all {violation type} [read $file]]
+  close $file
+}
+puts "global route: $congested gcell edges over capacity"
+if {$congested > 20} {
+  error "global route leaves $congested gcell edges over capacity"
+}
+
+# repair on global routes
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_route -end_incremental
+check_placement
+
+# reports
+estimate_parasitics -global_routing
+with_output_to_variable slack_text {
+  puts "gcell edges over capacity: $congested"
+  foreach scene {ss ff} {
+    puts "scene $scene"
+    report_checks -path_delay max -scenes $scene -format slack_only -digits 1
+    report_checks -path_delay min -scenes $scene -format slack_only -digits 1
+  }
+  report_tns -digits 1
+  report_tns -min -digits 1
+  report_design_area
+}
+set file [open $reports/global_route_slack.txt w]
+puts $file $slack_text
+close $file
+report_checks -path_delay max -scenes ss -path_group clk -group_path_count 5 -fields {cap slew fanout} -digits 1 > $reports/global_route_setup_paths.txt
+report_checks -path_delay min -scenes ff -path_group clk -group_path_count 5 -fields {cap slew fanout} -digits 1 > $reports/global_route_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/global_route_electrical.txt
+
+write_db $build/08_global_route.odb
