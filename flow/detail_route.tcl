@@ -21,12 +21,6 @@ file mkdir $reports
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/route_drc.rpt
 set markers [finish_route]
 set faults [check_wiring]
-
-# row fill
-# plain fillers only, since decap cells placed after routing can break
-# the spacing to wires already drawn
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-global_connect
 check_placement
 
 # extraction drops the router's patches, so the database is written first

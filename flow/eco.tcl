@@ -58,10 +58,11 @@ if {$setup_before >= 0 && $hold_before >= 0 && $limits_before == 0} {
 # repair round
 remove_fillers
 repair_routed_timing -rounds 2 -hold_margin 5
+filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/eco_drc.rpt
 set markers [finish_route]
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-global_connect
 check_placement
 write_db $build/10_eco.odb
 

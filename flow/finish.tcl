@@ -9,4 +9,4 @@ puts "finish: $faults wiring faults"
 
 write_db $build/final.odb
 write_def $build/final.def
-write_verilog -remove_cells {FILLER* TAPCELL*} $build/final.v
+write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $build/final.v

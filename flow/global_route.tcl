@@ -56,6 +56,14 @@ detailed_placement
 global_route -end_incremental
 check_placement
 
+# row fill
+# decap and filler cells go in before detailed routing, which then works
+# around their first metal; placed after it they can break the spacing to
+# wires already drawn
+filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+
 # reports
 estimate_parasitics -global_routing
 with_output_to_variable slack_text {

@@ -38,6 +38,6 @@ write_timing_model -library_name ${top}_$corner $views/${top}_$corner.lib
 # corner-free views, from the slow session
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $views/$top.lef
-  write_verilog -remove_cells {FILLER* TAPCELL*} $views/$top.v
+  write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $views/$top.v
   write_sdc $views/$top.sdc
 }
