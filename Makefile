@@ -98,8 +98,10 @@ model:
 
 # continuous integration
 ci:
-	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(BUILD)/signoff/ci
-	$(MAKE) place equiv early check
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+	$(MAKE) place
+	$(MAKE) -j2 equiv early
+	$(MAKE) check
 
 signoff: check
 	signoff run signoff/$(TOP).toml
