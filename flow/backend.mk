@@ -1,5 +1,5 @@
 VIEWS := $(BUILD)/views
-BACKEND_COMMON := flow/settings.tcl constraints/func.sdc
+BACKEND_COMMON := flow/settings.tcl constraints/func.sdc constraints/shift.sdc
 SIGNOFF_PARASITICS ?=
 PYTHON_EXE ?= python3
 
@@ -7,7 +7,7 @@ PYTHON_EXE ?= python3
 
 # clock tree and repair at both corners
 cts: $(BUILD)/07_cts.odb
-$(BUILD)/07_cts.sum: STAGE_INPUTS = $(BUILD)/06_place.odb $(BACKEND_COMMON) flow/checks.tcl flow/cts.tcl
+$(BUILD)/07_cts.sum: STAGE_INPUTS = $(BUILD)/06_place.odb $(BACKEND_COMMON) flow/cts.tcl
 $(BUILD)/07_cts.sum: $(BUILD)/06_place.odb
 $(BUILD)/07_cts.odb: $(BUILD)/07_cts.sum
 	$(call run_stage,cts)

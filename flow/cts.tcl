@@ -1,19 +1,29 @@
 source flow/settings.tcl
-source flow/checks.tcl
 set_thread_count 6
 
-# both corners
-define_corners ss ff
-foreach lib $slow_libs {
-  read_liberty -corner ss $lib
-  read_liberty -corner ff [string map {_SS_ _FF_} $lib]
+# libraries and modes
+# both modes at SS and FF, so that hold repair also sees shift, where one
+# tester clock drives both tree clocks
+set fast_libs [lmap lib $slow_libs {string map {_SS_ _FF_} $lib}]
+foreach lib [lsort -unique [concat $slow_libs $fast_libs]] {
+  read_liberty $lib
 }
 read_db $build/06_place.odb
-read_constraints constraints/func.sdc
+read_sdc -mode func constraints/func.sdc
+read_sdc -mode shift constraints/shift.sdc
+define_scene ss -mode func -liberty $slow_libs
+define_scene ff -mode func -liberty $fast_libs
+define_scene shift_ss -mode shift -liberty $slow_libs
+define_scene shift_ff -mode shift -liberty $fast_libs
+set_mode func
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock M5-M7
+
+# port buffers
+buffer_ports -inputs -outputs
+detailed_placement
 
 # the tree builder would put the memories on a macro tree of their own,
 # balanced far from their registers, so they come off the clock here and
@@ -158,12 +168,12 @@ foreach cell $tap_cells {
 }
 
 # port budgets from the mean clock arrival
-# the strict reader takes the clock arrival helper's own pin queries for
-# patterns once the tree stands, so this second reading is plain. The first
-# one above has already matched every pattern.
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-set_propagated_clock [all_clocks]
+foreach mode {shift func} {
+  read_sdc -mode $mode constraints/$mode.sdc
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
 
 # repair at both corners
 estimate_parasitics -placement
@@ -210,7 +220,7 @@ set file [open $reports/cts_clock.txt w]
 puts $file $clock_text
 close $file
 with_output_to_variable slack_text {
-  foreach scene {ss ff} {
+  foreach scene {ss ff shift_ss shift_ff} {
     puts "scene $scene"
     report_checks -path_delay max -scenes $scene -format slack_only -digits 1
     report_checks -path_delay min -scenes $scene -format slack_only -digits 1

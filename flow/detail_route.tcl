@@ -1,16 +1,25 @@
 source flow/settings.tcl
 set_thread_count 6
 
-# both corners
-define_corners ss ff
-foreach lib $slow_libs {
-  read_liberty -corner ss $lib
-  read_liberty -corner ff [string map {_SS_ _FF_} $lib]
+# libraries and modes
+# both modes at SS and FF, so that hold repair also sees shift, where one
+# tester clock drives both tree clocks
+set fast_libs [lmap lib $slow_libs {string map {_SS_ _FF_} $lib}]
+foreach lib [lsort -unique [concat $slow_libs $fast_libs]] {
+  read_liberty $lib
 }
 read_db $build/08_global_route.odb
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-set_propagated_clock [all_clocks]
+foreach mode {shift func} {
+  read_sdc -mode $mode constraints/$mode.sdc
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
+define_scene ss -mode func -liberty $slow_libs
+define_scene ff -mode func -liberty $fast_libs
+define_scene shift_ss -mode shift -liberty $slow_libs
+define_scene shift_ff -mode shift -liberty $fast_libs
+set_mode func
 source $platform/setRC.tcl
 set_extraction_rules_file $platform/rcx_patterns.rules
 set_dont_use $dont_use
@@ -31,7 +40,7 @@ extract_parasitics -for_timing
 with_output_to_variable route_text {
   puts "router markers: $markers"
   puts "wiring faults: $faults"
-  foreach scene {ss ff} {
+  foreach scene {ss ff shift_ss shift_ff} {
     puts "scene $scene"
     report_checks -path_delay max -scenes $scene -format slack_only -digits 1
     report_checks -path_delay min -scenes $scene -format slack_only -digits 1

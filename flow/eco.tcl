@@ -1,16 +1,25 @@
 source flow/settings.tcl
 set_thread_count 6
 
-# both corners
-define_corners ss ff
-foreach lib $slow_libs {
-  read_liberty -corner ss $lib
-  read_liberty -corner ff [string map {_SS_ _FF_} $lib]
+# libraries and modes
+# both modes at SS and FF, so that hold repair also sees shift, where one
+# tester clock drives both tree clocks
+set fast_libs [lmap lib $slow_libs {string map {_SS_ _FF_} $lib}]
+foreach lib [lsort -unique [concat $slow_libs $fast_libs]] {
+  read_liberty $lib
 }
 read_db $build/09_detail_route.odb
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-set_propagated_clock [all_clocks]
+foreach mode {shift func} {
+  read_sdc -mode $mode constraints/$mode.sdc
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
+define_scene ss -mode func -liberty $slow_libs
+define_scene ff -mode func -liberty $fast_libs
+define_scene shift_ss -mode shift -liberty $slow_libs
+define_scene shift_ff -mode shift -liberty $fast_libs
+set_mode func
 source $platform/setRC.tcl
 set_extraction_rules_file $platform/rcx_patterns.rules
 set_dont_use $dont_use
