@@ -41,8 +41,8 @@ proc snap {value step} {
 }
 
 # staging memories, south-west
-# two banks, each a low and a high macro; the pair of a bank faces one
-# shared pin channel, the west macro mirrored so its pins face east
+# the low and high macro of each bank face one shared pin channel, and the
+# west macro of the pair is mirrored so that its pins face east
 set stage_rams [macros_of fakeram_256x128]
 if {[llength $stage_rams] != 4} {
   error "expected four staging macros, found [llength $stage_rams]"
@@ -56,7 +56,6 @@ foreach {west east} $stage_rams {
   place_macro -macro_name $east -location [list $x $stage_y] -orientation R0 -exact
   set x [expr {$x + $stage_width}]
 }
-set stage_east $x
 
 # accumulator memories, south-east
 # three columns of two banks, pins facing west into the column's lane
@@ -73,7 +72,6 @@ set x [snap [expr {$core_x1 - $acc_width}] 0.432]
 foreach {upper lower} [lreverse $acc_rams] {
   place_macro -macro_name $lower -location [list $x $acc_y] -orientation R0 -exact
   place_macro -macro_name $upper -location [list $x [expr {$acc_y + $acc_height}]] -orientation R0 -exact
-  set acc_west [expr {$x - $acc_lane_channel}]
   set x [expr {$x - $column_pitch}]
 }
 
