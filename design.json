@@ -49,7 +49,8 @@
       "+test=ring",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=both_resets"
+      "+test=both_resets",
+      "+test=cases"
     ]
   },
   "spec": "doc/plan.rst",
