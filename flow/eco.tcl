@@ -58,6 +58,7 @@ file mkdir $reports
 # drop the router's patches from a database written after it
 if {$setup_before >= 0 && $hold_before >= 0 && $limits_before == 0} {
   file copy -force $build/09_detail_route.odb $build/10_eco.odb
+  file mtime $build/10_eco.odb [clock seconds]
   set file [open $reports/eco.txt w]
   puts $file "eco: nothing to repair by $source (setup $setup_before, hold $hold_before, limit violations $limits_before)"
   close $file
