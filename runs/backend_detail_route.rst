@@ -12,6 +12,7 @@ The upper macro's ``rd_out[0]`` pin lies 48 nm above its bottom edge, so the wir
 The fourth marker is a V4 cut spacing beside the pins of column 1, and the fifth is not in the report.
 Routing with the vias kept inside the M4 pins gave the same five.
 A gap of a row or two between the macros of a column should clear them, which is a floorplan change.
+On the later layout with both modes timed (see the shift mode record), the router leaves only those three markers and ``check_wiring`` finds no fault, and sign-off's routing check reports the same three.
 
 Fill was first placed after routing with the two plain filler cells, to keep decap metal off the finished wires.
 That came to 1,022,269 filler instances and a 230 MB DEF.
