@@ -70,9 +70,9 @@ set acc_y [snap [expr {$core_y0 + $acc_port_row}] 2.16]
 set column_pitch [snap [expr {$acc_width + $acc_lane_channel}] 0.432]
 set x [snap [expr {$core_x1 - $acc_width}] 0.432]
 
-# the upper bank's lowest pin sits 48 nm above its edge, so abutted banks
-# leave that pin's wire too close to the lower macro, so the banks stand
-# one macro placement step (2.16 um) apart
+# the upper bank's lowest pin sits 48 nm above its edge, too close for a
+# wire beside an abutted lower bank, so the banks stand one placement step
+# (2.16 um) apart
 set acc_stack_gap 2.16
 foreach {upper lower} [lreverse $acc_rams] {
   place_macro -macro_name $lower -location [list $x $acc_y] -orientation R0 -exact
