@@ -7,6 +7,7 @@ export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export TMPDIR ?= /tmp
 
 include tools/tools.mk
+include scripts/own/own.mk
 
 RTL := $(shell scripts/design_field files)
 FLOW_COMMON := flow/settings.tcl flow/kit.tcl flow/checks.tcl constraints/func.sdc
@@ -103,7 +104,7 @@ ci:
 	$(MAKE) -j2 equiv early
 	$(MAKE) check
 
-signoff: check
+signoff: check own-checks
 	signoff run signoff/$(TOP).toml
 
 # later stages

@@ -1,0 +1,36 @@
+OWN_WORK := $(BUILD)/own_checks
+OWN := PYTHONDONTWRITEBYTECODE=1 python3 scripts/own
+
+.PHONY: own-checks own-scan-shift own-scan-chains own-x-after-reset own-vt-share own-utilization \
+        own-clock-arrival own-host-bus own-clock-slew
+
+own-checks: own-scan-chains own-scan-shift own-host-bus own-vt-share own-utilization own-x-after-reset \
+            own-clock-arrival own-clock-slew
+
+# scan
+own-scan-shift:
+	$(OWN)/scan_shift.py $(OWN_WORK)/scan_shift $(BUILD)/final.v -- $(SIMULATE)
+
+own-scan-chains:
+	$(OWN)/scan_chains.py $(BUILD)/final.v --stitch $(BUILD)/scan_chains.txt
+
+# netlist and layout
+own-host-bus:
+	$(OWN)/host_bus.py $(BUILD)/final.v
+
+own-vt-share:
+	$(OWN)/vt_share.py $(BUILD)/final.v
+
+own-utilization:
+	$(OWN)/utilization.py $(BUILD)/final.def
+
+# four-state reset
+own-x-after-reset:
+	$(OWN)/x_after_reset.py $(OWN_WORK)/x_after_reset $(BUILD)/synth.v --rtl $(RTL) -- $(SIMULATE)
+
+# clocks on the final layout
+own-clock-arrival:
+	$(OWN)/timing_checks.py arrival $(OWN_WORK)/timing --layout $(BUILD)/final.def --netlist $(BUILD)/final.v
+
+own-clock-slew:
+	$(OWN)/timing_checks.py slew $(OWN_WORK)/timing --layout $(BUILD)/final.def --netlist $(BUILD)/final.v
