@@ -1,0 +1,141 @@
+Own sign-off checks
+===================
+
+The project's own checks cover what the sign-off command does not measure on ``riobamba_ece``: the scan chains in simulation, the host bus structure, the SLVT share, the planned utilization, unknown control outputs after reset, the clock arrival at port registers and memories, and clock-path slew limits.
+They run as ``make own-checks`` (one target each, listed below), and ``make signoff`` runs them ahead of the sign-off command.
+Scripts are in ``scripts/own/``, and their work files go to ``build/riobamba_ece/own_checks/``.
+
+The figures below were taken on the final layout written by the finish stage (``final.def``, sha256 ``9942455886ca...``, and ``final.v``, ``c4abaad09ffa...``) and on the synthesized netlist ``synth.v`` (``26a0e7193497...``).
+All eight passed in one ``make own-checks`` of 3 min 22 s, with the extraction of an earlier run reused, and the extraction adds about 80 s.
+No sign-off extraction existed for that layout, so both timing checks read parasitics extracted with the kit's rules (``rcx_patterns.rules``), which the checks print as an estimate.
+
+Results on the current layout
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 34 12 12
+
+   * - target
+     - reads
+     - figure
+     - limit
+     - result
+   * - ``own-scan-chains``
+     - ``final.v``, ``scan_chains.txt``
+     - 10 chains of 2645 to 2646 flops (+0.04%), 26,458 scan flops all on chains, 12 plain flops, 2 lockup latches on chain 5, order equal to the stitch listing
+     - 10 chains, 5%
+     - pass
+   * - ``own-scan-shift``
+     - ``final.v``, kit cell models
+     - 3,146 shift cycles at ``scan_en`` high, 5,002 output bits compared, 0 mismatches (chains 0 and 5 invert)
+     - 0 mismatches
+     - pass
+   * - ``own-host-bus``
+     - ``final.v``
+     - 600 of 600 ``hbo_`` bits two registers from their own ``hbi_`` bit, buffers and inverters only, non-inverting, both stages on ``clk``, data behind one clock gate a stage and ``hbo_valid`` ungated
+     - every bit
+     - pass
+   * - ``own-vt-share``
+     - ``final.v``
+     - 137,105 standard cells, all LVT, SLVT 0.0%
+     - 25%
+     - pass
+   * - ``own-utilization``
+     - ``final.def``
+     - 53.7% (20,387 um2 of cells and 14,955 um2 of macros over a 362.88 x 181.44 um core), taps not counted
+     - 70%
+     - pass
+   * - ``own-x-after-reset``
+     - RTL, ``synth.v``
+     - 29 control outputs known in all 400 cycles after reset, RTL and netlist
+     - none unknown
+     - pass
+   * - ``own-clock-arrival``
+     - ``final.v``, parasitics, ``func.sdc``
+     - port-register skew at SS 26.3 ps (``clk``) and 3.7 ps (``clk_ring``), at FF 26.6 and 4.5 ps; every memory clock 56 to 81 ps (SS) and 28 to 44 ps (FF) ahead of its earliest feeding register
+     - 50 ps, 250 ps
+     - pass
+   * - ``own-clock-slew``
+     - ``constraints/*.sdc``
+     - neither constraint file sets ``set_max_transition -clock_path``
+     - none set
+     - pass on that reading
+
+Utilization is above the 46% of the plan, which states no tolerance, so it is reported and held only to 70%.
+Port-register skew is the spread (latest minus earliest) of the mean of early and late rising arrival over the first register behind every functional input and the last one ahead of every functional output, for each clock.
+Its limit is the larger of 5% of the period and 30 ps, which is the kit's rule for arrival about the mean applied to the whole spread.
+The insertion delay of ``clk`` at those registers runs from 270 to 297 ps at SS and from 157 to 184 ps at FF.
+
+.. code-block:: text
+
+   port registers SS clk: 2539, insertion 270.2 to 296.5 ps, mean 283.7, skew 26.3 ps (limit 50.0) pass
+   port registers FF clk: 2539, insertion 157.2 to 183.7 ps, mean 171.2, skew 26.6 ps (limit 50.0) pass
+   memory SS g_column[2].u_column.g_bank[0].u_acc_ram.u_macro: clock 223.4 ps, 564 feeding registers 279.7 to 294.4 ps, mean 291.3, 56.3 ps ahead of the earliest pass
+   memory FF g_column[2].u_column.g_bank[0].u_acc_ram.u_macro: clock 136.7 ps, 564 feeding registers 164.2 to 178.9 ps, mean 175.8, 27.5 ps ahead of the earliest pass
+
+The accumulator macros of column 2 have the least margin, 27.5 ps at FF against the 50 ps that the clock tree aims for at the mean of their registers.
+
+Bad inputs
+----------
+
+Each check was run once on a copy of its input with one fault in it, and each exited with 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - target
+     - fault
+     - report
+   * - ``own-scan-chains``
+     - the first 200 flops of chain 9 bypassed (``SI`` of its 201st flop joined to the chain's input net)
+     - ``longest over shortest +8.18%``, 200 scan flops on no chain, chain 9 differs from the stitch listing
+   * - ``own-scan-shift``
+     - ``SE`` of ``u_stage_buffer.landed[502]``, flop 1000 of chain 3, tied low
+     - ``compared 5002 bits ... 500 mismatches``, all on chain 3
+   * - ``own-host-bus``
+     - ``D`` nets of the stage 2 registers of ``hbo_data[5]`` and ``hbo_data[6]`` exchanged
+     - ``hbo_data[5]: comes from hbi_data[6], not hbi_data[5]``, and the same for bit 6
+   * - ``own-vt-share``
+     - every ``INVx1``, ``AO32x1`` and ``BUFx4`` turned to SLVT
+     - ``SLVT share 38.6% of 137105 standard cells (limit 25%)``
+   * - ``own-utilization``
+     - rows above y = 110 um removed from the DEF; a missing DEF in a second run
+     - ``utilization 92.0%``; ``cannot read the layout``
+   * - ``own-x-after-reset``
+     - ``D`` of the ``m0_arvalid`` register in ``synth.v`` fed from its own ``QN``, so it has no reset
+     - the RTL passes, and the netlist shows 13 control outputs unknown, ``m0_arvalid`` in all 400 cycles
+   * - ``own-clock-arrival``
+     - ``func.sdc`` with 150 ps assigned to the last tap buffer of ``u_stage_buffer.g_bank[0].g_half[0]`` and 120 ps to ``clkbuf_leaf_15_clk``
+     - port-register skew 91.1 ps at SS and 111.9 ps at FF, and that memory clock 32.1 ps (SS) and 88.2 ps (FF) after its earliest register
+   * - ``own-clock-slew``
+     - ``func.sdc`` with ``set_max_transition 20 -clock_path [get_clocks clk]``
+     - 26,573 clock-tree pins, with 52,962 rising or falling edges over the limit at SS (worst 87.4 ps at ``clkbuf_leaf_5_clk/A``), 52,562 at TT and 42,544 at FF, while the shift mode sets no limit and passes
+
+The bad runs were made by calling the scripts in ``scripts/own/`` on the copies, with the arguments that the make targets pass, for example:
+
+.. code-block:: text
+
+   scripts/own/timing_checks.py slew WORK --constraints COPY_OF_CONSTRAINTS
+   scripts/own/timing_checks.py arrival WORK --sdc COPY_OF_FUNC_SDC
+   scripts/own/scan_shift.py WORK COPY_OF_FINAL_V -- SIMULATOR
+
+Notes
+-----
+
+The clock-slew check found no limit to measure, so it passes on reading the constraints alone, and only its bad run timed the clock tree.
+That run shows clock-tree slews up to 87 ps at SS and 77 ps at TT on the inputs of leaf buffers, which a clock-path limit of 60 ps would not pass.
+The check looks for the limit in the text of ``constraints/*.sdc``, so a limit set in a file that those source would be missed.
+
+Both simulations use the kit's combinational models with their names turned to the low-Vt cells, and registers of their own (``scripts/own/sequential_cells.v``).
+The kit's register models race against the clock tree in a zero-delay run, and they were not used.
+The shift bench checks each chain at its traced length and polarity, so a chain that is only reordered passes it.
+The order is held to the stitch listing by ``own-scan-chains`` instead.
+Verilator builds of the same bench took 5 to 14 minutes on the shared machine, and the last binary printed nothing, which was not followed up. The shift run is therefore made in the simulator, where it takes about 10 s.
+
+The reset run holds every input at a known value with ``hbi_valid`` high, because the host bus has no reset and its outputs hold their last values.
+Its port list is the netlist's, and the control outputs are those whose names end in valid, ready, last, id, len, size, burst or strb.
+
+The timing checks take sign-off's extraction only when it is newer than ``final.def``, because ``make signoff`` runs them before the sign-off command refreshes it.
+The memory clock check compares each memory with every register in the fan-in of its inputs, 562 to 564 registers each, including those behind logic.
