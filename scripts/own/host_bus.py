@@ -130,7 +130,7 @@ def main():
     gating = Counter()
     for output in outputs:
         try:
-            registers, gates = check_bit(graph, output)
+            _, gates = check_bit(graph, output)
             gating[tuple(gates)] += 1
         except BusError as error:
             failures.append(f"{output}: {error}")

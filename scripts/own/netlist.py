@@ -1,4 +1,3 @@
-import glob
 import os
 import re
 
@@ -223,7 +222,3 @@ class Graph:
 
     def net(self, name, pin):
         return self.netlist.pins[name].get(pin)
-
-
-def platform_files(pattern):
-    return sorted(glob.glob(os.path.join(PLATFORM, pattern)))
