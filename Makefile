@@ -104,8 +104,11 @@ ci:
 	$(MAKE) -j2 equiv early
 	$(MAKE) check
 
-signoff: check own-checks
-	signoff run signoff/$(TOP).toml
+# whole sign-off: layout to GDS and views, the sign-off command, then the own checks,
+# which read its extracted parasitics
+signoff:
+	$(MAKE) final gds views check
+	status=0; signoff run signoff/$(TOP).toml || status=$$?; $(MAKE) own-checks || status=1; exit $$status
 
 # later stages
 include flow/backend.mk
