@@ -3,7 +3,7 @@ Riobamba-ECE design review
 
 The plan was reviewed against the requirements before design work began, by working concrete cases through it and recomputing its budgets.
 Each row gives a case that failed, its severity, the fix now in the plan or the reason for none, and the test or run that covers it.
-A cover marked planned is not yet a named run of the testbench.
+Bench runs are entries of the testbench's run list. Each named run passes on the RTL in the run recorded in the README.
 
 .. list-table::
    :header-rows: 1
@@ -23,17 +23,17 @@ A cover marked planned is not yet a named run of the testbench.
      - The fabric returns beat j of each of 32 bursts in turn. The landing writes then fall into one staging bank, ``m0_rready`` falls, and the rate drops to 667.
      - serious
      - The fabric must not interleave bursts, which may still complete in any order. The four-entry landing buffer is written in any order.
-     - planned (bursts out of order at full rate, and interleaved beats with data checked and the rate printed)
+     - bench run ``+test=reorder`` (out of order at 982, interleaved at 943 with data checked; the rate is stated, not targeted)
    * - 3
      - A ring write during the core copy is lost, a copy taken halfway through the coefficient writes mixes two sets, ``rst_ring_n`` during the capture clears registers under it, and a descriptor right after both resets runs with reset coefficients.
      - serious
      - Ring writes land in the working registers. APPLY loads a shadow whose valid flag ``rst_ring_n`` clears. The core copies it when idle through a four-phase handshake, discards a torn round, and holds ``desc_ready`` low until a valid copy has landed.
-     - planned (ring writes during a copy, ``rst_ring_n`` in each cycle of the handshake, a descriptor in the first cycle after each reset)
+     - bench runs ``+test=ring``, ``+test=ring_reset`` and ``+test=both_resets``
    * - 4
      - ``rst_n`` falls with reads outstanding and a write burst partly sent. After release a reused read ID takes stale beats, new W beats complete the old burst, a stale B response retires a segment early, and ``awvalid`` is withdrawn before its handshake.
      - serious
      - The AXI4 port logic is reset only when both resets are asserted. Under ``rst_n`` alone it keeps its valids, completes started W bursts with zero strobes, accepts and drops owed R beats and B responses, and starts nothing, while ``desc_ready`` stays low.
-     - planned (core reset in mid-traffic on all channels of both managers, with the AXI4 protocol assertions of the testbench)
+     - bench run ``+test=core_reset``, with the AXI4 protocol assertions of every run
    * - 5
      - 4 KiB extents per member close 16 segments during the extent of the last member, and their 384 parity words leave only in later first touches, which gives 810.
      - serious
@@ -43,22 +43,22 @@ A cover marked planned is not yet a named run of the testbench.
      - A beat stalls at E2 behind a write to its bank after the staging read of the next beat has been issued. That read data is driven for one cycle only and is lost.
      - moderate
      - The stall is decided at E0 from the destination word, and the staging read is withheld.
-     - Murphi pipeline model, and planned (back-to-back extents whose boundary words share a bank)
+     - Murphi pipeline model, bench run ``+test=cases`` (model cases P1 and P2)
    * - 7
      - With k = 3, a repeated descriptor for member 1 or one for member 5 brings a segment to 768 bytes before member 2 arrives, and the segment closes without error. Member 5 also selects a coefficient beyond k, and an extent past the window hangs the engine.
      - moderate
      - Bytes are counted per member, and more than 256 is an overflow. A member of k or more, a zero length and an extent over 16 segments are rejected. Descriptors come in the order of their first segment.
-     - retirement model, and planned (error run with each bad descriptor)
+     - retirement model, bench run ``+test=errors``
    * - 8
      - The bursts of all members of a row share one ``awid``. An interconnect that orders B responses per ID holds each target behind the one before, and with 100 cycles of B latency the rate falls to about 80.
      - moderate
      - ``awid`` names the destination member, and a FIFO of segment slots per ID attributes each response.
-     - planned (memory model with a different B latency per member)
+     - the testbench's memory model, which gives every ``awid`` its own B latency in every run
    * - 9
      - The only ASAP7 flip-flop with a reset (DFFASRHQNx1) has no scan version, and SDFHx1 has no reset pin. About 2,700 asynchronously reset flip-flops would each need a multiplexer, and the scan swap cannot convert them.
      - moderate
      - Only ``reset_sync`` asserts asynchronously, and all other registers have a synchronous reset.
-     - planned (scan shift simulation through all chains, and the reset runs)
+     - the scan shift simulation of the final netlist (``make own-scan-shift``), and the reset runs
    * - 10
      - The macro rule put each side other than the pin side at the core edge or against another macro. Eight of the ten macros broke it as drawn, and the stacks on the south edge left no row for the ``m1_`` registers.
      - moderate
@@ -73,7 +73,7 @@ A cover marked planned is not yet a named run of the testbench.
      - A member base ending in 0xF80 gives a write burst from 0xF80 to 0x107F, across a 4 KiB boundary.
      - minor
      - Member base addresses are aligned to 256 bytes.
-     - planned (AXI4 assertion in the testbench that no burst crosses 4 KiB)
+     - the testbench's AXI4 assertions on both managers, in every run
    * - 13
      - A flush word at the end of each aligned 256-byte extent takes nine cycles for eight beats, which gives 889.
      - minor
@@ -83,29 +83,44 @@ A cover marked planned is not yet a named run of the testbench.
      - At k = 2 a segment has 16 source beats and 24 parity beats on ``m1_``, which limits the rate to about 667.
      - note
      - None, because the target covers 8+3 copies only. The plan states the rate.
-     - planned (k = 2 run printing its rate)
+     - bench run ``+test=k2`` (690 per 1,000 cycles)
    * - 15
      - An APPLY arrives while a segment is partly described. If ``desc_ready`` fell at once the segment would never close and the engine would hang, and a copy taken before it closed would mix two coefficient sets in its parity.
      - serious
      - While an apply is pending, ``desc_ready`` stays high until each touched segment is fully described (by the described-byte count) and then falls. The copy is taken when the engine is idle.
-     - planned (APPLY during traffic with a partly described segment)
+     - bench run ``+test=ring``
    * - 16
      - The asynchronous assertion of a reset pin reaches registers with a synchronous reset at any time, so at one edge some of them take the reset and others do not.
      - moderate
      - ``reset_sync`` follows its two asynchronously set flip-flops with two flip-flops without reset, so both edges of the domain reset are synchronous. The minimum reset lengths include them.
-     - planned (resets at their minimum length, alone and together, from a random start state, and the clock-domain crossing check in sign-off)
+     - bench runs ``+test=core_reset``, ``+test=ring_reset`` and ``+test=both_resets`` at the minimum lengths; the random start state comes from the sign-off gate simulations
    * - 17
      - A rejected descriptor or a member overflow leaves its segment unable to close, and the window and all later segments of the zone stall.
      - serious
      - The engine halts. Issued reads finish, closing segments retire, and once quiescent the open segments are discarded with records. Queued and new descriptors are dropped, and the next APPLY restarts the engine.
-     - retirement model, and planned (error run with each bad descriptor followed by APPLY and new traffic)
+     - retirement model, bench runs ``+test=errors`` and ``+test=cases`` (model case R5)
    * - 18
      - After a core reset, or for a new zone, nothing sets the first segment of the window, so the first descriptor is judged against a stale window and may be rejected or held for good.
      - serious
      - The first descriptor accepted after a core reset or a completed copy arms the window.
-     - planned (a descriptor in the first cycle after each reset, and a new zone after an APPLY)
+     - bench runs ``+test=ring``, ``+test=errors`` and ``+test=both_resets``
    * - 19
      - An extent held whole until all its segments are inside the window lets a set of 4 KiB extents start only once the window has emptied, so the pipeline drains every 16 segments.
      - moderate
      - Each one-segment piece is held on its own until its segment is inside the window. The coarse figure is expected near 1,000.
      - bench run ``+test=coarse``
+   * - 20
+     - A piece of an overlapping extent is still in flight when every member's count reaches 256, so the segment closes and its late bytes reach a closed segment (found by the retirement model).
+     - moderate
+     - A segment closes only when every issued piece has been accumulated. A piece that reaches a closed segment counts as an overflow.
+     - retirement model, bench run ``+test=cases`` (model cases R1 and R2)
+   * - 21
+     - A piece whose segment has retired is held until its segment is inside the window, which never happens, so the engine never goes idle and no APPLY completes (found by the retirement model).
+     - moderate
+     - Such a piece is dropped without a read or write, and the engine halts as for an overflow.
+     - retirement model, bench run ``+test=cases`` (model case R3)
+   * - 22
+     - A rejected descriptor arriving while the engine is quiet with a segment open let the discarded record leave ahead of the rejected one (found by the bench).
+     - minor
+     - The discard waits while a rejected record is arriving.
+     - bench runs ``+test=errors`` and ``+test=cases`` (model case R5)
