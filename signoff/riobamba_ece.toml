@@ -58,6 +58,15 @@ stage = "layout"
 reason = "the flops are swapped for scan flops after the floorplan and stitched into ten chains after global placement"
 
 # ring to core
+# the shadow's valid flag is a level of its own, so it is named ahead of the
+# shadow data, which it would otherwise match
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.shadow_valid"]
+to = ["u_config_sync.u_shadow_valid_sync.*"]
+modes = ["func"]
+reason = "the shadow's valid flag reaches the core through a two-flop synchronizer"
+
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.shadow*"]
@@ -91,3 +100,18 @@ scheme = "other"
 from = ["rst_n", "rst_ring_n"]
 modes = ["shift"]
 reason = "the resets are held inactive by the tester while the chains shift"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock's flops to the other's"
+
+[[allow]]
+what = "constant_output"
+names = ["m0_arsize", "m0_arburst", "m0_awsize", "m0_awburst", "m1_awsize", "m1_awburst", "m1_awlen"]
+reason = "every burst is INCR of 32-byte beats, and every parity burst has eight beats"
+
+[[allow]]
+what = "unread_input"
+names = ["desc_data[112]", "desc_data[113]", "desc_data[114]", "desc_data[115]", "desc_data[116]", "desc_data[117]", "desc_data[118]", "desc_data[119]", "desc_data[120]", "desc_data[121]", "desc_data[122]", "desc_data[123]", "desc_data[124]", "desc_data[125]", "desc_data[126]", "desc_data[127]", "desc_data[60]", "desc_data[61]", "desc_data[62]", "desc_data[63]", "m1_bid[2]", "m1_bid[3]"]
+reason = "reserved descriptor fields, and the upper bits of the parity write IDs, which are 8 to 10 and told apart by their low bits"
