@@ -1,5 +1,7 @@
 include = "signoff/riobamba_ece.limits.toml"
 design = "design.json"
+# about 140,000 instances with fill, so every tool gets four times its usual time
+patience = 4
 
 [files]
 synth = "build/riobamba_ece/synth.v"
