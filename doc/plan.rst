@@ -447,8 +447,9 @@ The core is a rectangle twice as wide as it is tall, at 46% utilization, counted
 The first estimate is 14,954.5 um² of macros and about 8,500 um² of cells (58,000 cells with a 16-word drain buffer and scan flip-flops).
 This gives 50,988 um², a core of about 320 x 160 um.
 The 24-word drain buffer adds 2,048 scan flip-flops (about 750 um² of SDFHx1), which raises the estimate to 52,611 um², about 324 x 162 um.
-The outline is recomputed from each synthesis until it is fixed (see RTL freeze).
-Macros take 29% of a 320 x 160 um core, and the low cell density leaves room for the wiring that dominates the center.
+The first synthesis of the complete RTL gave 30,510 um² (107,091 cells with the memories), about twice the cell estimate (see RTL freeze).
+At 46% that needs 66,326 um², so the core is 362.88 x 181.44 um (65,841 um², 46.3% at synthesis), the nearest 2:1 outline on the placement grid.
+Macros take 23% of it, and the low cell density leaves room for the wiring that dominates the center.
 
 Regions
 ~~~~~~~
@@ -473,9 +474,10 @@ Regions
 Macro placement
 ~~~~~~~~~~~~~~~
 
-The positions below are for the first-estimate core of 320 x 160 um, in core coordinates, and move with the outline.
+The positions below are those of the fixed core of 362.88 x 181.44 um, in core coordinates.
 Macros keep R0 or their mirror about the vertical axis (MY).
-The staging macros and the lower accumulator macros have their origins on a 0.432 um step in x and 2.16 um in y, which puts their M4 pins on track and their lower edges on the row grid, and the upper accumulator macros abut the lower ones.
+The staging macros and the lower accumulator macros have their origins on a 0.432 um step in x and 2.16 um in y, which puts their M4 pins on track and their lower edges on the row grid.
+The upper accumulator macros stand 2.16 um above the lower ones, because the upper macro's lowest pin lies 48 nm above its edge and an abutted pair left a spacing fault there.
 The pin side of each macro faces its channel, and its other sides are at the core edge, abutted to another macro, or behind a halo of about 1 um.
 The north faces have a halo of about 2 um to keep the cells of the middle band off the macro edge.
 The port rows include the halo below the macros.
@@ -506,11 +508,11 @@ The port rows include the halo below the macros.
      - pins west into channel B (about 13 um), east side behind the halo
    * - accumulator p, lower
      - R0
-     - 185.3 + 51.0p, 8.6
-     - pins west into the lane channel of column p (about 18 um), top abutted to the upper macro
+     - 227.7 + 51.0p, 8.6
+     - pins west into the lane channel of column p (about 18 um), 2.16 um below the upper macro
    * - accumulator p, upper
      - R0
-     - 185.3 + 51.0p, 55.4
+     - 227.7 + 51.0p, 57.6
      - pins west into the same channel
 
 Column 2 ends at the east edge.
@@ -591,6 +593,27 @@ No chain ends on the first stage of a synchronizer.
 RTL freeze
 ----------
 
-The RTL is not frozen yet.
-At freeze, the outline is recomputed from the cell area of the frozen netlist plus the macro area at 46% utilization, kept at 2:1, and fixed.
-It then joins the sign-off limits, and the macro positions above are scaled to it.
+The RTL is frozen at commit 816dfbf ("Hold a discard while a rejected record is arriving"), the last change to rtl/
+After freeze, an RTL change needs a reason from a report, a review or a failing test, named in its commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 56
+
+   * - item
+     - value
+     - reason
+   * - cells at synthesis
+     - 107,091 (26,470 registers), 30,510 um² with the memories
+     - the frozen netlist, LVT at SS. About twice the 50,000-cell estimate: each of the 26,470 registers maps to a flip-flop, an inverter on its QN output and an enable multiplexer, and the 24-word drain buffer, the 32-entry piece FIFO, the W FIFO and the host bus stages hold about 14,700 of them
+   * - core
+     - 362.88 x 181.44 um
+     - 30,510 um² at 46% needs 66,326 um². The nearest 2:1 outline whose width is a multiple of the 0.432 um macro step and whose height is a multiple of the 2.16 um step gives 46.3%
+   * - die
+     - 371.52 x 190.08 um
+     - a margin of 4.32 um on each side for the pins
+   * - macros
+     - 14,954.5 um²
+     - four staging and six accumulator macros
+
+The lane count stays at 32, because 16 lanes halve the throughput. The estimate is corrected here and was not met by cutting function.
