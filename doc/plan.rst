@@ -593,7 +593,7 @@ No chain ends on the first stage of a synchronizer.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 816dfbf ("Hold a discard while a rejected record is arriving"), the last change to rtl/
+The RTL is frozen at commit 816dfbf ("Hold a discard while a rejected record is arriving"), the last change to the RTL.
 After freeze, an RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
 .. list-table::
