@@ -3,7 +3,7 @@ BACKEND_COMMON := flow/settings.tcl constraints/func.sdc constraints/shift.sdc
 SIGNOFF_PARASITICS ?=
 PYTHON_EXE ?= python3
 
-.PHONY: eco
+.PHONY: eco picture-final
 
 # clock tree and repair at both corners
 cts: $(BUILD)/07_cts.odb
@@ -69,3 +69,9 @@ $(VIEWS)/$(TOP)_%.lib: $(BUILD)/views_%.sum
 	VIEW_CORNER=$* $(PLACE_AND_ROUTE) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 || { tail -40 $(LOGS)/views_$*.log; exit 1; }
 $(VIEWS)/$(TOP)_%.spef: $(VIEWS)/$(TOP)_%.lib ;
 $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).sdc: $(VIEWS)/$(TOP)_ss.lib ;
+
+# routed layout picture for the README
+picture-final: $(BUILD)/final.png
+$(BUILD)/final.png: $(BUILD)/final.def flow/picture_final.tcl
+	QT_QPA_PLATFORM=offscreen openroad -exit flow/picture_final.tcl > $(LOGS)/picture_final.log 2>&1 || { tail -20 $(LOGS)/picture_final.log; exit 1; }
+	convert $(BUILD)/final_full.png -resize 900x $@
