@@ -62,6 +62,15 @@ Slacks are setup at SS 0.63 V 100 C, with estimated parasitics and ideal clocks 
      -
      -
      -
+   * - first CI run from a clean clone (``ci_first.rst``)
+     - placement
+     - 107,138
+     - +104.4
+     - 0
+     -
+     - 0.099
+     -
+     - 33,686 um2, 51.3%
    * - floorplan check on a mirrored memory (``check_floorplan_fault.rst``)
      - placement
      -
