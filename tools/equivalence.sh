@@ -86,7 +86,12 @@ JOB
 
 failed=0
 for step in rtl layout; do
-  (cd "$work/$step" && eqcheck --config job.yaml > run.log 2>&1; echo $? > status) &
+  (
+    cd "$work/$step"
+    status=0
+    eqcheck --config job.yaml > run.log 2>&1 || status=$?
+    echo $status > status
+  ) &
 done
 wait
 for step in rtl layout; do
