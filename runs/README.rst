@@ -71,6 +71,15 @@ Slacks are setup at SS 0.63 V 100 C, with estimated parasitics and ideal clocks 
      - 0.099
      -
      - 33,686 um2, 51.3%
+   * - third CI run at the frozen RTL (``ci_first.rst``)
+     - placement
+     - 107,091
+     - +81.3
+     - 0
+     -
+     -
+     -
+     - 33,729 um2, 51.2%
    * - floorplan check on a mirrored memory (``check_floorplan_fault.rst``)
      - placement
      -
