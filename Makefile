@@ -105,10 +105,11 @@ ci:
 	$(MAKE) check
 
 # whole sign-off: layout to GDS and views, the sign-off command, then the own checks,
-# which read its extracted parasitics
+# which read its extracted parasitics; SIGNOFF_FLAGS=--record renews runs/signoff.csv
+SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) final gds views check
-	status=0; signoff run signoff/$(TOP).toml || status=$$?; $(MAKE) own-checks || status=1; exit $$status
+	status=0; signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=$$?; $(MAKE) own-checks || status=1; exit $$status
 
 # later stages
 include flow/backend.mk
