@@ -90,4 +90,32 @@ Slacks are setup at SS 0.63 V 100 C, with estimated parasitics and ideal clocks 
      -
      -
 
-Overflow is the global placer's density overflow. Global routing, the clock tree and detailed routing have not been run.
+   * - routed, first back end (``backend_detail_route.rst``)
+     - detailed route
+     - 137,105
+     - +35.5
+     - 0
+     - +6.8 (FF)
+     - 0
+     - 3 router markers
+     - 54%
+   * - whole sign-off, clean checkout of c8e2121 (``signoff_full.rst``)
+     - sign-off
+     - 138,552
+     - +58.0
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 54.2%, IR drop 5.99%
+   * - denser grid, M8 and M9 at 10.8 um (``signoff_full.rst``)
+     - detailed route
+     -
+     - +49.6 (flow's own extraction)
+     - 0
+     -
+     - 1 gcell edge at global route
+     - 0 router markers
+     -
+
+Overflow is the global placer's density overflow up to placement, and global-route gcell edges over capacity after it.
