@@ -560,7 +560,9 @@ Power grid
 
 The grid has M1 and M2 rails along the rows, narrow M5, M6 and M7 straps, and an M8 and M9 mesh whose straps are the supply pins of the block.
 Each macro joins the grid through M5 straps over its M4 supply stripes.
-The M5 to M7 straps are kept sparse, because signals need those layers to cross the macros.
+The M5 and M6 straps are 0.12 and 0.288 um wide at a pitch of 10.8 um, and the M7 straps 0.544 um at 10.8 um, so the three layers keep most of their tracks for the signals that cross the macros.
+The M8 and M9 straps are 1.6 um wide at a pitch of 10.8 um, and the first M8 pair lies in the port band under the staging memories.
+The core draws about 1.5 W/mm² at SS, and a mesh at 43.2 um with M7 at 21.6 um dropped 6%, so the mesh was made four times denser (runs, first whole sign-off).
 
 Static IR drop must stay within 2.5% per rail at SS, which is 15.75 mV at 0.63 V.
 The check counts 2.5 mW for each staging macro and 2.0 mW for each accumulator macro, 22 mW in all (34.9 mA per rail), with the cells' power taken from the activity of the sustained aligned run.

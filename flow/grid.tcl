@@ -16,7 +16,9 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width [lindex $strap_m5 0] -pitch [lindex $strap_m5 1] -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width [lindex $strap_m6 0] -pitch [lindex $strap_m6 1] -offset 2.7
 add_pdn_stripe -grid core -layer M7 -width [lindex $strap_m7 0] -pitch [lindex $strap_m7 1] -offset 5.4
-add_pdn_stripe -grid core -layer M8 -width [lindex $mesh_m8 0] -pitch [lindex $mesh_m8 1] -offset 10.8
+# the first M8 pair falls in the port band under the staging memories,
+# where the drop was worst with the mesh starting above it
+add_pdn_stripe -grid core -layer M8 -width [lindex $mesh_m8 0] -pitch [lindex $mesh_m8 1] -offset 2.7
 add_pdn_stripe -grid core -layer M9 -width [lindex $mesh_m9 0] -pitch [lindex $mesh_m9 1] -offset 10.8
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

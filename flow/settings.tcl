@@ -43,9 +43,9 @@ set tap_distance 25
 set rail_width 0.018
 set strap_m5 {0.12 10.8}
 set strap_m6 {0.288 10.8}
-set strap_m7 {0.544 21.6}
-set mesh_m8 {1.6 43.2}
-set mesh_m9 {1.6 43.2}
+set strap_m7 {0.544 10.8}
+set mesh_m8 {1.6 10.8}
+set mesh_m9 {1.6 10.8}
 
 # placement
 set signal_layers M2-M7
