@@ -54,7 +54,9 @@ The average drop was already 12.4 mV (2%), so the whole upper grid was too spars
 Estimating each level, a VDD strap of M7 at 21.6 um carried about 2.2 mA along 43 um between M8 straps, about 9 mV, and the M8 straps about as much again. The M1 and M2 rails and their vias to M5 came to under 1 mV.
 
 The first fix halved the M7 strap pitch to 10.8 um and the M8 and M9 mesh pitch to 21.6 um. Its ``--only power,ir`` run gave VDD 2.74% (17.2 mV) at the same power, worst again under the staging memories at (62.6, 5.7).
-The second halved the M8 and M9 pitch again to 10.8 um and moved the first M8 strap down into the port band under the staging memories. Its figures are in ``signoff_grid.rst``.
+The second halved the M8 and M9 pitch again to 10.8 um and moved the first M8 strap down into the port band under the staging memories.
+Its ``--only power,ir`` run read VDD 2.13% (13.4 mV) and VSS 1.63% (10.3 mV) at 101.7 mW, both rails now fed over 33 pin shapes on M9.
+Routing stayed clean (0 router markers), with one gcell edge over capacity at global routing, and the flow's own extraction read +49.6 ps of setup slack at SS.
 
 .. list-table::
    :header-rows: 1
@@ -69,3 +71,6 @@ The second halved the M8 and M9 pitch again to 10.8 um and moved the first M8 st
    * - M7 10.8 um, M8 and M9 21.6 um
      - 2.74%
      - not read
+   * - M7 10.8 um, M8 and M9 10.8 um, first M8 pair in the port band
+     - 2.13%
+     - 1.63%
