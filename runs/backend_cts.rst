@@ -52,7 +52,7 @@ Over all ten, the memories lead by 44 to 65 ps at FF and 66 to 105 ps at SS.
 The registers moved about 10 ps later during repair, after the taps were set, which is why the lead is wider than the aim.
 
 The constraints are read a second time after the tree with ``read_sdc``, not with the strict reader of the earlier stages.
-That reader's wrapped ``get_pins`` takes the instance handles that the mean arrival helper passes it for patterns, and stops with ``STA-0326 '_..._p_Instance' is no pin``.
+That reader's wrapped ``get_pins`` takes the instance handles that the mean arrival procedure passes it for patterns, and stops with ``STA-0326 '_..._p_Instance' is no pin``.
 
 .. list-table:: Slack (ps)
    :header-rows: 1

@@ -36,6 +36,6 @@ Later runs
 
 A second clean run failed at once in the sign-off groups, because the bench had since caught enough mutants and the pending row for them matched nothing. The row was removed.
 A third clean run, at the frozen RTL, passed lock, design, bench and mutants in 6 minutes, placed the design at +81.3 ps and TNS 0, and passed the early sign-off, in 19 minutes 43 seconds in all.
-Its equivalence step ended the run: the layout step proved, and the RTL step, open in the pending list, stopped the script before its status was written, since a failed eqcheck under ``set -e`` ended the subshell that records it.
+Its equivalence step ended the run: the layout step proved, and the RTL step, open in the pending list, stopped the script before its status was written, since a failed proof under ``set -e`` ended the subshell that records it.
 The script now records every step's status, and was seen to pass with the RTL step open and to fail with that row taken out of the pending list.
 The floorplan check, run by hand on that clone's placed design, passed.
