@@ -117,5 +117,14 @@ Slacks are setup at SS 0.63 V 100 C, with estimated parasitics and ideal clocks 
      - 1 gcell edge at global route
      - 0 router markers
      -
+   * - whole sign-off with the denser grid, clean checkout of 9db7c8e (``signoff_final.rst``)
+     - sign-off, SIGNOFF PASS
+     - 139,033
+     - +62.5
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 0
+     - 54.3%, IR drop 2.13%
 
 Overflow is the global placer's density overflow up to placement, and global-route gcell edges over capacity after it.
