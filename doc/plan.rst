@@ -449,6 +449,7 @@ This gives 50,988 um², a core of about 320 x 160 um.
 The 24-word drain buffer adds 2,048 scan flip-flops (about 750 um² of SDFHx1), which raises the estimate to 52,611 um², about 324 x 162 um.
 The first synthesis of the complete RTL gave 30,510 um² (107,091 cells with the memories), about twice the cell estimate (see RTL freeze).
 At 46% that needs 66,326 um², so the core is 362.88 x 181.44 um (65,841 um², 46.3% at synthesis), the nearest 2:1 outline on the placement grid.
+The die around it is 371.52 x 185.76 um, also exactly 2:1, with margins of 4.32 um east and west and 2.16 um north and south (see RTL freeze).
 Macros take 23% of it, and the low cell density leaves room for the wiring that dominates the center.
 
 Regions
@@ -612,8 +613,8 @@ After freeze, an RTL change needs a reason from a report, a review or a failing 
      - 362.88 x 181.44 um
      - 30,510 um² at 46% needs 66,326 um². The nearest 2:1 outline whose width is a multiple of the 0.432 um macro step and whose height is a multiple of the 2.16 um step gives 46.3%
    * - die
-     - 371.52 x 190.08 um
-     - a margin of 4.32 um on each side for the pins
+     - 371.52 x 185.76 um (69,012 um²)
+     - the outline that the chip's floorplan reserves is the die, so the die is the 2:1 rectangle. Around the frozen core that leaves 4.32 um east and west and 2.16 um north and south. Keeping 4.32 um on all four sides would need a die of 380.16 x 190.08 um (72,264 um²), 4.7% more area for no wiring need
    * - macros
      - 14,954.5 um²
      - four staging and six accumulator macros
