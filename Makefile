@@ -12,7 +12,7 @@ include scripts/own/own.mk
 RTL := $(shell scripts/design_field files)
 FLOW_COMMON := flow/settings.tcl flow/kit.tcl flow/checks.tcl constraints/func.sdc
 
-.PHONY: all synth floorplan place picture equiv check early sim sim-verilator sim-simulator model ci signoff \
+.PHONY: all synth floorplan place picture equiv check early sim sim-verilator sim-simulator sim-lanes16 model ci signoff \
         cts route final views gds lef lib spef netlist sdc clean FORCE
 
 all: place
@@ -93,6 +93,10 @@ sim-verilator:
 
 sim-simulator:
 	scripts/run_bench $(BUILD)/bench $(SIMULATE)
+
+# every run with 16 lanes, where the rate floors halve
+sim-lanes16:
+	BENCH_LANES=16 scripts/run_bench verilator $(BUILD)/bench_lanes16
 
 model:
 	sh murphi/run.sh
