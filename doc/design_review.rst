@@ -124,3 +124,23 @@ Bench runs are entries of the testbench's run list. Each named run passes on the
      - minor
      - The discard waits while a rejected record is arriving.
      - bench runs ``+test=errors`` and ``+test=cases`` (model case R5)
+   * - 23
+     - The die, which is what the chip's floorplan reserves, was 371.52 x 190.08 um (1.955:1), and only the core was twice as wide as it is tall.
+     - moderate
+     - The die is 371.52 x 185.76 um, exactly 2:1, with 4.32 um east and west and 2.16 um north and south of the frozen core (plan, RTL freeze). The only other exact 2:1 dies within the area goal would change the frozen core.
+     - the floorplan check in CI, which holds the die to exactly 2:1, and the sign-off goal on the die area
+   * - 24
+     - With the core 2.16 um lower in the die, a position computed in core coordinates on M6 lands 16 nm off the die's M6 tracks (review of the outline change).
+     - minor
+     - Pins are placed by the pin placer on the die's tracks, and the bus band is now given in core coordinates in the settings and in the plan.
+     - the placement and routing checks of sign-off
+   * - 25
+     - The plan gave the bus band (y = 110 to 158 um), the host bus fences (x = 107 and 213 um) and the legs (107 um) from the first estimate of the outline, and placed staging 2 on a 0.432 um step that its abutment to staging 1 rules out (review of the outline change).
+     - minor
+     - The plan now gives the band at 110.16 to 173.88 um in core coordinates, the fences at one and two thirds of the core width (121 and 242 um), legs of 121 to 125 um, and staging 2 at x = 46.096 um.
+     - the host bus check among the own sign-off checks, and the floorplan check in CI
+   * - 26
+     - The plan did not say how the chip reaches the M8 and M9 supply straps, nor in which orientation the two instances may be placed (review of the outline change).
+     - minor
+     - The straps span the core and are reached from above, with their first positions given in die coordinates (plan, Power grid). The integration notes give the allowed orientations.
+     - none needed beyond the documents

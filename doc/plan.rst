@@ -434,7 +434,7 @@ The time left inside the block is the period less the outside budget and the set
 
 The inside figures include the setup time or clock-to-output delay of the register.
 Each ``clk`` port therefore has its register placed at the pin, with no logic between the pin and the register.
-The host bus legs are about 107 um each, the outer two within 470 ps and the middle one within a full cycle.
+The host bus legs are about 121 to 125 um each, the outer two within 470 ps and the middle one within a full cycle.
 Input ports may need hold buffers at FF, since their outside hold budget is 0 ps.
 
 Floorplan
@@ -468,7 +468,7 @@ Regions
    * - south-east
      - ``m1_`` registers in a port row of about 9 um, and above it three parity columns, each with two accumulator macros stacked and the lanes of the column in its pin channel to the west
    * - middle band
-     - the host bus wiring across the full width above the macros, with its stage 1 fence near x = 107 um and its stage 2 fence near x = 213 um
+     - the host bus wiring across the full width above the macros, with its stage 1 fence centred at x = 121 um and its stage 2 fence at x = 242 um (one and two thirds of the core width)
    * - north
      - ``desc_queue``, ``read_issuer``, ``retire_scoreboard``, ``ring_node`` and ``config_sync`` along the north edge, placed around the fences and under the bus wiring
 
@@ -477,7 +477,8 @@ Macro placement
 
 The positions below are those of the fixed core of 362.88 x 181.44 um, in core coordinates.
 Macros keep R0 or their mirror about the vertical axis (MY).
-The staging macros and the lower accumulator macros have their origins on a 0.432 um step in x and 2.16 um in y, which puts their M4 pins on track and their lower edges on the row grid.
+The staging macros and the lower accumulator macros have their origins on a 2.16 um step in y, which puts their M4 pins on track and their lower edges on the row grid, and all but staging 2 on a 0.432 um step in x.
+Staging 2 abuts staging 1, so its origin lies at x = 46.096 um, which its horizontal M4 pins do not mind.
 The upper accumulator macros stand 2.16 um above the lower ones, because the upper macro's lowest pin lies 48 nm above its edge and an abutted pair left a spacing fault there.
 The pin side of each macro faces its channel, and its other sides are at the core edge, abutted to another macro, or behind a halo of about 1 um.
 The north faces have a halo of about 2 um to keep the cells of the middle band off the macro edge.
@@ -551,10 +552,10 @@ Pins
      - 324
 
 North and south pins are on M5 and M7, on average about 0.23 um apart under ``m0_`` and 0.44 um under ``m1_``.
-The bus pins sit above the macros, from about y = 110 um to 158 um.
-On M4 alone they would take more than one track in two over that height, which leaves too little pin access, so they alternate between M4 and M6, 300 pins per layer at about 0.16 um (3.3 M4 tracks or 2.5 M6 tracks).
+The bus pins sit above the macros, from y = 110.16 um to 173.88 um in core coordinates, each ``hbo_`` pin at the height of its ``hbi_`` pin.
+On M4 alone they would take about one track in two over that height, which leaves too little pin access, so they alternate between M4 and M6, 300 pins per layer at about 0.21 um (4.4 M4 tracks or 3.3 M6 tracks).
 The straight bus wires then take about 35% of the M4 and M6 tracks in that band across the full width, which is where congestion with the fan-out of the aligner is expected.
-Each stage fence (about 8.6 x 47.5 um) holds 600 scan flip-flops and two clock gates at about half density.
+Each stage fence (8.64 x 63.72 um) holds 600 scan flip-flops and two clock gates at about half density.
 
 Power grid
 ~~~~~~~~~~
@@ -563,6 +564,8 @@ The grid has M1 and M2 rails along the rows, narrow M5, M6 and M7 straps, and an
 Each macro joins the grid through M5 straps over its M4 supply stripes.
 The M5 and M6 straps are 0.12 and 0.288 um wide at a pitch of 10.8 um, and the M7 straps 0.544 um at 10.8 um, so the three layers keep most of their tracks for the signals that cross the macros.
 The M8 and M9 straps are 1.6 um wide at a pitch of 10.8 um, and the first M8 pair lies in the port band under the staging memories.
+They span the core and stop at its edge, so the chip's grid reaches them from above, not at the outline.
+In die coordinates the first M8 strap starts at y = 4.86 um and the first M9 strap at x = 15.12 um.
 The core draws about 1.5 W/mm² at SS, and a mesh at 43.2 um with M7 at 21.6 um dropped 6%, so the mesh was made four times denser (runs, first whole sign-off).
 
 Static IR drop must stay within 2.5% per rail at SS, which is 15.75 mV at 0.63 V.
@@ -613,8 +616,8 @@ After freeze, an RTL change needs a reason from a report, a review or a failing 
      - 362.88 x 181.44 um
      - 30,510 um² at 46% needs 66,326 um². The nearest 2:1 outline whose width is a multiple of the 0.432 um macro step and whose height is a multiple of the 2.16 um step gives 46.3%
    * - die
-     - 371.52 x 185.76 um (69,012 um²)
-     - the outline that the chip's floorplan reserves is the die, so the die is the 2:1 rectangle. Around the frozen core that leaves 4.32 um east and west and 2.16 um north and south. Keeping 4.32 um on all four sides would need a die of 380.16 x 190.08 um (72,264 um²), 4.7% more area for no wiring need
+     - 371.52 x 185.76 um (69,013.56 um²)
+     - the outline that the chip's floorplan reserves is the die, so the die is the 2:1 rectangle. The first die, 371.52 x 190.08 um with 4.32 um all round, was 1.955:1 and was changed after freeze for that reason. Around the frozen core the 2:1 die leaves 4.32 um east and west and 2.16 um north and south. At least 4.32 um on every side would need a die of 380.16 x 190.08 um (72,261 um²), 4.7% more area for no wiring need. On the 0.054 um site grid no other 2:1 die falls within 69,000 to 69,014 um², and of the splits between core and margin only this one keeps the frozen core
    * - macros
      - 14,954.5 um²
      - four staging and six accumulator macros

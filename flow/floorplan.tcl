@@ -11,12 +11,12 @@ read_sdc constraints/func.sdc
 set_dont_use $dont_use
 
 # outline
-set core_x0 $die_margin
-set core_y0 $die_margin
+set core_x0 $die_margin_x
+set core_y0 $die_margin_y
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
 initialize_floorplan -site $site \
-  -die_area [list 0 0 [expr {$core_x1 + $die_margin}] [expr {$core_y1 + $die_margin}]] \
+  -die_area [list 0 0 [expr {$core_x1 + $die_margin_x}] [expr {$core_y1 + $die_margin_y}]] \
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 source $platform/openRoad/make_tracks.tcl
 
@@ -106,7 +106,7 @@ foreach stage {stage1 stage2} share {0.3333 0.6667} {
   set center [expr {$core_x0 + $share * $core_width}]
   set x0 [snap [expr {$center - $bus_fence_width / 2}] 0.432]
   set x1 [expr {$x0 + $bus_fence_width}]
-  lassign $bus_band y0 y1
+  lassign [lmap y $bus_band {expr {$core_y0 + $y}}] y0 y1
   set region [odb::dbRegion_create $block host_bus_$stage]
   $region setRegionType EXCLUSIVE
   odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \

@@ -36,8 +36,8 @@ proc spread {names layers from to edge} {
   }
 }
 
-set die_right [expr {$core_x1 + $die_margin}]
-set die_top [expr {$core_y1 + $die_margin}]
+set die_right [expr {$core_x1 + $die_margin_x}]
+set die_top [expr {$core_y1 + $die_margin_y}]
 set middle [expr {$die_right / 2}]
 
 # south edge, m0 west of the clock and m1 east of it
@@ -68,5 +68,6 @@ spread $north_pins $edge_pin_layers [expr {$core_x0 + 2}] [expr {$core_x1 - 2}] 
 # host bus, west in and east out at matching heights
 set host_in [concat [byte_lanes hbi_data hbi_strb 64] [bits hbi_tag 23] hbi_valid]
 set host_out [concat [byte_lanes hbo_data hbo_strb 64] [bits hbo_tag 23] hbo_valid]
-spread $host_in $bus_pin_layers {*}$bus_band west
-spread $host_out $bus_pin_layers {*}$bus_band east
+set bus_pins [lmap y $bus_band {expr {$core_y0 + $y}}]
+spread $host_in $bus_pin_layers {*}$bus_pins west
+spread $host_out $bus_pin_layers {*}$bus_pins east

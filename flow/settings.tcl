@@ -23,7 +23,9 @@ set free_ports {rst_n rst_ring_n}
 
 # floorplan
 set site asap7sc7p5t
-set die_margin 4.32
+# the die is exactly 2:1 around the core
+set die_margin_x 4.32
+set die_margin_y 2.16
 set core_width 362.88
 set core_height 181.44
 set stage_port_band 10.8
@@ -32,7 +34,8 @@ set acc_port_row 8.64
 set acc_lane_channel 18.144
 set macro_halo 1.08
 set macro_top_halo 2.16
-set bus_band {112.32 176.04}
+# host bus band in core coordinates
+set bus_band {110.16 173.88}
 set bus_fence_width 8.64
 set bus_pin_layers {M4 M6}
 set edge_pin_layers {M5 M7}

@@ -29,6 +29,9 @@ set height [um [$core dy]]
 if {abs($width / $height - 2.0) > 0.02} {
   fault "core is $width x $height um, not 2:1"
 }
+if {[$die dx] != 2 * [$die dy]} {
+  fault "die is [um [$die dx]] x [um [$die dy]] um, not exactly 2:1"
+}
 if {abs($width - $core_width) > 0.01 || abs($height - $core_height) > 0.01} {
   fault "core is $width x $height um, settings give $core_width x $core_height"
 }
