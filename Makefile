@@ -12,7 +12,7 @@ include scripts/own/own.mk
 RTL := $(shell scripts/design_field files)
 FLOW_COMMON := flow/settings.tcl flow/kit.tcl flow/checks.tcl constraints/func.sdc
 
-.PHONY: all synth floorplan place picture equiv check early sim sim-verilator sim-simulator sim-lanes16 model ci signoff \
+.PHONY: all synth floorplan place picture equiv check early sim sim-verilator sim-simulator sim-lanes16 model ci ci-rtl signoff \
         cts route final views gds lef lib spef netlist sdc clean FORCE
 
 all: place
@@ -102,11 +102,14 @@ model:
 	sh murphi/run.sh
 
 # continuous integration
+# the checks of the RTL run beside the flow to placement
 ci:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
-	$(MAKE) place
+	$(MAKE) -j2 ci-rtl place
 	$(MAKE) -j2 equiv early
 	$(MAKE) check
+
+ci-rtl:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 
 # whole sign-off: layout to GDS and views, the sign-off command, then the own checks,
 # which read its extracted parasitics; SIGNOFF_FLAGS=--record renews runs/signoff.csv
