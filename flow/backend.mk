@@ -3,7 +3,7 @@ BACKEND_COMMON := flow/settings.tcl constraints/func.sdc constraints/shift.sdc
 SIGNOFF_PARASITICS ?=
 PYTHON_EXE ?= python3
 
-.PHONY: eco picture-final
+.PHONY: eco picture-final pins
 
 # clock tree and repair at both corners
 cts: $(BUILD)/07_cts.odb
@@ -55,12 +55,13 @@ $(BUILD)/final.gds: $(BUILD)/final.def flow/gds_merge.py
 	@tail -1 $(LOGS)/gds.log
 
 # hand-off views, one corner a session
-views: lef lib spef netlist sdc
+views: lef lib spef netlist sdc pins
 lef: $(VIEWS)/$(TOP).lef
 lib: $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_ff.lib
 spef: $(VIEWS)/$(TOP)_ss.spef $(VIEWS)/$(TOP)_ff.spef
 netlist: $(VIEWS)/$(TOP).v
-sdc: $(VIEWS)/$(TOP).sdc
+sdc: $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc
+pins: $(VIEWS)/$(TOP)_pins.txt
 
 $(BUILD)/views_%.sum: STAGE_INPUTS = $(BUILD)/final.def flow/settings.tcl constraints/func.sdc flow/views.tcl
 $(BUILD)/views_ss.sum $(BUILD)/views_ff.sum: $(BUILD)/final.def
@@ -68,7 +69,15 @@ $(VIEWS)/$(TOP)_%.lib: $(BUILD)/views_%.sum
 	@mkdir -p $(LOGS)
 	VIEW_CORNER=$* $(PLACE_AND_ROUTE) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 || { tail -40 $(LOGS)/views_$*.log; exit 1; }
 $(VIEWS)/$(TOP)_%.spef: $(VIEWS)/$(TOP)_%.lib ;
-$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).sdc: $(VIEWS)/$(TOP)_ss.lib ;
+$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v: $(VIEWS)/$(TOP)_ss.lib ;
+
+# constraints as handed over, and the pin order from the final DEF
+$(VIEWS)/$(TOP)_%.sdc: constraints/%.sdc
+	@mkdir -p $(VIEWS)
+	cp $< $@
+$(VIEWS)/$(TOP)_pins.txt: $(BUILD)/final.def flow/pin_order.py
+	@mkdir -p $(VIEWS)
+	$(PYTHON_EXE) flow/pin_order.py $< $@
 
 # routed layout picture for the README
 picture-final: $(BUILD)/final.png

@@ -1,11 +1,16 @@
 source flow/settings.tcl
-set_thread_count 6
+set_thread_count 4
 
 # one corner a session, since with both loaded the fast view would take
 # the slow clock-to-output
+# the memories have a typical view only, which serves both corners
 set corner $::env(VIEW_CORNER)
 foreach lib $slow_libs {
-  read_liberty [string map [list _SS_ _[string toupper $corner]_] $lib]
+  set lib [string map [list _SS_ _[string toupper $corner]_] $lib]
+  if {![file exists $lib]} {
+    error "no $corner library $lib"
+  }
+  read_liberty $lib
 }
 read_db $build/final.odb
 
@@ -28,6 +33,7 @@ read_sdc $views/func_views_$corner.sdc
 set_propagated_clock [all_clocks]
 
 # parasitics
+# the kit has one set of extraction rules, so both corners carry the same values
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics
 write_spef $views/${top}_$corner.spef
@@ -37,7 +43,30 @@ write_timing_model -library_name ${top}_$corner $views/${top}_$corner.lib
 
 # corner-free views, from the slow session
 if {$corner eq "ss"} {
-  write_abstract_lef -bloat_occupied_layers $views/$top.lef
   write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $views/$top.v
-  write_sdc $views/$top.sdc
+
+  # abstract
+  # every layer in use is blocked over the whole die, which on M8 and M9
+  # would cover the supply pins, so only M1 to M7 keep their obstruction
+  write_abstract_lef -bloat_occupied_layers $views/${top}_full.lef
+  set abstract [open $views/${top}_full.lef]
+  set lef [open $views/$top.lef w]
+  set in_obstruction 0
+  set keep 1
+  foreach line [split [string trimright [read $abstract] "\n"] "\n"] {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obstruction 1
+    } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
+      set in_obstruction 0
+      set keep 1
+    } elseif {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+      set keep [regexp {^M[1-7]$} $layer]
+    }
+    if {$keep} {
+      puts $lef $line
+    }
+  }
+  close $abstract
+  close $lef
+  file delete $views/${top}_full.lef
 }
