@@ -2,10 +2,10 @@ OWN_WORK := $(BUILD)/own_checks
 OWN := PYTHONDONTWRITEBYTECODE=1 python3 scripts/own
 
 .PHONY: own-checks own-scan-shift own-scan-chains own-x-after-reset own-vt-share own-utilization \
-        own-clock-arrival own-host-bus own-clock-slew
+        own-clock-arrival own-host-bus own-clock-slew own-views-pins own-views-timing
 
 own-checks: own-scan-chains own-scan-shift own-host-bus own-vt-share own-utilization own-x-after-reset \
-            own-clock-arrival own-clock-slew
+            own-clock-arrival own-clock-slew own-views-pins own-views-timing
 
 # scan
 own-scan-shift:
@@ -34,3 +34,11 @@ own-clock-arrival:
 
 own-clock-slew:
 	$(OWN)/timing_checks.py slew $(OWN_WORK)/timing --layout $(BUILD)/final.def --netlist $(BUILD)/final.v
+
+# hand-off views against the final layout
+own-views-pins:
+	$(OWN)/views_pins.py --lef $(VIEWS)/$(TOP).lef --def $(BUILD)/final.def --netlist $(VIEWS)/$(TOP).v \
+	  --pins $(VIEWS)/$(TOP)_pins.txt
+
+own-views-timing:
+	$(OWN)/views_timing.py $(OWN_WORK)/views --views $(VIEWS)
