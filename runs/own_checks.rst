@@ -61,6 +61,16 @@ Results on the current layout
      - neither constraint file sets ``set_max_transition -clock_path``
      - none set
      - pass on that reading
+   * - ``own-views-pins``
+     - LEF, ``final.def``, netlist and pin order views
+     - 2,567 signal pins equal in name, direction, layer and position in all four, 25 supply stripes equal to the LEF's ``VDD`` and ``VSS`` shapes, obstructions on M1 to M7
+     - every pin
+     - pass
+   * - ``own-views-timing``
+     - Liberty, netlist and SPEF views
+     - 123 of 15,912 port figures differ by more than 5 ps between model and netlist, up to 12.2 ps on inputs and 247 ps on the resets (see the run record *Hand-off views*)
+     - 5 ps
+     - fail
 
 Utilization is above the 46% of the plan, which states no tolerance, so it is reported and held only to 70%.
 Port-register skew is the spread (latest minus earliest) of the mean of early and late rising arrival over the first register behind every functional input and the last one ahead of every functional output, for each clock.
@@ -112,6 +122,12 @@ Each check was run once on a copy of its input with one fault in it, and each ex
    * - ``own-clock-slew``
      - ``func.sdc`` with ``set_max_transition 20 -clock_path [get_clocks clk]``
      - 26,573 clock-tree pins, with 52,962 rising or falling edges over the limit at SS (worst 87.4 ps at ``clkbuf_leaf_5_clk/A``), 52,562 at TT and 42,544 at FF, while the shift mode sets no limit and passes
+   * - ``own-views-pins``
+     - the abstract as the writer gives it, and ``m0_araddr[0]`` moved in the pin order file
+     - ``obstructions on LVTN LVTP M1 M2 M3 M4 M5 M6 M7 M8 M9, expected M1 to M7``, ``m0_araddr[0]: pin order south M7 6.736, DEF south M5 6.972``
+   * - ``own-views-timing``
+     - the SS model in place of the FF model
+     - 7,839 figures over 5 ps, such as ``m1_wdata[130]`` setup 296.81 ps pessimistic at FF
 
 The bad runs were made by calling the scripts in ``scripts/own/`` on the copies, with the arguments that the make targets pass, for example:
 
