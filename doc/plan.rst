@@ -113,8 +113,77 @@ At one source beat per cycle, the number of beats in flight equals the read late
 An aligned piece is one burst of eight beats, so 32 read IDs keep 256 beats in flight and sustain full rate up to a read latency of 256 cycles.
 A beat keeps its staging reservation from its read request until the scheduler reads it, which is later than the release of its ID whenever a younger burst lands before an older one.
 The staging RAMs hold 512 beats, twice what the IDs can keep in flight.
-An older burst may therefore land up to 256 cycles after its younger neighbours before staging, rather than the ID pool, holds back issue.
-Shifted pieces take nine beats, which raises the beats in flight to 288 and leaves 224 beats of that margin.
+Issue is held back first by the piece FIFO, however, which takes 31 pieces before the issuer stops, so at most 33 aligned pieces (264 beats) are issued and not yet read, counting the two in the scheduler.
+An older burst may therefore land up to 264 cycles less the beats in flight after its younger neighbours before issue stops, and staging is not reached in an aligned copy.
+Shifted pieces take nine beats, which raises that bound to 297 beats.
+
+Read-ahead
+~~~~~~~~~~
+
+The fabric returns a burst no earlier than its read latency after the request, and returns the bursts that are ready in any order.
+The latency ranges from a shortest value Lmin to Lmin plus a spread S, and full rate needs enough bursts at the fabric to cover the longest latency.
+A burst frees its ID when its last beat is written into staging, and the loop from there through a new request to the fabric adds to the latency, so N bursts at the fabric cover a longest latency of about 8N - 16 cycles.
+Fixed counts of 8, 10, 12 and 16 bursts held full rate up to a longest latency of 48, 60, 76 and 108 cycles in runs like those of the table below.
+Every burst beyond that waits at the fabric as a ready burst.
+The fabric may return the ready bursts in any order, so each one waiting can pass the oldest burst of the issue order.
+The scheduler reads staging in issue order, and the beats that land behind the oldest burst wait in staging until it lands.
+Once 33 pieces are issued and unread, the issuer stops, and ``m0_`` R runs dry for up to one read latency after the oldest burst lands.
+With all 32 IDs in use, an out-of-order fabric with a latency of 40 to 48 cycles held up to 14 ready bursts, and ``m0_`` R was idle in 56 of 3,128 cycles (982 beats per 1,000 cycles).
+The piece FIFO held issue back in 822 of those cycles, and neither the IDs nor staging held it back in any.
+
+The read issuer therefore limits the bursts at the fabric to a read-ahead count that follows the latency.
+The count starts at 12 after a core reset, which covers a longest latency of about 80 cycles.
+It rises by one whenever ``m0_`` R takes no beat in a cycle in which the count alone holds a piece back, and then waits 16 cycles before it may rise again, so that a new burst can reach the fabric first.
+It never falls before the next core reset, and it stops at 32, the size of the ID pool.
+A fabric whose latency exceeds 80 cycles therefore costs a few idle cycles on ``m0_`` R while the count rises, once after each core reset.
+A count of 8 gave full rate only up to a longest latency of 48 cycles, and it also let the apply-during-traffic case of the ring bench run accept a descriptor of the new configuration early, which 12 does not.
+That case is not yet understood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - shortest latency
+     - spread 0
+     - spread 8
+     - spread 16
+     - spread 32
+   * - 4
+     - 1000, 1000
+     - 1000, 1000
+     - 1000, 997
+     - 994, 995
+   * - 20
+     - 1000, 998
+     - 999, 1000
+     - 1000, 994
+     - 992, 991
+   * - 40
+     - 1000, 995
+     - 1000, 1000
+     - 1000, 998
+     - 989, 989
+   * - 60
+     - 1000, 1000
+     - 1000, 1000
+     - 1000, 999
+     - 987, 986
+   * - 100
+     - 1000, 1000
+     - 1000, 1000
+     - 999, 984
+     - 994, 995
+   * - 160
+     - 996, 996
+     - 993, 995
+     - 992, 973
+     - 960, 969
+
+The table gives beats per 1,000 cycles for a sustained aligned 8+3 copy of 128 rows with out-of-order returns and the latency of each burst drawn uniformly from Lmin to Lmin + S, with seeds 1 and 2, from a simulation of the proposed read-ahead count that is not yet in the RTL.
+The full rate is targeted for a shortest latency of 4 to 100 cycles with a spread of up to 8 cycles.
+Three of the 20 runs in that range fall short, with 998 and 999 at a shortest latency of 20 cycles and 995 at 40 cycles without spread, so the target is not yet met in every run.
+A wider spread does not reach full rate, because the ready bursts then come back in an order that the in-order scheduler cannot follow without idle cycles on ``m0_`` R.
+Without the count, the same runs gave 993 to 1,000 at a spread of 8 cycles and 928 to 997 at 32.
 
 Landing buffer
 ~~~~~~~~~~~~~~
