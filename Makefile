@@ -58,7 +58,7 @@ $(BUILD)/04_global.sum: $(BUILD)/03_scan.odb
 $(BUILD)/04_global.odb: $(BUILD)/04_global.sum
 	$(call run_stage,global_place)
 
-$(BUILD)/05_stitch.sum: STAGE_INPUTS = $(BUILD)/04_global.odb $(FLOW_COMMON) flow/scan_stitch.tcl
+$(BUILD)/05_stitch.sum: STAGE_INPUTS = $(BUILD)/04_global.odb $(FLOW_COMMON) flow/scan_stitch.tcl flow/scan_chains.tcl
 $(BUILD)/05_stitch.sum: $(BUILD)/04_global.odb
 $(BUILD)/05_stitch.odb: $(BUILD)/05_stitch.sum
 	$(call run_stage,scan_stitch)

@@ -43,32 +43,10 @@ clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffer -max_skew 40 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-proc clock_arrival {pin scene} {
-  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
-  if {![regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
-    error "clk does not reach [get_full_name $pin]"
-  }
-  expr {($early + $late) / 2}
-}
+source flow/clock_balance.tcl
 
-proc mean_arrival {pins scene} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [clock_arrival $pin $scene]}]
-  }
-  expr {$sum / [llength $pins]}
-}
-
-proc location {pin} {
-  set block [ord::get_db_block]
-  lassign [[$block findITerm [get_full_name $pin]] getAvgXY] ok x y
-  set dbu [$block getDefUnits]
-  list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
-}
-
-proc distance {a b} {
-  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
-}
+# ring tree delayed to the core tree
+puts [balance_ring_clock placement]
 
 # ungated nets of the clk tree, from its root buffer to the clock gates
 set ungated {}
@@ -166,6 +144,15 @@ set_dont_touch $tap_cells
 foreach cell $tap_cells {
   set_dont_touch [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
 }
+
+# scan chains by leaf
+# with the tree built, each flop's leaf buffer is known, and the chains are
+# stitched again so that neighbours in a chain share as much of the tree as
+# they can
+source flow/scan_chains.tcl
+scan_unstitch
+scan_stitch [scan_order [scan_flops]] $build/scan_chains.txt
+global_connect
 
 # port budgets from the mean clock arrival
 set ::clock_tree_built 1

@@ -55,12 +55,16 @@ if {$congested > 20} {
   error "global route leaves $congested gcell edges over capacity"
 }
 
-# repair on global routes
+# ring tree topped up, and repair on global routes
+# the hold margin is that of the tree stage, and what the extracted wires
+# leave is repaired by the ECO stage
 global_route -start_incremental
 estimate_parasitics -global_routing
+source flow/clock_balance.tcl
+puts [balance_ring_clock global_routing]
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental
 check_placement
