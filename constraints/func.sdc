@@ -8,6 +8,11 @@ create_clock -name clk_ring -period 5000 [get_ports clk_ring]
 set_clock_uncertainty -setup 150 [get_clocks clk_ring]
 set_clock_uncertainty -hold 8 [get_clocks clk_ring]
 
+# clock-path slew
+# the trees are built to 60 ps at SS, and the limit leaves margin for the
+# routed wires
+set_max_transition -clock_path 80 [get_clocks {clk clk_ring}]
+
 # functional mode
 # scan_en is tied low in functional operation, so the scan mux in every
 # flop and the test enable of every clock gate are held by case analysis.

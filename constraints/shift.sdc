@@ -6,6 +6,7 @@ create_clock -name clk_ring -period 10000 [get_ports clk_ring]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -setup 150 [get_clocks clk_ring]
 set_clock_uncertainty -hold 8 [get_clocks {clk clk_ring}]
+set_max_transition -clock_path 80 [get_clocks {clk clk_ring}]
 
 # shift mode
 # scan_en is held high while shifting, so every flop takes its scan input

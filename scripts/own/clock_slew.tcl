@@ -13,8 +13,8 @@ source [file join [file dirname [info script]] load_timing.tcl]
 
 set mode [file rootname [file tail $::env(OWN_SDC)]]
 if {![llength $clock_path_limits]} {
-  puts "clock slew $mode $corner: $::env(OWN_SDC) sets no clock-path slew limit"
-  exit 0
+  puts "clock slew $mode $corner: FAIL $::env(OWN_SDC) sets no clock-path slew limit"
+  exit 1
 }
 
 # pins of a clock tree

@@ -82,11 +82,10 @@ def main():
         files = [args.sdc or os.path.join(args.constraints, "func.sdc")]
     else:
         script = "clock_slew"
-        limited = [path for path in constraints if CLOCK_PATH_LIMIT.search(open(path).read())]
-        if not limited:
-            print(f"{name}: {' '.join(constraints)} set no clock-path slew limit (set_max_transition -clock_path)")
-            print(f"{name}: pass, on that reading alone")
-            return 0
+        unlimited = [path for path in constraints if not CLOCK_PATH_LIMIT.search(open(path).read())]
+        if unlimited:
+            print(f"{name}: FAIL {' '.join(unlimited)} set no clock-path slew limit (set_max_transition -clock_path)")
+            return 1
         files = constraints
 
     try:
