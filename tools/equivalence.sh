@@ -36,6 +36,11 @@ PYTHON
 # step one: the RTL against the synthesized netlist, register by register
 gatesyn tools/reference.tcl "$work/rtl/reference" "$@" > "$work/rtl/reference.log" 2>&1 \
   || { tail -20 "$work/rtl/reference.log"; exit 1; }
+# the names of the word-level design fit only the netlist of the same run
+if ! cmp -s "$work/rtl/reference/synth.v" "$synth"; then
+  echo "equivalence: $synth is not the netlist that synthesis makes of this RTL"
+  exit 1
+fi
 cp "$work/rtl/reference/words.v" "$work/rtl/in/words.v"
 cp "$synth" "$work/rtl/in/synth.v"
 cat > "$work/rtl/job.yaml" <<JOB
