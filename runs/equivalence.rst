@@ -166,7 +166,8 @@ CI form
 -------
 
 The RTL step now runs the flow's synthesis script a second time, with the word-level design written beside the netlist, and compares that design with the layout's synthesized netlist register by register.
-Two runs of the script on the same RTL give the same netlist, so the names fit, and a synthesized netlist made from other RTL fails.
+Two runs of the script on the same RTL give the same netlist, so the names fit.
+The script compares the two netlists byte for byte first and fails where they differ, as it did for a netlist made from the guarded RTL and checked against the RTL as checked in.
 The layout step is as before.
 
 .. list-table::
@@ -186,7 +187,7 @@ The layout step is as before.
      - 15 s
      - equivalent, scan_en held at 0, taps ignored
    * - whole script
-     - 25 s
+     - 26 s
      - passes, with the RTL step reported as open
 
 The RTL step proves in 5 to 8 s once line 273 is guarded, or once synthesis fixes open values as it reads the RTL, and the whole check then fits well inside the 10 minutes that CI gives it.
@@ -197,6 +198,7 @@ A second bad input
 
 The script was run on the guarded RTL with a copy of its synthesized netlist (used as the placed netlist too) in which the first two-input AND gate (``_111174_``) was made an OR gate.
 The RTL step was found not equivalent at the one register that the gate feeds (``u_stage_buffer.sched_tag[4]``), naming the changed gate as the cause, and the script exited 1 although the pending list names the RTL step.
+With the byte comparison in place, the script now stops at that comparison on the same input, before the proof runs.
 
 Weaknesses of the RTL
 ---------------------
@@ -246,6 +248,7 @@ Further registers load the same net on different gated clocks (such as ``u_align
 Not run
 -------
 
-The new form was not run from a clean clone in CI, nor on a layout built from the guarded RTL or from a synthesis that fixes open values.
+The new form was not run from a clean clone in CI nor through ``make equiv``, whose folder lies in the layout build, but the script was run with the same arguments into a folder of its own.
+It was not run on a layout built from the guarded RTL or from a synthesis that fixes open values.
 The reference of the new RTL step is written by the synthesis tool itself, as the earlier reference was, so a fault in its reading of the RTL would not be seen, and it takes the 61 unread bits as unread on trust.
 Glitches on clocks and resets and the clock crossings are left to sign-off, as before.
