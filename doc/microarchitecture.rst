@@ -17,9 +17,9 @@ Units
    * - ``desc_queue``
      - input register, eight-entry descriptor table, decode and reject checks, window arming, described-byte count for the apply rule, halt state, ``desc_ready``
    * - ``read_issuer``
-     - piece cutting oldest segment first, staging reservation, AR port register, read ID pool, read-ahead count of bursts at the fabric, piece FIFO (32 entries) toward the pipeline, owed-R count
+     - piece cutting oldest segment first, staging reservation, AR port register, read ID pool, piece FIFO (32 entries) toward the pipeline, owed-R count
    * - ``stage_buffer``
-     - R port register, landing buffer, burst table by read ID, landed bits, four ``stage_ram``, and the E0 scheduler that issues staging reads with the bank, first-touch and bypass decisions
+     - R port register, landing buffer (four entries, each bank's oldest written first), burst table by read ID, landed bits, four ``stage_ram``, and the E0 scheduler that issues staging reads with the bank, first-touch and bypass decisions
    * - ``aligner``
      - E1 raw beat register, rotation and merge, E2 aligned beat register with byte mask
    * - ``data_writer``
@@ -123,8 +123,6 @@ All pulses are one ``clk`` cycle wide. All signals are registered at their sourc
      - pulse for each staging beat freed by the E0 scheduler (one at most a cycle)
    * - ``r_last_seen``
      - pulse for every R handshake with ``rlast``, also while quiescing (for the owed-R count)
-   * - ``r_beat``
-     - the R port register holds a beat (``port_valid``, not registered again). The read issuer raises its read-ahead count when this is low while the count alone holds back a piece.
 
 ``stage_buffer`` to ``data_writer``:
 

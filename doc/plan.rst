@@ -110,7 +110,7 @@ Read IDs and staging
 ~~~~~~~~~~~~~~~~~~~~
 
 At one source beat per cycle, the number of beats in flight equals the read latency in cycles.
-An aligned piece is one burst of eight beats, so 32 read IDs keep 256 beats in flight and sustain full rate up to a read latency of 256 cycles.
+An aligned piece is one burst of eight beats, so 32 read IDs can keep 256 beats in flight.
 A beat keeps its staging reservation from its read request until the scheduler reads it, which is later than the release of its ID whenever a younger burst lands before an older one.
 The staging RAMs hold 512 beats, twice what the IDs can keep in flight.
 Issue is held back first by the piece FIFO, however, which takes 31 pieces before the issuer stops, so at most 33 aligned pieces (264 beats) are issued and not yet read, counting the two in the scheduler.
@@ -120,70 +120,22 @@ Shifted pieces take nine beats, which raises that bound to 297 beats.
 Read-ahead
 ~~~~~~~~~~
 
-The fabric returns a burst no earlier than its read latency after the request, and returns the bursts that are ready in any order.
-The latency ranges from a shortest value Lmin to Lmin plus a spread S, and full rate needs enough bursts at the fabric to cover the longest latency.
-A burst frees its ID when its last beat is written into staging, and the loop from there through a new request to the fabric adds to the latency, so N bursts at the fabric cover a longest latency of about 8N - 16 cycles.
-Fixed counts of 8, 10, 12 and 16 bursts held full rate up to a longest latency of 48, 60, 76 and 108 cycles in runs like those of the table below.
-Every burst beyond that waits at the fabric as a ready burst.
-The fabric may return the ready bursts in any order, so each one waiting can pass the oldest burst of the issue order.
-The scheduler reads staging in issue order, and the beats that land behind the oldest burst wait in staging until it lands.
-Once 33 pieces are issued and unread, the issuer stops, and ``m0_`` R runs dry for up to one read latency after the oldest burst lands.
-With all 32 IDs in use, an out-of-order fabric with a latency of 40 to 48 cycles held up to 14 ready bursts, and ``m0_`` R was idle in 56 of 3,128 cycles (982 beats per 1,000 cycles).
-The piece FIFO held issue back in 822 of those cycles, and neither the IDs nor staging held it back in any.
+The fabric returns a burst no earlier than its read latency after the request, whole, and the bursts that are ready in the order in which they became ready.
+The latency ranges from a shortest value Lmin to a longest value Lmax = Lmin + S, where S is the spread, so bursts complete in an order that the latencies decide.
+The scheduler reads staging in issue order, so a burst must have landed by the time that the scheduler reaches it.
+With R taking one beat per cycle, a piece issued now is read after the pieces ahead of it, at most 264 cycles later (33 pieces), and it must land within that time.
+Its own latency takes up to Lmax, and it can wait at the fabric behind bursts that became ready before it, up to one burst for each 8 cycles of spread.
+Full rate therefore holds in the steady state while Lmax stays well below 264 cycles.
+The bench sweeps, with one run for each shortest latency of 4 to 150 cycles and each spread of 0 to 100 cycles, over seeds 1 to 6, held full rate without an idle R cycle after the first Lmax cycles wherever Lmax was 180 cycles or less.
+From about 200 cycles the 33-piece cap shows, with up to 283 idle cycles at 150 + 100.
+The full rate is therefore specified for Lmin of 4 cycles or more and Lmax of 180 cycles or less, and the sustained reorder run of the bench draws each latency from 20 to 180 cycles.
+At the start of a copy only the first few bursts are at the fabric, and R idles until the read-ahead has filled, for up to one spread.
+The figure of the reorder run is therefore measured from one Lmax after its first beat.
 
-The read issuer therefore limits the bursts at the fabric to a read-ahead count that follows the latency.
-The count starts at 12 after a core reset, which covers a longest latency of about 80 cycles.
-It rises by one whenever ``m0_`` R takes no beat in a cycle in which the count alone holds a piece back, and then waits 16 cycles before it may rise again, so that a new burst can reach the fabric first.
-It never falls before the next core reset, and it stops at 32, the size of the ID pool.
-A fabric whose latency exceeds 80 cycles therefore costs a few idle cycles on ``m0_`` R while the count rises, once after each core reset.
-A count of 8 gave full rate only up to a longest latency of 48 cycles, and it also let the apply-during-traffic case of the ring bench run accept a descriptor of the new configuration early, which 12 does not.
-That case is not yet understood.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 20 20 20 20
-
-   * - shortest latency
-     - spread 0
-     - spread 8
-     - spread 16
-     - spread 32
-   * - 4
-     - 1000, 1000
-     - 1000, 1000
-     - 1000, 997
-     - 994, 995
-   * - 20
-     - 1000, 998
-     - 999, 1000
-     - 1000, 994
-     - 992, 991
-   * - 40
-     - 1000, 995
-     - 1000, 1000
-     - 1000, 998
-     - 989, 989
-   * - 60
-     - 1000, 1000
-     - 1000, 1000
-     - 1000, 999
-     - 987, 986
-   * - 100
-     - 1000, 1000
-     - 1000, 1000
-     - 999, 984
-     - 994, 995
-   * - 160
-     - 996, 996
-     - 993, 995
-     - 992, 973
-     - 960, 969
-
-The table gives beats per 1,000 cycles for a sustained aligned 8+3 copy of 128 rows with out-of-order returns and the latency of each burst drawn uniformly from Lmin to Lmin + S, with seeds 1 and 2, from a simulation of the proposed read-ahead count that is not yet in the RTL.
-The full rate is targeted for a shortest latency of 4 to 100 cycles with a spread of up to 8 cycles.
-Three of the 20 runs in that range fall short, with 998 and 999 at a shortest latency of 20 cycles and 995 at 40 cycles without spread, so the target is not yet met in every run.
-A wider spread does not reach full rate, because the ready bursts then come back in an order that the in-order scheduler cannot follow without idle cycles on ``m0_`` R.
-Without the count, the same runs gave 993 to 1,000 at a spread of 8 cycles and 928 to 997 at 32.
+A fabric that returns the ready bursts in a random order can pass the oldest burst again and again while younger ones keep becoming ready.
+The scheduler then waits on it while staging fills behind it, until the piece FIFO stops issue and R runs dry for up to one read latency.
+With the 32 IDs in use and a latency of 40 to 48 cycles, such a fabric held up to 14 ready bursts and gave 982 beats per 1,000 cycles.
+The fabric must therefore not pass a ready burst with one that became ready after it (see *Riobamba-ECE integration notes*, section Fabric).
 
 Landing buffer
 ~~~~~~~~~~~~~~
@@ -192,8 +144,10 @@ At full rate each staging bank takes one pipeline read and one landing write in 
 Pipeline reads take priority.
 A landed beat that meets a read of its bank waits one cycle, after which the landing stream runs out of phase with the reads and waits no more until a new burst or a gap in ``m0_rvalid`` brings it back into phase.
 One entry per bank covers that wait.
-Two further entries cover the R port register and the cycle that ``m0_rready`` takes to fall, so four entries, written and emptied in any order, keep ``m0_rready`` high for uninterleaved returns at full rate.
-Interleaved returns can put all landing writes into one bank, which that bank can take only every other cycle, and the rate then falls to about 667 beats per 1,000 cycles.
+Two further entries cover the R port register and the cycle that ``m0_rready`` takes to fall, so four entries, written in any order, keep ``m0_rready`` high for uninterleaved returns at full rate.
+Each bank takes its oldest entry first, by a 4 x 4 age matrix.
+Taken by slot number instead, a beat left in a high slot waits behind every newer beat of its bank for as long as R keeps delivering, and the bench saw such a beat wait up to 254 cycles while the scheduler waited on it.
+Interleaved returns can put all landing writes into one bank, which that bank can take only every other cycle, and the rate then falls toward 667 beats per 1,000 cycles, as far as the beats of the bursts fall into one bank.
 For that reason the fabric must not interleave bursts (see *Riobamba-ECE integration notes*, section Fabric).
 
 Descriptor queue
@@ -648,6 +602,10 @@ The ``clk`` root is at the middle of the south edge, between the ``m0_`` and ``m
 The fakeram inputs need 50 ps of hold at all corners, so the macro clock pins are balanced early against their neighbouring registers, by 50 ps at FF, which is about 85 ps at SS.
 Paths from registers into the macros have over 400 ps of setup slack to pay for it, and paths out of the macros gain it.
 The ``clk_ring`` tree is small and local to the ring node and configuration registers in the north-east.
+In ``shift`` one tester clock drives both clock ports, so every path between the two trees is timed for hold, the 548-bit shadow into the configuration registers among them.
+A ``clk_ring`` tree of about 165 ps against about 300 ps for ``clk`` (at SS) would need about 150 ps of hold delay on each such path.
+A chain of BUFx4 cells at the ``clk_ring`` root therefore brings the ring registers to the FF arrival of the ``clk`` registers that they feed plus 5 ps, since the two trees share no cell and derating takes about that much from each path between them.
+The chain is built with the tree and topped up at global routing, whose wires lengthen the ``clk`` tree more than the short ring tree.
 
 Vt mix
 ~~~~~~
@@ -660,7 +618,10 @@ Scan
 ~~~~
 
 Scan is full, with all flip-flops on chains except the reset synchronizers.
-There are ten chains, stitched by location, and the longest is at most 5% longer than the shortest.
+There are ten chains, and the longest is at most 5% longer than the shortest.
+Each scan input is timed for hold in both modes, since holding ``scan_en`` low does not remove the check, and a link between two flip-flops on different branches of the tree shares only the root, so derating and skew on both branches must then be covered by hold buffers.
+The chains therefore keep the flip-flops of one clock gate together, and after the first placement they are stitched in snake order within each gate.
+Once the tree is built they are stitched again with the flip-flops of each leaf buffer together, so that nearly every link lies within one leaf.
 A lockup latch is inserted wherever a chain passes from one clock to the other.
 Each clock gate has ``scan_en`` as its test enable, so all flip-flops shift at 100 MHz in ``shift``.
 No chain ends on the first stage of a synchronizer.
