@@ -124,13 +124,14 @@ The fabric returns a burst no earlier than its read latency after the request, w
 The latency ranges from a shortest value Lmin to a longest value Lmax = Lmin + S, where S is the spread, so bursts complete in an order that the latencies decide.
 The scheduler reads staging in issue order, so a burst must have landed by the time that the scheduler reaches it.
 With R taking one beat per cycle, a piece issued now is read after the pieces ahead of it, at most 264 cycles later (33 pieces), and it must land within that time.
-Its own latency takes up to Lmax, and it can wait at the fabric behind bursts that became ready before it, up to one burst for each 8 cycles of spread.
-Full rate therefore holds in the steady state while Lmax stays well below 264 cycles.
-The bench sweeps, with one run for each shortest latency of 4 to 150 cycles and each spread of 0 to 100 cycles, over seeds 1 to 6, held full rate without an idle R cycle after the first Lmax cycles wherever Lmax was 180 cycles or less.
-From about 200 cycles the 33-piece cap shows, with up to 283 idle cycles at 150 + 100.
-The full rate is therefore specified for Lmin of 4 cycles or more and Lmax of 180 cycles or less, and the sustained reorder run of the bench draws each latency from 20 to 180 cycles.
-At the start of a copy only the first few bursts are at the fabric, and R idles until the read-ahead has filled, for up to one spread.
-The figure of the reorder run is therefore measured from one Lmax after its first beat.
+Its own latency takes up to Lmax, and it can wait at the fabric behind bursts that became ready before it.
+At worst those are the younger bursts issued within one spread after it, one for each 8 cycles of S, whose shorter latencies make them ready just before it, so it lands up to Lmax + S + 8 cycles after its request.
+Full rate therefore holds in the steady state for every order of completion while Lmax + S + 8 <= 256 cycles, that is 2 Lmax - Lmin <= 248 cycles, which leaves one burst of the 264 cycles for the scheduler's own two pieces.
+With Lmin = 20 cycles the longest latency may be 134 cycles, and with Lmin = 100 cycles it may be 174.
+The full rate is specified over that range for Lmin of 20 cycles or more, and the sustained reorder run of the bench draws each latency from 20 to 134 cycles.
+Bench sweeps with random latencies and the age-ordered landing buffer, over seeds 1 to 6, lost no R cycle after the first Lmax cycles wherever Lmax was 180 cycles or less and the spread 100 cycles or less, and lost 1 to 5 cycles in a few runs with Lmin = 4 cycles, which is why the range starts at 20 cycles.
+At the start of a copy only the first bursts are at the fabric, and R idles until the read-ahead has filled, within the first Lmax cycles in those sweeps.
+That loss recurs whenever the engine starts again from empty (after an apply, a halt or a core reset, or a gap in descriptors), and it is not part of the sustained rate, so the figure of the reorder run is measured from one Lmax after its first beat.
 
 A fabric that returns the ready bursts in a random order can pass the oldest burst again and again while younger ones keep becoming ready.
 The scheduler then waits on it while staging fills behind it, until the piece FIFO stops issue and R runs dry for up to one read latency.
@@ -604,7 +605,8 @@ Paths from registers into the macros have over 400 ps of setup slack to pay for 
 The ``clk_ring`` tree is small and local to the ring node and configuration registers in the north-east.
 In ``shift`` one tester clock drives both clock ports, so every path between the two trees is timed for hold, the 548-bit shadow into the configuration registers among them.
 A ``clk_ring`` tree of about 165 ps against about 300 ps for ``clk`` (at SS) would need about 150 ps of hold delay on each such path.
-A chain of BUFx4 cells at the ``clk_ring`` root therefore brings the ring registers to the FF arrival of the ``clk`` registers that they feed plus 5 ps, since the two trees share no cell and derating takes about that much from each path between them.
+A chain of BUFx4 cells at the ``clk_ring`` root therefore brings the ring registers to the FF arrival of the ``clk`` registers that they feed plus 15 ps.
+The two trees share no cell, so the 5% derate on each takes about 18 ps at FF from each path between them, and the offset covers most of it while the few paths from ``clk`` into the ring side take the rest as hold buffers.
 The chain is built with the tree and topped up at global routing, whose wires lengthen the ``clk`` tree more than the short ring tree.
 
 Vt mix
@@ -620,7 +622,7 @@ Scan
 Scan is full, with all flip-flops on chains except the reset synchronizers.
 There are ten chains, and the longest is at most 5% longer than the shortest.
 Each scan input is timed for hold in both modes, since holding ``scan_en`` low does not remove the check, and a link between two flip-flops on different branches of the tree shares only the root, so derating and skew on both branches must then be covered by hold buffers.
-The chains therefore keep the flip-flops of one clock gate together, and after the first placement they are stitched in snake order within each gate.
+The chains therefore keep the flip-flops of one clock gate together, and after the first placement they are stitched in snake order within each gate, so the order is still one of location within each group.
 Once the tree is built they are stitched again with the flip-flops of each leaf buffer together, so that nearly every link lies within one leaf.
 A lockup latch is inserted wherever a chain passes from one clock to the other.
 Each clock gate has ``scan_en`` as its test enable, so all flip-flops shift at 100 MHz in ``shift``.
