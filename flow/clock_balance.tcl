@@ -33,8 +33,8 @@ proc distance {a b} {
 # is 150 ps shorter than the core tree would need that much hold delay on
 # every ring-to-core path, the 548-bit shadow among them. A few buffers at
 # the root of clk_ring bring its registers to the arrival at FF of the core
-# registers that they feed, plus 5 ps, since the two trees share no cells
-# and derating takes about that much more from a path between them. The
+# registers that they feed, plus 15 ps, since the two trees share no cells
+# and the 5% derate on each takes about 18 ps from a path between them. The
 # global routes lengthen the core tree more than the short ring tree, so
 # the global route stage tops the chain up.
 proc balance_ring_clock {parasitics} {
@@ -54,7 +54,7 @@ proc balance_ring_clock {parasitics} {
     }
   }
   set ring_fed [dict values $ring_fed]
-  set target [expr {[mean_arrival $ring_fed ff] + 5}]
+  set target [expr {[mean_arrival $ring_fed ff] + 15}]
 
   set ring_root [get_pins -of_objects [get_nets -of_objects [get_ports clk_ring]] -filter "direction==input"]
   set ring_place [location [lindex $ring_root 0]]

@@ -62,7 +62,20 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 source flow/clock_balance.tcl
 puts [balance_ring_clock global_routing]
+
+# electrical repair with scan_en free
+# both modes hold scan_en constant, and a constant net shows no slew, so
+# its buffer tree would go unrepaired although the pin does switch
+foreach mode {shift func} {
+  set_mode $mode
+  unset_case_analysis [get_ports scan_en]
+}
 repair_design
+foreach mode {shift func} value {1 0} {
+  set_mode $mode
+  set_case_analysis $value [get_ports scan_en]
+}
+set_mode func
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10
 detailed_placement

@@ -282,4 +282,41 @@ proc scan_unstitch {} {
   for {set chain 0} {$chain < $::scan_chains} {incr chain} {
     [$block findBTerm "scan_out\[$chain\]"] disconnect
   }
+
+  # buffers that repair put on the old links now drive nothing or are
+  # driven by nothing, and go with their nets
+  set removed 1
+  while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+      set input [$inst findITerm A]
+      set output [$inst findITerm Y]
+      set in_net [$input getNet]
+      set out_net [$output getNet]
+      set loads 0
+      if {$out_net ne "NULL"} {
+        set loads [expr {[llength [$out_net getITerms]] - 1 + [llength [$out_net getBTerms]]}]
+      }
+      set driven [expr {$in_net ne "NULL" && ([$in_net getFirstOutput] ne "NULL" || [llength [$in_net getBTerms]])}]
+      if {$loads && $driven} continue
+      if {$out_net ne "NULL" && !$loads} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $out_net
+        incr removed
+      } elseif {!$driven} {
+        # its loads lose their driver too and are cut free
+        if {$out_net ne "NULL"} {
+          foreach load [$out_net getITerms] {
+            if {[$load getInst] ne $inst} {
+              $load disconnect
+            }
+          }
+          odb::dbNet_destroy $out_net
+        }
+        odb::dbInst_destroy $inst
+        incr removed
+      }
+    }
+  }
 }
