@@ -22,6 +22,7 @@ class Netlist:
         self.ranges = {}
         self.cells = {}
         self.pins = {}
+        self.assigns = {}
 
     def bits(self, name):
         if name not in self.ranges:
@@ -120,7 +121,15 @@ def read_netlist(path, top=None):
                         netlist.ports[bit] = kind
             continue
         if kind == "assign":
-            raise NetlistError(f"{path}: assign statements are not read ({' '.join(words[:6])})")
+            # a port that the writer joins to an inside net, one bit at a time
+            if len(words) != 4 or words[2] != "=":
+                raise NetlistError(f"{path}: cannot read statement {' '.join(words[:6])}")
+            target = expression([words[1]], netlist)
+            source = expression([words[3]], netlist)
+            if len(target) != 1 or len(source) != 1 or netlist.ports.get(target[0]) != "output":
+                raise NetlistError(f"{path}: assign statements other than one output bit from one net are not read ({' '.join(words)})")
+            netlist.assigns[target[0]] = source[0]
+            continue
         if len(words) < 3 or words[2] != "(":
             raise NetlistError(f"{path}: cannot read statement {' '.join(words[:6])}")
         master, name = words[0], words[1]
@@ -216,6 +225,12 @@ class Graph:
                     self.driver[net] = (name, pin)
                 else:
                     self.loads.setdefault(net, []).append((name, pin))
+        for target, source in netlist.assigns.items():
+            if target in self.driver:
+                raise NetlistError(f"net {target} has two drivers")
+            if source in self.driver:
+                self.driver[target] = self.driver[source]
+            self.loads.setdefault(source, []).append(("port", target))
 
     def master(self, name):
         return self.netlist.cells[name]
