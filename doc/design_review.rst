@@ -144,3 +144,58 @@ Bench runs are entries of the testbench's run list. Each named run passes on the
      - minor
      - The straps span the core and are reached from above, with their first positions given in die coordinates (plan, Power grid). The integration notes give the allowed orientations.
      - none needed beyond the documents
+   * - 27
+     - A sustained aligned 8+3 copy whose read bursts complete out of order ran at 982, and at 919 with latencies of 20 to 220 cycles. The landing buffer wrote each bank's lowest slot first, so a beat left in a high slot waited up to 254 cycles behind newer beats while R streamed, the in-order scheduler waited on it, and the piece FIFO then stopped issue.
+     - serious
+     - Each bank now takes its oldest landed beat first (4 x 4 age matrix). The plan bounds the read latency range by the read-ahead of 33 pieces and states it in the integration notes.
+     - bench run ``+test=reorder``: sustained 64-row copy, latencies drawn from 20 to 134 cycles, 1,000 in both simulators over seeds 1 to 3
+   * - 28
+     - The first bound on the read latency range (Lmax up to 180 cycles) left out the spread: a burst of the longest latency passed by younger bursts that become ready just before it lands up to Lmax + S + 8 cycles after its request, beyond the 264 cycles of read-ahead (review of the changed read path).
+     - serious
+     - The range is 2 Lmax - Lmin <= 248 cycles from Lmin = 20 cycles, so 20 to 134 cycles or 100 to 174 cycles, for any order of completion.
+     - plan, section Read-ahead; bench run ``+test=reorder`` at 20 to 134 cycles
+   * - 29
+     - ``head_open`` read 0 for one cycle after each retirement, so a pending APPLY could be copied while the next row was open and partly described. The copy then took a descriptor of that row under the new coefficients and rejected the rest (found with a smaller read-ahead, and by review of the changed read path).
+     - serious
+     - ``head_open`` compares against the base that follows the retirement.
+     - bench run ``+test=cases`` (apply case ``apply_at_retire``, which fails on the RTL before the fix)
+   * - 30
+     - A fabric that returns ready bursts in a random order can pass the oldest burst again and again, and an in-order scheduler then idles whatever the read-ahead.
+     - moderate
+     - The fabric must not pass a ready burst with one that became ready after it, a rule of the integration notes like the one against interleaving.
+     - bench run ``+test=reorder``, which returns ready bursts in that order
+   * - 31
+     - The reorder figure measured from the first R beat counts the start-up of the read-ahead, which a fabric with random latencies imposes on any in-order reader, and which recurs whenever the engine starts again from empty (review of the changed read path).
+     - moderate
+     - The figure is the sustained rate from one Lmax after the first beat, and the plan states the start-up loss and when it recurs.
+     - bench run ``+test=reorder``
+   * - 32
+     - The interleaved figure falls from about 943 to about 912 (seed 1), since the age order makes landing writes and scheduler reads meet in one bank more often when beats of bursts alternate.
+     - minor
+     - None: the fabric must not interleave, and the figure is stated, not targeted. The integration notes give the measured figure.
+     - bench run ``+test=reorder``, interleaved part
+   * - 33
+     - Back-end repair added 18,082 hold buffers (13% of the placed cells). Scan inputs are timed for hold in both modes, and links between flip-flops on different gated branches shared only the root (8,633 buffers). In shift, the ``clk_ring`` tree sat 150 ps ahead of ``clk`` (6,314 buffers on ring-to-core paths). Ports took 2,727.
+     - moderate
+     - Chains keep each clock gate's flip-flops together and are stitched again by leaf buffer after the tree. A BUFx4 chain at the ``clk_ring`` root brings the ring registers 15 ps past the ``clk`` registers they feed. Global-route hold repair keeps the tree's 10 ps margin. Ports keep theirs, since their hold budget is 0 ps.
+     - hold buffers by endpoint class in the runs of the layout, ``scripts/hold_buffers.tcl``
+   * - 34
+     - The ring tree offset of 5 ps left the 5% derate on two trees that share no cell (about 18 ps at FF) to hold buffers on the 548 shadow bits (review of the changed read path).
+     - minor
+     - The offset is 15 ps.
+     - hold buffers by endpoint class in the runs of the layout
+   * - 35
+     - The project's own equivalence proof of the RTL against the synthesized netlist stayed open. The drain buffer was read with an index whose unused fourth value passed the end of the array, which leaves the data undefined.
+     - moderate
+     - The read is guarded, and the RTL step proves register by register against the word-level design of synthesis, in CI, which fails on anything but a proof.
+     - ``make equiv`` in CI
+   * - 36
+     - The own clock-slew check passed whenever no SDC set a clock-path slew limit, so it could not fail.
+     - minor
+     - Both modes limit clock-path slew to 80 ps, the tree is built to 60 ps, and the check fails where a mode sets no limit.
+     - own check ``own-clock-slew`` at SS, TT and FF in both modes
+   * - 37
+     - CI left out coverage after the RTL freeze.
+     - minor
+     - CI runs coverage with the other checks of the RTL, beside the flow to placement.
+     - ``make ci``
