@@ -23,7 +23,7 @@ Bench runs are entries of the testbench's run list. Each named run passes on the
      - The fabric returns beat j of each of 32 bursts in turn. The landing writes then fall into one staging bank, ``m0_rready`` falls, and the rate drops to 667.
      - serious
      - The fabric must not interleave bursts, which may still complete in any order. The four-entry landing buffer is written in any order.
-     - bench run ``+test=reorder``: interleaved beats at 943 with data checked (stated, not targeted), and out of order at 982, short of 1,000 and listed as open
+     - bench run ``+test=reorder``: interleaved beats with data checked (stated, not targeted), and out of order at 1,000 (see rows 27 to 32)
    * - 3
      - A ring write during the core copy is lost, a copy taken halfway through the coefficient writes mixes two sets, ``rst_ring_n`` during the capture clears registers under it, and a descriptor right after both resets runs with reset coefficients.
      - serious
