@@ -27,6 +27,16 @@ GROUPS = [
     ("rst_ring_n", re.compile(r"^rst_ring_n$"), "clk_ring", 0, 0),
 ]
 UNTIMED = {"clk", "clk_ring", "scan_en"}
+CLOCKS = ["clk", "clk_ring"]
+
+# the functional constraints bound both resets by a maximum delay that leaves
+# out the clock latency, which no Liberty arc can carry
+RESETS = {"rst_n", "rst_ring_n"}
+RESET_REASON = "asynchronous and bounded without clock latency, which no Liberty arc carries, so the top bounds it"
+
+# the model's clock tree paths are written without derate, and the test top
+# derates every cell and wire of the clock path by 5%
+DERATE = {"min": 0.95, "max": 1.05}
 
 
 class ViewsError(Exception):
@@ -216,22 +226,61 @@ def session(kind, corner, args, means=None):
     mean = re.search(r"^mean arrival clk (\S+) clk_ring (\S+)", text, re.M)
     if not mean:
         raise ViewsError(f"{kind} timing at {corner} printed no mean arrival (see {log})")
+    trees = dict((clock, (float(early), float(late)))
+                 for clock, early, late in re.findall(r"^clock tree (\S+) (\S+) (\S+)", text, re.M))
+    if kind == "flat" and set(trees) != set(CLOCKS):
+        raise ViewsError(f"flat timing at {corner} printed no clock tree latency (see {log})")
     figures = {}
     for number, line in enumerate(open(result).read().splitlines(), 1):
         fields = line.split("\t")
         if len(fields) != 5:
             raise ViewsError(f"{result} line {number}: cannot read {line!r}")
         figures[fields[0]] = fields[1:]
-    return (mean.group(1), mean.group(2)), figures
+    return (mean.group(1), mean.group(2)), trees, figures
+
+
+def model_trees(path):
+    """(earliest, latest) clock tree latency of each clock pin, derated, at zero input slew"""
+    trees = {}
+    pin = None
+    kind = None
+    try:
+        text = open(path)
+    except OSError as error:
+        raise ViewsError(f"cannot read {path}: {error}")
+    with text:
+        for line in text:
+            match = re.match(r'\s*pin\("?([^")]+)', line)
+            if match:
+                pin = match.group(1)
+                continue
+            match = re.match(r"\s*timing_type\s*:\s*(min|max)_clock_tree_path", line)
+            if match and pin in CLOCKS:
+                kind = match.group(1)
+                continue
+            match = re.match(r'\s*values\("([^",]+)', line)
+            if match and kind:
+                value = float(match.group(1)) * DERATE[kind]
+                early, late = trees.get(pin, (None, None))
+                if kind == "min":
+                    early = value if early is None else min(early, value)
+                else:
+                    late = value if late is None else max(late, value)
+                trees[pin] = (early, late)
+                kind = None
+    for clock in CLOCKS:
+        if None in trees.get(clock, (None, None)):
+            raise ViewsError(f"{path} gives no clock tree path at {clock}")
+    return trees
 
 
 def corner_run(corner, args, table):
     count = write_port_parasitics(os.path.join(args.views, f"{TOP}_{corner.lower()}.spef"), table,
                                   os.path.join(args.work, f"views_top_{corner.lower()}.spef"))
     print(f"{corner}: {count} port nets moved into the test top")
-    means, flat = session("flat", corner, args)
-    _, model = session("model", corner, args, means)
-    return means, flat, model
+    means, trees, flat = session("flat", corner, args)
+    _, _, model = session("model", corner, args, means)
+    return means, trees, flat, model
 
 
 def main():
@@ -263,10 +312,32 @@ def main():
     metrics = ["setup", "hold", "late", "early"]
     worst = {}
     failures = []
+    over = {}
     rows = [["port", "corner", "metric", "netlist", "model", "difference"]]
-    for corner, (means, flat, model) in runs.items():
+    for corner, (means, trees, flat, model) in runs.items():
         print(f"{corner}: mean clock arrival in the block clk {means[0]} ps, clk_ring {means[1]} ps")
+
+        # clock latency, earliest and latest sink
+        declared = model_trees(os.path.join(args.views, f"{TOP}_{corner.lower()}.lib"))
+        for clock in CLOCKS:
+            for side, netlist_value, model_value in zip(("earliest", "latest"), trees[clock], declared[clock]):
+                difference = model_value - netlist_value
+                print(f"{corner}: {clock} {side} sink, netlist {netlist_value:.2f} ps, model {model_value:.2f} ps, "
+                      f"difference {difference:+.2f} ps")
+                if abs(difference) > args.tolerance:
+                    failures.append(f"{corner} {clock} {side} sink latency: netlist {netlist_value:.2f}, "
+                                    f"model {model_value:.2f}, difference {difference:+.2f} ps")
+
+        # resets, held to their bound in the netlist only
+        for port in sorted(RESETS & set(table)):
+            slack = flat.get(port, ["-"])[0]
+            print(f"{corner} {port}: not compared, {RESET_REASON}; netlist slack {slack} ps to the 1000 ps bound")
+            if slack == "-" or float(slack) < 0:
+                failures.append(f"{corner} {port}: netlist slack {slack} ps to the 1000 ps bound")
+
         for port, (_, direction, _, _, _, group) in table.items():
+            if port in RESETS:
+                continue
             if port not in flat or port not in model:
                 failures.append(f"{corner} {port}: missing from the {'netlist' if port not in flat else 'model'} run")
                 continue
@@ -288,11 +359,15 @@ def main():
                 if abs(difference) > args.tolerance:
                     failures.append(f"{corner} {port} {metric}: netlist {netlist_value}, model {model_value}, "
                                     f"difference {difference:+.2f} ps")
+                    # a lower slack, a later late arrival or an earlier early arrival is pessimistic
+                    safe = difference < 0 if metric in ("setup", "hold", "early") else difference > 0
+                    side = "pessimistic" if safe else "optimistic"
+                    over[(group, corner, metric, side)] = over.get((group, corner, metric, side), 0) + 1
     with open(os.path.join(args.work, "views_differences.tsv"), "w") as out:
         out.write("\n".join("\t".join(row) for row in rows) + "\n")
 
     print("worst difference, model less netlist (ps), by port group")
-    for group in dict.fromkeys(entry[5] for entry in table.values()):
+    for group in dict.fromkeys(entry[5] for entry in table.values() if entry[0] not in RESETS):
         for corner in CORNERS:
             cells = []
             for metric in metrics:
@@ -302,6 +377,8 @@ def main():
                 cells.append(f"{metric} " + ("untimed" if worst[key] is None
                                              else f"{worst[key][0]:+.2f} ({worst[key][1]})"))
             print(f"  {group} {corner}: " + ", ".join(cells))
+    for (group, corner, metric, side), count in sorted(over.items()):
+        print(f"over {args.tolerance:g} ps: {group} {corner} {metric}, {count} {side}")
     for line in failures[:40]:
         print(f"over: {line}")
     if len(failures) > 40:

@@ -90,6 +90,21 @@ if {$kind eq "flat"} {
 }
 puts [format "mean arrival clk %.2f clk_ring %.2f" $mean(clk) $mean(clk_ring)]
 
+# clock tree latency of the block, earliest and latest sink
+if {$kind eq "flat"} {
+  foreach clock {clk clk_ring} {
+    set early {}
+    set late {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      if {[string match u_block/* [get_full_name $pin]]} {
+        lappend early [get_property $pin arrival_min_rise]
+        lappend late [get_property $pin arrival_max_rise]
+      }
+    }
+    puts [format "clock tree %s %.2f %.2f" $clock [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]]
+  }
+}
+
 # port budgets
 # an input launches at the mean arrival plus its budget (late) or plus
 # nothing (early), and an output is captured at the mean arrival less its
