@@ -60,6 +60,177 @@ The netlist run left 4,555 drivers unannotated and 2,545 partly annotated, becau
 The ``hbi_data[251]`` net, for example, has 25.6 fF of wire between the pin and its first buffer, and the netlist run drove it with no wire at all.
 The check now copies the parasitics of the 2,564 port nets out of the block SPEF into a SPEF of the test top, named from the outside pin into the block.
 
+Current layout
+^^^^^^^^^^^^^^
+
+The figures below were taken at commit ``2144b87`` on the views that ``make views`` wrote from the current layout (``final.def`` sha256 ``732ff9f4dae8c90eec1fcc84eace1da96fd2ec2aeef0b2048a13e3c5c2065a86``), copied out of ``build/`` and checked there by the script with the arguments of the make target.
+The layout stages were not rerun.
+
+An earlier run of the check in ``build/`` had read the views that were in place before ``make views`` replaced them, from the layout before this one (mean ``clk`` arrival 233.31 ps at SS, against 285.68 ps now).
+There the model put every ``clk`` output 13.0 to 15.7 ps later than the netlist did, and setup and hold moved by about as much at every ``clk`` port, which is the mark of a model and a netlist with different clock latency.
+Those views no longer exist, so their cause could not be traced.
+On the current views the offset is gone (clock-to-output within +1.5 ps at ``clk`` and +2.5 ps at ``clk_ring``), and the other suspects were ruled out as follows.
+
+* The outside clock edges and the mean arrival are set once from the netlist run and used unchanged in the model run, so they shift both slacks alike and cancel in the difference.
+  The mean is taken over every ``clk`` register of the block, as ``at_mean_arrival`` does for the constraints. The 276.0 ps of the clock-arrival check is the mean over the port registers only.
+* Models written from ``func.sdc`` with ``set_driving_cell`` left in were arc for arc the same as the views on this layout, and the check gave the same 141 figures over 5 ps.
+* The model's clock latency agrees with the netlist's (table below).
+
+The check now compares that latency first.
+The model's ``min_clock_tree_path`` and ``max_clock_tree_path`` values at zero input slew, derated by 0.95 and 1.05 as in the test top, are held to the earliest and latest sink of each clock in the netlist run, to the same 5 ps.
+A model and a netlist from different layouts then fail on that line, before the port figures.
+
+.. list-table:: Clock tree latency, netlist and model, in ps (``own-views-timing``, current layout)
+   :header-rows: 1
+   :widths: 20 10 20 25 25
+
+   * - clock
+     - corner
+     - sink
+     - netlist
+     - model
+   * - ``clk``
+     - SS
+     - earliest, latest
+     - 182.65, 332.90
+     - 183.03, 333.49
+   * - ``clk``
+     - FF
+     - earliest, latest
+     - 111.78, 205.22
+     - 112.16, 205.76
+   * - ``clk_ring``
+     - SS
+     - earliest, latest
+     - 323.73, 382.63
+     - 325.32, 384.51
+   * - ``clk_ring``
+     - FF
+     - earliest, latest
+     - 189.37, 224.05
+     - 191.04, 225.93
+
+The two reset pins are no longer compared.
+``func.sdc`` bounds ``rst_n`` and ``rst_ring_n`` from the pin with ``set_max_delay -ignore_clock_latency`` and no hold, which a Liberty arc cannot express, so the model's recovery arc counts the clock tree and differed by up to 261 ps.
+The check prints that reason and holds each reset to its 1000 ps bound in the netlist run instead:
+
+.. code-block:: text
+
+   SS rst_n: not compared, asynchronous and bounded without clock latency, which no Liberty arc carries, so the top bounds it; netlist slack 904.59 ps to the 1000 ps bound
+   SS rst_ring_n: not compared, asynchronous and bounded without clock latency, which no Liberty arc carries, so the top bounds it; netlist slack 902.73 ps to the 1000 ps bound
+   FF rst_n: not compared, asynchronous and bounded without clock latency, which no Liberty arc carries, so the top bounds it; netlist slack 945.98 ps to the 1000 ps bound
+   FF rst_ring_n: not compared, asynchronous and bounded without clock latency, which no Liberty arc carries, so the top bounds it; netlist slack 944.80 ps to the 1000 ps bound
+
+.. list-table:: Worst difference, model less netlist, in ps (``own-views-timing``, current layout)
+   :header-rows: 1
+   :widths: 16 8 19 19 19 19
+
+   * - ports
+     - corner
+     - setup slack
+     - hold slack
+     - late clock-to-output
+     - early clock-to-output
+   * - ``m0_``
+     - SS
+     - -1.35
+     - -4.67
+     - +1.34
+     - +0.47
+   * - ``m0_``
+     - FF
+     - -1.20
+     - -2.85
+     - +1.10
+     - +0.46
+   * - ``m1_``
+     - SS
+     - -1.44
+     - +0.81
+     - +1.46
+     - +0.55
+   * - ``m1_``
+     - FF
+     - -1.22
+     - +0.49
+     - +1.20
+     - +0.51
+   * - ``desc_``, ``rec_``
+     - SS
+     - -1.21
+     - -10.89
+     - +1.19
+     - +0.42
+   * - ``desc_``, ``rec_``
+     - FF
+     - -0.92
+     - -6.10
+     - +0.79
+     - +0.41
+   * - ``hbi_``, ``hbo_``
+     - SS
+     - -8.25
+     - +7.37
+     - +1.28
+     - +0.50
+   * - ``hbi_``, ``hbo_``
+     - FF
+     - -6.01
+     - +5.31
+     - +1.13
+     - +0.45
+   * - ``ring_``
+     - SS
+     - -8.26
+     - -9.71
+     - +2.48
+     - +1.60
+   * - ``ring_``
+     - FF
+     - -6.73
+     - -9.58
+     - +2.39
+     - +1.63
+   * - ``scan_in``, ``scan_out``
+     - SS
+     - -4.44
+     - +4.29
+     - +1.09
+     - -0.58
+   * - ``scan_in``, ``scan_out``
+     - FF
+     - -3.09
+     - +2.89
+     - +0.93
+     - +0.45
+
+A negative slack difference, a later late arrival or an earlier early arrival means that the model is pessimistic.
+The check fails with 141 figures over 5 ps, which it counts by port group and direction:
+
+.. code-block:: text
+
+   over 5 ps: desc, rec FF hold, 2 pessimistic
+   over 5 ps: desc, rec SS hold, 2 pessimistic
+   over 5 ps: hbi, hbo FF hold, 5 optimistic
+   over 5 ps: hbi, hbo FF setup, 11 pessimistic
+   over 5 ps: hbi, hbo SS hold, 53 optimistic
+   over 5 ps: hbi, hbo SS setup, 50 pessimistic
+   over 5 ps: ring FF hold, 3 pessimistic
+   over 5 ps: ring FF setup, 2 pessimistic
+   over 5 ps: ring SS hold, 12 pessimistic
+   over 5 ps: ring SS setup, 1 pessimistic
+   views timing: FAIL (141 over 5 ps, 2564 port bits at SS and FF)
+
+The 58 optimistic figures are all ``hbi_`` hold, by up to 7.37 ps at SS (``hbi_data[41]``) and 5.31 ps at FF (``hbi_data[43]``).
+These nets carry up to 26 fF of wire from the pin to the first register, which the model gives as a lumped pin capacitance, so it loads the outside driver harder and delays the early path less than the resistive net does.
+The excess is below the 8 ps hold uncertainty, but the top must not spend that uncertainty on these pins and should keep 8 ps of hold margin of its own at the ``hbi_`` inputs.
+The other 83 figures are pessimistic and cost the top margin only: ``hbi_`` setup (61, up to 8.25 ps), ``ring_`` hold and setup (18, up to 9.71 ps) and ``desc_data[47]`` and ``desc_data[95]`` hold (4, up to 10.89 ps).
+
+Earlier layout
+^^^^^^^^^^^^^^
+
+On the layout named at the top of this record the check, before the clock latency and the reset changes, read as follows.
+
 .. list-table:: Worst difference, model less netlist, in ps (``own-views-timing``, on the copy named above)
    :header-rows: 1
    :widths: 16 8 19 19 19 19
@@ -175,9 +346,10 @@ Clock-to-output agrees within 4.7 ps at every output.
 Open items
 ----------
 
-* ``own-views-timing`` fails until the ``hbi_`` input nets are buffered nearer their pins, or the top allows 7 ps of hold margin at those ports, and the reset ports are timed at the top with their own bound instead of the model's arcs.
+* ``own-views-timing`` fails on the current layout with the 141 figures above until the ``hbi_`` input nets are buffered nearer their pins. Until then the top keeps 8 ps of hold margin at those ports and bounds both reset pins itself.
 * Timing through the memories rests on their typical-only models, so these figures are estimates.
-* Neither check has been run by ``make own-checks`` in ``build/``, and neither has seen the layout with the denser grid.
+* ``own-views-timing`` has been run on a copy of the current views, not by ``make own-checks`` in ``build/``, and ``own-views-pins`` has not been run on the current layout.
+* The uniform offset of the earlier run in ``build/`` was not traced, because its views had been replaced.
 * The outside loads are single flip-flop inputs rather than the 10 fF of the port budgets, so the output tables were compared at their smallest loads only.
 
 Bad inputs
@@ -198,7 +370,7 @@ Bad inputs
      - ``cannot read 'm0_araddr[0] south M5 6.972 output extra'``
    * - ``own-views-timing``
      - the SS model copied in place of the FF model
-     - 7,839 figures over 5 ps, all but the 123 above at FF, such as ``m1_wdata[130]`` setup 296.81 ps pessimistic
+     - 7,839 figures over 5 ps, all but the 123 above at FF, such as ``m1_wdata[130]`` setup 296.81 ps pessimistic; on the current layout ``FF: clk earliest sink, netlist 111.78 ps, model 183.03 ps, difference +71.25 ps`` and 7,811 figures over 5 ps
    * - ``own-views-timing``
      - a views folder without ``riobamba_ece_ss.spef``
      - ``riobamba_ece_ss.spef is missing``
