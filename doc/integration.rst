@@ -149,4 +149,10 @@ The following views will be delivered from the final routed database:
 * The pin order of both AXI4 ports and the host bus.
 
 The SRAM macro models exist at one typical corner only, so timing figures that involve a macro, in these views as well, are estimates.
+The Liberty models carry no usable timing for ``rst_n`` and ``rst_ring_n``.
+Both are asynchronous, and the block's constraints bound each from its pin to the reset synchronizer by a 1000 ps maximum delay that leaves out the clock latency, with no hold check.
+A Liberty arc cannot express such a bound, so the model gives a recovery arc against the clock that counts the clock tree.
+The top must bound both pins itself in the same way and ignore the model's arcs for them.
+The models' ``hbi_`` hold arcs can be optimistic by up to 7.4 ps at SS, so the top should keep 8 ps of hold margin of its own at those inputs.
+The ``min_clock_tree_path`` and ``max_clock_tree_path`` values of ``clk`` and ``clk_ring`` give the earliest and latest sink without on-chip derate.
 The static IR drop limit of 2.5% per rail covers the block from its M8 and M9 supply pins down, and the drop in the chip grid to those pins adds to it.
