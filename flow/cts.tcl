@@ -21,8 +21,9 @@ set_wire_rc -clock -layer M5
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock M5-M7
 
-# port buffers
-buffer_ports -inputs -outputs
+# output port buffers
+# the inputs have theirs from placement
+buffer_ports -outputs
 detailed_placement
 
 # the tree builder would put the memories on a macro tree of their own,

@@ -11,6 +11,31 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # repair sees that advance on their clock pins already
 set_clock_latency -$macro_clock_advance [get_pins *u_macro/clk]
 
+# input port buffers
+# each data input gets a buffer beside its pin, kept with the net from the
+# pin, so that the wire into the block lies behind it and the timing model
+# sees one cell's pin load at the port. Left to repair, some host bus inputs
+# were buffered 110 um inward, next to their stage.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set dbu [$block getDefUnits]
+set skipped {clk clk_ring rst_n rst_ring_n scan_en}
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getIoType] ne "INPUT" || $name in $skipped || [string match scan_in* $name]} continue
+  lassign [$bterm getFirstPinLocation] ok x y
+  set x [expr {min(max($x, [$core xMin]), [$core xMax]) / double($dbu)}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax]) / double($dbu)}]
+  set port_net [get_nets -of_objects [get_ports $name]]
+  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $port_net -location [list $x $y] \
+    -buffer_name port_input -net_name port_input]
+  set_dont_touch [get_cells [$buffer getName]]
+  set_dont_touch $port_net
+  incr port_buffers
+}
+puts "input port buffers: $port_buffers"
+
 detailed_placement
 estimate_parasitics -placement
 repair_design
