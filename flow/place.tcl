@@ -12,14 +12,15 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_clock_latency -$macro_clock_advance [get_pins *u_macro/clk]
 
 # input port buffers
-# each data input gets a buffer beside its pin, kept with the net from the
-# pin, so that the wire into the block lies behind it and the timing model
-# sees one cell's pin load at the port. Left to repair, some host bus inputs
-# were buffered 110 um inward, next to their stage.
+# each input but the clocks and scan gets a buffer beside its pin, kept
+# with the net from the pin, so that the wire into the block lies behind it
+# and the timing model sees one cell's pin load at the port. Left to
+# repair, some host bus inputs were buffered 110 um inward, next to their
+# stage.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set dbu [$block getDefUnits]
-set skipped {clk clk_ring rst_n rst_ring_n scan_en}
+set skipped {clk clk_ring scan_en}
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
