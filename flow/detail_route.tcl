@@ -30,6 +30,25 @@ file mkdir $reports
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/route_drc.rpt
 set markers [finish_route]
 set faults [check_wiring]
+
+# a net left with a ring or an open loses its wire and is routed again
+if {$faults} {
+  with_output_to_variable wiring_text {check_wiring -verbose}
+  set block [ord::get_db_block]
+  set rerouted {}
+  foreach line [split $wiring_text "\n"] {
+    if {[regexp {^\S+ (\S+) M\d+ } $line -> name] && [set net [$block findNet $name]] ne "NULL"} {
+      if {$name ni $rerouted && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        lappend rerouted $name
+      }
+    }
+  }
+  puts "routed again: $rerouted"
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/route_drc.rpt
+  set markers [finish_route]
+  set faults [check_wiring]
+}
 check_placement
 
 # extraction drops the router's patches, so the database is written first
