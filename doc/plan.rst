@@ -457,7 +457,8 @@ The time left inside the block is the period less the outside budget and the set
      - 6.85 ns at least
 
 The inside figures include the setup time or clock-to-output delay of the register.
-Each ``clk`` port therefore has its register placed at the pin, with no logic between the pin and the register.
+Each ``clk`` port therefore has its register placed at the pin, with no logic between the pin and the register but, for inputs, a BUFx4 beside the pin.
+That buffer and the net from the pin are kept as placed, so that the wire into the block lies behind the buffer and the block's timing model sees one cell's pin load at each input.
 The host bus legs are about 121 to 125 um each, the outer two within 470 ps and the middle one within a full cycle.
 Input ports may need hold buffers at FF, since their outside hold budget is 0 ps.
 
