@@ -126,5 +126,59 @@ Slacks are setup at SS 0.63 V 100 C, with estimated parasitics and ideal clocks 
      - 0
      - 0
      - 54.3%, IR drop 2.13%
+   * - 2:1 die, chains by clock gate, ring root delayed (``closure_layout.rst``)
+     - global route
+     - 
+     - +23.6
+     - 0
+     - +14.7 (FF)
+     - 0
+     - 
+     - 9,185 hold buffers
+   * - chains stitched again by leaf, 10 ps margin, routed (``closure_layout.rst``, ``hold_buffers.rst``)
+     - detailed route
+     - 
+     - +23.9
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0 router markers
+     - 3,635 hold buffers
+   * - whole sign-off of that layout (``closure_layout.rst``)
+     - sign-off, FAIL
+     - 
+     - +25.3
+     - 0
+     - 
+     - 0
+     - 0
+     - 69,014 um2 die; undriven buffer, ``scan_en`` slew, reorder 919
+   * - RTL fixes, ``scan_en`` tree repair, ring offset 15 ps (``closure_layout.rst``)
+     - detailed route
+     - 
+     - +37.2
+     - 0
+     - +6.4 (FF)
+     - 0
+     - 0 router markers
+     - 3,738 hold buffers
+   * - input buffers at their pins (``closure_layout.rst``)
+     - detailed route
+     - 
+     - +19.1
+     - 0
+     - +4.6 (FF)
+     - 0
+     - 0 router markers
+     - 2,876 hold buffers
+   * - sign-off with the release bars on that layout (``closure_layout.rst``)
+     - sign-off, FAIL
+     - 
+     - 
+     - 0
+     - 
+     - 0
+     - 0
+     - reset pins without a port buffer
 
 Overflow is the global placer's density overflow up to placement, and global-route gcell edges over capacity after it.
