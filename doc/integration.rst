@@ -7,11 +7,11 @@ The host write path to the DRAM controller crosses it from west to east through 
 The behaviour at the ports is specified in *Riobamba-ECE interface*, and the floorplan, clocking and budgets are derived in *Riobamba-ECE plan*.
 These notes list what the chip around the block must provide and what it will receive.
 
-Ports and pin sides
--------------------
+Outline and pins
+----------------
 
-The outline is a 2:1 rectangle, about 320 x 160 um in the first estimate, and it is fixed at RTL freeze.
-Signals use M1 to M7, and M8 and M9 carry the supply mesh, whose straps are the supply pins.
+The die is 371.52 x 185.76 um (69,013.56 um²), exactly 2:1, with the core 4.32 um inside it east and west and 2.16 um north and south.
+Signals use M4 to M7 at the pins and M1 to M7 inside, and the M8 and M9 mesh straps are the supply pins, reached from above.
 
 .. list-table::
    :header-rows: 1
@@ -60,35 +60,56 @@ Signals use M1 to M7, and M8 and M9 carry the supply mesh, whose straps are the 
 
 Each budget counts from the mean clock arrival at the port registers of the block, with 0 ps for hold.
 The budgets assume a BUFx4_ASAP7_75t_L driver and a 10 fF load at each pin.
-The order of the pins along each edge is given in *Riobamba-ECE plan*, section Pins, and is fixed for both AXI4 ports and the host bus.
-``ring_node_id[5:0]`` is a strap and must be tied to a distinct constant in each instance.
+The pin order is delivered as a file (see Hand-off views), and the order along each edge is fixed for both AXI4 ports and the host bus.
 
-Fabric
+Two instances
+-------------
+
+The two instances differ only in the strap ``ring_node_id[5:0]``, which must be tied to a distinct constant in each.
+Both take ``clk``, ``clk_ring``, ``rst_n``, ``rst_ring_n`` and ``scan_en`` from the chip, and each has its own AXI4 managers, descriptor and record ports, ring segment, host bus path and ten scan chains.
+They share no other signal and no state.
+
+Either instance may be placed in R0 or mirrored about the horizontal axis (MX).
+MX swaps the north and south edges, so the AXI4 ports face north and the command, record, ring and scan pins face south, while the host bus still enters on the west and leaves on the east.
+Mirroring about the vertical axis (MY, or R180) would bring ``hbi_*`` to the east edge and ``hbo_*`` to the west, against the direction of the host write path, and reverse the order of every edge, so it is not allowed.
+The die is 688 rows high and the core begins 8 rows up, so a mirrored instance keeps the rail order at its edges.
+
+Clocks
 ------
 
-The memory fabric on ``m0_`` and ``m1_`` must meet the following requirements:
+``clk`` is the DDR5-8000 buffer clock at 1:4, 1.0 GHz, and enters at the middle of the south edge.
+``clk_ring`` is the 200 MHz ring clock, asynchronous to ``clk`` in ``func``, and enters on the north edge beside the ring pins.
+The port budgets count from the mean clock arrival at the port registers of each clock, which the chip's tree must balance against its own registers.
+The table gives those arrivals in the routed block of release 1.0, with sign-off's extraction (own check ``own-clock-arrival`` in the release run, ``runs/signoff_release.rst``).
 
-* The beats of one read burst must not be interleaved with the beats of another burst. Bursts may complete in any order. Interleaved beats are handled correctly but cut the rate to about 667 beats per 1,000 cycles.
-* Write responses of different IDs must be independent. ``awid`` names the destination member (0 to 7 on ``m0_``, 8 to 10 on ``m1_``), and an interconnect that orders responses across IDs would hold each member behind the slowest target.
-* Up to 32 read bursts are outstanding, each with its own ``arid``.
-* Member base addresses are aligned to 256 bytes, since the base registers ignore bits 7:0. No burst then crosses a 4 KiB boundary.
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
 
-Both managers use INCR bursts of 32-byte beats only and drive only the signals in the port list.
-The fabric defaults ``axlock``, ``axcache``, ``axprot``, ``axqos`` and the user signals.
-``m0_bready`` and ``m1_bready`` are held high, and ``m0_rready`` falls only while the landing buffer of the block is full.
-Error responses are reported in the records and do not stop the engine.
-The engine does not order its reads against its writes, so the command processor must not post an extent whose source overlaps a destination that the engine writes.
+   * - mean arrival at the port registers
+     - SS
+     - FF
+     - registers
+   * - ``clk``
+     - 292.0 ps
+     - 179.5 ps
+     - 2,539
+   * - ``clk_ring``
+     - 363.7 ps
+     - 210.4 ps
+     - 600
 
-Clocks and resets
------------------
-
-``clk`` is the DDR5-8000 buffer clock at 1:4, 1.0 GHz.
-``clk_ring`` is the 200 MHz ring clock and is asynchronous to ``clk``.
-In ``shift`` both clock ports must be driven from one tester clock at 100 MHz, with ``scan_en`` high.
+In ``shift`` both clock ports must be driven from one tester clock at 100 MHz, with ``scan_en`` high, because paths between the two trees are then timed against each other.
+The ``clk_ring`` tree is therefore delayed at its root to end about 15 ps after the ``clk`` registers that it feeds at FF, which is why its insertion delay is larger than that of ``clk`` although it is the smaller tree.
 In ``func`` ``scan_en`` must be held low.
+The memory clock pins are clocked about 50 ps at FF before their neighbouring registers, inside the block, and need nothing from the chip.
 
-``rst_n`` and ``rst_ring_n`` are active low and may be asserted and released at any time, because the block synchronizes both edges.
+Resets
+------
+
+``rst_n`` and ``rst_ring_n`` are active low and may be asserted and released at any time and in either order, because the block synchronizes both edges in each clock domain.
 Both clocks must run while their resets are asserted.
+They are bounded inside the block by a maximum delay of 1 ns from the pin to the first synchronizer stage, counted without clock latency, and have no hold check.
 
 .. list-table::
    :header-rows: 1
@@ -108,6 +129,25 @@ Both clocks must run while their resets are asserted.
      - resets the AXI4 ports as well, so it must be asserted only together with the fabric reset
 
 The host bus is not reset and passes data through in every state of either reset.
+After both resets, ``desc_ready`` stays low until a configuration has been applied.
+
+Fabric
+------
+
+The memory fabric on ``m0_`` and ``m1_`` must meet the following requirements:
+
+* The beats of one read burst must not be interleaved with the beats of another burst. Bursts may complete in any order. Interleaved beats are handled correctly but cut the rate, to 912 beats per 1,000 cycles in the bench's interleaved run (``+test=reorder``, seed 1) and toward 667 where the beats of many bursts alternate.
+* A read burst that is ready must not be passed by one that became ready after it. A fabric that returns ready bursts in a random order can hold back the oldest burst, which the block reads first.
+* The full rate of one beat per cycle holds for read latencies from a shortest Lmin of 20 cycles up to a longest Lmax with 2 Lmax - Lmin <= 248 cycles, whatever the order of completion, for example 20 to 134 cycles or 100 to 174 cycles. Beyond that the read-ahead of 33 pieces runs dry and the rate falls. At each start from empty, the first Lmax cycles lose some beats while the read-ahead fills.
+* Write responses of different IDs must be independent. ``awid`` names the destination member (0 to 7 on ``m0_``, 8 to 10 on ``m1_``), and an interconnect that orders responses across IDs would hold each member behind the slowest target.
+* Up to 32 read bursts are outstanding, each with its own ``arid``.
+* Member base addresses are aligned to 256 bytes, since the base registers ignore bits 7:0. No burst then crosses a 4 KiB boundary.
+
+Both managers use INCR bursts of 32-byte beats only and drive only the signals in the port list.
+The fabric defaults ``axlock``, ``axcache``, ``axprot``, ``axqos`` and the user signals.
+``m0_bready`` and ``m1_bready`` are held high, and ``m0_rready`` falls only while the landing buffer of the block is full.
+Error responses are reported in the records and do not stop the engine.
+The engine does not order its reads against its writes, so the command processor must not post an extent whose source overlaps a destination that the engine writes.
 
 Host bus
 --------
@@ -135,24 +175,53 @@ The registers and their indices are listed in *Riobamba-ECE interface*, section 
 After ``rst_n`` alone, the engine copies the applied configuration again by itself and raises ``desc_ready`` once nothing is owed on the AXI4 ports.
 After ``rst_ring_n`` alone, the ring registers hold their reset values, while the engine keeps its copy. A new configuration needs the full register writes and APPLY.
 
+Power
+-----
+
+In the release run the block draws 100.9 mW at SS in the sustained aligned copy, counting 2.5 mW for each staging memory and 2.0 mW for each accumulator memory, as the memory views give no power of their own.
+Its supply pins are the M8 and M9 mesh straps, 1.6 um wide at a pitch of 10.8 um, and the chip's grid reaches them from above.
+Static IR drop from those pins down is 2.02% on VDD and 1.81% on VSS at SS, with each pin shape on M9 taken as an ideal source.
+Of the 2.5% per rail (15.75 mV at 0.63 V), the chip's grid down to the M8 and M9 pins may therefore take 0.48% on VDD and 0.69% on VSS.
+Memory power and drop rest on the stated figures, not on a model, and are estimates.
+
 Hand-off views
 --------------
 
-The following views will be delivered from the final routed database:
+Each view is built from the signed-off database by ``make views`` and by ``make signoff``.
 
-* GDS of the block with the macro layouts merged.
-* LEF abstract with pins on their edges and layers, routing obstructions on M1 to M7, and the M8 and M9 supply straps.
-* Liberty timing models at SS (0.63 V, 100 C) and FF.
-* Gate-level netlist with scan inserted.
-* SPEF parasitics at the SS and FF corners.
-* SDC constraints for ``func`` and ``shift``.
-* The pin order of both AXI4 ports and the host bus.
+.. list-table::
+   :header-rows: 1
+   :widths: 32 22 46
 
-The SRAM macro models exist at one typical corner only, so timing figures that involve a macro, in these views as well, are estimates.
+   * - view
+     - make target
+     - rests on
+   * - GDS with the kit's cells merged
+     - ``gds``
+     - the final DEF; the memories have no layout in the kit and stay empty boxes, so DRC and LVS take them as their LEF pins
+   * - LEF abstract
+     - ``lef``
+     - pins on their edges and layers, obstructions on M1 to M7, and the M8 and M9 supply straps as pins
+   * - Liberty at SS and FF
+     - ``lib``
+     - one corner a session, written from the ``func`` constraints without the driving cells; the memories' timing is typical-only, so arcs through them are estimates, and the reset pins carry no timing (see below)
+   * - netlist
+     - ``netlist``
+     - the final netlist with scan, without fill, decap and tap cells
+   * - SPEF at the slow and fast corners
+     - ``spef``
+     - the kit's one set of extraction rules, so both files hold the same values
+   * - SDC of ``func`` and ``shift``
+     - ``sdc``
+     - the constraints as the block was closed to
+   * - pin order
+     - ``views``
+     - one line a pin (name, edge, layer, offset in um from the south-west corner along the edge), generated from the final DEF
+
 The Liberty models carry no usable timing for ``rst_n`` and ``rst_ring_n``.
-Both are asynchronous, and the block's constraints bound each from its pin to the reset synchronizer by a 1000 ps maximum delay that leaves out the clock latency, with no hold check.
-A Liberty arc cannot express such a bound, so the model gives a recovery arc against the clock that counts the clock tree.
+Both are asynchronous, and the block bounds each from its pin to the reset synchronizer by a maximum delay of 1 ns without clock latency and no hold check, which a Liberty arc cannot express, so the model gives a recovery arc against the clock that counts the clock tree.
 The top must bound both pins itself in the same way and ignore the model's arcs for them.
-The models' ``hbi_`` hold arcs can be optimistic by up to 7.4 ps at SS, so the top should keep 8 ps of hold margin of its own at those inputs.
 The ``min_clock_tree_path`` and ``max_clock_tree_path`` values of ``clk`` and ``clk_ring`` give the earliest and latest sink without on-chip derate.
-The static IR drop limit of 2.5% per rail covers the block from its M8 and M9 supply pins down, and the drop in the chip grid to those pins adds to it.
+The own checks of ``make signoff`` hold the LEF, the DEF, the netlist and the pin order file to the same pins, and each Liberty model to the netlist and its parasitics port by port (``runs/views.rst``).
+In the release run the models agreed with the netlist within 5 ps at every port but at 12 figures, all on the pessimistic side and at most 8.7 ps, where the timer that writes the models adds delay for two inputs of one cell on one net and the open timer does not.
+Among the worst figures of each port group, the largest on the optimistic side was 3.5 ps (``scan_in[7]`` hold at SS).

@@ -180,5 +180,14 @@ Slacks are setup at SS 0.63 V 100 C, with estimated parasitics and ideal clocks 
      - 0
      - 0
      - reset pins without a port buffer
+   * - whole sign-off, clean checkout of d2d5f1a (``signoff_release.rst``)
+     - sign-off, SIGNOFF PASS
+     - 122,950
+     - +25.1
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 0
+     - 52.1%, 69,014 um2 die, IR drop 2.02%
 
 Overflow is the global placer's density overflow up to placement, and global-route gcell edges over capacity after it.
