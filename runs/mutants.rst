@@ -1,0 +1,176 @@
+Surviving mutants
+=================
+
+The sign-off mutants check draws 30 mutants over all modules and 20 more in control logic.
+At 1dcf8c7 the bench caught 27 and 17 of them, and six survived.
+Each survivor was traced through the RTL to the ports.
+Five change nothing that the ports show beyond the timing of one event or bytes that the interface leaves undefined, and one (92) changes no output at all.
+One directed case was added to the cases run while the survivors were examined (2ddb249).
+It catches none of the six, and it found an open hole in the retirement of a segment that a late piece reaches (see below).
+
+Results
+-------
+
+Both rows come from ``signoff run signoff/riobamba_ece.toml --only bench,mutants`` with the same draw.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - bench
+     - all (bar 26)
+     - control (bar 14)
+     - survivors
+   * - 1dcf8c7
+     - 12 runs pass
+     - 27 of 30
+     - 17 of 20
+     - 14, 26, 28, 92, 94, 105
+   * - 2ddb249
+     - 12 runs pass
+     - 27 of 30
+     - 17 of 20
+     - 14, 26, 28, 92, 94, 105
+
+Both simulators pass all twelve runs at 2ddb249.
+The cases run takes 14 us of simulated time instead of 13 us.
+
+Survivors
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - mutant
+     - change
+     - effect at the ports
+   * - 14
+     - ``ack_last`` in the configuration copy is held at 0
+     - A copy request rises one clk cycle earlier after ack falls. The copy takes the same shadow.
+   * - 26
+     - ``op_hold`` resets to 1
+     - Unstrobed bytes of the first W beats after a core reset carry other stale data.
+   * - 28
+     - ``issue_seen_slot == 4`` in ``counted`` ignores bit 3
+     - Slot 4 reads as unsettled for two cycles after an issue to slot 12, so its close or retirement can be two cycles later.
+   * - 92
+     - ``drain_wait[0]`` reads 0
+     - None. The wait lasts one cycle instead of three, and ``drain_busy`` covers the other two.
+   * - 94
+     - the push of the data writer's slot FIFO 4 ignores ``full``
+     - None. The FIFO never fills.
+   * - 105
+     - the read issuer's clock gate is enabled while bursts are owed
+     - None beyond power.
+
+Mutant 14
+~~~~~~~~~
+
+``ack_last`` delays a new request (``want_copy``, config_sync.sv line 56) until ack has read low twice, because pending and ack leave the ring on the same edge but their synchronizers can resolve a cycle apart.
+In the ring node (ring_node.sv lines 206 to 225) ack and pending fall on the same ``ack_fall`` edge, and pending stays high only when a new APPLY loads the shadow on that edge.
+The synchronizers are two plain flip-flops in RTL, so both falls reach the core in the same clk cycle.
+With ``ack_last`` at 0, ``want_copy`` can then rise one cycle earlier, and only where the original also requests a copy (pending still high after a new APPLY, or ``cfg_valid`` low after a core reset).
+The request, the shadow it copies and the order of events are the same, and the ring samples the request through its own synchronizer at a 5 ns period.
+The skew that the guard exists for cannot occur in zero-delay simulation, so no bench case reaches it.
+
+Mutant 26
+~~~~~~~~~
+
+``op_hold`` (stage_buffer.sv line 678) is read by the aligner alone (aligner.sv lines 34 and 52).
+While it stays at 1 after reset, the aligner clock runs and ``held_beat`` takes the last raw beat instead of keeping the last held beat (aligner.sv lines 91 to 93).
+``op_hold`` follows ``sched_hold`` at the first stage buffer clock, and ``raw_beat`` cannot change before then, because ``op_read`` comes from the same reset bundle.
+``held_beat`` feeds only the bytes below the rotation of the next emitted word (aligner.sv line 80).
+A piece that needs those bytes reads the earlier source beat with ``op_hold`` first, which rewrites ``held_beat``, so the stale value reaches only bytes outside ``aligned_mask``.
+Those bytes leave on ``m0_wdata`` with ``wstrb`` low (stage_buffer.sv lines 775 and 776) and are masked before the parity columns (parity_column.sv line 153).
+Interface, "Data path and rates", defines ``wstrb`` and not the unstrobed data, so a check on those bytes would fix a value that the specification leaves open.
+
+Mutant 28
+~~~~~~~~~
+
+The mutated cell is the comparison for slot 4 (``{issue_seen_slot[3] & ~on, issue_seen_slot[2:0]} == 4`` in the mutated netlist).
+``counted[4]`` still rises for every issue to slot 4 and also rises for an issue to slot 12.
+``counted`` only feeds ``unsettled``, which blocks ``can_close`` and ``retire_now`` for slot 4 for two cycles (retire_scoreboard.sv lines 291 to 305).
+Neither the counters nor the flags use this comparison, so only the cycle of a close or retirement of slot 4 can move, by at most two cycles.
+The records, data and parity are unchanged, and the plan gives no cycle figure that such a check could hold.
+
+The added case (``case_closed_at_issue``) tests the other side of the same guard, an issue counted for its own slot.
+It closes a segment in slot 8 or above with its parity responses held, posts an overlapping piece for it, and lets the responses go 2 and 3 cycles later.
+The head is then ready to retire in the cycle in which the issue is counted, or the next, and it must still retire with flag bit 6 before the halt.
+It passes on the current RTL in both simulators.
+A probe in a private copy of the bench gave these cycles in the standalone run (``+test=closed_at_issue``), with ``issue_now`` at cycle 1081:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release after
+     - ``parity_seen``
+     - ``retire_now``
+     - ``issue_seen``
+     - result
+   * - 0
+     - 1080
+     - 1081
+     - 1083
+     - fails
+   * - 1
+     - 1081
+     - 1082
+     - 1083
+     - fails
+   * - 2
+     - 1082
+     - 1135
+     - 1083
+     - passes
+   * - 3
+     - 1083
+     - 1131
+     - 1083
+     - passes
+
+At 0 and 1 the check fails on the current RTL, which is the one failure seen for it::
+
+   BENCH FAIL at cycle 1083: record kind 0 reason 0 flags 00 tag 0004 pointer 000f019c, expected kind 0 reason 0 flags 40 tag 0006 pointer 000f019c
+   BENCH FAIL at cycle 1115: m0 write burst at 200f019b00 with awid 0 to no open segment
+   BENCH FAIL at cycle 31069: STATUS 00000006 never showed the halt on the late piece
+
+The head retires in the cycle of the late piece's issue or the next, before ``issue_seen`` counts it.
+``clear_slot`` empties the slot, so ``late_issue`` does not fire, and the issuer's ``plan_behind`` test was made against the old window base.
+The piece is then written to a retired segment, the record lacks flag bit 6 and the engine does not halt.
+Interface, "Errors", requires either the flag or a drop with a halt, so this is an open defect of the RTL, and it arises only from overlapping extents.
+The case keeps to offsets 2 and 3 so that every run passes, and the defect stays open until the RTL is changed.
+
+Mutant 92
+~~~~~~~~~
+
+``can_close`` in cycle t sets ``drain_start`` and ``drain_wait`` (3) at the end of t (retire_scoreboard.sv lines 312 to 322).
+With bit 0 read as 0, ``drain_wait`` reads 2 in cycle t+1 and 0 from t+2, against 3, 2 and 1 in the original.
+The parity drain takes ``drain_start`` at the end of t+1 and sets ``address_pending`` and ``aw_member`` to 0 (parity_drain.sv lines 201 to 205), so ``drain_busy`` (line 122) is high in t+2.
+``address_pending`` clears at the end of t+2, but ``aw_member`` stays below 3 until three AW handshakes, so ``drain_busy`` is also high in t+3.
+``can_close`` is therefore low in t+1 to t+3 in both designs, and no output changes.
+The proof that would replace this mutant did not finish within its time limit.
+
+Mutant 94
+~~~~~~~~~
+
+The data writer pushes into slot FIFO m only for a piece's first word, which the scheduler issues only when ``dw_member_ok[m]`` is high (stage_buffer.sv line 534, data_writer.sv line 166).
+``dw_member_ok[m]`` requires the occupancy plus the push of the same cycle to be at most ``SLOT_DEPTH - CREDIT_MARGIN`` = 5 (data_writer.sv lines 66 and 213).
+The margin of 3 covers the push in flight and the one decided meanwhile, so the FIFO holds at most 7 of its 8 entries and ``full`` never rises.
+The assertion that ``slot_push & slot_full`` is zero (data_writer.sv line 339) held in every run of both simulators.
+
+Mutant 105
+~~~~~~~~~~
+
+When ``owed_bursts != 0`` is the only term of the read issuer's enable (read_issuer.sv line 155), no entry is valid, the state is PICK, both FIFOs are empty and no release, issue or update is in flight.
+Extra edges then reload ``key_inside``, ``key_behind``, ``update_valid``, ``second_pending``, ``issue_valid`` and ``piece_behind`` with 0, which they already hold, and leave ``state``, ``stage_free`` and ``free_ids`` as they are.
+``key_distance`` changes, but it is read only together with ``key_inside``, which is loaded on the same edge.
+``rest_ids``, ``have_a``, ``id_a``, ``have_b`` and ``id_b`` settle earlier, but they follow ``free_ids`` within two edges and are read only in ISSUE, four edges after PICK.
+The mutant therefore costs only power.
+
+Not checked
+-----------
+
+The arguments for 14, 26, 28, 92, 94 and 105 are readings of the RTL, not proofs, and the sign-off proofs for them did not finish.
+The added case was run at the bench's default seed and the design's 32 lanes only, and its offsets were aligned with the probe in that configuration. The 16-lane bench was not run.
+A change of the pipeline depth between descriptor and issue can move it into the open defect above or out of the guarded cycles.
