@@ -4,7 +4,7 @@ Surviving mutants
 The sign-off mutants check draws 30 mutants over all modules and 20 more in control logic.
 At 1dcf8c7 the bench caught 27 and 17 of them, and six survived.
 Each survivor was traced through the RTL to the ports.
-Five change nothing that the ports show beyond the timing of one event or bytes that the interface leaves undefined, and one (92) changes no output at all.
+Three (92, 94 and 105) change no output. Two (14 and 28) move one event by a cycle or two, and one (26) changes only bytes that the interface leaves undefined.
 One directed case was added to the cases run while the survivors were examined (2ddb249).
 It catches none of the six, and it found an open hole in the retirement of a segment that a late piece reaches (see below).
 
