@@ -199,3 +199,8 @@ Bench runs are entries of the testbench's run list. Each named run passes on the
      - minor
      - CI runs coverage with the other checks of the RTL, beside the flow to placement.
      - ``make ci``
+   * - 38
+     - A late piece of an overlapping extent issued in the cycle in which its closed segment retires, or one cycle before, is written to the retired segment, and the record carries no overflow flag and the engine does not halt (found by the bench while working the surviving mutants).
+     - moderate
+     - Not yet fixed: it needs an RTL change in the retirement order of the scoreboard, after the release. It arises only from overlapping extents, which are themselves an error.
+     - bench run ``+test=closed_at_issue`` (``make sim-open``), a listed miss; the cases run covers the offsets that pass
