@@ -1,0 +1,107 @@
+Release run
+===========
+
+``make signoff SIGNOFF_FLAGS=--record`` ran in a clean checkout of commit d2d5f1a with its own build folder and a copy of the locked limits beside it.
+The layout from synthesis to GDS and views took about nine minutes, the sign-off command 45 minutes and the project's own checks five.
+A first attempt with ``--record --release`` together stopped at once, since the command writes the record only in a run of its own, and the layout built by that attempt was reused by content.
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 78 s
+   PASS  bench        16 of 16 items passed, 86 s
+   PASS  coverage     3 of 3 items passed, 225 s
+   PASS  electrical   13 of 13 items passed, 454 s
+   PASS  slack        42 of 42 items passed, 470 s
+   PASS  mutants      2 of 2 items passed, 490 s
+   PASS  equiv        6 of 6 items passed, 539 s
+   PASS  rtl          6 of 6 items passed, 619 s
+   PASS  gatesim      24 of 24 items passed, 706 s
+   PASS  drc          3 of 3 items passed, 1188 s
+   PASS  routing      6 of 6 items passed, 1297 s
+   PASS  ir           2 of 2 items passed, 1306 s
+   PASS  clocks       16 of 16 items passed, 2665 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PASS riobamba_ece: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every own check passed but ``own-views-timing``, which stays open in the pending list as ``views_timing`` (see *Riobamba-ECE release 1.0*, section Open items, and ``runs/views.rst``):
+
+.. code-block:: text
+
+   check_floorplan: pass
+   scan chains: pass
+   scan shift: pass
+   host bus: pass
+   vt share: pass
+   utilization: pass
+   x after reset: pass
+   clock arrival: pass
+   clock slew: pass
+   views pins: pass (2567 signal pins, 100 supply stripes, 0 faults)
+   views timing: FAIL (12 over 5 ps, 2564 port bits at SS and FF)
+
+``runs/signoff.csv`` was written by this run and committed as it came out, in commit 679089b, which adds only that file and documents to d2d5f1a.
+The run with the release bars on a checkout of 679089b is recorded below.
+
+.. list-table:: Figures against the last signed-off run
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - 9db7c8e
+     - d2d5f1a (this run)
+   * - die
+     - 371.52 x 190.08 um, 70,618.5 um²
+     - 371.52 x 185.76 um, 69,013.6 um²
+   * - cells at synthesis, registers
+     - 107,081, 26,470
+     - 108,071, 26,486
+   * - placed cells, hold buffers, utilization
+     - 139,033, 18,082, 54.3%
+     - 122,950, 2,371, 52.1%
+   * - setup slack, ``func``, SS / TT / FF
+     - +62.5 / +168.6 / +222.5 ps
+     - +25.1 / +141.2 / +201.3 ps
+   * - setup slack, ``shift``, SS
+     - +983.1 ps
+     - +974.9 ps
+   * - hold slack, SS / FF, both modes
+     - +22.5 / +9.0 ps
+     - +21.5 / +9.0 ps
+   * - clock latency (SS), clock skew, clock slew at the registers, port skew
+     - 297 ps, 51.1 ps, 38.3 ps, 27.1 ps
+     - 364 ps (``clk_ring``), 45.2 ps, 40.6 ps, 14.9 ps
+   * - power at SS, IR drop VDD / VSS
+     - 101.7 mW, 2.13% / 1.63%
+     - 100.9 mW, 2.02% / 1.81%
+   * - aligned, shifted, coarse, k2, reorder, interleaved (beats per 1,000 cycles)
+     - 1,000, 1,000, 1,000, 690, 982, 943
+     - 1,000, 1,000, 1,000, 690, 1,000, 911
+   * - coverage, mutants
+     - 100% / 99.8%, 27 of 30 / 17 of 20
+     - 100% / 99.8%, 27 of 30 / 17 of 20
+   * - router markers, DRC markers outside stock classes
+     - 0, 0
+     - 0, 0
+
+The setup slack is lower because every input now passes a buffer at its pin, and the worst path runs from ``desc_valid`` into the descriptor queue, whose hold buffers follow from the 0 ps hold budget of the ports.
+The largest clock latency is now that of ``clk_ring``, whose root is delayed to the ``clk`` registers that it feeds.
+Six mutants survive, as in the last run: 14 and 26 (reset conditions in ``config_sync`` and ``stage_buffer``), 28 and 92 (``retire_scoreboard``), 94 (``sync_fifo`` in the data writer's slot FIFO) and 105 (``read_issuer``'s gate enable).
+
+Release bars
+------------
+
+``make signoff SIGNOFF_FLAGS=--release`` then ran in the same clone, checked out at 679089b, whose layout inputs are those of d2d5f1a, so make rebuilt no stage.
+It applies the release bars, under which an open item fails, and compares the figures with the record that the first run wrote.
+An earlier run with the release bars on the layout before the reset inputs were buffered had failed one bar, ``port_buffers: 2 ports meet logic with no buffer or pad between: rst_n, rst_ring_n``, which led to the reset buffers of this layout.
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 581 s
+   PASS  slack        42 of 42 items passed, 595 s
+   PASS  mutants      2 of 2 items passed, 1308 s
+   PASS  clocks       16 of 16 items passed, 3001 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS riobamba_ece: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The own checks gave the same results as in the first run, with ``own-views-timing`` the one listed miss.
