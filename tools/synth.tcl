@@ -20,8 +20,10 @@ read_liberty $lib_dir/fakeram7_64x256.lib
 # cells kept out of mapping
 # every flop must have a scan twin for the swap after the floorplan, so the
 # Q-output and falling-edge flops are barred. Clock gates and lockup latches
-# are only placed by hand.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDF* ICG* DHL* DLL*}
+# are only placed by hand. The three-input AND-OR and OR-AND cells came
+# mostly with two inputs on one net, which the router's timer slows and the
+# open timer does not, so the block's timing models disagreed with its netlist.
+set_dont_use {AO32x* OA332x* AO332x* AO331x* OA331x* OA33x* AO33x* *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDF* ICG* DHL* DLL*}
 
 read_rtl -top $top $sources
 
