@@ -12,7 +12,7 @@ include scripts/own/own.mk
 RTL := $(shell scripts/design_field files)
 FLOW_COMMON := flow/settings.tcl flow/kit.tcl flow/checks.tcl constraints/func.sdc
 
-.PHONY: all synth floorplan place picture equiv check early sim sim-verilator sim-simulator sim-lanes16 sim-open model ci ci-rtl signoff \
+.PHONY: all synth floorplan place picture equiv check early sim sim-verilator sim-simulator sim-lanes16 model ci ci-rtl signoff \
         cts route final views gds lef lib spef netlist sdc clean FORCE
 
 all: place
@@ -100,11 +100,6 @@ sim-lanes16:
 
 model:
 	sh murphi/run.sh
-
-# bench runs that still fail, each a row of signoff/pending
-sim-open:
-	scripts/run_bench verilator $(BUILD)/bench
-	$(BUILD)/bench/verilator/bench +test=closed_at_issue +period_ns=1.0
 
 # continuous integration
 # the checks of the RTL run beside the flow to placement

@@ -202,5 +202,5 @@ Bench runs are entries of the testbench's run list. Each named run passes on the
    * - 38
      - A late piece of an overlapping extent issued in the cycle in which its closed segment retires, or one cycle before, is written to the retired segment, and the record carries no overflow flag and the engine does not halt (found by the bench while working the surviving mutants).
      - moderate
-     - Not yet fixed: it needs an RTL change in the retirement order of the scoreboard, after the release. It arises only from overlapping extents, which are themselves an error.
-     - bench run ``+test=closed_at_issue`` (``make sim-open``), a listed miss; the cases run covers the offsets that pass
+     - The issuer tests a piece against the window base of its issue cycle, and the scoreboard counts the issue two cycles later. The scoreboard now keeps the first segment of the window from retiring in the cycle in which a piece is issued to it and in the next, so the piece reaches a closed segment, the record carries flag bit 6 and the engine halts.
+     - bench run ``+test=cases`` at release offsets 0 to 3, which fails at 0 and 1 on the RTL before the fix, and ``+test=closed_at_issue`` alone
