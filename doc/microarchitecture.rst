@@ -182,6 +182,8 @@ Each column gives ``bank_free[1:0]`` for the next edge, computed from its E2 and
 
 ``desc_queue`` and ``read_issuer`` share the descriptor table.
 ``retire_scoreboard`` gives them the window (``window_armed``, ``window_base[23:0]``, ``retire`` pulse) and takes ``arm``, ``arm_segment[23:0]`` from ``desc_queue``.
+``read_issuer`` gives the scoreboard ``issue_valid``, ``issue_slot[3:0]`` and ``issue_bytes[8:0]`` (registered, for each piece issued) and ``issue_head``, high in the cycle in which a piece is issued to the slot of ``window_base``.
+The issuer tests a piece against the window base of its issue cycle and the scoreboard counts the issue two cycles later, so the first segment does not retire while ``issue_head`` is high or ``issue_valid`` names its slot. A late piece then reaches a closed segment, not a retired one.
 ``halt`` (from ``desc_queue`` or ``retire_scoreboard`` on overflow) stops piece issue, and ``core_idle`` (to ``config_sync``) is the AND of every unit's idle.
 ``axi_owed`` is the OR of owed R bursts (``read_issuer``), owed data W beats and B responses (``data_writer``) and owed parity W beats and B responses (``parity_drain``).
 

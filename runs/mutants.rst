@@ -6,7 +6,7 @@ At 1dcf8c7 the bench caught 27 and 17 of them, and six survived.
 Each survivor was traced through the RTL to the ports.
 Three (92, 94 and 105) change no output. Two (14 and 28) move one event by a cycle or two, and one (26) changes only bytes that the interface leaves undefined.
 One directed case was added to the cases run while the survivors were examined (2ddb249).
-It catches none of the six, and it found an open hole in the retirement of a segment that a late piece reaches (see below).
+It catches none of the six, and it found a hole in the retirement of a segment that a late piece reaches (see below), since fixed in the RTL (``runs/late_piece.rst``).
 
 Results
 -------
@@ -95,9 +95,9 @@ Neither the counters nor the flags use this comparison, so only the cycle of a c
 The records, data and parity are unchanged, and the plan gives no cycle figure that such a check could hold.
 
 The added case (``case_closed_at_issue``) tests the other side of the same guard, an issue counted for its own slot.
-It closes a segment in slot 8 or above with its parity responses held, posts an overlapping piece for it, and lets the responses go 2 and 3 cycles later.
+It closes a segment in slot 8 or above with its parity responses held, posts an overlapping piece for it, and lets the responses go 0 to 3 cycles later (2 and 3 only, until the fix).
 The head is then ready to retire in the cycle in which the issue is counted, or the next, and it must still retire with flag bit 6 before the halt.
-It passes on the current RTL in both simulators.
+At 2 and 3 it passed on the RTL of release 1.0 in both simulators.
 A probe in a private copy of the bench gave these cycles in the standalone run (``+test=closed_at_issue``), with ``issue_now`` at cycle 1081:
 
 .. list-table::
@@ -129,15 +129,16 @@ A probe in a private copy of the bench gave these cycles in the standalone run (
      - 1083
      - passes
 
-At 0 and 1 the check fails on the current RTL, which is the one failure seen for it::
+At 0 and 1 the check failed on the RTL of release 1.0::
 
    BENCH FAIL at cycle 1083: record kind 0 reason 0 flags 00 tag 0004 pointer 000f019c, expected kind 0 reason 0 flags 40 tag 0006 pointer 000f019c
    BENCH FAIL at cycle 1115: m0 write burst at 200f019b00 with awid 0 to no open segment
    BENCH FAIL at cycle 31069: STATUS 00000006 never showed the halt on the late piece
 
-The head retires in the cycle of the late piece's issue or the next, before ``issue_seen`` counts it.
-``clear_slot`` empties the slot, so ``late_issue`` does not fire, and the issuer's ``plan_behind`` test was made against the old window base.
-The piece is then written to a retired segment, the record lacks flag bit 6 and the engine does not halt.
+The head retired in the cycle of the late piece's issue or the next, before ``issue_seen`` counted it.
+``clear_slot`` emptied the slot, so ``late_issue`` did not fire, and the issuer's ``plan_behind`` test was made against the old window base.
+The piece was then written to a retired segment, the record lacked flag bit 6 and the engine did not halt.
+Since 661c90d the head waits while a piece is issued to it and for one cycle after, and the case passes at every offset.
 Interface, "Errors", requires either the flag or a drop with a halt, so this is an open defect of the RTL, and it arises only from overlapping extents.
 The case keeps to offsets 2 and 3 so that every run passes, and the defect stays open until the RTL is changed.
 

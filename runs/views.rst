@@ -60,8 +60,8 @@ The netlist run left 4,555 drivers unannotated and 2,545 partly annotated, becau
 The ``hbi_data[251]`` net, for example, has 25.6 fF of wire between the pin and its first buffer, and the netlist run drove it with no wire at all.
 The check now copies the parasitics of the 2,564 port nets out of the block SPEF into a SPEF of the test top, named from the outside pin into the block.
 
-Current layout
-^^^^^^^^^^^^^^
+Layout at 2144b87
+^^^^^^^^^^^^^^^^^
 
 The figures below were taken at commit ``2144b87`` on the views that ``make views`` wrote from the current layout (``final.def`` sha256 ``732ff9f4dae8c90eec1fcc84eace1da96fd2ec2aeef0b2048a13e3c5c2065a86``), copied out of ``build/`` and checked there by the script with the arguments of the make target.
 The layout stages were not rerun.
@@ -343,14 +343,49 @@ The 12 hold and three setup differences on ``desc_`` and ``ring_`` inputs and th
 The four reset figures are optimistic by 88 to 247 ps, because ``func.sdc`` bounds both resets with ``set_max_delay -ignore_clock_latency``, which a setup arc cannot carry, so the model counts the clock tree into the bound.
 Clock-to-output agrees within 4.7 ps at every output.
 
+Two inputs from one source
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+After the input buffers, release 1.0 left 12 figures over 5 ps, all pessimistic, up to 8.7 ps (``desc_data[95]`` hold at SS).
+Both timers read the same table values for each arc (``report_dcalc`` on the same netlist and SPEF), but along a path the router's timer gives a cell a different delay where two of its inputs switch from one source.
+Synthesis made that common: 25,763 of 108,037 cells had two inputs on one net, mostly ``AO32x1`` (18,519) and ``OA332x1`` (4,051), used as two-input AND-OR gates.
+On the ``ring_in_data[3]`` setup path, for example, an ``AO332x1`` with tied inputs took 47.1 ps in the router's timer and 43.2 ps in the open timer.
+
+Two ways out were tried on the layouts of the RTL with the late-piece fix (661c90d):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - models
+     - figures over 5 ps
+     - worst
+   * - written by the router's timer, as before
+     - 38
+     - ``ring_in_data[45]`` setup at SS, 15.0 ps pessimistic
+   * - written by the open timer from the netlist view and SPEF of the layout before the fix
+     - 10,070
+     - ``ring_in_data[33]`` setup at SS, 62.5 ps; early clock-to-output up to 36 ps late at every output
+   * - written by the router's timer, synthesis barred from the three-input AND-OR and OR-AND cells (b40f78e)
+     - 1
+     - ``m1_wready`` hold at SS, 5.14 ps pessimistic
+
+The open timer's model writer puts the early clock-to-output near the late one, up to 36 ps later than the netlist, which is optimistic for hold at the top, so the router keeps writing the models.
+Barred from ``AO32x*``, ``OA332x*``, ``AO332x*``, ``AO331x*``, ``OA331x*``, ``OA33x*`` and ``AO33x*``, synthesis gave 108,766 cells (+729) and 1.7% more area, with 752 cells that still have two inputs on one net (``OA222x2``, ``AO221x1`` and ``AO222x2``).
+Placement slack fell from +110.0 to +88.2 ps and routed setup slack by the flow's own extraction from +35.7 to +26.3 ps. Sign-off's slack check on that layout read +19.9 ps setup and +9.5 ps hold.
+
+The last figure is on the ``m1_wready`` hold path into ``u_parity_drain.m1_wdata[93]``.
+Its ``OAI22x1`` has A1 and B1 both driven from ``m1_wready`` (``find_timing_paths -through`` finds paths through A1 and B1 and none through A2 or B2).
+The router's timer gives the A1 rise to Y fall 7.6 ps there and the open timer 12.3 ps, with equal slew and load, so the model's hold requirement at ``m1_wready`` is 5.14 ps higher than the netlist's.
+The model is on the safe side, and the figure stays in the pending list as ``views_timing``.
+
 Open items
 ----------
 
-* ``own-views-timing`` fails on the current layout with the 141 figures above until the ``hbi_`` input nets are buffered nearer their pins. Until then the top keeps 8 ps of hold margin at those ports and bounds both reset pins itself.
+* ``own-views-timing`` fails on one figure of 5,128 on the layout with the barred cells (above), pessimistic, and is listed as ``views_timing``.
 * Timing through the memories rests on their typical-only models, so these figures are estimates.
-* ``own-views-timing`` has been run on a copy of the current views, not by ``make own-checks`` in ``build/``, and ``own-views-pins`` has not been run on the current layout.
-* The uniform offset of the earlier run in ``build/`` was not traced, because its views had been replaced.
 * The outside loads are single flip-flop inputs rather than the 10 fF of the port budgets, so the output tables were compared at their smallest loads only.
+* The uniform offset of an early run in ``build/`` was not traced, because its views had been replaced.
 
 Bad inputs
 ----------
