@@ -189,5 +189,32 @@ Slacks are setup at SS 0.63 V 100 C, with estimated parasitics and ideal clocks 
      - 0
      - 0
      - 52.1%, 69,014 um2 die, IR drop 2.02%
+   * - late-piece fix, RTL only, routed (``late_piece.rst``, ``views.rst``)
+     - detailed route
+     - 
+     - +35.7 (flow's own extraction)
+     - 0
+     - +1.2 (flow's own extraction)
+     - 1 gcell edge at global route
+     - 0 router markers
+     - Liberty model check 38 figures over 5 ps
+   * - three-input AND-OR and OR-AND cells barred, routed (``views.rst``)
+     - detailed route
+     - 108,766 at synthesis
+     - +26.3 (flow's own extraction), +19.9 (sign-off slack check)
+     - 0
+     - +9.5 (FF, sign-off slack check)
+     - 1 gcell edge at global route
+     - 0 router markers
+     - Liberty model check 1 figure over 5 ps
+   * - whole sign-off, clean checkout of b9dd961 (``signoff_release.rst``)
+     - sign-off, SIGNOFF PASS
+     - 122,694
+     - +19.9
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - 52.8%, 69,014 um2 die, IR drop 1.97%
 
 Overflow is the global placer's density overflow up to placement, and global-route gcell edges over capacity after it.

@@ -11,7 +11,7 @@ It catches none of the six, and it found a hole in the retirement of a segment t
 Results
 -------
 
-Both rows come from ``signoff run signoff/riobamba_ece.toml --only bench,mutants`` with the same draw.
+The first two rows come from ``signoff run signoff/riobamba_ece.toml --only bench,mutants`` and the third from the whole sign-off run, all with the same draw.
 
 .. list-table::
    :header-rows: 1
@@ -27,6 +27,11 @@ Both rows come from ``signoff run signoff/riobamba_ece.toml --only bench,mutants
      - 17 of 20
      - 14, 26, 28, 92, 94, 105
    * - 2ddb249
+     - 12 runs pass
+     - 27 of 30
+     - 17 of 20
+     - 14, 26, 28, 92, 94, 105
+   * - b9dd961 (whole sign-off run of release 1.1)
      - 12 runs pass
      - 27 of 30
      - 17 of 20

@@ -1,5 +1,97 @@
-Release run
-===========
+Release runs
+============
+
+Release 1.1
+-----------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran in a clean checkout of commit b9dd961 with its own build folder and a copy of the locked limits beside it, from 12:46 to 13:35 UTC.
+The layout from synthesis to GDS and views took about ten minutes, the sign-off command 38 minutes and the project's own checks five.
+The layout inputs are those of release 1.0 but for the scoreboard's retirement hold (661c90d) and the cells barred in synthesis (b40f78e).
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 75 s
+   PASS  bench        16 of 16 items passed, 88 s
+   PASS  coverage     3 of 3 items passed, 196 s
+   PASS  electrical   13 of 13 items passed, 342 s
+   PASS  slack        42 of 42 items passed, 356 s
+   PASS  equiv        6 of 6 items passed, 437 s
+   PASS  rtl          6 of 6 items passed, 538 s
+   PASS  gatesim      24 of 24 items passed, 571 s
+   PASS  mutants      2 of 2 items passed, 638 s
+   PASS  ir           2 of 2 items passed, 974 s
+   PASS  drc          3 of 3 items passed, 1004 s
+   PASS  clocks       16 of 16 items passed, 2282 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PASS riobamba_ece: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every own check passed but ``own-views-timing``, which stays open in the pending list as ``views_timing`` (``runs/views.rst``):
+
+.. code-block:: text
+
+   check_floorplan: pass
+   scan chains: pass
+   scan shift: pass
+   host bus: pass
+   vt share: pass
+   utilization: pass
+   x after reset: pass
+   clock arrival: pass
+   clock slew: pass
+   views pins: pass (2567 signal pins, 100 supply stripes, 0 faults)
+   over: SS m1_wready hold: netlist 173.53, model 168.39, difference -5.14 ps
+   views timing: FAIL (1 over 5 ps, 2564 port bits at SS and FF)
+
+``runs/signoff.csv`` was written by this run and is committed as it came out in the release commit, which adds only that file, the layout picture and documents to b9dd961.
+
+.. list-table:: Figures against release 1.0
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - d2d5f1a (release 1.0)
+     - b9dd961 (release 1.1)
+   * - cells at synthesis, registers
+     - 108,071, 26,486
+     - 108,756, 26,486
+   * - placed cells, hold buffers, utilization
+     - 122,950, 2,371, 52.1%
+     - 122,694, 2,431, 52.8%
+   * - setup slack, ``func``, SS / TT / FF
+     - +25.1 / +141.2 / +201.3 ps
+     - +19.9 / +140.5 / +205.6 ps
+   * - setup slack, ``shift``, SS
+     - +974.9 ps
+     - +951.0 ps
+   * - hold slack, SS / FF, both modes
+     - +21.5 / +9.0 ps
+     - +19.5 / +9.5 ps
+   * - clock latency (SS, ``clk_ring``), clock skew, clock slew at the registers, port skew
+     - 364 ps, 45.2 ps, 40.6 ps, 14.9 ps
+     - 368 ps, 41.1 ps, 41.1 ps, 15.4 ps
+   * - power at SS, IR drop VDD / VSS
+     - 100.9 mW, 2.02% / 1.81%
+     - 100.4 mW, 1.82% / 1.97%
+   * - aligned, shifted, coarse, k2, reorder, interleaved (beats per 1,000 cycles)
+     - 1,000, 1,000, 1,000, 690, 1,000, 911
+     - 1,000, 1,000, 1,000, 690, 1,000, 911
+   * - coverage, mutants
+     - 100% / 99.8%, 27 of 30 / 17 of 20
+     - 100% / 99.8%, 27 of 30 / 17 of 20
+   * - router markers, DRC markers outside stock classes
+     - 0, 0
+     - 0, 0
+   * - Liberty model figures over 5 ps
+     - 12, up to 8.7 ps
+     - 1, 5.14 ps
+
+The worst setup path still runs from ``desc_valid`` into the descriptor queue (``u_desc_queue.in_tag[15]``), and the worst hold path from ``scan_in[0]``.
+The same six mutants survive with the same draw: 14, 26, 28, 92, 94 and 105.
+The hold buffers were counted by their instance names in the final netlist.
+
+Release 1.0
+-----------
+
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran in a clean checkout of commit d2d5f1a with its own build folder and a copy of the locked limits beside it.
 The layout from synthesis to GDS and views took about nine minutes, the sign-off command 45 minutes and the project's own checks five.
@@ -88,7 +180,7 @@ The largest clock latency is now that of ``clk_ring``, whose root is delayed to 
 Six mutants survive, as in the last run: 14 and 26 (reset conditions in ``config_sync`` and ``stage_buffer``), 28 and 92 (``retire_scoreboard``), 94 (``sync_fifo`` in the data writer's slot FIFO) and 105 (``read_issuer``'s gate enable).
 
 Release bars
-------------
+^^^^^^^^^^^^
 
 ``make signoff SIGNOFF_FLAGS=--release`` then ran in the same clone, checked out at 679089b, whose layout inputs are those of d2d5f1a, so make rebuilt no stage.
 It applies the release bars, under which an open item fails, and compares the figures with the record that the first run wrote.
