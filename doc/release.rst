@@ -1,8 +1,9 @@
 Riobamba-ECE release 1.1
 ========================
 
-Release 1.1 of ``riobamba_ece`` is the commit tagged ``v1.1``.
-A clean checkout of commit b9dd961 ran ``make signoff SIGNOFF_FLAGS=--record`` with the result below, and the release commit adds to it only documents, the layout picture and the record of figures that the run wrote (``runs/signoff_release.rst``).
+Release 1.1 of ``riobamba_ece`` is commit 1e26df2, tagged ``v1.1``.
+A clean checkout of commit b9dd961 ran ``make signoff SIGNOFF_FLAGS=--record`` with the result below, and commit 1e26df2 adds to it only documents, the layout picture and the record of figures that the run wrote (``runs/signoff_release.rst``).
+``make signoff SIGNOFF_FLAGS=--release`` on a checkout of 1e26df2, which runs ``signoff run signoff/riobamba_ece.toml --release``, gave SIGNOFF PASS with 29 checks passed, the comparison with the record included, and the same own-check results.
 
 .. code-block:: text
 

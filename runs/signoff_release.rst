@@ -89,6 +89,25 @@ The worst setup path still runs from ``desc_valid`` into the descriptor queue (`
 The same six mutants survive with the same draw: 14, 26, 28, 92, 94 and 105.
 The hold buffers were counted by their instance names in the final netlist.
 
+Release bars
+^^^^^^^^^^^^
+
+``make signoff SIGNOFF_FLAGS=--release`` then ran in the same clone, checked out at the release commit 1e26df2 (tag ``v1.1``), from 13:48 to 14:32 UTC.
+Its layout inputs are those of b9dd961, so make rebuilt no stage.
+It applies the release bars and compares the figures with the record that the first run wrote.
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 80 s
+   PASS  slack        42 of 42 items passed, 341 s
+   PASS  mutants      2 of 2 items passed, 658 s
+   PASS  clocks       16 of 16 items passed, 2241 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS riobamba_ece: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The own checks gave the same results as in the first run, with ``own-views-timing`` the one listed miss (``views timing: FAIL (1 over 5 ps, 2564 port bits at SS and FF)``).
+
 Release 1.0
 -----------
 
