@@ -108,6 +108,8 @@ It applies the release bars and compares the figures with the record that the fi
 
 The own checks gave the same results as in the first run, with ``own-views-timing`` the one listed miss (``views timing: FAIL (1 over 5 ps, 2564 port bits at SS and FF)``).
 
+CI (``.ci/run`` with an empty ``HOME`` in a fresh clone at 1e26df2, with a copy of the locked limits beside it) exited 0 in 7.7 minutes: the sign-off command's lock, design, bench, coverage and mutant checks, both equivalence steps proved, the early sign-off of the placed DEF and the floorplan check.
+
 Release 1.0
 -----------
 
