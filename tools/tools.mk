@@ -5,4 +5,7 @@ PLACE_AND_ROUTE = laypnr -exit
 SIMULATE = poppy sim --threads 4
 PROVE_EQUAL = tools/equivalence.sh
 
+# sourced by flow/views.tcl: how the router's timer writes the Liberty models
+VIEWS_HOOK = tools/views_hook.tcl
+
 TOOL_VERSIONS = gatesyn --version; laypnr --version; poppy --version; eqcheck --version
