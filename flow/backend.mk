@@ -63,11 +63,11 @@ netlist: $(VIEWS)/$(TOP).v
 sdc: $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc
 pins: $(VIEWS)/$(TOP)_pins.txt
 
-$(BUILD)/views_%.sum: STAGE_INPUTS = $(BUILD)/final.def flow/settings.tcl constraints/func.sdc flow/views.tcl
+$(BUILD)/views_%.sum: STAGE_INPUTS = $(BUILD)/final.def flow/settings.tcl constraints/func.sdc flow/views.tcl $(VIEWS_HOOK)
 $(BUILD)/views_ss.sum $(BUILD)/views_ff.sum: $(BUILD)/final.def
 $(VIEWS)/$(TOP)_%.lib: $(BUILD)/views_%.sum
 	@mkdir -p $(LOGS)
-	VIEW_CORNER=$* $(PLACE_AND_ROUTE) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 || { tail -40 $(LOGS)/views_$*.log; exit 1; }
+	VIEW_CORNER=$* VIEWS_HOOK=$(VIEWS_HOOK) $(PLACE_AND_ROUTE) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 || { tail -40 $(LOGS)/views_$*.log; exit 1; }
 $(VIEWS)/$(TOP)_%.spef: $(VIEWS)/$(TOP)_%.lib ;
 $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v: $(VIEWS)/$(TOP)_ss.lib ;
 

@@ -14,6 +14,13 @@ foreach lib $slow_libs {
 }
 read_db $build/final.odb
 
+# the place and route tool's own settings for writing the models, if the
+# make include names a hook (tools/): the models are read by a top in a
+# timer that takes a gate's inputs one by one
+if {[info exists ::env(VIEWS_HOOK)] && $::env(VIEWS_HOOK) ne ""} {
+  source $::env(VIEWS_HOOK)
+}
+
 # constraints without the driving cells
 # a model written with them counts the clock port's driver into every
 # arc, so the views are timed from a copy that leaves them out
