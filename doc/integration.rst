@@ -223,5 +223,6 @@ Both are asynchronous, and the block bounds each from its pin to the reset synch
 The top must bound both pins itself in the same way and ignore the model's arcs for them.
 The ``min_clock_tree_path`` and ``max_clock_tree_path`` values of ``clk`` and ``clk_ring`` give the earliest and latest sink without on-chip derate.
 The own checks of ``make signoff`` hold the LEF, the DEF, the netlist and the pin order file to the same pins, and each Liberty model to the netlist and its parasitics port by port (``runs/views.rst``).
-In the release run the models agreed with the netlist within 5 ps at every port but one figure, ``m1_wready`` hold at SS, 5.14 ps on the pessimistic side, where the timer that writes the models shortens the minimum delay of a cell whose two inputs switch from the port and the open timer does not.
-Among the worst figures of each port group, the largest on the optimistic side was 4.11 ps (``scan_in[4]`` hold at SS).
+The models are written with a gate's inputs that carry one signal timed one by one, as the open timer times them.
+In the release run the models agreed with the netlist within 5 ps at every port figure; the largest difference was 4.79 ps on the pessimistic side (``scan_in[5]`` setup at SS), and the largest on the optimistic side 4.11 ps (``scan_in[4]`` hold at SS).
+The scan inputs have no buffer beside their pins, so their models lump the wire into the pin capacitance; at the other inputs the differences stay within 2.4 ps.

@@ -216,5 +216,14 @@ Slacks are setup at SS 0.63 V 100 C, with estimated parasitics and ideal clocks 
      - 0
      - 0
      - 52.8%, 69,014 um2 die, IR drop 1.97%
+   * - whole sign-off, clean checkout of ad9c651, models with inputs timed one by one (``signoff_release.rst``, ``views.rst``)
+     - sign-off, SIGNOFF PASS
+     - 122,694
+     - +19.9
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - final DEF equal to the previous row's; Liberty model check 0 figures over 5 ps
 
 Overflow is the global placer's density overflow up to placement, and global-route gcell edges over capacity after it.

@@ -36,6 +36,11 @@ The first two rows come from ``signoff run signoff/riobamba_ece.toml --only benc
      - 27 of 30
      - 17 of 20
      - 14, 26, 28, 92, 94, 105
+   * - ad9c651 (whole sign-off run of release 1.2)
+     - 12 runs pass
+     - 27 of 30
+     - 17 of 20
+     - 14, 26, 28, 92, 94, 105
 
 Both simulators pass all twelve runs at 2ddb249.
 The cases run takes 14 us of simulated time instead of 13 us.

@@ -1,6 +1,50 @@
 Release runs
 ============
 
+Release 1.2
+-----------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran in a clean checkout of commit ad9c651 with its own build folder and a copy of the locked limits beside it, from 14:54 to 15:46 UTC.
+The layout from synthesis to GDS and views took about four minutes, the sign-off command 41 minutes and the project's own checks five.
+The layout inputs are those of release 1.1; only the views session changed, which now writes the Liberty models with a gate's inputs timed one by one (``runs/views.rst``).
+The final DEF came out byte for byte equal to that of the release 1.1 record run (sha256 ``249d3652e1b2...``), and every figure in the sign-off report equals that run's but the simulation time of the rtl check.
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 79 s
+   PASS  bench        16 of 16 items passed, 110 s
+   PASS  coverage     3 of 3 items passed, 224 s
+   PASS  electrical   13 of 13 items passed, 399 s
+   PASS  slack        42 of 42 items passed, 415 s
+   PASS  equiv        6 of 6 items passed, 527 s
+   PASS  rtl          6 of 6 items passed, 647 s
+   PASS  gatesim      24 of 24 items passed, 695 s
+   PASS  mutants      2 of 2 items passed, 575 s
+   PASS  ir           2 of 2 items passed, 945 s
+   PASS  drc          3 of 3 items passed, 1046 s
+   PASS  clocks       16 of 16 items passed, 2410 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PASS riobamba_ece: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every own check passed:
+
+.. code-block:: text
+
+   check_floorplan: pass
+   scan chains: pass
+   scan shift: pass
+   host bus: pass
+   vt share: pass
+   utilization: pass
+   x after reset: pass
+   clock arrival: pass
+   clock slew: pass
+   views pins: pass (2567 signal pins, 100 supply stripes, 0 faults)
+   views timing: pass (0 over 5 ps, 2564 port bits at SS and FF)
+
+The run rewrote ``runs/signoff.csv`` with the same content as release 1.1's, so the release commit carries it unchanged, with the layout picture of this run and documents.
+The figures of this run are those given for release 1.1 below, and the Liberty model figures are those of ``runs/views.rst``, section Inputs timed one by one: none over 5 ps, the largest 4.79 ps (``scan_in[5]`` setup at SS).
+
 Release 1.1
 -----------
 

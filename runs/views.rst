@@ -377,12 +377,116 @@ Placement slack fell from +110.0 to +88.2 ps and routed setup slack by the flow'
 The last figure is on the ``m1_wready`` hold path into ``u_parity_drain.m1_wdata[93]``.
 Its ``OAI22x1`` has A1 and B1 both driven from ``m1_wready`` (``find_timing_paths -through`` finds paths through A1 and B1 and none through A2 or B2).
 The router's timer gives the A1 rise to Y fall 7.6 ps there and the open timer 12.3 ps, with equal slew and load, so the model's hold requirement at ``m1_wready`` is 5.14 ps higher than the netlist's.
-The model is on the safe side, and the figure stays in the pending list as ``views_timing``.
+The model is on the safe side; it stayed in the pending list as ``views_timing`` in release 1.1.
+
+Inputs timed one by one
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The router's timer has a setting for this: by default it times the inputs of one gate that carry the same signal as switching together, and it can time them one by one instead, as the open timer does (the setting and the tool's name are in ``tools/README.rst``, section Hand-off views).
+The top reads the models in the open timer, so the views are now written with the inputs timed one by one, through a hook that ``flow/views.tcl`` sources after it reads the routed database.
+Nothing else changed: the layout, the constraints and the check are those of release 1.1.
+
+Run: the two view sessions of ``flow/views.tcl`` with the setting, on the ``final.odb`` of the release 1.1 record run (clean checkout of b9dd961) in a scratch folder, then ``scripts/own/views_timing.py`` with the arguments of the make target:
+
+.. code-block:: text
+
+   views timing: pass (0 over 5 ps, 2564 port bits at SS and FF)
+
+``m1_wready`` hold at SS went from 5.14 ps pessimistic to 0.39 ps, and at FF from 3.94 to 0.56 ps.
+The ``ring_in_data`` setup figures at SS, 3.9 to 4.2 ps before, fell to at most 2.35 ps for the whole ring group.
+Figures over 3 ps fell from 22 to 7, all on ``scan_in[4]`` and ``scan_in[5]``, which the setting does not move: setup up to 4.79 ps pessimistic and hold up to 4.11 ps optimistic at SS.
+Their cause, read from path reports of both runs of the test top at SS: the placement stage buffers every input beside its pin but the clocks, ``scan_en`` and the scan inputs, so the net of ``scan_in[4]`` carries 14.3 fF of wire to its first cell, an inverter that repair placed about 10 ps of wire away.
+The model gives that wire as a lumped pin capacitance, as it did at the host bus inputs before they were buffered: the outside driver takes 46.7 ps there against 43.0 ps and 10.0 ps of wire in the netlist run, and the hold requirement differs by the rest.
+
+.. list-table:: Worst difference, model less netlist, in ps (``own-views-timing``, release 1.1 layout, inputs timed one by one)
+   :header-rows: 1
+   :widths: 16 8 19 19 19 19
+
+   * - ports
+     - corner
+     - setup slack
+     - hold slack
+     - late clock-to-output
+     - early clock-to-output
+   * - ``m0_``
+     - SS
+     - -1.38
+     - +0.70
+     - +1.36
+     - +0.53
+   * - ``m0_``
+     - FF
+     - -1.10
+     - -0.54
+     - +1.13
+     - +0.48
+   * - ``m1_``
+     - SS
+     - -1.43
+     - +0.57
+     - +1.42
+     - +0.51
+   * - ``m1_``
+     - FF
+     - -1.28
+     - -0.56
+     - +1.27
+     - +0.49
+   * - ``desc_``, ``rec_``
+     - SS
+     - -1.18
+     - +0.63
+     - +1.16
+     - +0.43
+   * - ``desc_``, ``rec_``
+     - FF
+     - -0.97
+     - -0.55
+     - +0.83
+     - +0.46
+   * - ``hbi_``, ``hbo_``
+     - SS
+     - -1.39
+     - -0.71
+     - +1.42
+     - +0.61
+   * - ``hbi_``, ``hbo_``
+     - FF
+     - -1.22
+     - -0.54
+     - +1.18
+     - +0.43
+   * - ``ring_``
+     - SS
+     - -2.35
+     - -1.78
+     - +2.36
+     - +1.51
+   * - ``ring_``
+     - FF
+     - -2.34
+     - -1.86
+     - +2.28
+     - +1.53
+   * - ``scan_in``, ``scan_out``
+     - SS
+     - -4.79
+     - +4.11
+     - +1.14
+     - -1.56
+   * - ``scan_in``, ``scan_out``
+     - FF
+     - -3.25
+     - +3.04
+     - +1.22
+     - -0.79
+
+Synthesis still bars the three-input AND-OR and OR-AND cells, which the setting would also have served, because the layout of release 1.1 was made and signed off with the bar.
 
 Open items
 ----------
 
-* ``own-views-timing`` fails on one figure of 5,128 on the layout with the barred cells (above), pessimistic, and is listed as ``views_timing``.
+* ``own-views-timing`` passes with the inputs timed one by one (above). The largest figure left is ``scan_in[5]`` setup at SS, 4.79 ps pessimistic, and the largest optimistic one ``scan_in[4]`` hold at SS, 4.11 ps, within the bar; their nets run unbuffered from the pin to the first cell.
 * Timing through the memories rests on their typical-only models, so these figures are estimates.
 * The outside loads are single flip-flop inputs rather than the 10 fF of the port budgets, so the output tables were compared at their smallest loads only.
 * The uniform offset of an early run in ``build/`` was not traced, because its views had been replaced.
