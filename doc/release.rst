@@ -1,8 +1,9 @@
 Riobamba-ECE release 1.2
 ========================
 
-Release 1.2 of ``riobamba_ece`` is the commit tagged ``v1.2``.
-A clean checkout of commit ad9c651 ran ``make signoff SIGNOFF_FLAGS=--record`` with the result below, and the release commit adds to it only documents, the layout picture and the record of figures that the run wrote (``runs/signoff_release.rst``).
+Release 1.2 of ``riobamba_ece`` is commit 87bcac5, tagged ``v1.2``.
+A clean checkout of commit ad9c651 ran ``make signoff SIGNOFF_FLAGS=--record`` with the result below, and commit 87bcac5 adds to it only documents, the layout picture and the record of figures that the run wrote (``runs/signoff_release.rst``).
+``make signoff SIGNOFF_FLAGS=--release`` on a checkout of 87bcac5, which runs ``signoff run signoff/riobamba_ece.toml --release``, gave SIGNOFF PASS with 29 checks passed, the comparison with the record included, and every own check passed.
 
 .. code-block:: text
 

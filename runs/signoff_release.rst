@@ -45,6 +45,28 @@ Every own check passed:
 The run rewrote ``runs/signoff.csv`` with the same content as release 1.1's, so the release commit carries it unchanged, with the layout picture of this run and documents.
 The figures of this run are those given for release 1.1 below, and the Liberty model figures are those of ``runs/views.rst``, section Inputs timed one by one: none over 5 ps, the largest 4.79 ps (``scan_in[5]`` setup at SS).
 
+Release bars
+^^^^^^^^^^^^
+
+``make signoff SIGNOFF_FLAGS=--release`` then ran in the same clone, checked out at the release commit 87bcac5 (tag ``v1.2``), from 15:48 to 16:31 UTC.
+Its layout inputs are those of ad9c651, so make rebuilt no stage.
+It applies the release bars and compares the figures with the record that the first run wrote.
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 86 s
+   PASS  slack        42 of 42 items passed, 314 s
+   PASS  mutants      2 of 2 items passed, 635 s
+   PASS  clocks       16 of 16 items passed, 2225 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS riobamba_ece: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every own check passed again, with ``views timing: pass (0 over 5 ps, 2564 port bits at SS and FF)``.
+
+CI (``.ci/run`` with an empty ``HOME`` in a fresh clone at 87bcac5, with a copy of the locked limits beside it) exited 0 in 7.8 minutes: the sign-off command's lock, design, bench, coverage and mutant checks, both equivalence steps proved, the early sign-off of the placed DEF and the floorplan check.
+
+
 Release 1.1
 -----------
 
