@@ -204,3 +204,33 @@ Bench runs are entries of the testbench's run list. Each named run passes on the
      - moderate
      - The issuer tests a piece against the window base of its issue cycle, and the scoreboard counts the issue two cycles later. The scoreboard now keeps the first segment of the window from retiring in the cycle in which a piece is issued to it and in the next, so the piece reaches a closed segment, the record carries flag bit 6 and the engine halts.
      - bench run ``+test=cases`` at release offsets 0 to 3, which fails at 0 and 1 on the RTL before the fix, and ``+test=closed_at_issue`` alone
+   * - 39
+     - Register clock gates (release 1.3). The rule that no gate enable comes from an input port cannot hold at the AXI4 port registers, which must load in the cycle in which the fabric takes a beat (``!wvalid | wready``). With a registered ready a beat is sent twice or W carries one word in two cycles (500 per 1,000 cycles), and host bus stage 1 is already gated by ``hbi_valid``.
+     - moderate
+     - Ready pins of the managers and ``hbi_valid`` may drive gate enables, with about 510 ps and 410 ps from the pin to the gate's enable, stated in the plan. Every other port input reaches registers as data only.
+     - bench runs ``+test=backpressure`` and ``+test=workload_aligned`` (W data checked beat for beat against the model), setup at SS in the sign-off run
+   * - 40
+     - Descriptor input register loading on ``desc_ready``: if the valid flag shares its gate, it keeps its value while ``desc_ready`` is low and the same descriptor is queued twice, and ``rst_n`` does not clear it.
+     - moderate
+     - ``in_valid`` is not behind the group gate. It takes ``desc_valid & desc_ready`` in every cycle of the unit clock and is reset by ``core_reset``. The unit gate is opened by ``desc_ready`` instead of ``desc_valid``.
+     - bench runs ``+test=backpressure``, ``+test=core_reset`` and ``+test=both_resets`` (a descriptor in the first cycle after each reset)
+   * - 41
+     - Cascaded gates. A group enable that the unit enable does not cover never loads (a first descriptor after idle would be lost), and a group of the AXI4 port logic gated open by ``core_reset`` would load while ``core_reset`` alone is asserted and break the AXI4 rules.
+     - moderate
+     - A group register loads when both enables are high, as it did behind the unit gate alone, and a new load enable is added to the unit enable. Each group gate takes its own group's reset (``axi_reset`` for the port registers).
+     - bench runs ``+test=core_reset`` (AXI4 rules toward a fabric that is not reset) and ``+test=cases``, equivalence of the netlist with the RTL
+   * - 42
+     - The ``scan_en`` bound of 4.5 ns gave the whole half period to the block. With 3.0 ns of chip distribution the fall reaches the last pin after the capture edge, and the rise could miss a test-enable pin before the first shift edge and drop a bit of a chain.
+     - moderate
+     - ``scan_en`` has 3.0 ns outside the block, as the other scan ports, and both edges must arrive at every scan-enable and test-enable pin within 1.5 ns of the port.
+     - own check ``own-scan-enable`` on the final layout
+   * - 43
+     - The aim of 10% fewer cells counts synthesis only, while gated branches can add hold buffers after the tree, and the baseline was not named against the freeze figure of 107,091.
+     - minor
+     - The baseline is the synthesized netlist of release 1.2 (108,756 cells), and the routed count is reported beside it.
+     - ``runs/power_recovery.rst``
+   * - 44
+     - The frozen outline leaves utilization near 43% once the multiplexers go, and the freeze record still names the last change to the RTL.
+     - minor
+     - The outline stays. The floorplan check allows 40% to 62%, and the freeze section records the change after freeze with its reason.
+     - CI floorplan check, the plan's section RTL freeze

@@ -334,6 +334,51 @@ Each unit sits behind at least one ``clock_gate``.
 Its enable includes the domain reset, so that synchronous resets take effect, and its test enable is ``scan_en``.
 The data registers of the host bus stages are gated by the valid of the stage before, and the valid registers are not gated.
 
+Register clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+Below the unit gates, every group of ``clk`` registers that shares one load enable and holds 16 bits or more has a ``clock_gate`` of its own, whose enable is that load enable.
+The group's registers then load on every edge of the gated clock and have no enable multiplexer.
+Release 1.2 had 26,486 flip-flops behind 17 unit gates, and 20,198 of its 108,756 cells were AO22 cells, which were mostly those multiplexers.
+
+The gates are written in the RTL through the ``clock_gate`` wrapper, and synthesis infers none.
+The RTL then decides where each enable comes from, and the netlist keeps the registers of the RTL one for one, which the equivalence proof of the RTL needs, since it pairs them by name with a word-level design that synthesis does not write beside inferred gates.
+
+A group gate takes the gated clock of its unit, so that an idle unit also stops the clock pins of its group gates.
+A group register then loads when both the unit enable and its own are high, which is what it did behind the unit gate alone.
+Where a group gets a new load enable that the unit enable does not already cover (the descriptor input register below), that term is added to the unit enable.
+The group enable is the load enable, ORed with the group's own synchronous reset where the group is reset, so that the reset still takes effect.
+That is ``axi_reset`` for the AXI4 port registers, which must hold their values while ``core_reset`` alone is asserted, and ``core_reset`` elsewhere.
+Its test enable is ``scan_en``, so every gate is open in ``shift``.
+
+An ICGx1 costs the area of two AO22 cells and has a clock pin of 2.1 fF, about the load of five flip-flop clock pins.
+A gate on fewer than 16 bits would save little area, and a group that small is mostly control state that loads in most cycles of a copy, where the gate's own clock pin and the extra level of the tree cost more power than the idle flip-flops save.
+Groups of 16 bits or more are the wide data and address registers: the drain buffer, the landing buffer and burst table, the piece FIFO, the W FIFO, the descriptor table and input register, the pipeline registers from E1 to E3 and the port registers.
+A group whose bits load under different conditions, such as the words of an array that one write port fills, gets one gate for each condition (for the drain buffer, one for each of its eight word positions).
+
+A gate samples its enable at the rising edge at its own clock pin, which comes before the edge at its flip-flops by the gate's delay and the tree behind it, about 40 to 60 ps at SS.
+Each group enable is therefore computed from registers of the unit through a few levels of logic.
+Two kinds of enable come from input ports, because the protocol needs them in the same cycle.
+A port register of an AXI4 manager loads in the cycle in which the fabric takes its beat (``!valid | ready``), and the host bus stage 1 loads on ``hbi_valid``.
+A ready pin has 1000 - 400 - 30 ps, less about 60 ps by which the gate's clock pin leads its flip-flops, so about 510 ps to reach the gate's enable through its input buffer and an AND-OR level, and ``hbi_valid`` about 410 ps to the stage 1 gates.
+Every other port input reaches registers as data only.
+The descriptor input register loads whenever ``desc_ready`` is high, and the flag register ``in_valid`` takes ``desc_valid & desc_ready`` in every cycle and is reset by ``core_reset``, so that ``desc_valid`` reaches one flip-flop and no longer drives the enable of 108 data bits.
+The unit gate of the descriptor queue is opened by ``desc_ready`` instead of ``desc_valid`` for the same reason.
+In release 1.2 that enable was the worst setup path at routing (+26.3 ps from ``desc_valid`` to ``u_desc_queue.in_segment[1]``), through a net of fanout 20 and three hold buffers.
+
+The gates change no cycle of the pipeline: the accumulate loop stays at four cycles from staging read to write-back, and the bypass is unchanged.
+The clock tree is built through the gates, each placed beside its flip-flops, and balanced to the same skew targets as before.
+
+Release aims
+~~~~~~~~~~~~
+
+Groups of 16 bits and more hold about 18,500 of the 21,500 register bits that have a load enable in the RTL of release 1.2 (``runs/power_recovery.rst``), so most of the 20,198 multiplexers go.
+Release 1.3 aims for at least 10% fewer cells at synthesis than the synthesized netlist of release 1.2 (at most 97,880 against 108,756), and for at least 8 mW less power on the sign-off workload (at most 92.4 mW against 100.4 mW).
+The routed cell count is reported beside the count at synthesis, because paths between flip-flops on different gated branches can need hold buffers that synthesis does not see.
+The outline stays as fixed at RTL freeze, and utilization falls from 47.2% at synthesis to about 43%, inside the 40% to 62% that the floorplan check allows.
+The 8 mW is a quarter of what the flip-flops (24.6 mW) and the clock tree (8.6 mW) took in release 1.2, and the drain buffer alone holds 6,144 flip-flops, of which each word position of 768 bits loads in one of the 64 cycles of a row.
+Both aims stand as goals in the sign-off configuration.
+
 .. list-table::
    :header-rows: 1
    :widths: 34 18 48
@@ -628,6 +673,14 @@ Once the tree is built they are stitched again with the flip-flops of each leaf 
 A lockup latch is inserted wherever a chain passes from one clock to the other.
 Each clock gate has ``scan_en`` as its test enable, so all flip-flops shift at 100 MHz in ``shift``.
 No chain ends on the first stage of a synchronizer.
+
+Both modes hold ``scan_en`` constant by case analysis, so the sign-off timing does not see its changes.
+The tester changes ``scan_en`` only at the middle of its 10 ns period, 5.0 ns after the last shift edge before a capture and 5.0 ns after the capture edge, and the chip's own distribution to the block's port is given the same 3.0 ns as the other scan ports.
+Its fall must reach every scan-enable pin of a flip-flop and every test-enable pin of a clock gate before the capture edge, and its rise before the next shift edge, less their setup time and the 30 ps setup uncertainty.
+A test-enable pin that the rise misses would leave a gate closed for one shift, and its flip-flops would drop a bit of the chain.
+The latest arrival of either edge of ``scan_en`` at those pins, counted from the port at SS on the final layout, is therefore held to 5.0 - 3.0 - 0.5 = 1.5 ns, where 0.5 ns covers setup, uncertainty and the tester's own skew against the earliest clock arrival of 0 ns.
+Each edge comes 5.0 ns after the clock edge before it, far behind the latest clock arrival of about 0.4 ns, so hold at those pins holds by construction.
+The project's own check measures the latest arrival of both edges at every such pin and fails above 1.5 ns.
 
 RTL freeze
 ----------

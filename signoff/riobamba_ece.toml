@@ -122,3 +122,13 @@ reason = "reserved descriptor fields, and the upper bits of the parity write IDs
 [[goal]]
 figure = "bench_coarse_beats_per_kcycle"
 min = 1000
+
+# release 1.3 aims for register clock gating, from release 1.2's 108,756 cells
+# at synthesis and 100.4 mW on the sign-off workload
+[[goal]]
+figure = "synth_cells"
+max = 97880
+
+[[goal]]
+figure = "power_mw"
+max = 92.4
