@@ -60,7 +60,8 @@ lef: $(VIEWS)/$(TOP).lef
 lib: $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_ff.lib
 spef: $(VIEWS)/$(TOP)_ss.spef $(VIEWS)/$(TOP)_ff.spef
 netlist: $(VIEWS)/$(TOP).v
-sdc: $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc
+SDC_VIEWS := func_ss func_ff shift_ss shift_ff
+sdc: $(SDC_VIEWS:%=$(VIEWS)/$(TOP)_%.sdc)
 pins: $(VIEWS)/$(TOP)_pins.txt
 
 $(BUILD)/views_%.sum: STAGE_INPUTS = $(BUILD)/final.def flow/settings.tcl constraints/func.sdc flow/views.tcl $(VIEWS_HOOK)
@@ -71,10 +72,22 @@ $(VIEWS)/$(TOP)_%.lib: $(BUILD)/views_%.sum
 $(VIEWS)/$(TOP)_%.spef: $(VIEWS)/$(TOP)_%.lib ;
 $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v: $(VIEWS)/$(TOP)_ss.lib ;
 
-# constraints as handed over, and the pin order from the final DEF
-$(VIEWS)/$(TOP)_%.sdc: constraints/%.sdc
-	@mkdir -p $(VIEWS)
-	cp $< $@
+# constraints of each mode and corner, with the port delays referred to the
+# clock ports by the mean clock arrival that the corner's parasitics give
+SDC_VIEW_INPUTS := $(BUILD)/final.def flow/settings.tcl flow/views_sdc.tcl
+$(BUILD)/views_sdc_func_ss.sum: STAGE_INPUTS = $(SDC_VIEW_INPUTS) constraints/func.sdc $(VIEWS)/$(TOP)_ss.spef
+$(BUILD)/views_sdc_func_ff.sum: STAGE_INPUTS = $(SDC_VIEW_INPUTS) constraints/func.sdc $(VIEWS)/$(TOP)_ff.spef
+$(BUILD)/views_sdc_shift_ss.sum: STAGE_INPUTS = $(SDC_VIEW_INPUTS) constraints/shift.sdc $(VIEWS)/$(TOP)_ss.spef
+$(BUILD)/views_sdc_shift_ff.sum: STAGE_INPUTS = $(SDC_VIEW_INPUTS) constraints/shift.sdc $(VIEWS)/$(TOP)_ff.spef
+$(BUILD)/views_sdc_func_ss.sum $(BUILD)/views_sdc_shift_ss.sum: $(BUILD)/final.def $(VIEWS)/$(TOP)_ss.spef
+$(BUILD)/views_sdc_func_ff.sum $(BUILD)/views_sdc_shift_ff.sum: $(BUILD)/final.def $(VIEWS)/$(TOP)_ff.spef
+$(VIEWS)/$(TOP)_%.sdc: $(BUILD)/views_sdc_%.sum
+	@mkdir -p $(LOGS)
+	VIEW_MODE=$(firstword $(subst _, ,$*)) VIEW_CORNER=$(lastword $(subst _, ,$*)) $(PLACE_AND_ROUTE) flow/views_sdc.tcl \
+	  > $(LOGS)/views_sdc_$*.log 2>&1 || { tail -40 $(LOGS)/views_sdc_$*.log; exit 1; }
+	@grep "^mean arrival" $(LOGS)/views_sdc_$*.log
+
+# pin order from the final DEF
 $(VIEWS)/$(TOP)_pins.txt: $(BUILD)/final.def flow/pin_order.py
 	@mkdir -p $(VIEWS)
 	$(PYTHON_EXE) flow/pin_order.py $< $@
