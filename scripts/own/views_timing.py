@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Time the block's Liberty models against its netlist and parasitics in one test top, port by port."""
+"""Time the block's Liberty models against its netlist and parasitics in one test top, port by port,
+with the port delays of its SDC views, which are held to the budgets and the netlist's clock arrival."""
 import argparse
 import os
 import re
@@ -10,21 +11,22 @@ from concurrent.futures import ThreadPoolExecutor
 HERE = os.path.dirname(os.path.abspath(__file__))
 TOP = "riobamba_ece"
 CORNERS = ["SS", "FF"]
+MODES = ["func", "shift"]
 TOLERANCE_PS = 5.0
 DECLARATION = re.compile(r"^\s*(input|output|inout)\s*(?:\[(\d+):(\d+)\])?\s*(\w+)\s*;")
 REGISTER_CELL = "DFFHQNx1_ASAP7_75t_L"
 DRIVER_CELL = "BUFx4_ASAP7_75t_L"
 
-# port groups with their clock and outside budgets in ps (in, out)
+# port groups with their clock and outside budgets in ps (in, out) in each mode
 GROUPS = [
-    ("m0", re.compile(r"^m0_"), "clk", 400, 450),
-    ("m1", re.compile(r"^m1_"), "clk", 400, 450),
-    ("desc, rec", re.compile(r"^(desc|rec)_"), "clk", 550, 550),
-    ("hbi, hbo", re.compile(r"^hb[io]_"), "clk", 500, 500),
-    ("ring", re.compile(r"^ring_"), "clk_ring", 2000, 2000),
-    ("scan", re.compile(r"^scan_(in|out)"), "clk", 500, 500),
-    ("rst_n", re.compile(r"^rst_n$"), "clk", 0, 0),
-    ("rst_ring_n", re.compile(r"^rst_ring_n$"), "clk_ring", 0, 0),
+    ("m0", re.compile(r"^m0_"), "clk", {"func": (400, 450), "shift": (3000, 3000)}),
+    ("m1", re.compile(r"^m1_"), "clk", {"func": (400, 450), "shift": (3000, 3000)}),
+    ("desc, rec", re.compile(r"^(desc|rec)_"), "clk", {"func": (550, 550), "shift": (3000, 3000)}),
+    ("hbi, hbo", re.compile(r"^hb[io]_"), "clk", {"func": (500, 500), "shift": (3000, 3000)}),
+    ("ring", re.compile(r"^ring_"), "clk_ring", {"func": (2000, 2000), "shift": (3000, 3000)}),
+    ("scan", re.compile(r"^scan_(in|out)"), "clk", {"func": (500, 500), "shift": (3000, 3000)}),
+    ("rst_n", re.compile(r"^rst_n$"), "clk", {}),
+    ("rst_ring_n", re.compile(r"^rst_ring_n$"), "clk_ring", {}),
 ]
 UNTIMED = {"clk", "clk_ring", "scan_en"}
 CLOCKS = ["clk", "clk_ring"]
@@ -64,22 +66,22 @@ def block_ports(netlist):
 
 
 def group_of(port):
-    for name, pattern, clock, budget_in, budget_out in GROUPS:
+    for name, pattern, clock, budgets in GROUPS:
         if pattern.match(port):
-            return name, clock, budget_in, budget_out
+            return name, clock, budgets
     raise ViewsError(f"port {port} is in no group")
 
 
 def write_top(ports, work):
     """a top with the block once and a register outside it at each timed port bit"""
-    wires, connections, registers, table = [], [], [], []
+    wires, connections, registers, table = [], [], [], {}
     for name, direction, width in ports:
         if direction == "inout":
             raise ViewsError(f"inout port {name}")
         if name in UNTIMED:
             connections.append(f"    .{name}({name})")
             continue
-        group, clock, budget_in, budget_out = group_of(name)
+        group, clock, _ = group_of(name)
         if width:
             high, low = width
             wires.append(f"  wire [{high}:{low}] w_{name};")
@@ -94,21 +96,17 @@ def write_top(ports, work):
                 wires.append(f"  wire q_{stem};")
                 registers.append(f"  {REGISTER_CELL} {register} (.CLK({clock}_outside), .D(hold_in), .QN(q_{stem}));")
                 registers.append(f"  {DRIVER_CELL} driver_{stem} (.A(q_{stem}), .Y({wire}));")
-                budget = budget_in
             else:
                 register = f"capture_{stem}"
                 registers.append(f"  {REGISTER_CELL} {register} (.CLK({clock}_outside), .D({wire}), .QN());")
-                budget = budget_out
-            table.append("\t".join([port, direction, clock, str(budget), register, group]))
+            table[port] = (direction, clock, register, group)
     with open(os.path.join(work, "views_top.v"), "w") as out:
         out.write("module views_top (clk, clk_ring, clk_outside, clk_ring_outside, scan_en, hold_in);\n")
         out.write("  input clk, clk_ring, clk_outside, clk_ring_outside, scan_en, hold_in;\n")
         out.write("\n".join(wires) + "\n")
         out.write(f"  {TOP} u_block (\n" + ",\n".join(connections) + ");\n")
         out.write("\n".join(registers) + "\nendmodule\n")
-    with open(os.path.join(work, "views_ports.tsv"), "w") as out:
-        out.write("\n".join(line.rsplit("\t", 1)[0] for line in table) + "\n")
-    return {line.split("\t")[0]: line.split("\t") for line in table}
+    return table
 
 
 def write_port_parasitics(spef, table, out_path):
@@ -118,7 +116,7 @@ def write_port_parasitics(spef, table, out_path):
     hierarchy, and the timer then drives them without wire, so they are
     written again as nets of the top, from the outside pin into the block."""
     outside = {}
-    for port, (_, direction, _, _, register, _) in table.items():
+    for port, (direction, _, register, _) in table.items():
         stem = register.split("_", 1)[1]
         outside[port] = f"driver_{stem}:Y O" if direction == "input" else f"{register}:D I"
     names, port_nets = {}, {}
@@ -202,14 +200,13 @@ def write_port_parasitics(spef, table, out_path):
     return len(nets)
 
 
-def session(kind, corner, args, means=None):
+def session(kind, corner, args):
     log = os.path.join(args.work, f"views_{kind}_{corner}.log")
     environment = dict(os.environ, VIEWS_CORNER=corner, VIEWS_KIND=kind, VIEWS_WORK=args.work,
                        VIEWS_NETLIST=args.netlist, VIEWS_SPEF=os.path.join(args.views, f"{TOP}_{corner.lower()}.spef"),
                        VIEWS_MODEL=os.path.join(args.views, f"{TOP}_{corner.lower()}.lib"),
-                       VIEWS_PORT_SPEF=os.path.join(args.work, f"views_top_{corner.lower()}.spef"))
-    if means:
-        environment.update(VIEWS_MEAN_CLK=means[0], VIEWS_MEAN_CLK_RING=means[1])
+                       VIEWS_PORT_SPEF=os.path.join(args.work, f"views_top_{corner.lower()}.spef"),
+                       VIEWS_PORTS=os.path.join(args.work, f"views_ports_{corner}.tsv"))
     result = os.path.join(args.work, f"views_{kind}_{corner}.tsv")
     if os.path.exists(result):
         os.remove(result)
@@ -224,8 +221,8 @@ def session(kind, corner, args, means=None):
     if done.returncode != 0 or errors or not os.path.exists(result):
         raise ViewsError(f"{kind} timing at {corner} failed, exit {done.returncode} (see {log}) {' '.join(errors[:2])}")
     mean = re.search(r"^mean arrival clk (\S+) clk_ring (\S+)", text, re.M)
-    if not mean:
-        raise ViewsError(f"{kind} timing at {corner} printed no mean arrival (see {log})")
+    if kind == "flat" and not mean:
+        raise ViewsError(f"flat timing at {corner} printed no mean arrival (see {log})")
     trees = dict((clock, (float(early), float(late)))
                  for clock, early, late in re.findall(r"^clock tree (\S+) (\S+) (\S+)", text, re.M))
     if kind == "flat" and set(trees) != set(CLOCKS):
@@ -236,7 +233,8 @@ def session(kind, corner, args, means=None):
         if len(fields) != 5:
             raise ViewsError(f"{result} line {number}: cannot read {line!r}")
         figures[fields[0]] = fields[1:]
-    return (mean.group(1), mean.group(2)), trees, figures
+    means = dict(zip(CLOCKS, map(float, mean.groups()))) if mean else None
+    return means, trees, figures
 
 
 def model_trees(path):
@@ -274,12 +272,138 @@ def model_trees(path):
     return trees
 
 
+def sdc_view(mode, corner, args):
+    """the latencies that an SDC view states, and its port delays as the timer reads them
+
+    The view is read alone with the netlist view and written back by the
+    timer, which gives every port a line of its own."""
+    name = f"{TOP}_{mode}_{corner.lower()}.sdc"
+    path = os.path.join(args.sdc_views, name)
+    try:
+        text = open(path).read()
+    except OSError as error:
+        raise ViewsError(f"cannot read {name}: {error}")
+    for number, line in enumerate(text.splitlines(), 1):
+        command = line.split("#", 1)[0]
+        if re.match(r"\s*source\b", command) or re.search(r"\b(at_mean_arrival|mean_clock_arrival)\b", command):
+            raise ViewsError(f"{name} line {number} is not stand-alone: {line.strip()!r}")
+    stated = re.search(r"^# mean clock arrival at the registers: clk (\S+) ps, clk_ring (\S+) ps$", text, re.M)
+    if not stated:
+        raise ViewsError(f"{name} states no mean clock arrival")
+    stated = dict(zip(CLOCKS, map(float, stated.groups())))
+
+    log = os.path.join(args.work, f"views_sdc_{mode}_{corner}.log")
+    written = os.path.join(args.work, f"views_sdc_{mode}_{corner}.sdc")
+    if os.path.exists(written):
+        os.remove(written)
+    environment = dict(os.environ, VIEWS_CORNER=corner, VIEWS_NETLIST=args.netlist, VIEWS_SDC=path,
+                       VIEWS_WRITTEN=written)
+    try:
+        with open(log, "w") as out:
+            done = subprocess.run(["sta", "-no_splash", "-threads", "1", "-exit",
+                                   os.path.join(HERE, "views_constraints.tcl")],
+                                  stdout=out, stderr=subprocess.STDOUT, env=environment, timeout=args.timeout)
+    except subprocess.TimeoutExpired:
+        raise ViewsError(f"reading {name} timed out (see {log})")
+    errors = [line for line in open(log, errors="replace").read().splitlines() if line.startswith("Error")]
+    if done.returncode != 0 or errors or not os.path.exists(written):
+        raise ViewsError(f"reading {name} failed, exit {done.returncode} (see {log}) {' '.join(errors[:2])}")
+
+    # per port and side, the clock and the delay at each edge
+    found = {}
+    for line in open(written).read().replace("\\\n", " ").splitlines():
+        if not line.startswith(("set_input_delay", "set_output_delay")):
+            continue
+        match = re.match(r"set_(input|output)_delay (\S+) -clock \[get_clocks \{([^}]+)\}\]((?: -\w+)*) "
+                         r"\[get_ports \{([^}]+)\}\]$", line)
+        flags = set(match.group(4).split()) if match else set()
+        if not match or flags - {"-min", "-max", "-rise", "-fall", "-add_delay"}:
+            raise ViewsError(f"{name}: cannot read {line!r} as the timer writes it")
+        direction, value, clock, _, port = match.groups()
+        sides = [side for side in ("min", "max") if f"-{side}" in flags] or ["min", "max"]
+        edges = [edge for edge in ("rise", "fall") if f"-{edge}" in flags] or ["rise", "fall"]
+        for side in sides:
+            for edge in edges:
+                found.setdefault(port, {}).setdefault(side, {})[edge] = (direction, clock, float(value))
+    delays = {}
+    for port, sides in found.items():
+        entries = set(entry for edges in sides.values() for entry in edges.values())
+        values = {side: set(edges.values()) for side, edges in sides.items()}
+        if len({entry[:2] for entry in entries}) != 1 or any(len(edges) != 2 or len(values[side]) != 1
+                                                               for side, edges in sides.items()):
+            raise ViewsError(f"{name}: {port} has delays on several clocks or different rise and fall delays")
+        direction, clock = next(iter(entries))[:2]
+        delays[port] = (direction, clock, {side: next(iter(values[side]))[2] for side in sides})
+    return stated, delays
+
+
+def check_view(mode, corner, stated, delays, means, table, tolerance):
+    """faults of one SDC view: latency and port delays against the budgets and the netlist's mean arrival"""
+    faults = []
+    label = f"{mode} {corner} SDC view"
+    for clock in CLOCKS:
+        difference = stated[clock] - means[clock]
+        print(f"{label}: {clock} latency {stated[clock]:.2f} ps, netlist mean {means[clock]:.2f} ps, "
+              f"difference {difference:+.2f} ps")
+        if abs(difference) > tolerance:
+            faults.append(f"{label}: {clock} latency {stated[clock]:.2f} ps, netlist mean {means[clock]:.2f} ps, "
+                          f"difference {difference:+.2f} ps")
+    worst = (0.0, None)
+    over = {}
+    for port, (direction, clock, _, group) in table.items():
+        budgets = group_of(port)[2].get(mode)
+        if not budgets:
+            continue
+        if port not in delays:
+            faults.append(f"{label}: {port} has no {direction} delay")
+            continue
+        written_direction, written_clock, values = delays[port]
+        if (written_direction, written_clock) != (direction, clock) or set(values) != {"min", "max"}:
+            faults.append(f"{label}: {port} has {written_direction} delays on {written_clock}, "
+                          f"expected -min and -max {direction} delays on {clock}")
+            continue
+        budget = budgets[0] if direction == "input" else budgets[1]
+        for side, side_budget in (("max", budget), ("min", 0)):
+            expected = side_budget + means[clock] if direction == "input" else side_budget - means[clock]
+            difference = values[side] - expected
+            if abs(difference) > abs(worst[0]):
+                worst = (difference, f"{port} {direction} -{side}")
+            if abs(difference) > tolerance:
+                key = (clock, direction, side)
+                count, largest, example = over.get(key, (0, 0.0, ""))
+                if abs(difference) > abs(largest):
+                    largest, example = difference, f"{port} {values[side]:.2f} ps, expected {expected:.2f}"
+                over[key] = (count + 1, largest, example)
+    for (clock, direction, side), (count, largest, example) in sorted(over.items()):
+        faults.append(f"{label}: {count} {clock} {direction} -{side} delays off the budget and netlist mean, "
+                      f"up to {largest:+.2f} ps ({example})")
+    print(f"{label}: {len(delays)} port delays read, worst {worst[0]:+.2f} ps from the budget and netlist mean"
+          + (f" ({worst[1]})" if worst[1] else ""))
+    return faults
+
+
+def write_ports(table, delays, corner, work):
+    """edges of the outside registers from the functional view, with the resets at zero"""
+    lines = []
+    for port, (direction, clock, register, _) in table.items():
+        early = late = 0.0
+        if port not in RESETS:
+            values = delays[port][2]
+            if direction == "input":
+                early, late = values["min"], values["max"]
+            else:
+                early, late = -values["max"], -values["min"]
+        lines.append("\t".join([port, direction, clock, f"{early:.3f}", f"{late:.3f}", register]))
+    with open(os.path.join(work, f"views_ports_{corner}.tsv"), "w") as out:
+        out.write("\n".join(lines) + "\n")
+
+
 def corner_run(corner, args, table):
     count = write_port_parasitics(os.path.join(args.views, f"{TOP}_{corner.lower()}.spef"), table,
                                   os.path.join(args.work, f"views_top_{corner.lower()}.spef"))
     print(f"{corner}: {count} port nets moved into the test top")
     means, trees, flat = session("flat", corner, args)
-    _, _, model = session("model", corner, args, means)
+    _, _, model = session("model", corner, args)
     return means, trees, flat, model
 
 
@@ -288,12 +412,14 @@ def main():
     parser.add_argument("work")
     parser.add_argument("--views", default=f"build/{TOP}/views")
     parser.add_argument("--netlist", help="final netlist (default: the netlist view)")
+    parser.add_argument("--sdc-views", help="folder of the SDC views (default: the views folder)")
     parser.add_argument("--tolerance", type=float, default=TOLERANCE_PS)
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
     args.work = os.path.abspath(args.work)
     args.netlist = os.path.abspath(args.netlist or os.path.join(args.views, f"{TOP}.v"))
     args.views = os.path.abspath(args.views)
+    args.sdc_views = os.path.abspath(args.sdc_views or args.views)
     os.makedirs(args.work, exist_ok=True)
 
     try:
@@ -302,6 +428,15 @@ def main():
                 if not os.path.exists(os.path.join(args.views, path)):
                     raise ViewsError(f"{path} is missing from {args.views}")
         table = write_top(block_ports(args.netlist), args.work)
+        views = [(mode, corner) for mode in MODES for corner in CORNERS]
+        with ThreadPoolExecutor(max_workers=2) as pool:
+            constraints = dict(zip(views, pool.map(lambda view: sdc_view(*view, args), views)))
+        for corner in CORNERS:
+            missing = [port for port in table if port not in RESETS and port not in constraints[("func", corner)][1]]
+            if missing:
+                raise ViewsError(f"{TOP}_func_{corner.lower()}.sdc gives no delay at {len(missing)} ports, "
+                                 f"such as {missing[0]}")
+            write_ports(table, constraints[("func", corner)][1], corner, args.work)
         with ThreadPoolExecutor(max_workers=2) as pool:
             runs = dict(zip(CORNERS, pool.map(lambda corner: corner_run(corner, args, table), CORNERS)))
     except (OSError, ViewsError) as error:
@@ -314,8 +449,15 @@ def main():
     failures = []
     over = {}
     rows = [["port", "corner", "metric", "netlist", "model", "difference"]]
+    view_faults = []
     for corner, (means, trees, flat, model) in runs.items():
-        print(f"{corner}: mean clock arrival in the block clk {means[0]} ps, clk_ring {means[1]} ps")
+        print(f"{corner}: mean clock arrival in the block clk {means['clk']:.2f} ps, "
+              f"clk_ring {means['clk_ring']:.2f} ps")
+
+        # SDC views, latency and port delays
+        for mode in MODES:
+            stated, delays = constraints[(mode, corner)]
+            view_faults += check_view(mode, corner, stated, delays, means, table, args.tolerance)
 
         # clock latency, earliest and latest sink
         declared = model_trees(os.path.join(args.views, f"{TOP}_{corner.lower()}.lib"))
@@ -335,7 +477,7 @@ def main():
             if slack == "-" or float(slack) < 0:
                 failures.append(f"{corner} {port}: netlist slack {slack} ps to the 1000 ps bound")
 
-        for port, (_, direction, _, _, _, group) in table.items():
+        for port, (direction, _, _, group) in table.items():
             if port in RESETS:
                 continue
             if port not in flat or port not in model:
@@ -367,7 +509,7 @@ def main():
         out.write("\n".join("\t".join(row) for row in rows) + "\n")
 
     print("worst difference, model less netlist (ps), by port group")
-    for group in dict.fromkeys(entry[5] for entry in table.values() if entry[0] not in RESETS):
+    for group in dict.fromkeys(entry[3] for port, entry in table.items() if port not in RESETS):
         for corner in CORNERS:
             cells = []
             for metric in metrics:
@@ -383,9 +525,15 @@ def main():
         print(f"over: {line}")
     if len(failures) > 40:
         print(f"over: {len(failures) - 40} more")
-    print(f"views timing: {'FAIL' if failures else 'pass'} ({len(failures)} over {args.tolerance:g} ps, "
-          f"{len(table)} port bits at {' and '.join(CORNERS)})")
-    return 1 if failures else 0
+    for line in view_faults[:40]:
+        print(f"fault: {line}")
+    if len(view_faults) > 40:
+        print(f"fault: {len(view_faults) - 40} more")
+    failed = failures or view_faults
+    print(f"views timing: {'FAIL' if failed else 'pass'} ({len(failures)} over {args.tolerance:g} ps, "
+          f"{len(table)} port bits at {' and '.join(CORNERS)}; {len(view_faults)} faults in "
+          f"{len(constraints)} SDC views)")
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":

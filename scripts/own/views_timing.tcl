@@ -31,7 +31,7 @@ if {$kind eq "flat"} {
 
 # clocks of the block and of the registers outside it
 # the outside registers take ideal clocks, so that the latency set at each
-# of them places its edge at the budget from the block's mean arrival
+# of them places its edge at the port delay of the SDC view
 create_clock -name clk -period 1000 [get_ports clk]
 create_clock -name clk_ring -period 5000 [get_ports clk_ring]
 create_clock -name clk_outside -period 1000 [get_ports clk_outside]
@@ -82,16 +82,9 @@ proc mean_arrival {clock} {
   expr {$total / $count}
 }
 if {$kind eq "flat"} {
-  set mean(clk) [mean_arrival clk]
-  set mean(clk_ring) [mean_arrival clk_ring]
-} else {
-  set mean(clk) $::env(VIEWS_MEAN_CLK)
-  set mean(clk_ring) $::env(VIEWS_MEAN_CLK_RING)
-}
-puts [format "mean arrival clk %.2f clk_ring %.2f" $mean(clk) $mean(clk_ring)]
+  puts [format "mean arrival clk %.2f clk_ring %.2f" [mean_arrival clk] [mean_arrival clk_ring]]
 
-# clock tree latency of the block, earliest and latest sink
-if {$kind eq "flat"} {
+  # clock tree latency of the block, earliest and latest sink
   foreach clock {clk clk_ring} {
     set early {}
     set late {}
@@ -105,22 +98,19 @@ if {$kind eq "flat"} {
   }
 }
 
-# port budgets
-# an input launches at the mean arrival plus its budget (late) or plus
-# nothing (early), and an output is captured at the mean arrival less its
-# budget (early) or at the mean arrival (late)
+# port delays of the SDC view
+# an input launches at its -min and -max delay, and an output is captured
+# at its -max delay (early) and its -min delay (late), both taken negative
 set ports {}
-set table [open $work/views_ports.tsv]
+set table [open $::env(VIEWS_PORTS)]
 foreach line [split [string trim [read $table]] "\n"] {
-  lassign [split $line "\t"] port direction clock budget register
+  lassign [split $line "\t"] port direction clock early late register
   set pin [get_pins $register/CLK]
+  set_clock_latency -min $early $pin
+  set_clock_latency -max $late $pin
   if {$direction eq "input"} {
-    set_clock_latency -min $mean($clock) $pin
-    set_clock_latency -max [expr {$mean($clock) + $budget}] $pin
     lappend ports [list $port input [get_pins driver_[string range $register 7 end]/Y]]
   } else {
-    set_clock_latency -min [expr {$mean($clock) - $budget}] $pin
-    set_clock_latency -max $mean($clock) $pin
     lappend ports [list $port output [get_pins $register/D]]
   }
 }
