@@ -211,12 +211,17 @@ Each view is built from the signed-off database by ``make views`` and by ``make 
    * - SPEF at the slow and fast corners
      - ``spef``
      - the kit's one set of extraction rules, so both files hold the same values
-   * - SDC of ``func`` and ``shift``
+   * - SDC of ``func`` and ``shift`` at SS and FF
      - ``sdc``
-     - the constraints as the block was closed to
+     - the constraints as the block was closed to, without the driving cells and with each port delay a number against the ideal edge at the clock port (see below)
    * - pin order
      - ``views``
      - one line a pin (name, edge, layer, offset in um from the south-west corner along the edge), generated from the final DEF
+
+The block's constraints count each port budget from the mean clock arrival at its registers, which the sign-off command measures when they are read.
+The SDC views carry that arrival as a number instead, measured at each corner on the routed layout from an ideal edge at the clock pin, so an input delay is the budget plus the arrival and an output delay the budget less it, and each view states the arrivals that it used in its first lines.
+These arrivals leave out the driver that the budgets assume, and are therefore 4 to 14 ps below those that sign-off counts from the driver's input (run record *Hand-off views*, section SDC views).
+The views need no part of the sign-off command.
 
 The Liberty models carry no usable timing for ``rst_n`` and ``rst_ring_n``.
 Both are asynchronous, and the block bounds each from its pin to the reset synchronizer by a maximum delay of 1 ns without clock latency and no hold check, which a Liberty arc cannot express, so the model gives a recovery arc against the clock that counts the clock tree.

@@ -23,8 +23,8 @@ Views
      - parasitics of every net, extracted with the kit's rules
    * - ``riobamba_ece.v``
      - the final netlist without fill, decap and tap cells
-   * - ``riobamba_ece_func.sdc``, ``riobamba_ece_shift.sdc``
-     - the constraints of each mode, copied from ``constraints/``
+   * - ``riobamba_ece_func_ss.sdc``, ``riobamba_ece_func_ff.sdc``, ``riobamba_ece_shift_ss.sdc``, ``riobamba_ece_shift_ff.sdc``
+     - the constraints of each mode at each corner, with every port delay a number against the clock port (section SDC views)
    * - ``riobamba_ece_pins.txt``
      - one line for each signal pin (name, edge, layer, offset in um along the edge from the south-west corner, direction), sorted by edge and offset and written by ``flow/pin_order.py`` from ``final.def``
 
@@ -483,6 +483,114 @@ The model gives that wire as a lumped pin capacitance, as it did at the host bus
 
 Synthesis still bars the three-input AND-OR and OR-AND cells, which the setting would also have served, because the layout of release 1.1 was made and signed off with the bar.
 
+SDC views
+---------
+
+The constraints in ``constraints/`` count each port budget from the mean clock arrival at the block's registers, which ``at_mean_arrival`` of the sign-off command measures on the layout while they are read.
+A top that reads them without that command gets no reference, so the hand-off SDC views carry the arrival as a number.
+``flow/views_sdc.tcl`` writes one view for each mode and corner in a router session of its own (``make sdc``).
+The session reads the routed database, the corner's cell libraries, the mode's constraints without ``set_driving_cell`` and the corner's SPEF view, and measures the mean arrival of ``clk`` and ``clk_ring`` with ``mean_clock_arrival``.
+Each command of the constraints is then written again in its order and with its comments, the driving cells and the ``source`` line left out.
+A port delay that counts from the mean arrival becomes a number against the ideal edge at the clock port: an input delay is the budget plus the mean arrival, and an output delay the budget less it (``-min`` delays alike, with a budget of 0).
+The first lines of each view name the script, the constraints, the layout with its digest, the SPEF view and the arrivals used.
+
+The driving cells are left out for the reason that the Liberty models leave them out.
+The top drives ``clk`` and ``clk_ring`` from its own tree, so the arrival counts from an ideal edge at the pin, as the models' clock tree paths do.
+With the ``BUFx4_ASAP7_75t_L`` of the constraints on the clock ports, the mean arrival comes out 4 to 14 ps later, and sign-off's extraction, which gives the vias a resistance, moves it by up to 2 ps:
+
+.. list-table:: Mean clock arrival at the registers, in ps (release 1.2 layout)
+   :header-rows: 1
+   :widths: 16 10 24 24 26
+
+   * - clock
+     - corner
+     - SDC views
+     - with the driving cells
+     - sign-off's reference
+   * - ``clk``
+     - SS
+     - 282.93
+     - 290.89
+     - 292.73
+   * - ``clk``
+     - FF
+     - 172.18
+     - 176.10
+     - 177.89
+   * - ``clk_ring``
+     - SS
+     - 356.03
+     - 369.60
+     - 368.40
+   * - ``clk_ring``
+     - FF
+     - 207.44
+     - 213.61
+     - 213.03
+
+The second column was measured in the same way with the constraints as they are, and the third is the mean arrival that sign-off's timing check recorded beside its reference pins in the release 1.2 record run.
+The ``shift`` views have the arrivals of the ``func`` views, because both modes clock the same trees.
+
+``own-views-timing`` reads the four views.
+Each is first searched for a ``source`` line and for ``at_mean_arrival`` and ``mean_clock_arrival``, and then read alone by OpenSTA with the netlist view and written back by ``write_sdc``, which gives every port a line of its own.
+The outside registers of the test top take their edges from the ``func`` view of the corner.
+The arrival that each view states and every port delay in it are held to the budgets of the check's own table and the mean arrival that the netlist run measures, within the check's 5 ps.
+Because model and netlist share those edges, a wrong arrival in a view would cancel in the port figures, and these comparisons are what catch it.
+
+Run: ``make -o build/riobamba_ece/final.def sdc`` and ``make own-views-timing`` at commit b3d687f, in a work tree whose ``build/`` held ``final.def``, ``final.odb``, ``final.v``, ``synth.v``, the views and the views stage's content sums of the release 1.2 record run (clean checkout of ad9c651).
+The ``-o`` keeps make from rebuilding the layout stages, whose databases were not copied, and only the four view sessions ran (19 s).
+The check took 1 min 19 s.
+
+.. list-table:: Mean clock arrival, SDC view against the netlist run, in ps (``own-views-timing``, release 1.2 layout)
+   :header-rows: 1
+   :widths: 16 10 37 37
+
+   * - clock
+     - corner
+     - view, netlist
+     - difference
+   * - ``clk``
+     - SS
+     - 282.93, 282.51
+     - +0.42
+   * - ``clk``
+     - FF
+     - 172.18, 171.72
+     - +0.46
+   * - ``clk_ring``
+     - SS
+     - 356.03, 354.40
+     - +1.63
+   * - ``clk_ring``
+     - FF
+     - 207.44, 205.72
+     - +1.72
+
+The views of both modes read the same.
+The 1.6 to 1.7 ps at ``clk_ring`` is the difference between the router's timer and the open timer on that tree, the same as in the models' clock tree latency (+1.51 to +1.82 ps), and every port delay is within that of its budget and the netlist's arrival.
+The port figures are those of the release run to 0.01 ps, as the ``clk`` edges moved by 0.42 ps in both runs.
+
+.. code-block:: text
+
+   func SS SDC view: 2562 port delays read, worst +1.63 ps from the budget and netlist mean (ring_in_valid input -min)
+   func FF SDC view: 2562 port delays read, worst +1.72 ps from the budget and netlist mean (ring_in_valid input -max)
+   views timing: pass (0 over 5 ps, 2564 port bits at SS and FF; 0 faults in 4 SDC views)
+
+On a copy of the four views with ``clk`` 20 ps later in the ``func`` view at SS (the stated arrival and every ``clk`` port delay, as a view written with that arrival would have them), the check fails, while the port figures stay as they were:
+
+.. code-block:: text
+
+   scripts/own/views_timing.py WORK --views build/riobamba_ece/views --sdc-views COPY_OF_SDC_VIEWS
+
+   fault: func SS SDC view: clk latency 302.93 ps, netlist mean 282.51 ps, difference +20.42 ps
+   fault: func SS SDC view: 1024 clk input -max delays off the budget and netlist mean, up to +20.42 ps (desc_valid 852.93 ps, expected 832.51)
+   fault: func SS SDC view: 1024 clk input -min delays off the budget and netlist mean, up to +20.42 ps (desc_valid 302.93 ps, expected 282.51)
+   fault: func SS SDC view: 1434 clk output -max delays off the budget and netlist mean, up to -20.42 ps (desc_ready 247.07 ps, expected 267.49)
+   fault: func SS SDC view: 1434 clk output -min delays off the budget and netlist mean, up to -20.42 ps (desc_ready -302.93 ps, expected -282.51)
+   views timing: FAIL (0 over 5 ps, 2564 port bits at SS and FF; 5 faults in 4 SDC views)
+
+The check's table of budgets stays in the script as the cross-check, so a change of a budget in ``constraints/`` must be made in both.
+
 Open items
 ----------
 
@@ -513,3 +621,9 @@ Bad inputs
    * - ``own-views-timing``
      - a views folder without ``riobamba_ece_ss.spef``
      - ``riobamba_ece_ss.spef is missing``
+   * - ``own-views-timing``
+     - SDC views with ``clk`` 20 ps later in the ``func`` view at SS (section SDC views)
+     - five faults, such as ``func SS SDC view: clk latency 302.93 ps, netlist mean 282.51 ps, difference +20.42 ps``
+   * - ``own-views-timing``
+     - SDC views with ``source /opt/signoff/sdc.tcl`` in the ``shift`` view at FF
+     - ``riobamba_ece_shift_ff.sdc line 33 is not stand-alone``
