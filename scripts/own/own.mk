@@ -1,10 +1,10 @@
 OWN_WORK := $(BUILD)/own_checks
 OWN := PYTHONDONTWRITEBYTECODE=1 python3 scripts/own
 
-.PHONY: own-checks own-scan-shift own-scan-chains own-x-after-reset own-vt-share own-utilization \
+.PHONY: own-checks own-scan-shift own-scan-chains own-scan-enable own-x-after-reset own-vt-share own-utilization \
         own-clock-arrival own-host-bus own-clock-slew own-views-pins own-views-timing
 
-own-checks: own-scan-chains own-scan-shift own-host-bus own-vt-share own-utilization own-x-after-reset \
+own-checks: own-scan-chains own-scan-shift own-scan-enable own-host-bus own-vt-share own-utilization own-x-after-reset \
             own-clock-arrival own-clock-slew own-views-pins own-views-timing
 
 # scan
@@ -13,6 +13,9 @@ own-scan-shift:
 
 own-scan-chains:
 	$(OWN)/scan_chains.py $(BUILD)/final.v --stitch $(BUILD)/scan_chains.txt
+
+own-scan-enable:
+	$(OWN)/scan_enable.py $(OWN_WORK)/scan_enable --layout $(BUILD)/final.def --netlist $(BUILD)/final.v
 
 # netlist and layout
 own-host-bus:
