@@ -1,7 +1,7 @@
 Own sign-off checks
 ===================
 
-The project's own checks cover what the sign-off command does not measure on ``riobamba_ece``: the scan chains in simulation, the host bus structure, the SLVT share, the planned utilization, unknown control outputs after reset, the clock arrival at port registers and memories, and clock-path slew limits.
+The project's own checks cover what the sign-off command does not measure on ``riobamba_ece``: the scan chains in simulation, the host bus structure, the SLVT share, the planned utilization, unknown control outputs after reset, the clock arrival at port registers and memories, clock-path slew limits and the arrival of ``scan_en``.
 They run as ``make own-checks`` (one target each, listed below), and ``make signoff`` runs them ahead of the sign-off command.
 Scripts are in ``scripts/own/``, and their work files go to ``build/riobamba_ece/own_checks/``.
 
@@ -86,10 +86,46 @@ The insertion delay of ``clk`` at those registers runs from 270 to 297 ps at SS 
 
 The accumulator macros of column 2 have the least margin, 27.5 ps at FF against the 50 ps that the clock tree aims for at the mean of their registers.
 
+Scan enable arrival
+-------------------
+
+Both modes hold ``scan_en`` constant by case analysis, so sign-off does not time its changes.
+``own-scan-enable`` reads the final netlist at SS with ``shift.sdc``, takes the case analysis off ``scan_en`` and gives it an input delay of 0 against ``clk``, so each arrival counts from the port through the ``BUFx4_ASAP7_75t_L`` driver of the constraints.
+It reports the later of the rising and falling arrival at the ``SE`` pin of every ``SDFH*`` scan flop and every ``ICGx*`` clock gate, and fails when one is over 4.5 ns (*Riobamba-ECE plan*, section Scan), when a pin is not reached from ``scan_en``, when it finds no such pin, or when its session fails or a line of its report cannot be read.
+Like the other timing checks, it takes sign-off's extraction where that is newer than ``final.def``.
+
+Run: ``make own-scan-enable`` at commit 5a0e789 on the release 1.2 layout (``final.def`` and ``final.v`` of the release 1.2 record run, a clean checkout of ad9c651), with that run's sign-off extraction, in 54 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 16 38 12
+
+   * - pins
+     - count
+     - latest arrival
+     - at
+     - limit
+   * - ``SE`` of scan flops
+     - 26,474
+     - 2.084 ns
+     - ``u_data_writer.m0_bready$_DFF_P_/SE``
+     - 4.5 ns
+   * - ``SE`` of clock gates
+     - 17
+     - 1.449 ns
+     - ``u_aligner.u_clock_gate.u_icg/SE``
+     - 4.5 ns
+
+.. code-block:: text
+
+   scan enable: pass (26491 pins measured, latest 2.084 ns at u_data_writer.m0_bready$_DFF_P_/SE, limit 4.5 ns)
+
+The earliest arrival is 0.183 ns and the median 0.708 ns, so the ``scan_en`` tree spreads its loads over nearly 2 ns, and 2.4 ns of the bound are left.
+
 Bad inputs
 ----------
 
-Each check was run once on a copy of its input with one fault in it, and each exited with 1.
+Each check was run once on a copy of its input with one fault in it, or with a bound that the layout cannot meet, and each exited with 1.
 
 .. list-table::
    :header-rows: 1
@@ -128,6 +164,12 @@ Each check was run once on a copy of its input with one fault in it, and each ex
    * - ``own-views-timing``
      - the SS model in place of the FF model
      - 7,839 figures over 5 ps, such as ``m1_wdata[130]`` setup 296.81 ps pessimistic at FF
+   * - ``own-scan-enable``
+     - a bound of 0.05 ns (``--limit 0.05``), release 1.2 layout
+     - ``26474 scan flop pins over 0.05 ns``, ``17 clock gate pins over 0.05 ns``
+   * - ``own-scan-enable``
+     - ``SE`` of ``u_data_writer.m0_bready$_DFF_P_`` tied low in a copy of ``final.v``
+     - ``not reached from scan_en: 1 of the pins, such as u_data_writer.m0_bready$_DFF_P_/SE``
 
 The bad runs were made by calling the scripts in ``scripts/own/`` on the copies, with the arguments that the make targets pass, for example:
 
@@ -136,6 +178,7 @@ The bad runs were made by calling the scripts in ``scripts/own/`` on the copies,
    scripts/own/timing_checks.py slew WORK --constraints COPY_OF_CONSTRAINTS
    scripts/own/timing_checks.py arrival WORK --sdc COPY_OF_FUNC_SDC
    scripts/own/scan_shift.py WORK COPY_OF_FINAL_V -- SIMULATOR
+   scripts/own/scan_enable.py WORK --layout build/riobamba_ece/final.def --netlist build/riobamba_ece/final.v --limit 0.05
 
 Notes
 -----
