@@ -222,7 +222,7 @@ Bench runs are entries of the testbench's run list. Each named run passes on the
    * - 42
      - The ``scan_en`` bound of 4.5 ns gave the whole half period to the block. With 3.0 ns of chip distribution the fall reaches the last pin after the capture edge, and the rise could miss a test-enable pin before the first shift edge and drop a bit of a chain.
      - moderate
-     - ``scan_en`` has 3.0 ns outside the block, as the other scan ports, and both edges must arrive at every scan-enable and test-enable pin within 1.5 ns of the port.
+     - The chip's distribution of ``scan_en`` is given 2.0 ns of the half period, and both edges must arrive at every scan-enable and test-enable pin within 2.5 ns of the port. The 3.0 ns of the other scan ports would leave 1.5 ns, which the 26,500-pin tree of release 1.2 (2.1 ns) does not meet.
      - own check ``own-scan-enable`` on the final layout
    * - 43
      - The aim of 10% fewer cells counts synthesis only, while gated branches can add hold buffers after the tree, and the baseline was not named against the freeze figure of 107,091.

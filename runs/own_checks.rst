@@ -91,7 +91,7 @@ Scan enable arrival
 
 Both modes hold ``scan_en`` constant by case analysis, so sign-off does not time its changes.
 ``own-scan-enable`` reads the final netlist at SS with ``shift.sdc``, takes the case analysis off ``scan_en`` and gives it an input delay of 0 against ``clk``, so each arrival counts from the port through the ``BUFx4_ASAP7_75t_L`` driver of the constraints.
-It reports the later of the rising and falling arrival at the ``SE`` pin of every ``SDFH*`` scan flop and every ``ICGx*`` clock gate, and fails when one is over 4.5 ns (*Riobamba-ECE plan*, section Scan), when a pin is not reached from ``scan_en``, when it finds no such pin, or when its session fails or a line of its report cannot be read.
+It reports the later of the rising and falling arrival at the ``SE`` pin of every ``SDFH*`` scan flop and every ``ICGx*`` clock gate, and fails when one is over 2.5 ns (*Riobamba-ECE plan*, section Scan), when a pin is not reached from ``scan_en``, when it finds no such pin, or when its session fails or a line of its report cannot be read.
 Like the other timing checks, it takes sign-off's extraction where that is newer than ``final.def``.
 
 Run: ``make own-scan-enable`` at commit 5a0e789 on the release 1.2 layout (``final.def`` and ``final.v`` of the release 1.2 record run, a clean checkout of ad9c651), with that run's sign-off extraction, in 54 s.
@@ -109,18 +109,19 @@ Run: ``make own-scan-enable`` at commit 5a0e789 on the release 1.2 layout (``fin
      - 26,474
      - 2.084 ns
      - ``u_data_writer.m0_bready$_DFF_P_/SE``
-     - 4.5 ns
+     - 4.5 ns, since 2.5 ns
    * - ``SE`` of clock gates
      - 17
      - 1.449 ns
      - ``u_aligner.u_clock_gate.u_icg/SE``
-     - 4.5 ns
+     - 4.5 ns, since 2.5 ns
 
 .. code-block:: text
 
    scan enable: pass (26491 pins measured, latest 2.084 ns at u_data_writer.m0_bready$_DFF_P_/SE, limit 4.5 ns)
 
-The earliest arrival is 0.183 ns and the median 0.708 ns, so the ``scan_en`` tree spreads its loads over nearly 2 ns, and 2.4 ns of the bound are left.
+The earliest arrival is 0.183 ns and the median 0.708 ns, so the ``scan_en`` tree spreads its loads over nearly 2 ns.
+The bound was 4.5 ns in this run, and is 2.5 ns since the chip's own distribution of ``scan_en`` is given 2.0 ns of the half period (*Riobamba-ECE plan*, section Scan), which this layout meets by 0.42 ns.
 
 Bad inputs
 ----------

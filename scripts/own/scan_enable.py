@@ -10,7 +10,7 @@ from timing_checks import parasitics
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 CORNER = "SS"
-LIMIT_NS = 4.5
+LIMIT_NS = 2.5
 KINDS = {"scan flop": re.compile(r"^SDFH"), "clock gate": re.compile(r"^ICGx")}
 
 
