@@ -361,6 +361,8 @@ Each group enable is therefore computed from registers of the unit through a few
 Two kinds of enable come from input ports, because the protocol needs them in the same cycle.
 A port register of an AXI4 manager loads in the cycle in which the fabric takes its beat (``!valid | ready``), and the host bus stage 1 loads on ``hbi_valid``.
 A ready pin has 1000 - 400 - 30 ps, less about 60 ps by which the gate's clock pin leads its flip-flops, so about 510 ps to reach the gate's enable through its input buffer and an AND-OR level, and ``hbi_valid`` about 410 ps to the stage 1 gates.
+The unit gates of the stage buffer, the data writer and the parity drain also open on the valid pins of the R and B channels (``m0_rvalid``, ``m0_bvalid``, ``m1_bvalid``), as in release 1.2, so that a beat or response is taken in the cycle in which it arrives.
+The record port register keeps its multiplexers, because ``rec_ready`` has only 450 ps inside the block (1000 - 550 ps), too little to reach a gate that leads its flip-flops.
 Every other port input reaches registers as data only.
 The descriptor input register loads whenever ``desc_ready`` is high, and the flag register ``in_valid`` takes ``desc_valid & desc_ready`` in every cycle and is reset by ``core_reset``, so that ``desc_valid`` reaches one flip-flop and no longer drives the enable of 108 data bits.
 The unit gate of the descriptor queue is opened by ``desc_ready`` instead of ``desc_valid`` for the same reason.

@@ -78,9 +78,9 @@ reason = "the shadow set is frozen while the acknowledge is high, and the core c
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_node.*"]
-to = ["u_config_sync.u_*_sync.*", "u_pending_sync.*"]
+to = ["u_config_sync.u_*_sync.*"]
 modes = ["func"]
-reason = "the request, the shadow's valid flag and the pending level reach the core through two-flop synchronizers"
+reason = "the request, the shadow's valid flag and the pending level reach the core through two-flop synchronizers, one for each signal"
 
 # core to ring
 [[crossing]]
