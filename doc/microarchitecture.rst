@@ -63,7 +63,76 @@ It has two flip-flops with asynchronous set from the pin, then two flip-flops wi
      - ``core_reset & ~axi_reset``. The AXI4 port logic finishes what it owes and starts nothing.
 
 Every unit has at least one ``clock_gate``, whose enable includes ``core_reset`` (or the domain's reset) so that synchronous resets take effect, and whose test enable is ``scan_en``.
-Wide data registers are gated by the valid of the stage before.
+Below the unit gate, each group of 16 bits or more that shares a load enable has a gate of its own on the unit's gated clock, and its registers load on every edge of that clock.
+The groups are listed below with their enables, and a group that is reset has its reset in its enable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 10 30
+
+   * - unit
+     - registers
+     - bits
+     - enable
+   * - ``sync_fifo``
+     - each entry of a FIFO 16 bits wide or more (W FIFO, AW queue, piece FIFO, AR queue, record queue)
+     - width
+     - push to that entry
+   * - ``desc_queue``
+     - input register (``in_source`` to ``in_tag``)
+     - 108
+     - ``desc_ready``
+   * - ``desc_queue``
+     - each table entry: member and tag, then source, remaining length, segment and offset
+     - 19, 85
+     - take into that entry; take or update of that entry
+   * - ``desc_queue``
+     - ``armed_segment`` and ``arm_segment``, ``reject_record``, the four stages of the described-byte count, ``touched_last``, ``deficit``
+     - 25 to 62
+     - first take, refusal, the valid of the stage before, with ``core_reset`` or ``copy_done`` where reset
+   * - ``read_issuer``
+     - ``cut_*``, ``cut_length`` with ``page_room``, ``plan_*`` with ``update_*``, ``burst_b`` with the issue fields
+     - 107, 17, 192, 70
+     - the cutter state that loads them, ``issue_now``
+   * - ``read_issuer``
+     - AR port register (``m0_araddr``, ``m0_arid``, ``m0_arlen``), and the burst record for the stage buffer
+     - 53, 18
+     - ``ar_load`` (``!m0_arvalid | m0_arready``), with ``axi_reset`` for the port register
+   * - ``stage_buffer``
+     - R port data, each landing buffer entry
+     - 256, 4 x 256
+     - ``m0_rready`` (a register), the beat written to that entry
+   * - ``stage_buffer``
+     - next piece, fields of the current piece, AW fields toward the data writer
+     - 83, 69, 37
+     - piece taken, piece advanced, first issue of a piece, each with ``core_reset``
+   * - ``aligner``
+     - raw beat, held beat, aligned word with its byte mask
+     - 256, 248, 288
+     - ``op_read``, ``e1_hold``, ``e1_emit``
+   * - ``parity_column``
+     - coefficient matrix at E1 and E2, product register, bypass register
+     - 64, 64, 256, 256
+     - ``op_emit``, ``e1_valid``, ``e2_valid``, ``e3_valid``
+   * - ``parity_drain``
+     - drain buffer, one gate for each word position across the three columns
+     - 8 x 768
+     - ``capture_valid`` and ``capture_word``
+   * - ``parity_drain``
+     - parity address halves, ``m1_`` AW port register, ``m1_`` W strobe, last and beat count, ``m1_wdata``
+     - 51, 48, 44, 36, 256
+     - ``drain_start`` (and the carry cycle), ``aw_load``, ``w_load``, with ``axi_reset`` on the port registers
+   * - ``data_writer``
+     - ``m0_`` AW port register, ``m0_`` W strobe, last and remaining count, ``m0_wdata``
+     - 52, 37, 256
+     - ``aw_load``, ``w_load``, with ``axi_reset`` on the first two
+   * - ``retire_scoreboard``
+     - each slot's byte counts and last tag, ``hold_record``, ``drain_slot`` with ``drain_segment``, ``window_base``, ``close_segment``
+     - 16 x 28, 64, 28, 24, 24
+     - the slot's accumulate (with ``core_reset`` and the slot's clear), ``reject``, ``can_close``, the window's moves with ``core_reset``
+
+The record port register (``rec_data``) keeps its multiplexers, as the plan states, and so do groups under 16 bits.
+The host bus stages keep their gates of release 1.2, on the valid of the stage before.
 
 Accumulate pipeline
 -------------------

@@ -40,7 +40,7 @@ foreach inst [$block getInsts] {
 
 # register trees
 set tree_buffer BUFx12f_ASAP7_75t_L
-clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffer -max_skew 40 -max_slew 60
+clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffer -max_skew 40 -max_slew 55
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
