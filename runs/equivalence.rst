@@ -252,3 +252,36 @@ The new form was not run from a clean clone in CI nor through ``make equiv``, wh
 It was not run on a layout built from the guarded RTL or from a synthesis that fixes open values.
 The reference of the new RTL step is written by the synthesis tool itself, as the earlier reference was, so a fault in its reading of the RTL would not be seen, and it takes the 61 unread bits as unread on trust.
 Glitches on clocks and resets and the clock crossings are left to sign-off, as before.
+
+Release 1.3
+-----------
+
+Release 1.3 removes every finding of the table above but the three guarded reads, which stay, and adds one guard of the same kind.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - finding
+     - change
+   * - piece FIFO, one unread bit an entry
+     - the piece length is held in 8 bits with 256 stored as 0, so length bit 8 is not stored
+   * - W FIFO, bit 0 of each entry
+     - the last flag is not stored, because the burst lengths give ``m0_wlast``; the simulation check of the flag against the burst length reads a copy kept outside synthesis
+   * - ``u_desc_queue.entry_older``
+     - the diagonal, which compares an entry with itself, is a constant
+   * - ``u_aligner.held_beat[255:248]``
+     - the held beat has 31 bytes
+   * - ``u_stage_buffer`` unread bits
+     - ``aw_words`` stores its low three bits with 8 as 0, and the chain of last flags toward the data writer is built for simulation only, where the check above reads it
+   * - pass flags of the 16-lane build
+     - built only when ``LANES`` is under 32, and ``op_pass`` is a constant 0 at 32 lanes
+   * - two pending synchronizers
+     - the one at the top is removed, and ``u_config_sync.u_pending_sync`` feeds both readers
+   * - two groups of equal registers in ``u_stage_buffer``
+     - one register of each group feeds all readers (``sched_read`` and ``op_read``, ``sched_emit`` and ``op_emit``)
+   * - ``parity_drain.sv``, the AW address read
+     - the register gate of the ``m1_`` AW port register hides the test of ``aw_member`` that used to guard this read, so it carries the guard of the W data read, and the RTL step proves again
+
+A synthesis of the RTL of commit 1818459 with the register record written (``synthesize -removed``) lists no register bit that nothing reads, against 61 in release 1.2, and keeps 26,478 flip-flops against 26,486.
+Both steps of the proof end equivalent on the RTL of each unit's changes and on the merged RTL (``tools/equivalence.sh`` on the synthesized netlist, and ``make equiv`` on the placed one).
