@@ -41,6 +41,22 @@ foreach inst [$block getInsts] {
 # register trees
 set tree_buffer BUFx12f_ASAP7_75t_L
 clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffer -max_skew 40 -max_slew 55
+
+# clk pin buffer
+# with the register gates the builder puts the root buffer at the middle of
+# its loads, about 84 um into the core, where the wire from the pin would be
+# the block's input load at the top; a buffer beside the pin drives that wire
+set port [$block findBTerm clk]
+set pin_box [[lindex [$port getBPins] 0] getBBox]
+set roots [lmap iterm [[$port getNet] getITerms] {$iterm getInst}]
+if {[llength $roots] != 1} {
+  error "clk drives [llength $roots] cells, not one root buffer"
+}
+set root_input [get_pins -of_objects [get_cells [[lindex $roots 0] getName]] -filter "direction==input"]
+set dbu [$block getDefUnits]
+set pin_place [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] [expr {[[$block getCoreArea] yMin] / double($dbu) + 1.0}]]
+insert_buffer -buffer_cell $tree_buffer -load_pins $root_input -location $pin_place -buffer_name clock_pin_buffer -net_name clock_pin_net
+detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
