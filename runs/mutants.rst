@@ -185,3 +185,37 @@ Not checked
 The arguments for 14, 26, 28, 92, 94 and 105 are readings of the RTL, not proofs, and the sign-off proofs for them did not finish.
 The added case was run at the bench's default seed and the design's 32 lanes only, and its offsets were aligned with the probe in that configuration. The 16-lane bench was not run.
 A change of the pipeline depth between descriptor and issue can move it into the open defect above or out of the guarded cycles.
+
+Release 1.3
+-----------
+
+The register gates and the removed registers change the netlist that the draw is taken from, so the mutants are drawn anew.
+``make ci-rtl`` at commit 1818459 (``signoff run signoff/riobamba_ece.toml --only lock,design,bench,coverage,mutants``) caught 28 of 30 over all modules and 17 of 20 in control logic, against bars of 26 and 14, and five survived.
+Each is the same change as a survivor above, traced there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - mutant
+     - as above
+     - change
+   * - 14
+     - 14
+     - ``core_reset`` stuck at 1 in the reset of ``ack_last``, so ``ack_last`` stays 0
+   * - 25
+     - 28
+     - bit 3 of ``issue_seen_slot`` stuck at 0 in the comparison for slot 4 in ``counted``
+   * - 92
+     - 92
+     - ``drain_wait[0]`` stuck at 0
+   * - 94
+     - 94
+     - ``~full`` stuck at 1 in the push of the data writer's slot FIFO 4
+   * - 104
+     - 105
+     - ``owed_bursts != 0`` stuck at 1 in the read issuer's unit gate enable, which changes only power
+
+Survivor 26 of release 1.2 has no counterpart, because ``op_hold`` is now ``op_read``, which loads the same net (``runs/equivalence.rst``, section Release 1.3).
+No new test was written for the five, since the testbench is locked and none of them changes a value that the interface specifies; they stay listed here.
+
