@@ -356,11 +356,12 @@ A gate on fewer than 16 bits would save little area, and a group that small is m
 Groups of 16 bits or more are the wide data and address registers: the drain buffer, the landing buffer and burst table, the piece FIFO, the W FIFO, the descriptor table and input register, the pipeline registers from E1 to E3 and the port registers.
 A group whose bits load under different conditions, such as the words of an array that one write port fills, gets one gate for each condition (for the drain buffer, one for each of its eight word positions).
 
-A gate samples its enable at the rising edge at its own clock pin, which comes before the edge at its flip-flops by the gate's delay and the tree behind it, about 40 to 60 ps at SS.
+A gate samples its enable at the rising edge at its own clock pin, which comes before the edge at its flip-flops by the gate's delay and the tree behind it.
+On the routed layout of commit f3fde93, with sign-off parasitics at SS, the clock pins of the 163 gates lead the mean register arrival by 49 to 120 ps (median 100 ps), and those of the unit gates near the root by up to 263 ps.
 Each group enable is therefore computed from registers of the unit through a few levels of logic.
 Two kinds of enable come from input ports, because the protocol needs them in the same cycle.
 A port register of an AXI4 manager loads in the cycle in which the fabric takes its beat (``!valid | ready``), and the host bus stage 1 loads on ``hbi_valid``.
-A ready pin has 1000 - 400 - 30 ps, less about 60 ps by which the gate's clock pin leads its flip-flops, so about 510 ps to reach the gate's enable through its input buffer and an AND-OR level, and ``hbi_valid`` about 410 ps to the stage 1 gates.
+A ready pin has 1000 - 400 - 30 ps, less the lead of the gate's clock pin (about 100 ps) and its setup time (about 50 ps), so about 420 ps to reach the gate's enable through its input buffer and an AND-OR level, and ``hbi_valid`` about 320 ps to the stage 1 gates.
 The unit gates of the stage buffer, the data writer and the parity drain also open on the valid pins of the R and B channels (``m0_rvalid``, ``m0_bvalid``, ``m1_bvalid``), as in release 1.2, so that a beat or response is taken in the cycle in which it arrives.
 The record port register keeps its multiplexers, because ``rec_ready`` has only 450 ps inside the block (1000 - 550 ps), too little to reach a gate that leads its flip-flops.
 Every other port input reaches registers as data only.
@@ -688,8 +689,10 @@ The project's own check measures the latest arrival of both edges at every such 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 816dfbf ("Hold a discard while a rejected record is arriving"), the last change to the RTL.
+The RTL is frozen at commit 816dfbf ("Hold a discard while a rejected record is arriving").
 After freeze, an RTL change needs a reason from a report, a review or a failing test, named in its commit.
+The changes since are the late-piece fix of release 1.1 (``runs/late_piece.rst``) and, in release 1.3, the register clock gates for the power and area aims, the descriptor input register for its setup path, and the removal of the registers that the equivalence record lists (``runs/power_recovery.rst``, ``runs/equivalence.rst``).
+The outline stays as frozen.
 
 .. list-table::
    :header-rows: 1
@@ -701,6 +704,9 @@ After freeze, an RTL change needs a reason from a report, a review or a failing 
    * - cells at synthesis
      - 107,091 (26,470 registers), 30,510 um² with the memories
      - the frozen netlist, LVT at SS. About twice the 50,000-cell estimate: each of the 26,470 registers maps to a flip-flop, an inverter on its QN output and an enable multiplexer, and the 24-word drain buffer, the 32-entry piece FIFO, the W FIFO and the host bus stages hold about 14,700 of them
+   * - cells at synthesis, release 1.3
+     - 77,753 (26,478 registers), 28,038 um² with the memories
+     - the register gates remove most enable multiplexers, so the frozen core is 42.6% used at synthesis. The outline is kept, because the chip's floorplan reserves it
    * - core
      - 362.88 x 181.44 um
      - 30,510 um² at 46% needs 66,326 um². The nearest 2:1 outline whose width is a multiple of the 0.432 um macro step and whose height is a multiple of the 2.16 um step gives 46.3%
