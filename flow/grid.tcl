@@ -13,7 +13,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M5 -width [lindex $strap_m5 0] -pitch [lindex $strap_m5 1] -offset 2.7
+add_pdn_stripe -grid core -layer M5 -width [lindex $strap_m5 0] -pitch [lindex $strap_m5 1] -offset 2.97
 add_pdn_stripe -grid core -layer M6 -width [lindex $strap_m6 0] -pitch [lindex $strap_m6 1] -offset 2.7
 add_pdn_stripe -grid core -layer M7 -width [lindex $strap_m7 0] -pitch [lindex $strap_m7 1] -offset 5.4
 # the first M8 pair falls in the port band under the staging memories,
