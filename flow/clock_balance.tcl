@@ -56,8 +56,13 @@ proc balance_ring_clock {parasitics} {
   set ring_fed [dict values $ring_fed]
   set target [expr {[mean_arrival $ring_fed ff] + 15}]
 
+  # the chain stands beside the pin, so that the pin's wire is short and the
+  # top sees only the first buffer's input as its load
   set ring_root [get_pins -of_objects [get_nets -of_objects [get_ports clk_ring]] -filter "direction==input"]
-  set ring_place [location [lindex $ring_root 0]]
+  set block [ord::get_db_block]
+  set pin_box [[lindex [[$block findBTerm clk_ring] getBPins] 0] getBBox]
+  set dbu [$block getDefUnits]
+  set ring_place [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] [expr {[[$block getCoreArea] yMax] / double($dbu) - 1.0}]]
   set buffers 0
   while {[mean_arrival $ring_sinks ff clk_ring] < $target && $buffers < 24} {
     set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $ring_root \
