@@ -203,7 +203,7 @@ All pulses are one ``clk`` cycle wide. All signals are registered at their sourc
      - meaning
    * - ``aw_push``, ``aw_segment[23:0]``, ``aw_slot[3:0]``, ``aw_member[2:0]``, ``aw_word[2:0]``, ``aw_words[3:0]``
      - pulse when the scheduler starts a piece: its burst starts at destination word ``aw_word`` and has ``aw_words`` beats (1 to 8)
-   * - ``w_push``, ``w_data[255:0]``, ``w_strb[31:0]``, ``w_last``
+   * - ``w_push``, ``w_data[255:0]``, ``w_strb[31:0]``
      - one destination word leaving E2
    * - ``dw_member_ok[7:0]`` (from ``data_writer``)
      - the AW queue and that member's slot FIFO can take one more burst. The scheduler starts a piece only when its member's bit is set.
