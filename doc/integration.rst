@@ -80,7 +80,7 @@ Clocks
 ``clk`` is the DDR5-8000 buffer clock at 1:4, 1.0 GHz, and enters at the middle of the south edge.
 ``clk_ring`` is the 200 MHz ring clock, asynchronous to ``clk`` in ``func``, and enters on the north edge beside the ring pins.
 The port budgets count from the mean clock arrival at the port registers of each clock, which the chip's tree must balance against its own registers.
-The table gives those arrivals in the routed block of release 1.1, with sign-off's extraction (own check ``own-clock-arrival`` in the release run, ``runs/signoff_release.rst``).
+The table gives those arrivals in the routed block of release 1.3, with sign-off's extraction (own check ``own-clock-arrival`` in the release run, ``runs/signoff_release.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -91,18 +91,23 @@ The table gives those arrivals in the routed block of release 1.1, with sign-off
      - FF
      - registers
    * - ``clk``
-     - 292.6 ps
-     - 179.1 ps
-     - 2,539
+     - 320.8 ps
+     - 195.6 ps
+     - 2,514
    * - ``clk_ring``
-     - 368.4 ps
-     - 213.0 ps
+     - 422.2 ps
+     - 245.5 ps
      - 600
 
+The ``clk`` pin drives one buffer beside it, which drives the wire to the root of the tree, so the pin's load is that buffer's input.
+
 In ``shift`` both clock ports must be driven from one tester clock at 100 MHz, with ``scan_en`` high, because paths between the two trees are then timed against each other.
-The ``clk_ring`` tree is therefore delayed at its root to end about 15 ps after the ``clk`` registers that it feeds at FF, which is why its insertion delay is larger than that of ``clk`` although it is the smaller tree.
+The ``clk_ring`` tree is therefore delayed at its pin to end 15 to 25 ps after the ``clk`` registers that it feeds at FF, which is why its insertion delay is larger than that of ``clk`` although it is the smaller tree.
 In ``func`` ``scan_en`` must be held low.
-The memory clock pins are clocked 31 to 47 ps at FF before their neighbouring registers, inside the block, and need nothing from the chip.
+The tester must change ``scan_en`` only at the middle of its 10 ns period, and the chip's distribution must bring each change to the block's pin within 2.0 ns.
+Inside the block both edges reach every scan-enable pin of a flip-flop and every test-enable pin of a clock gate within 1.912 ns at SS in the release run, against the 2.5 ns that the plan gives (section Scan).
+Every clock gate, 163 in all, is open while ``scan_en`` is high.
+The memory clock pins are clocked 38 to 49 ps at FF before their neighbouring registers, inside the block, and need nothing from the chip.
 
 Resets
 ------
@@ -178,10 +183,10 @@ After ``rst_ring_n`` alone, the ring registers hold their reset values, while th
 Power
 -----
 
-In the release run the block draws 100.4 mW at SS in the sustained aligned copy, counting 2.5 mW for each staging memory and 2.0 mW for each accumulator memory, as the memory views give no power of their own.
+In the release run the block draws 85.0 mW at SS in the sustained aligned copy, counting 2.5 mW for each staging memory and 2.0 mW for each accumulator memory, as the memory views give no power of their own.
 Its supply pins are the M8 and M9 mesh straps, 1.6 um wide at a pitch of 10.8 um, and the chip's grid reaches them from above.
-Static IR drop from those pins down is 1.82% on VDD and 1.97% on VSS at SS, with each pin shape on M9 taken as an ideal source.
-Of the 2.5% per rail (15.75 mV at 0.63 V), the chip's grid down to the M8 and M9 pins may therefore take 0.68% on VDD and 0.53% on VSS.
+Static IR drop from those pins down is 2.19% on VDD and 1.54% on VSS at SS, with each pin shape on M9 taken as an ideal source.
+Of the 2.5% per rail (15.75 mV at 0.63 V), the chip's grid down to the M8 and M9 pins may therefore take 0.31% on VDD and 0.96% on VSS.
 Memory power and drop rest on the stated figures, not on a model, and are estimates.
 
 Hand-off views
@@ -229,5 +234,5 @@ The top must bound both pins itself in the same way and ignore the model's arcs 
 The ``min_clock_tree_path`` and ``max_clock_tree_path`` values of ``clk`` and ``clk_ring`` give the earliest and latest sink without on-chip derate.
 The own checks of ``make signoff`` hold the LEF, the DEF, the netlist and the pin order file to the same pins, and each Liberty model to the netlist and its parasitics port by port (``runs/views.rst``).
 The models are written with a gate's inputs that carry one signal timed one by one, as the open timer times them.
-In the release run the models agreed with the netlist within 5 ps at every port figure; the largest difference was 4.79 ps on the pessimistic side (``scan_in[5]`` setup at SS), and the largest on the optimistic side 4.11 ps (``scan_in[4]`` hold at SS).
-The scan inputs have no buffer beside their pins, so their models lump the wire into the pin capacitance; at the other inputs the differences stay within 2.4 ps.
+In the release run the models and the SDC views agreed with the netlist within 5 ps at every port figure; the largest difference was 4.26 ps on the pessimistic side (``scan_in[3]`` setup at SS), and the largest on the optimistic side 3.69 ps (``scan_in[4]`` hold at SS).
+The scan inputs have no buffer beside their pins, so their models lump the wire into the pin capacitance; at the other ports the differences stay within 1.5 ps.

@@ -1,17 +1,22 @@
-Riobamba-ECE release 1.2
+Riobamba-ECE release 1.3
 ========================
 
-Release 1.2 of ``riobamba_ece`` is commit 87bcac5, tagged ``v1.2``.
-A clean checkout of commit ad9c651 ran ``make signoff SIGNOFF_FLAGS=--record`` with the result below, and commit 87bcac5 adds to it only documents, the layout picture and the record of figures that the run wrote (``runs/signoff_release.rst``).
-``make signoff SIGNOFF_FLAGS=--release`` on a checkout of 87bcac5, which runs ``signoff run signoff/riobamba_ece.toml --release``, gave SIGNOFF PASS with 29 checks passed, the comparison with the record included, and every own check passed.
+Release 1.3 of ``riobamba_ece`` is tagged ``v1.3``.
+A clean checkout of commit 8e1b903 ran ``make signoff SIGNOFF_FLAGS=--record`` with the result below, and the release commit adds to it only documents, the layout picture and the record of figures that the run wrote (``runs/signoff_release.rst``).
 
 .. code-block:: text
 
    SIGNOFF PASS riobamba_ece: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Release 1.2 has the RTL, constraints and layout of release 1.1 (1e26df2, tag ``v1.1``) and changes only how the Liberty models are written.
-The timer that writes them had timed the inputs of one gate that carry the same signal as switching together, and the open timer, which reads the models at the top, times them one by one. The models are now written the second way, and agree with the netlist and its parasitics within 5 ps at every port figure, where release 1.1 left one figure over (``m1_wready`` hold at SS, 5.14 ps; ``runs/views.rst``).
-Release 1.1 had replaced release 1.0 (679089b, tag ``v1.0``), whose scoreboard let a late piece of an overlapping extent reach a retired segment without the overflow flag and a halt (``runs/late_piece.rst``), and had barred the three-input AND-OR and OR-AND cells in synthesis.
+Release 1.3 gates the clock of every group of 16 bits or more of ``clk`` registers that shares a load enable, below the unit gates of release 1.2, through the ``clock_gate`` wrapper in the RTL (the plan, section Register clock gates).
+Cells at synthesis fall from 108,756 to 77,743, placed cells from 122,694 to 94,426, and power on the sign-off workload from 100.4 mW to 85.0 mW (``runs/power_recovery.rst``).
+It also:
+
+* removes every register bit that nothing read, the second synchronizer of the pending level and two groups of equal registers in the stage buffer (``runs/equivalence.rst``),
+* loads the descriptor input register on ``desc_ready`` behind a gate of its own, so that ``desc_valid`` drives one flag instead of the enable of 108 bits, which was the worst setup path of release 1.2,
+* writes the SDC views of each mode at SS and FF with the port delays as numbers and no part of the sign-off command, which the Liberty model check now reads (``runs/views.rst``),
+* bounds the arrival of ``scan_en`` at every scan-enable and test-enable pin to 2.5 ns, in an own check of ``make signoff`` (``runs/own_checks.rst``),
+* drives the ``clk`` wire from a buffer beside the pin, and starts the M5 supply straps 0.27 um further east, so that every row beside a parity column is fed from both sides.
 
 Hand-off views
 --------------
@@ -40,9 +45,9 @@ Every view is built from the signed-off database by its make target and by ``mak
    * - SPEF at the slow and fast corners
      - ``spef``
      - ``riobamba_ece_ss.spef``, ``riobamba_ece_ff.spef``
-   * - SDC of each mode
+   * - SDC of each mode at SS and FF
      - ``sdc``
-     - ``riobamba_ece_func.sdc``, ``riobamba_ece_shift.sdc``
+     - ``riobamba_ece_func_ss.sdc``, ``riobamba_ece_func_ff.sdc``, ``riobamba_ece_shift_ss.sdc``, ``riobamba_ece_shift_ff.sdc``
    * - pin order
      - ``views``
      - ``riobamba_ece_pins.txt``
@@ -58,13 +63,14 @@ Known limits
 * The ``LANES`` = 16 build was simulated at the top level only (``runs/bench_lanes16.rst``), with no synthesis or layout.
 * The full rate with out-of-order read completion holds for read latencies with 2 Lmax - Lmin <= 248 cycles from Lmin = 20 cycles, with ready bursts returned in the order in which they became ready (*Riobamba-ECE integration notes*, section Fabric).
 * The Liberty models carry no usable timing for the two asynchronous reset pins, which the top bounds itself.
-* Synthesis of the release gives 47.2% utilization (cells and memories over the core) against the 46.3% at which the outline was fixed at RTL freeze, since the barred cells cost 1.7% of area. The routed layout is at 52.8%, with no router or DRC markers.
-* The largest difference left between the Liberty models and the netlist is 4.79 ps pessimistic (``scan_in[5]`` setup at SS), and the largest optimistic one 4.11 ps (``scan_in[4]`` hold at SS): the scan inputs have no buffer beside their pins, so the model lumps their wire into the pin capacitance.
-* Setup slack at SS is +19.9 ps, and hold slack at FF +9.5 ps.
-* The equivalence work found 70 register bits that nothing reads, one signal synchronized twice into ``clk`` (``u_pending_sync`` at the top and in ``config_sync``), and two groups of registers in ``stage_buffer`` that load the same net, all listed in ``runs/equivalence.rst`` and left as they are.
-* Six of the 50 mutants that sign-off draws survive (27 of 30 caught over all modules and 17 of 20 in control logic, above the bars of 85% and 70%). ``runs/mutants.rst`` gives for each what it changes at the ports, as read from the RTL and not proved: three change no output, two move one event by a cycle or two, which no specified figure bounds, and one changes only bytes that the interface leaves undefined.
+* Synthesis of the release gives 42.6% utilization (cells and memories over the core), below the 46.3% at which the outline was fixed at RTL freeze, because the register gates remove most enable multiplexers. The outline is kept. The routed layout is at 48.8%, with no router or DRC markers.
+* Hold repair places 6,789 buffers against 2,431 in release 1.2, most of them on the port registers and on the ring-to-core paths, because the gated registers lost the multiplexer that delayed their shortest paths (``runs/power_recovery.rst``).
+* Setup slack at SS is +43.6 ps, and hold slack at FF +9.6 ps.
+* The record port register (64 bits) keeps its enable multiplexers, because ``rec_ready`` leaves too little time to reach a clock gate.
+* Five of the 50 mutants that sign-off draws survive (28 of 30 caught over all modules and 17 of 20 in control logic). Each is the same change as a survivor of release 1.2 that ``runs/mutants.rst`` traces to the ports, and none changes a value that the interface specifies. No new test catches them.
+* Synthesis warns (FLOW-064) that the cells can give an unknown ``m1_wdata`` where the RTL has a value, with the drain bank as the unknown select. The select is reset before any drain read, and the four-state reset check and every gate-level bench run pass, but the warning was not traced further.
 
 Open items
 ----------
 
-None: the pending list is empty, and ``signoff/pending`` was removed with the last item, ``views_timing``, once the models agreed with the netlist.
+None: ``signoff/pending`` does not exist.

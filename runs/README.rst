@@ -225,5 +225,95 @@ Slacks are setup at SS 0.63 V 100 C, with estimated parasitics and ideal clocks 
      - 0
      - 0
      - final DEF equal to the previous row's; Liberty model check 0 figures over 5 ps
+   * - FIFO entries gated, routed (``power_recovery.rst``)
+     - detailed route, sign-off power check
+     - 99,805 at synthesis
+     - -26.0 (flow's own extraction, ``desc_valid`` to the descriptor queue's unit gate)
+     - 
+     - +10.7 (flow's own extraction)
+     - 0 gcell edges at global route
+     - 0 router markers
+     - 94.3 mW on the sign-off workload
+   * - every register gate, routed (``power_recovery.rst``)
+     - detailed route
+     - 77,753 at synthesis
+     - +65.8 (flow's own extraction)
+     - 0
+     - +10.7 (flow's own extraction)
+     - 4 gcell edges at global route, with free tracks
+     - 0 router markers
+     - one clock pin at 81.4 ps of slew against 80 ps
+   * - trees built to 55 ps, routed (``power_recovery.rst``)
+     - detailed route, sign-off slack, electrical and power checks
+     - 77,753 at synthesis
+     - +66.6 (flow's own extraction), +74.4 (sign-off slack check)
+     - 0
+     - +9.7 (FF, sign-off slack check)
+     - 7 gcell edges at global route, with free tracks
+     - 0 router markers
+     - 85.3 mW; Liberty model check 15,300 figures over 5 ps (clk root 84 um from its pin)
+   * - clk root moved to its pin, routed (``power_recovery.rst``)
+     - detailed route
+     - 77,753 at synthesis
+     - +47.6 (flow's own extraction)
+     - 0
+     - +7.7 (flow's own extraction)
+     - 7 gcell edges at global route
+     - 0 router markers
+     - 3 clock pins at up to 150.7 ps of slew
+   * - buffer beside the clk pin, routed (``power_recovery.rst``)
+     - detailed route, views
+     - 77,753 at synthesis
+     - +56.2 (flow's own extraction)
+     - 0
+     - +10.5 (flow's own extraction)
+     - 4 gcell edges at global route, with free tracks
+     - 0 router markers
+     - clk skew 26.9 ps at SS; Liberty model check 0 figures over 5 ps
+   * - whole sign-off, clean checkout of 5718a3b (``signoff_release.rst``)
+     - sign-off, SIGNOFF FAIL (ir)
+     - 93,460
+     - +64.6
+     - 0
+     - +10.2 (FF)
+     - 
+     - 0
+     - IR drop 2.63% on VSS against 2.5%; 85.2 mW
+   * - M5 straps 0.27 um further east, routed (``power_recovery.rst``)
+     - detailed route, sign-off slack, power and IR checks
+     - 77,753 at synthesis
+     - +40.3 (flow's own extraction), +44.3 (sign-off slack check)
+     - 0
+     - +9.4 (FF, sign-off slack check)
+     - 4 gcell edges at global route, with free tracks
+     - 0 router markers
+     - IR drop 2.20%; 84.8 mW
+   * - whole sign-off, clean checkout of 7d03b8f (``signoff_release.rst``)
+     - sign-off, SIGNOFF PASS
+     - 93,628
+     - +44.3
+     - 0
+     - +9.4 (FF)
+     - 
+     - 0
+     - Liberty model check 59 ring figures over 5 ps
+   * - clk_ring delay chain beside its pin, routed (``power_recovery.rst``)
+     - detailed route, views
+     - 77,753 at synthesis
+     - +41.5 (flow's own extraction)
+     - 0
+     - +9.7 (flow's own extraction)
+     - 2 gcell edges at global route
+     - 0 router markers
+     - Liberty model check 0 figures over 5 ps
+   * - whole sign-off, clean checkout of 8e1b903, release 1.3 (``signoff_release.rst``, ``power_recovery.rst``)
+     - sign-off, SIGNOFF PASS
+     - 94,426
+     - +43.6
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0
+     - 48.8%, 69,014 um2 die, IR drop 1.54%, 85.0 mW
 
 Overflow is the global placer's density overflow up to placement, and global-route gcell edges over capacity after it.

@@ -1,6 +1,85 @@
 Release runs
 ============
 
+Release 1.3
+-----------
+
+A first whole sign-off run of a clean checkout of commit 5718a3b (``make signoff SIGNOFF_FLAGS=--record``, 19:55 to 20:44 UTC) failed one check, with every other check and every own check passing:
+
+.. code-block:: text
+
+   FAIL  ir           1 of 2 items passed, 752 s
+           fail drop/VSS: 2.63 % (at most 2.5), 16.6 mV at clkbuf_0__028648_ (266.922, 64.8)
+   SIGNOFF FAIL riobamba_ece (not signed off): 27 passed; failed: ir; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its cause and the fix in the power grid (commit 7d03b8f) are in ``runs/power_recovery.rst``, section Static IR drop.
+Its figures were not recorded.
+
+A second run, on a clean checkout of commit 7d03b8f (20:44 to 21:25 UTC), gave SIGNOFF PASS with 28 checks passed, and every own check passed but the Liberty model check:
+
+.. code-block:: text
+
+   SIGNOFF PASS riobamba_ece: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   ring SS: setup -5.18 (ring_out_data[12]), hold -4.42 (ring_in_data[11]), late +5.24 (ring_out_data[14]), early +3.89 (ring_out_data[29])
+   views timing: FAIL (59 over 5 ps, 2564 port bits at SS and FF; 0 faults in 4 SDC views)
+
+The models' ``clk_ring`` latency was 3.8 to 4.4 ps above the netlist's, because the delay chain of the ring tree stood beside the tree's root, 61 um from the pin, and the test top takes the pin's wire as input load.
+Commit 8e1b903 stands the chain beside the pin (``runs/power_recovery.rst``, section Layout runs), and its figures were not recorded either.
+
+``make signoff SIGNOFF_FLAGS=--record`` then ran in a clean checkout of commit 8e1b903 with its own build folder and a copy of the locked limits beside it, from 21:29 to 22:03 UTC.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  size         2 of 2 items passed, 19 s
+   PASS  structure    7 of 7 items passed, 40 s
+   PASS  placement    4 of 4 items passed, 61 s
+   PASS  bench        16 of 16 items passed, 79 s
+   PASS  grid         7 of 7 items passed, 84 s
+   PASS  crossings    8 of 8 items passed, 113 s
+   PASS  macros       11 of 11 items passed, 114 s
+   PASS  design       14 of 14 items passed, 119 s
+   PASS  coverage     3 of 3 items passed, 136 s
+   PASS  parasitics   3 of 3 items passed, 229 s
+   PASS  electrical   13 of 13 items passed, 230 s
+   PASS  corners      11 of 11 items passed, 230 s
+   PASS  slack        42 of 42 items passed, 235 s
+   PASS  equiv        6 of 6 items passed, 286 s
+   PASS  lvs          7 of 7 items passed, 372 s
+   PASS  rtl          6 of 6 items passed, 382 s
+   PASS  power        4 of 4 items passed, 444 s
+   PASS  gatesim      24 of 24 items passed, 543 s
+   PASS  ir           2 of 2 items passed, 737 s
+   PASS  drc          3 of 3 items passed, 799 s
+   PASS  routing      6 of 6 items passed, 802 s
+   PASS  mutants      2 of 2 items passed, 809 s
+   PASS  exceptions   3 of 3 items passed, 1543 s
+   PASS  constrained  19 of 19 items passed, 1543 s
+   PASS  clocks       16 of 16 items passed, 1543 s
+   PASS  sdc          21 of 21 items passed, 1545 s
+   PASS  goals        9 of 9 items passed, 0 s
+   SIGNOFF PASS riobamba_ece: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every own check passed:
+
+.. code-block:: text
+
+   scan chains: 2646 2647 2646 2647 2647 2646 2647 2646 2647 2647
+   check_floorplan: pass
+   scan chains: pass
+   scan shift: pass
+   scan enable: pass (26629 pins measured, latest 1.912 ns at u_stage_buffer.land_data[686]$_DFF_P_/SE, limit 2.5 ns)
+   host bus: pass
+   vt share: pass
+   utilization: pass
+   x after reset: pass
+   clock arrival: pass
+   clock slew: pass
+   views pins: pass (2567 signal pins, 100 supply stripes, 0 faults)
+   views timing: pass (0 over 5 ps, 2564 port bits at SS and FF; 0 faults in 4 SDC views)
+
+The run wrote ``runs/signoff.csv``, which the release commit carries with the layout picture of this run and documents.
+
 Release 1.2
 -----------
 
