@@ -1,8 +1,9 @@
 Riobamba-ECE release 1.3
 ========================
 
-Release 1.3 of ``riobamba_ece`` is tagged ``v1.3``.
-A clean checkout of commit 8e1b903 ran ``make signoff SIGNOFF_FLAGS=--record`` with the result below, and the release commit adds to it only documents, the layout picture and the record of figures that the run wrote (``runs/signoff_release.rst``).
+Release 1.3 of ``riobamba_ece`` is commit f982f80, tagged ``v1.3``.
+A clean checkout of commit 8e1b903 ran ``make signoff SIGNOFF_FLAGS=--record`` with the result below, and commit f982f80 adds to it only documents, the layout picture and the record of figures that the run wrote (``runs/signoff_release.rst``).
+``make signoff SIGNOFF_FLAGS=--release`` on a checkout of f982f80, which runs ``signoff run signoff/riobamba_ece.toml --release``, gave SIGNOFF PASS with 29 checks passed, the comparison with the record included, and every own check passed.
 
 .. code-block:: text
 

@@ -315,5 +315,14 @@ Slacks are setup at SS 0.63 V 100 C, with estimated parasitics and ideal clocks 
      - 0
      - 0
      - 48.8%, 69,014 um2 die, IR drop 1.54%, 85.0 mW
+   * - release bars, checkout of f982f80, no stage rebuilt (``signoff_release.rst``)
+     - sign-off, SIGNOFF PASS (29 checks, record compared)
+     - 94,426
+     - +43.6
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0
+     - every own check passed
 
 Overflow is the global placer's density overflow up to placement, and global-route gcell edges over capacity after it.

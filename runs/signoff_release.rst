@@ -80,6 +80,26 @@ Every own check passed:
 
 The run wrote ``runs/signoff.csv``, which the release commit carries with the layout picture of this run and documents.
 
+Release bars
+^^^^^^^^^^^^
+
+``make signoff SIGNOFF_FLAGS=--release`` then ran in the same clone, checked out at the release commit f982f80 (tag ``v1.3``), from 22:07 to 22:40 UTC.
+Its layout inputs are those of 8e1b903, so make rebuilt no stage.
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 98 s
+   PASS  slack        42 of 42 items passed, 325 s
+   PASS  mutants      2 of 2 items passed, 908 s
+   PASS  clocks       16 of 16 items passed, 1654 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS riobamba_ece: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every own check passed again, with ``scan enable: pass (26629 pins measured, latest 1.912 ns ...)`` and ``views timing: pass (0 over 5 ps, 2564 port bits at SS and FF; 0 faults in 4 SDC views)``.
+
+CI (``.ci/run`` with an empty ``HOME`` in a fresh clone at f982f80, with a copy of the locked limits beside it) exited 0 in 456 s (7.6 minutes): the sign-off command's lock, design, bench, coverage and mutant checks, both equivalence steps proved, the early sign-off of the placed DEF and the floorplan check.
+
 Release 1.2
 -----------
 
