@@ -238,6 +238,14 @@ A rejected descriptor or a member overflow (more than 256 bytes of one member in
 #. Descriptors offered while halted are accepted and dropped without a record.
 #. The halt ends when the next APPLY completes. The window is then unarmed.
 
+STATUS tells software why the engine halted.
+HALT_REJECT is set when the halt began with a rejected descriptor, and HALT_OVERFLOW when it began with a member overflow or with a piece whose segment had already closed or retired (below).
+Both are taken in the core cycle in which the halt begins, and both are set when both causes arrive in that cycle.
+Neither changes while the halt lasts, whatever else is rejected or overflows meanwhile.
+Both clear in the core cycle in which the halt ends, that is when the next APPLY completes, and on ``rst_n``.
+A cause that arrives in the cycle in which an APPLY completes starts no halt, as before, and sets neither bit.
+HALTED and the two cause bits reach the ring through the same path and lag, so they change in the same ``clk_ring`` cycle as seen over the ring, apart from the synchronizer window given under Register ring.
+
 A piece that reaches a segment after the segment has closed also counts as a member overflow. Its bytes are still accumulated and written, and the segment's record carries flag bit 6.
 A piece whose segment has already retired is dropped without a read or write, and the engine halts as for an overflow. No record names that segment again.
 Both cases arise only from overlapping extents.
@@ -288,8 +296,8 @@ While ``rst_ring_n`` is asserted, frames are dropped and ``ring_out_valid`` is l
    * - 0x00
      - ID
      - R
-     - 0x0ECE0001
-     - identification
+     - 0x0ECE0002
+     - identification. Release 1.3 and earlier read 0x0ECE0001.
    * - 0x01
      - CONTROL
      - W
@@ -299,7 +307,7 @@ While ``rst_ring_n`` is asserted, frames are dropped and ``ring_out_valid`` is l
      - STATUS
      - R
      - 0
-     - bit 0 PENDING, bit 1 SHADOW_VALID, bit 2 CONFIGURED (the core holds a valid copy), bit 3 HALTED, bit 4 IDLE
+     - bit 0 PENDING, bit 1 SHADOW_VALID, bit 2 CONFIGURED (the core holds a valid copy), bit 3 HALTED, bit 4 IDLE, bit 5 HALT_REJECT, bit 6 HALT_OVERFLOW (see Errors)
    * - 0x03
      - K
      - RW
@@ -327,7 +335,9 @@ While ``rst_ring_n`` is asserted, frames are dropped and ``ring_out_valid`` is l
      - ``[7:0]`` are bits 39:32 of ``base[m]``. Other bits read 0.
 
 Other indices read 0 and ignore writes. Member ``m`` runs from 0 to 10 (0x10 to 0x25).
-STATUS bits CONFIGURED, HALTED and IDLE come from the core through synchronizers, so they lag the core by up to three ``clk_ring`` cycles.
+STATUS bits CONFIGURED, HALTED, IDLE, HALT_REJECT and HALT_OVERFLOW come from the core through synchronizers, one for each bit, so they lag the core by up to three ``clk_ring`` cycles.
+Because each bit has its own synchronizer, a read whose response is formed in the ``clk_ring`` cycle in which some of these bits change can show the new value of some and the old value of others.
+A read one ``clk_ring`` cycle later or more shows them together, so software that sees HALTED set with neither cause bit reads STATUS again.
 
 Ring writes always land in the working registers.
 APPLY copies the working registers into the shadow set in one ``clk_ring`` cycle and raises PENDING.
@@ -383,10 +393,10 @@ Resets
      - effect
    * - ``rst_n`` alone
      - 8 ``clk`` cycles
-     - Core logic returns to its reset state. The copy is lost, so ``desc_ready`` stays low until the core has copied the shadow again. The AXI4 interfaces are not reset: they withdraw no valid, finish every owed W burst with zero ``wstrb``, accept and drop every owed R beat and B response, and start nothing new. ``desc_ready`` stays low until nothing is owed. ``rec_valid`` is low. The ring domain continues, and a copy in progress is abandoned by both sides.
+     - Core logic returns to its reset state. HALTED, HALT_REJECT and HALT_OVERFLOW clear, and the ring shows them clear after the synchronizers' lag. The copy is lost, so ``desc_ready`` stays low until the core has copied the shadow again. The AXI4 interfaces are not reset: they withdraw no valid, finish every owed W burst with zero ``wstrb``, accept and drop every owed R beat and B response, and start nothing new. ``desc_ready`` stays low until nothing is owed. ``rec_valid`` is low. The ring domain continues, and a copy in progress is abandoned by both sides.
    * - ``rst_ring_n`` alone
      - 8 ``clk_ring`` cycles
-     - Ring registers return to reset values, the shadow set becomes invalid and PENDING clears. The ring ports drop frames. The core keeps its copy and runs on. A copy in progress is discarded by the core, whose acknowledge falls before its request.
+     - Ring registers return to reset values, the shadow set becomes invalid and PENDING clears. The ring ports drop frames. The core keeps its copy and runs on. A halt goes on, and the first STATUS read after the reset shows HALTED, HALT_REJECT and HALT_OVERFLOW as the core holds them. A copy in progress is discarded by the core, whose acknowledge falls before its request.
    * - both together
      - 8 ``clk_ring`` cycles, overlapping
      - Everything, the AXI4 interfaces included, returns to its reset state. ``desc_ready`` stays low until software applies a configuration.
