@@ -2,6 +2,7 @@ Riobamba-ECE design review
 ==========================
 
 The plan was reviewed against the requirements before design work began, by working concrete cases through it and recomputing its budgets.
+Rows 45 to 52 are the review of the release 1.4 change (the halt cause in STATUS) and its ECO plan, made before the patch was written.
 Each row gives a case that failed, its severity, the fix now in the plan or the reason for none, and the test or run that covers it.
 Bench runs are entries of the testbench's run list. Each named run passes on the RTL in the run recorded in the README.
 
@@ -234,3 +235,43 @@ Bench runs are entries of the testbench's run list. Each named run passes on the
      - minor
      - The outline stays. The floorplan check allows 40% to 62%, and the freeze section records the change after freeze with its reason.
      - CI floorplan check, the plan's section RTL freeze
+   * - 45
+     - Release 1.4 ECO. A netlist update from the resynthesized RTL to the routed database would lose what the flow added after synthesis (clock trees, hold and repair buffers, the buffer beside each port, sizes) and the synthesis's new instance names, so it would remove thousands of cells and break the goals.
+     - serious
+     - None needed. The update pairs cells by function, not by name, and keeps every cell whose signal still serves. Its target netlist carries the base's scan flop sizes and chains by name. Updated to the base's own netlist, the routed database changed in no cell and no net.
+     - the ECO record in ``runs/eco_halt_cause.rst``, and the frozen check and goals of the ECO's sign-off run
+   * - 46
+     - Release 1.4 ECO. No patch of the bench or model is planned, so the locked bench, which expects ID 0x0ECE0001 and STATUS bits 5 and 6 at 0, either fails on the changed design or leaves the new bits unchecked.
+     - serious
+     - The RTL and bench changes are patches in ``eco/`` that make applies to a copy. The copied bench expects the new ID and checks bits 5 and 6, and a new run reads STATUS and ID over the ring through each cause and reset. The ECO's sign-off runs bench, coverage and mutants on the copy.
+     - bench run ``+test=halt_cause`` on the patched copy, ECO sign-off checks ``bench``, ``coverage`` and ``mutants``
+   * - 47
+     - An APPLY written before the halt began ends it as soon as the engine is idle, about 150 ns later, so HALT_OVERFLOW (which posts no record) can clear before software has read STATUS.
+     - moderate
+     - The change defines both bits as clearing when the halt ends, so the rule stays. The interface now states that a pending APPLY ends the halt once the engine is idle, and that a rejected descriptor still posts its rejected record.
+     - the interface, section Errors
+   * - 48
+     - Ring reset alone during a halt. The register table gave STATUS a reset value of 0, while the reset table says that the first read after the reset shows the core's bits.
+     - moderate
+     - The register table now gives reset values for bits 0 and 1 only. Bits 2 to 6 follow the core through synchronizers that take no reset, the two new ones included.
+     - bench run ``+test=halt_cause`` (ring reset alone during a halt)
+   * - 49
+     - A descriptor accepted in the cycle in which the halt ends, and a new halt that starts within one ``clk_ring`` cycle of the end of the last, so that the ring sees HALTED stay set while the cause bits change.
+     - moderate
+     - The first cannot occur: an APPLY that is pending holds ``desc_ready`` low from the halt's start until the copy completes. The second can, about three core cycles after the end, and the interface now states it.
+     - reading of the descriptor queue's ready logic; no bench run provokes the second case
+   * - 50
+     - APPLY during a halt. PENDING and HALTED fall through different synchronizers, so a read can show PENDING clear while HALTED and its cause are still set.
+     - minor
+     - The interface states that HALTED and the cause bits clear at most one ``clk_ring`` cycle after PENDING falls, counted from the capture edge in the core through both paths.
+     - the interface, section Register ring
+   * - 51
+     - The two new crossings from the core to the ring are not in the plan's crossing table.
+     - minor
+     - Added to the table. The crossing constraints are set between the two clocks, so the new paths are bounded like the others, and the ECO's sign-off names the new status registers in its crossing entry.
+     - checks ``crossings`` and ``constrained`` of the ECO's sign-off run
+   * - 52
+     - The estimates do not add up: each new flop may bring an output inverter, STATUS bits 5 and 6 were constant 0 in release 1.3 so no cells of theirs can be removed, and removed fill would count as removed cells.
+     - minor
+     - Recounted before the ECO was signed off: 48 cells added, 4 removed and 90 nets rerouted, with goals of twice these. Fill is not counted by the frozen check, as a start layout with one fill cell removed and one renamed showed.
+     - the plan in ``runs/eco_halt_cause.rst``, goals of the ECO's sign-off run

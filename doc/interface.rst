@@ -244,6 +244,8 @@ Both are taken in the core cycle in which the halt begins, and both are set when
 Neither changes while the halt lasts, whatever else is rejected or overflows meanwhile.
 Both clear in the core cycle in which the halt ends, that is when the next APPLY completes, and on ``rst_n``.
 A cause that arrives in the cycle in which an APPLY completes starts no halt, as before, and sets neither bit.
+An APPLY that is already pending when the halt begins ends it as soon as the engine is idle, so HALTED and the cause bits can last only for the drain. A rejected descriptor still posts its rejected record.
+A new halt can begin a few core cycles after the last one ended. Over the ring, HALTED can then stay set while the cause bits change.
 HALTED and the two cause bits reach the ring through the same path and lag, so they change in the same ``clk_ring`` cycle as seen over the ring, apart from the synchronizer window given under Register ring.
 
 A piece that reaches a segment after the segment has closed also counts as a member overflow. Its bytes are still accumulated and written, and the segment's record carries flag bit 6.
@@ -306,7 +308,7 @@ While ``rst_ring_n`` is asserted, frames are dropped and ``ring_out_valid`` is l
    * - 0x02
      - STATUS
      - R
-     - 0
+     - bits 1:0 are 0
      - bit 0 PENDING, bit 1 SHADOW_VALID, bit 2 CONFIGURED (the core holds a valid copy), bit 3 HALTED, bit 4 IDLE, bit 5 HALT_REJECT, bit 6 HALT_OVERFLOW (see Errors)
    * - 0x03
      - K
@@ -338,6 +340,8 @@ Other indices read 0 and ignore writes. Member ``m`` runs from 0 to 10 (0x10 to 
 STATUS bits CONFIGURED, HALTED, IDLE, HALT_REJECT and HALT_OVERFLOW come from the core through synchronizers, one for each bit, so they lag the core by up to three ``clk_ring`` cycles.
 Because each bit has its own synchronizer, a read whose response is formed in the ``clk_ring`` cycle in which some of these bits change can show the new value of some and the old value of others.
 A read one ``clk_ring`` cycle later or more shows them together, so software that sees HALTED set with neither cause bit reads STATUS again.
+These synchronizers take no reset, so bits 2 to 6 follow the core through a ring reset.
+When an APPLY ends a halt, HALTED and the cause bits clear at most one ``clk_ring`` cycle after PENDING falls.
 
 Ring writes always land in the working registers.
 APPLY copies the working registers into the shadow set in one ``clk_ring`` cycle and raises PENDING.

@@ -398,9 +398,9 @@ Both aims stand as goals in the sign-off configuration.
    * - shadow set (548 bits)
      - ``clk_ring`` to ``clk``
      - held bus, frozen while the acknowledge is high and captured under the synchronized acknowledge
-   * - CONFIGURED, HALTED, IDLE
+   * - CONFIGURED, HALTED, IDLE, HALT_REJECT, HALT_OVERFLOW
      - ``clk`` to ``clk_ring``
-     - ``sync_cell`` each, independent levels
+     - ``sync_cell`` each, independent levels (the last two from release 1.4)
    * - ``rst_ring_n``
      - pin to ``clk``
      - ``reset_sync`` (``ring_reset_core``)

@@ -30,6 +30,10 @@ Logic
      - two-flop synchronizers beside ``u_halted_sync``. STATUS bits 5 and 6 read their outputs. ID reads 0x0ECE0002.
 
 Nothing else changes: ports, pin order, clocks, constraints and every other register keep their function.
+The new synchronizers take no reset, like the three beside them.
+
+The RTL change is ``eco/rtl.patch`` and the bench change ``eco/tb.patch``, which make applies to a copy of the locked ``rtl/``, ``tb/`` and ``model/`` under ``build/riobamba_ece_eco/source``.
+The copied bench expects the new ID and checks STATUS bits 5 and 6, and its new run ``+test=halt_cause`` reads STATUS and ID over the ring through each cause, a second cause during the halt, a ring reset alone, a core reset alone and the APPLY that ends the halt.
 
 Cells
 ~~~~~
@@ -53,20 +57,24 @@ That netlist is built from the resynthesized one with the flops swapped to scan 
    * - STATUS bits 5 and 6, ID bits 0 and 1
      - 8
      - in the ring node's read multiplexer, beside ``ring_out_data[0,1,5,6]``
+   * - output inverters of the new flops
+     - 8
+     - beside each new flop, whose scan cell has only an inverted output
    * - hold and repair buffers
      - 18
      - on the synchronizers' short first-to-second stage paths, the new scan links and any touched path that repair takes up
    * - total added
-     - 40
+     - 48
      - 
    * - removed
-     - 6
-     - read multiplexer cells of ID bits 0 and 1 and of STATUS bits 5 and 6 that no longer serve
+     - 4
+     - read multiplexer cells of ID bits 0 and 1 that no longer serve (STATUS bits 5 and 6 were constant 0 and have none)
    * - nets rerouted
-     - 80
-     - about 30 new nets, the three clock leaf nets and scan enable nets that gain pins, the six scan links that are split, the nets whose loads change, and neighbours that the router moves
+     - 90
+     - about 40 new nets, the three clock leaf nets and scan enable nets that gain pins, the six scan links that are split, the nets whose loads change, and neighbours that the router moves
 
-Filler and decap cells give up the sites that the new cells take, and are not counted.
+Filler and decap cells give up the sites that the new cells take, and are not counted by the frozen check.
+The design review (rows 45 to 52 of doc/design_review.rst) recounted the estimates from 40, 6 and 80 to those above, before the ECO's first sign-off run.
 
 Placement, clocks and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -87,5 +95,5 @@ Checks
 
 The ECO has its own sign-off configuration, ``signoff/riobamba_ece_eco.toml``, with the same locked limits.
 Its frozen table starts from the base's final DEF and keeps ports, pins, pin order, outline and placement.
-Its goals are no start cell moved, and cells added, cells removed and nets rerouted each at most twice the estimates above (80, 12 and 160).
+Its goals are no start cell moved, and cells added, cells removed and nets rerouted each at most twice the estimates above (96, 8 and 180).
 The ECO's final netlist is proved equal to the patched RTL and to its resynthesis, and the own checks run on the changed layout.
