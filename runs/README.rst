@@ -324,5 +324,14 @@ Slacks are setup at SS 0.63 V 100 C, with estimated parasitics and ideal clocks 
      - 0
      - 0
      - every own check passed
+   * - hold buffers and clock slew read on the release 1.3 layout, no layout run (``hold_and_slew_1_3.rst``)
+     - analysis of the routed database
+     - 94,426
+     -
+     -
+     - +9.6 (FF, sign-off extraction)
+     -
+     -
+     - 6,789 hold buffers, worst clock pin 79.4 ps at SS
 
 Overflow is the global placer's density overflow up to placement, and global-route gcell edges over capacity after it.
