@@ -8,4 +8,7 @@ PROVE_EQUAL = tools/equivalence.sh
 # sourced by flow/views.tcl: how the router's timer writes the Liberty models
 VIEWS_HOOK = tools/views_hook.tcl
 
+# sourced by flow/eco_apply.tcl: the netlist update, routing and repair of the ECO
+ECO_HOOK = tools/eco_hook.tcl
+
 TOOL_VERSIONS = gatesyn --version; laypnr --version; poppy --version; eqcheck --version
