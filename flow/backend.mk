@@ -44,15 +44,19 @@ $(BUILD)/final.def: $(BUILD)/final.sum
 	$(call run_stage,finish)
 
 # layout with the kit's cells; the memories have no layout and stay empty
-gds: $(BUILD)/final.gds
-$(BUILD)/final.gds: $(BUILD)/final.def flow/gds_merge.py
-	$(PYTHON_EXE) flow/gds_merge.py --def $< --out $@ \
+define gds_merge
+	$(PYTHON_EXE) flow/gds_merge.py --def $(1) --out $(2) \
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	    $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
 	  --gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
-	  --allow-empty '^fakeram' > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
-	@tail -1 $(LOGS)/gds.log
+	  --allow-empty '^fakeram' > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+	@tail -1 $(3)
+endef
+
+gds: $(BUILD)/final.gds
+$(BUILD)/final.gds: $(BUILD)/final.def flow/gds_merge.py
+	$(call gds_merge,$<,$@,$(LOGS)/gds.log)
 
 # hand-off views, one corner a session
 views: lef lib spef netlist sdc pins

@@ -1,4 +1,8 @@
 source flow/settings.tcl
+# the ECO's layout has a build folder of its own
+if {[info exists ::env(LAYOUT_BUILD)]} {
+  set build $::env(LAYOUT_BUILD)
+}
 set_thread_count 4
 
 # one corner a session, since with both loaded the fast view would take

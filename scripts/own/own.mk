@@ -1,4 +1,5 @@
 OWN_WORK := $(BUILD)/own_checks
+SIGNOFF_PARASITICS_DIR ?= build/signoff/$(TOP)/parasitics
 OWN := PYTHONDONTWRITEBYTECODE=1 python3 scripts/own
 
 .PHONY: own-checks own-scan-shift own-scan-chains own-scan-enable own-x-after-reset own-vt-share own-utilization \
@@ -15,7 +16,8 @@ own-scan-chains:
 	$(OWN)/scan_chains.py $(BUILD)/final.v --stitch $(BUILD)/scan_chains.txt
 
 own-scan-enable:
-	$(OWN)/scan_enable.py $(OWN_WORK)/scan_enable --layout $(BUILD)/final.def --netlist $(BUILD)/final.v
+	$(OWN)/scan_enable.py $(OWN_WORK)/scan_enable --layout $(BUILD)/final.def --netlist $(BUILD)/final.v \
+	  --signoff-parasitics $(SIGNOFF_PARASITICS_DIR)
 
 # netlist and layout
 own-host-bus:
@@ -33,10 +35,12 @@ own-x-after-reset:
 
 # clocks on the final layout
 own-clock-arrival:
-	$(OWN)/timing_checks.py arrival $(OWN_WORK)/timing --layout $(BUILD)/final.def --netlist $(BUILD)/final.v
+	$(OWN)/timing_checks.py arrival $(OWN_WORK)/timing --layout $(BUILD)/final.def --netlist $(BUILD)/final.v \
+	  --signoff-parasitics $(SIGNOFF_PARASITICS_DIR)
 
 own-clock-slew:
-	$(OWN)/timing_checks.py slew $(OWN_WORK)/timing --layout $(BUILD)/final.def --netlist $(BUILD)/final.v
+	$(OWN)/timing_checks.py slew $(OWN_WORK)/timing --layout $(BUILD)/final.def --netlist $(BUILD)/final.v \
+	  --signoff-parasitics $(SIGNOFF_PARASITICS_DIR)
 
 # hand-off views against the final layout
 own-views-pins:

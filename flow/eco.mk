@@ -1,0 +1,92 @@
+# functional ECO on the routed base layout: the patched RTL and bench are
+# copies under the ECO's build folder, and the base folder stays as it is
+ECO_BUILD := build/$(TOP)_eco
+ECO_SOURCE := $(ECO_BUILD)/source
+ECO_PATCHES := eco/rtl.patch eco/tb.patch
+ECO_RTL := $(addprefix $(ECO_SOURCE)/,$(RTL))
+ECO_LOGS := $(ECO_BUILD)/logs
+ECO_VIEWS := $(ECO_BUILD)/views
+ECO_COPIED := $(RTL) $(wildcard tb/*.sv tb/macros/*.sv tb/cells/*.v model/*.sv)
+
+.PHONY: eco-source eco-synth eco-netlist eco-layout eco-gds eco-views eco-own-checks eco-sim
+
+$(ECO_BUILD)/%.sum: FORCE
+	@scripts/content_sum $@ $(STAGE_INPUTS)
+
+# patched copy of the RTL, bench and model
+eco-source: $(ECO_SOURCE)/patched
+$(ECO_BUILD)/source.sum: STAGE_INPUTS = $(ECO_PATCHES) $(ECO_COPIED)
+$(ECO_SOURCE)/patched: $(ECO_BUILD)/source.sum
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb model $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SOURCE) -p1 --quiet < $$patch || exit 1; done
+	touch $@
+
+# synthesis of the patched RTL by the base's script
+eco-synth: $(ECO_BUILD)/synth.v
+$(ECO_BUILD)/synth.sum: STAGE_INPUTS = $(ECO_RTL) constraints/func.sdc tools/synth.tcl
+$(ECO_BUILD)/synth.sum: $(ECO_SOURCE)/patched
+$(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.sum
+	@mkdir -p $(ECO_LOGS)
+	$(SYNTHESIZE) $(ECO_BUILD) $(ECO_RTL) > $(ECO_LOGS)/synth.log 2>&1 || { tail -40 $(ECO_LOGS)/synth.log; exit 1; }
+	@grep -E "^(cells|registers|area|worst slack)" $(ECO_LOGS)/synth.log
+
+# the new netlist with the base's scan flops and chains, new flops inserted
+eco-netlist: $(ECO_BUILD)/eco_target.v
+$(ECO_BUILD)/eco_netlist.sum: STAGE_INPUTS = $(ECO_BUILD)/synth.v $(BUILD)/final.def $(BUILD)/scan_chains.txt \
+  flow/settings.tcl flow/kit.tcl flow/scan_chains.tcl flow/eco_netlist.tcl
+$(ECO_BUILD)/eco_netlist.sum: $(ECO_BUILD)/synth.v $(BUILD)/final.def
+$(ECO_BUILD)/eco_target.v: $(ECO_BUILD)/eco_netlist.sum
+	@mkdir -p $(ECO_LOGS)
+	ECO_BUILD=$(ECO_BUILD) $(PLACE_AND_ROUTE) flow/eco_netlist.tcl > $(ECO_LOGS)/eco_netlist.log 2>&1 || { tail -40 $(ECO_LOGS)/eco_netlist.log; exit 1; }
+	@grep "^eco netlist" $(ECO_LOGS)/eco_netlist.log
+
+# the change on the routed base database
+eco-layout: $(ECO_BUILD)/final.def
+$(ECO_BUILD)/eco_apply.sum: STAGE_INPUTS = $(ECO_BUILD)/eco_target.v $(BUILD)/final.odb $(BACKEND_COMMON) flow/eco_apply.tcl $(ECO_HOOK)
+$(ECO_BUILD)/eco_apply.sum: $(ECO_BUILD)/eco_target.v $(BUILD)/final.def
+$(ECO_BUILD)/final.def: $(ECO_BUILD)/eco_apply.sum
+	@mkdir -p $(ECO_LOGS)
+	ECO_BUILD=$(ECO_BUILD) ECO_HOOK=$(ECO_HOOK) $(PLACE_AND_ROUTE) flow/eco_apply.tcl > $(ECO_LOGS)/eco_apply.log 2>&1 || { tail -40 $(ECO_LOGS)/eco_apply.log; exit 1; }
+	@cat $(ECO_BUILD)/reports/eco_apply.txt
+
+eco-gds: $(ECO_BUILD)/final.gds
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def flow/gds_merge.py
+	$(call gds_merge,$<,$@,$(ECO_LOGS)/gds.log)
+
+# hand-off views of the changed layout, by the base's scripts
+eco-views: $(ECO_VIEWS)/$(TOP).lef $(ECO_VIEWS)/$(TOP)_ss.lib $(ECO_VIEWS)/$(TOP)_ff.lib \
+  $(SDC_VIEWS:%=$(ECO_VIEWS)/$(TOP)_%.sdc) $(ECO_VIEWS)/$(TOP)_pins.txt
+
+$(ECO_BUILD)/views_%.sum: STAGE_INPUTS = $(ECO_BUILD)/final.def flow/settings.tcl constraints/func.sdc flow/views.tcl $(VIEWS_HOOK)
+$(ECO_BUILD)/views_ss.sum $(ECO_BUILD)/views_ff.sum: $(ECO_BUILD)/final.def
+$(ECO_VIEWS)/$(TOP)_%.lib: $(ECO_BUILD)/views_%.sum
+	@mkdir -p $(ECO_LOGS)
+	LAYOUT_BUILD=$(ECO_BUILD) VIEW_CORNER=$* VIEWS_HOOK=$(VIEWS_HOOK) $(PLACE_AND_ROUTE) flow/views.tcl \
+	  > $(ECO_LOGS)/views_$*.log 2>&1 || { tail -40 $(ECO_LOGS)/views_$*.log; exit 1; }
+$(ECO_VIEWS)/$(TOP)_%.spef: $(ECO_VIEWS)/$(TOP)_%.lib ;
+$(ECO_VIEWS)/$(TOP).lef $(ECO_VIEWS)/$(TOP).v: $(ECO_VIEWS)/$(TOP)_ss.lib ;
+
+ECO_SDC_INPUTS := $(ECO_BUILD)/final.def flow/settings.tcl flow/views_sdc.tcl
+$(ECO_BUILD)/views_sdc_func_ss.sum: STAGE_INPUTS = $(ECO_SDC_INPUTS) constraints/func.sdc $(ECO_VIEWS)/$(TOP)_ss.spef
+$(ECO_BUILD)/views_sdc_func_ff.sum: STAGE_INPUTS = $(ECO_SDC_INPUTS) constraints/func.sdc $(ECO_VIEWS)/$(TOP)_ff.spef
+$(ECO_BUILD)/views_sdc_shift_ss.sum: STAGE_INPUTS = $(ECO_SDC_INPUTS) constraints/shift.sdc $(ECO_VIEWS)/$(TOP)_ss.spef
+$(ECO_BUILD)/views_sdc_shift_ff.sum: STAGE_INPUTS = $(ECO_SDC_INPUTS) constraints/shift.sdc $(ECO_VIEWS)/$(TOP)_ff.spef
+$(ECO_BUILD)/views_sdc_func_ss.sum $(ECO_BUILD)/views_sdc_shift_ss.sum: $(ECO_BUILD)/final.def $(ECO_VIEWS)/$(TOP)_ss.spef
+$(ECO_BUILD)/views_sdc_func_ff.sum $(ECO_BUILD)/views_sdc_shift_ff.sum: $(ECO_BUILD)/final.def $(ECO_VIEWS)/$(TOP)_ff.spef
+$(ECO_VIEWS)/$(TOP)_%.sdc: $(ECO_BUILD)/views_sdc_%.sum
+	@mkdir -p $(ECO_LOGS)
+	LAYOUT_BUILD=$(ECO_BUILD) VIEW_MODE=$(firstword $(subst _, ,$*)) VIEW_CORNER=$(lastword $(subst _, ,$*)) \
+	  $(PLACE_AND_ROUTE) flow/views_sdc.tcl > $(ECO_LOGS)/views_sdc_$*.log 2>&1 || { tail -40 $(ECO_LOGS)/views_sdc_$*.log; exit 1; }
+	@grep "^mean arrival" $(ECO_LOGS)/views_sdc_$*.log
+
+$(ECO_VIEWS)/$(TOP)_pins.txt: $(ECO_BUILD)/final.def flow/pin_order.py
+	@mkdir -p $(ECO_VIEWS)
+	$(PYTHON_EXE) flow/pin_order.py $< $@
+
+# own checks of the changed layout, against the patched RTL and the ECO's
+# sign-off parasitics
+eco-own-checks:
+	$(MAKE) --no-print-directory own-checks BUILD=$(ECO_BUILD) VIEWS=$(ECO_VIEWS) RTL="$(ECO_RTL)" \
+	  SIGNOFF_PARASITICS_DIR=build/signoff/$(TOP)_eco/parasitics
