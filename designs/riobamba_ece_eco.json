@@ -66,13 +66,12 @@
       "+test=k2",
       "+test=reorder",
       "+test=backpressure",
-      "+test=errors",
+      "+test=errors +then=halt_cause",
       "+test=ring",
       "+test=core_reset",
       "+test=ring_reset",
       "+test=both_resets",
-      "+test=cases",
-      "+test=halt_cause"
+      "+test=cases"
     ]
   },
   "spec": "doc/plan.rst",

@@ -289,11 +289,66 @@ diff -ruN a/tb/riobamba_ece_tb.sv b/tb/riobamba_ece_tb.sv
    // end of run
    function automatic void final_check();
      int bad = 0;
-@@ -2446,6 +2477,7 @@
-       "ring_reset": test_ring_reset();
-       "both_resets": test_both_resets();
-       "cases": test_cases();
-+      "halt_cause": test_halt_cause();
-       default: fail($sformatf("unknown test %s", test_name));
-     endcase
+@@ -2391,8 +2422,30 @@
+              mem.size(), accepted, records, parity_bursts, rready_lows);
+   endfunction
  
++  task automatic run_test(string name);
++    case (name)
++      "workload_aligned": test_workload_aligned();
++      "shifted": test_shifted();
++      "coarse": test_coarse();
++      "k2": test_k2();
++      "reorder": test_reorder();
++      "backpressure": test_backpressure();
++      "errors": test_errors();
++      "ring": test_ring();
++      "apply_at_retire": case_apply_at_retire();
++      "closed_at_issue": test_closed_at_issue();
++      "core_reset": test_core_reset();
++      "ring_reset": test_ring_reset();
++      "both_resets": test_both_resets();
++      "cases": test_cases();
++      "halt_cause": test_halt_cause();
++      default: fail($sformatf("unknown test %s", name));
++    endcase
++  endtask
++
+   initial begin
+     int model_errors;
++    string then_name;
+     if (!$value$plusargs("test=%s", test_name))
+       test_name = "workload_aligned";
+     if (!$value$plusargs("seed=%d", seed))
+@@ -2431,23 +2484,14 @@
+       next_segment = 24'h0f0000 + 2 + random_below(1000);
+     end
+ 
+-    case (test_name)
+-      "workload_aligned": test_workload_aligned();
+-      "shifted": test_shifted();
+-      "coarse": test_coarse();
+-      "k2": test_k2();
+-      "reorder": test_reorder();
+-      "backpressure": test_backpressure();
+-      "errors": test_errors();
+-      "ring": test_ring();
+-      "apply_at_retire": case_apply_at_retire();
+-      "closed_at_issue": test_closed_at_issue();
+-      "core_reset": test_core_reset();
+-      "ring_reset": test_ring_reset();
+-      "both_resets": test_both_resets();
+-      "cases": test_cases();
+-      default: fail($sformatf("unknown test %s", test_name));
+-    endcase
++    run_test(test_name);
++
++    // a second test may follow in the same run, from the state that the first leaves
++    if ($value$plusargs("then=%s", then_name)) begin
++      wait_drained(50000, $sformatf("end of %s", test_name));
++      test_name = then_name;
++      run_test(then_name);
++    end
+ 
+     wait_drained(50000, "end of run");
+     final_check();
