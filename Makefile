@@ -126,6 +126,7 @@ signoff:
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) eco-own-checks || status=1; \
+	$(MAKE) eco-paths || status=1; \
 	exit $$status
 
 # later stages

@@ -8,7 +8,7 @@ ECO_LOGS := $(ECO_BUILD)/logs
 ECO_VIEWS := $(ECO_BUILD)/views
 ECO_COPIED := $(RTL) $(wildcard tb/*.sv tb/macros/*.sv tb/cells/*.v model/*.sv)
 
-.PHONY: eco-source eco-synth eco-netlist eco-layout eco-gds eco-views eco-own-checks eco-sim
+.PHONY: eco-source eco-synth eco-netlist eco-layout eco-gds eco-views eco-own-checks eco-paths
 
 $(ECO_BUILD)/%.sum: FORCE
 	@scripts/content_sum $@ $(STAGE_INPUTS)
@@ -90,3 +90,17 @@ $(ECO_VIEWS)/$(TOP)_pins.txt: $(ECO_BUILD)/final.def flow/pin_order.py
 eco-own-checks:
 	$(MAKE) --no-print-directory own-checks BUILD=$(ECO_BUILD) VIEWS=$(ECO_VIEWS) RTL="$(ECO_RTL)" \
 	  SIGNOFF_PARASITICS_DIR=build/signoff/$(TOP)_eco/parasitics
+
+# slack at the touched registers before and after the ECO, on each
+# layout's sign-off extraction, for the ECO's record
+eco-paths:
+	@mkdir -p $(ECO_BUILD)/reports
+	for layout in base eco; do \
+	  if [ $$layout = base ]; then folder=$(BUILD); name=$(TOP); else folder=$(ECO_BUILD); name=$(TOP)_eco; fi; \
+	  for mode in func shift; do for corner in ss ff; do \
+	    LAYOUT=$$folder/final.odb PARASITICS=build/signoff/$$name/parasitics MODE=$$mode CORNER=$$corner \
+	      OUT=$(ECO_BUILD)/reports/eco_paths_$${layout}_$${mode}_$${corner}.txt \
+	      $(PLACE_AND_ROUTE) scripts/eco_paths.tcl > $(ECO_LOGS)/eco_paths_$${layout}_$${mode}_$${corner}.log 2>&1 || exit 1; \
+	  done; done; \
+	done
+	@echo "eco paths: $(ECO_BUILD)/reports/eco_paths_*.txt"
