@@ -8,7 +8,7 @@ ECO_LOGS := $(ECO_BUILD)/logs
 ECO_VIEWS := $(ECO_BUILD)/views
 ECO_COPIED := $(RTL) $(wildcard tb/*.sv tb/macros/*.sv tb/cells/*.v model/*.sv)
 
-.PHONY: eco-source eco-synth eco-netlist eco-layout eco-gds eco-views eco-own-checks eco-paths
+.PHONY: eco-source eco-synth eco-netlist eco-layout eco-gds eco-views eco-own-checks eco-paths eco-picture
 
 $(ECO_BUILD)/%.sum: FORCE
 	@scripts/content_sum $@ $(STAGE_INPUTS)
@@ -104,3 +104,9 @@ eco-paths:
 	  done; done; \
 	done
 	@echo "eco paths: $(ECO_BUILD)/reports/eco_paths_*.txt"
+
+# routed layout picture of the changed layout for the README
+eco-picture: $(ECO_BUILD)/final.png
+$(ECO_BUILD)/final.png: $(ECO_BUILD)/final.def flow/picture_final.tcl
+	LAYOUT_BUILD=$(ECO_BUILD) QT_QPA_PLATFORM=offscreen openroad -exit flow/picture_final.tcl > $(ECO_LOGS)/picture_final.log 2>&1 || { tail -20 $(ECO_LOGS)/picture_final.log; exit 1; }
+	convert $(ECO_BUILD)/final_full.png -resize 900x $@

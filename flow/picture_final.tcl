@@ -1,4 +1,8 @@
 source flow/settings.tcl
+# the ECO's layout has a build folder of its own
+if {[info exists ::env(LAYOUT_BUILD)]} {
+  set build $::env(LAYOUT_BUILD)
+}
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
