@@ -8,7 +8,7 @@ ECO_LOGS := $(ECO_BUILD)/logs
 ECO_VIEWS := $(ECO_BUILD)/views
 ECO_COPIED := $(RTL) $(wildcard tb/*.sv tb/macros/*.sv tb/cells/*.v model/*.sv)
 
-.PHONY: eco-source eco-synth eco-netlist eco-layout eco-gds eco-views eco-own-checks eco-paths eco-picture
+.PHONY: eco-source eco-synth eco-netlist eco-layout eco-gds eco-views eco-own-checks eco-paths eco-picture eco-null
 
 $(ECO_BUILD)/%.sum: FORCE
 	@scripts/content_sum $@ $(STAGE_INPUTS)
@@ -110,3 +110,12 @@ eco-picture: $(ECO_BUILD)/final.png
 $(ECO_BUILD)/final.png: $(ECO_BUILD)/final.def flow/picture_final.tcl
 	LAYOUT_BUILD=$(ECO_BUILD) QT_QPA_PLATFORM=offscreen openroad -exit flow/picture_final.tcl > $(ECO_LOGS)/picture_final.log 2>&1 || { tail -20 $(ECO_LOGS)/picture_final.log; exit 1; }
 	convert $(ECO_BUILD)/final_full.png -resize 900x $@
+
+# the netlist update taken to the base's own netlist changes nothing
+ECO_NULL := build/$(TOP)_eco_null
+eco-null: $(BUILD)/final.def
+	@mkdir -p $(ECO_NULL)/logs
+	cp $(BUILD)/synth.v $(ECO_NULL)/synth.v
+	ECO_BUILD=$(ECO_NULL) $(PLACE_AND_ROUTE) flow/eco_netlist.tcl > $(ECO_NULL)/logs/eco_netlist.log 2>&1 || { tail -20 $(ECO_NULL)/logs/eco_netlist.log; exit 1; }
+	ECO_BUILD=$(ECO_NULL) ECO_HOOK=$(ECO_HOOK) $(PLACE_AND_ROUTE) scripts/eco_null.tcl > $(ECO_NULL)/logs/eco_null.log 2>&1 || { tail -20 $(ECO_NULL)/logs/eco_null.log; exit 1; }
+	@grep "^eco null update" $(ECO_NULL)/logs/eco_null.log
