@@ -80,7 +80,7 @@ Clocks
 ``clk`` is the DDR5-8000 buffer clock at 1:4, 1.0 GHz, and enters at the middle of the south edge.
 ``clk_ring`` is the 200 MHz ring clock, asynchronous to ``clk`` in ``func``, and enters on the north edge beside the ring pins.
 The port budgets count from the mean clock arrival at the port registers of each clock, which the chip's tree must balance against its own registers.
-The table gives those arrivals in the routed block of release 1.3, with sign-off's extraction (own check ``own-clock-arrival`` in the release run, ``runs/signoff_release.rst``).
+The table gives those arrivals in the routed block of release 1.4, with sign-off's extraction (own check ``own-clock-arrival`` in the record run of the changed layout, ``runs/signoff_release.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -91,8 +91,8 @@ The table gives those arrivals in the routed block of release 1.3, with sign-off
      - FF
      - registers
    * - ``clk``
-     - 320.8 ps
-     - 195.6 ps
+     - 320.9 ps
+     - 195.7 ps
      - 2,514
    * - ``clk_ring``
      - 422.2 ps
@@ -105,7 +105,7 @@ In ``shift`` both clock ports must be driven from one tester clock at 100 MHz, w
 The ``clk_ring`` tree is therefore delayed at its pin to end 15 to 25 ps after the ``clk`` registers that it feeds at FF, which is why its insertion delay is larger than that of ``clk`` although it is the smaller tree.
 In ``func`` ``scan_en`` must be held low.
 The tester must change ``scan_en`` only at the middle of its 10 ns period, and the chip's distribution must bring each change to the block's pin within 2.0 ns.
-Inside the block both edges reach every scan-enable pin of a flip-flop and every test-enable pin of a clock gate within 1.912 ns at SS in the release run, against the 2.5 ns that the plan gives (section Scan).
+Inside the block both edges reach every scan-enable pin of a flip-flop and every test-enable pin of a clock gate within 1.914 ns at SS in the record run of release 1.4, against the 2.5 ns that the plan gives (section Scan).
 Every clock gate, 163 in all, is open while ``scan_en`` is high.
 The memory clock pins are clocked 38 to 49 ps at FF before their neighbouring registers, inside the block, and need nothing from the chip.
 
@@ -169,13 +169,15 @@ Software sequence
 
 The registers and their indices are listed in *Riobamba-ECE interface*, section Register ring.
 
+#. Read ID. Release 1.4 reads 0x0ECE0002, and release 1.3 and earlier read 0x0ECE0001, which have no halt cause in STATUS.
 #. After both resets, ``desc_ready`` is low until a configuration has been applied.
 #. Write K, the three COEF_LO and COEF_HI pairs, and the BASE_LO and BASE_HI pair of each member in use (data members 0 to k - 1, parity members at 8 to 10).
 #. Write APPLY. The engine copies the configuration once it is idle, STATUS.CONFIGURED is set, and ``desc_ready`` rises.
 #. Post the descriptors of the zone in the order of their first segment. The first descriptor sets the first segment of the window. An extent may cover at most 16 segments, and a zone must end at least 16 segments below 2^24.
 #. Read the records. Each segment retires in zone order with a record whose pointer is its index plus one, and whose flags report the error responses of its reads and writes.
 #. To change the configuration, write the registers and APPLY, then finish describing the segments already touched. ``desc_ready`` falls once they are complete, the open segments retire, and the new configuration applies from the next descriptor, which starts a new window.
-#. After a rejected descriptor or a member overflow, the engine halts (STATUS.HALTED), retires what closes, posts the other open segments as discarded and drops further descriptors. Write APPLY to restart, and post again from the first segment that did not retire.
+#. After a rejected descriptor or a member overflow, the engine halts (STATUS.HALTED), retires what closes, posts the other open segments as discarded and drops further descriptors. STATUS.HALT_REJECT or STATUS.HALT_OVERFLOW (both where both came in one cycle) tells which began the halt, without draining the record port. Read STATUS again if HALTED shows with neither cause bit, since each bit has its own synchronizer. Write APPLY to restart, which clears all three, and post again from the first segment that did not retire.
+#. An APPLY that is already pending when the halt begins ends it, and clears its cause bits, as soon as the engine is idle. A rejected descriptor still leaves its rejected record.
 
 After ``rst_n`` alone, the engine copies the applied configuration again by itself and raises ``desc_ready`` once nothing is owed on the AXI4 ports.
 After ``rst_ring_n`` alone, the ring registers hold their reset values, while the engine keeps its copy. A new configuration needs the full register writes and APPLY.
@@ -183,7 +185,7 @@ After ``rst_ring_n`` alone, the ring registers hold their reset values, while th
 Power
 -----
 
-In the release run the block draws 85.0 mW at SS in the sustained aligned copy, counting 2.5 mW for each staging memory and 2.0 mW for each accumulator memory, as the memory views give no power of their own.
+In the record run of release 1.4 the block draws 85.0 mW at SS in the sustained aligned copy, counting 2.5 mW for each staging memory and 2.0 mW for each accumulator memory, as the memory views give no power of their own.
 Its supply pins are the M8 and M9 mesh straps, 1.6 um wide at a pitch of 10.8 um, and the chip's grid reaches them from above.
 Static IR drop from those pins down is 2.19% on VDD and 1.54% on VSS at SS, with each pin shape on M9 taken as an ideal source.
 Of the 2.5% per rail (15.75 mV at 0.63 V), the chip's grid down to the M8 and M9 pins may therefore take 0.31% on VDD and 0.96% on VSS.
@@ -192,7 +194,7 @@ Memory power and drop rest on the stated figures, not on a model, and are estima
 Hand-off views
 --------------
 
-Each view is built from the signed-off database by ``make views`` and by ``make signoff``.
+Each view is built from the signed-off changed layout by ``make eco-views`` and by ``make signoff`` (``make views`` builds those of the release 1.3 layout).
 
 .. list-table::
    :header-rows: 1
@@ -202,25 +204,25 @@ Each view is built from the signed-off database by ``make views`` and by ``make 
      - make target
      - rests on
    * - GDS with the kit's cells merged
-     - ``gds``
+     - ``eco-gds``
      - the final DEF; the memories have no layout in the kit and stay empty boxes, so DRC and LVS take them as their LEF pins
    * - LEF abstract
-     - ``lef``
+     - ``eco-views``
      - pins on their edges and layers, obstructions on M1 to M7, and the M8 and M9 supply straps as pins
    * - Liberty at SS and FF
-     - ``lib``
+     - ``eco-views``
      - one corner a session, written from the ``func`` constraints without the driving cells; the memories' timing is typical-only, so arcs through them are estimates, and the reset pins carry no timing (see below)
    * - netlist
-     - ``netlist``
+     - ``eco-views``
      - the final netlist with scan, without fill, decap and tap cells
    * - SPEF at the slow and fast corners
-     - ``spef``
+     - ``eco-views``
      - the kit's one set of extraction rules, so both files hold the same values
    * - SDC of ``func`` and ``shift`` at SS and FF
-     - ``sdc``
+     - ``eco-views``
      - the constraints as the block was closed to, without the driving cells and with each port delay a number against the ideal edge at the clock port (see below)
    * - pin order
-     - ``views``
+     - ``eco-views``
      - one line a pin (name, edge, layer, offset in um from the south-west corner along the edge), generated from the final DEF
 
 The block's constraints count each port budget from the mean clock arrival at its registers, which the sign-off command measures when they are read.
@@ -234,5 +236,5 @@ The top must bound both pins itself in the same way and ignore the model's arcs 
 The ``min_clock_tree_path`` and ``max_clock_tree_path`` values of ``clk`` and ``clk_ring`` give the earliest and latest sink without on-chip derate.
 The own checks of ``make signoff`` hold the LEF, the DEF, the netlist and the pin order file to the same pins, and each Liberty model to the netlist and its parasitics port by port (``runs/views.rst``).
 The models are written with a gate's inputs that carry one signal timed one by one, as the open timer times them.
-In the release run the models and the SDC views agreed with the netlist within 5 ps at every port figure; the largest difference was 4.26 ps on the pessimistic side (``scan_in[3]`` setup at SS), and the largest on the optimistic side 3.69 ps (``scan_in[4]`` hold at SS).
+In the record run of release 1.4 the models and the SDC views agreed with the netlist within 5 ps at every port figure; the largest difference was 4.25 ps on the pessimistic side (``scan_in[3]`` setup at SS), and the largest on the optimistic side 3.69 ps (``scan_in[4]`` hold at SS).
 The scan inputs have no buffer beside their pins, so their models lump the wire into the pin capacitance; at the other ports the differences stay within 1.5 ps.

@@ -1,28 +1,31 @@
-Riobamba-ECE release 1.3
+Riobamba-ECE release 1.4
 ========================
 
-Release 1.3 of ``riobamba_ece`` is commit f982f80, tagged ``v1.3``.
-A clean checkout of commit 8e1b903 ran ``make signoff SIGNOFF_FLAGS=--record`` with the result below, and commit f982f80 adds to it only documents, the layout picture and the record of figures that the run wrote (``runs/signoff_release.rst``).
-``make signoff SIGNOFF_FLAGS=--release`` on a checkout of f982f80, which runs ``signoff run signoff/riobamba_ece.toml --release``, gave SIGNOFF PASS with 29 checks passed, the comparison with the record included, and every own check passed.
+Release 1.4 of ``riobamba_ece`` is the commit that adds the records of its sign-off run to commit 4813fb1. The repository holds no tags, so each release is named by its commit.
+A clean checkout of commit 4813fb1 ran ``make signoff SIGNOFF_FLAGS=--record``, which rebuilds the release 1.3 database, applies the ECO to it and runs the sign-off command on both configurations, with the result below. The release commit adds to it only documents, the layout picture and the record of figures that the run wrote (``runs/signoff_release.rst``).
 
 .. code-block:: text
 
    SIGNOFF PASS riobamba_ece: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS riobamba_ece_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-Release 1.3 gates the clock of every group of 16 bits or more of ``clk`` registers that shares a load enable, below the unit gates of release 1.2, through the ``clock_gate`` wrapper in the RTL (the plan, section Register clock gates).
-Cells at synthesis fall from 108,756 to 77,743, placed cells from 122,694 to 94,426, and power on the sign-off workload from 100.4 mW to 85.0 mW (``runs/power_recovery.rst``).
-It also:
+Release 1.4 puts the cause of a halt into STATUS, so that software can tell a rejected descriptor from a member overflow without draining the record port: bit 5 HALT_REJECT and bit 6 HALT_OVERFLOW, taken in the cycle in which the halt begins and cleared when it ends (*Riobamba-ECE interface*, sections Errors and Register ring).
+ID reads 0x0ECE0002.
+The change was made as an ECO on the routed database of release 1.3, whose RTL, constraints and flow are unchanged and still sign off (``runs/eco_halt_cause.rst``).
+The RTL and bench changes are patches in ``eco/`` that make applies to a copy, and the ECO has its own sign-off configuration, ``signoff/riobamba_ece_eco.toml``, with the same limits, a frozen table and its own goals.
+The ECO added 45 cells (8 scan flops, 25 gates and 12 hold buffers), removed none, moved no cell of the base and routed 89 nets again.
 
-* removes every register bit that nothing read, the second synchronizer of the pending level and two groups of equal registers in the stage buffer (``runs/equivalence.rst``),
-* loads the descriptor input register on ``desc_ready`` behind a gate of its own, so that ``desc_valid`` drives one flag instead of the enable of 108 bits, which was the worst setup path of release 1.2,
-* writes the SDC views of each mode at SS and FF with the port delays as numbers and no part of the sign-off command, which the Liberty model check now reads (``runs/views.rst``),
-* bounds the arrival of ``scan_en`` at every scan-enable and test-enable pin to 2.5 ns, in an own check of ``make signoff`` (``runs/own_checks.rst``),
-* drives the ``clk`` wire from a buffer beside the pin, and starts the M5 supply straps 0.27 um further east, so that every row beside a parity column is fed from both sides.
+The release also answers the review of release 1.3:
+
+* releases are named by commit, since a clone holds no tags,
+* the synthesis warning of an unknown ``m1_wdata`` is traced to the drain bank select of the three parity columns, which is known from the fourth ``clk`` edge after power-up, so no reachable state gives an unknown output through it (``runs/synthesis_unknown_wdata.rst``),
+* the hold buffers and the 79.2 ps tree slew of release 1.3 are traced to their causes on its routed database, with the fixes for the next full layout (``runs/hold_and_slew_1_3.rst``). The base is frozen in this release, so none is made.
 
 Hand-off views
 --------------
 
-Every view is built from the signed-off database by its make target and by ``make views``, into ``build/riobamba_ece/views/`` unless stated.
+Every view is built from the changed database, into ``build/riobamba_ece_eco/views/`` unless stated, by ``make eco-gds eco-views`` and by ``make signoff``.
+``make views`` still builds the views of the base layout into ``build/riobamba_ece/views/``.
 
 .. list-table::
    :header-rows: 1
@@ -32,44 +35,47 @@ Every view is built from the signed-off database by its make target and by ``mak
      - make target
      - file
    * - GDS with the kit's cells merged
-     - ``gds``
-     - ``build/riobamba_ece/final.gds``
+     - ``eco-gds``
+     - ``build/riobamba_ece_eco/final.gds``
    * - LEF abstract
-     - ``lef``
+     - ``eco-views``
      - ``riobamba_ece.lef``
    * - Liberty at SS and FF
-     - ``lib``
+     - ``eco-views``
      - ``riobamba_ece_ss.lib``, ``riobamba_ece_ff.lib``
    * - netlist
-     - ``netlist``
+     - ``eco-views``
      - ``riobamba_ece.v``
    * - SPEF at the slow and fast corners
-     - ``spef``
+     - ``eco-views``
      - ``riobamba_ece_ss.spef``, ``riobamba_ece_ff.spef``
    * - SDC of each mode at SS and FF
-     - ``sdc``
+     - ``eco-views``
      - ``riobamba_ece_func_ss.sdc``, ``riobamba_ece_func_ff.sdc``, ``riobamba_ece_shift_ss.sdc``, ``riobamba_ece_shift_ff.sdc``
    * - pin order
-     - ``views``
+     - ``eco-views``
      - ``riobamba_ece_pins.txt``
 
 The views and what each rests on are described in *Riobamba-ECE integration notes*, section Hand-off views.
-In the release run ``own-views-pins`` and ``own-views-timing`` passed.
+In the record run ``own-views-pins`` and ``own-views-timing`` passed on the views of the changed layout.
 
 Known limits
 ------------
 
 * The memory macros have no layout in the kit and typical-only timing views. DRC and LVS take them as their LEF pins, and timing through them, power and IR drop are estimates.
 * LVS traces the GDS's metal and vias to the cells' pins, since the kit has no LVS deck with device extraction.
-* The ``LANES`` = 16 build was simulated at the top level only (``runs/bench_lanes16.rst``), with no synthesis or layout.
+* The ``LANES`` = 16 build was simulated at the top level only (``runs/bench_lanes16.rst``), with no synthesis or layout, and without the release 1.4 change.
 * The full rate with out-of-order read completion holds for read latencies with 2 Lmax - Lmin <= 248 cycles from Lmin = 20 cycles, with ready bursts returned in the order in which they became ready (*Riobamba-ECE integration notes*, section Fabric).
 * The Liberty models carry no usable timing for the two asynchronous reset pins, which the top bounds itself.
-* Synthesis of the release gives 42.6% utilization (cells and memories over the core), below the 46.3% at which the outline was fixed at RTL freeze, because the register gates remove most enable multiplexers. The outline is kept. The routed layout is at 48.8%, with no router or DRC markers.
-* Hold repair places 6,789 buffers against 2,431 in release 1.2, most of them on the port registers and on the ring-to-core paths, because the gated registers lost the multiplexer that delayed their shortest paths (``runs/power_recovery.rst``).
+* Synthesis of the base gives 42.6% utilization (cells and memories over the core), below the 46.3% at which the outline was fixed at RTL freeze, because the register gates remove most enable multiplexers. The outline is kept. The routed layout is at 48.8%, with no router or DRC markers.
+* Hold repair places 6,801 buffers against 2,431 in release 1.2 (the ECO added 12 of them), most of them on the port registers and between registers behind different gates. ``runs/hold_and_slew_1_3.rst`` traces each group to its cause and gives the fixes for the next full layout, of which none is made in this release.
+* The worst pin of the clock trees reads 79.2 ps of slew at SS against the 80 ps limit, on the net below the issue gate of the read issuer, which reaches a cluster of registers 90 um away in one level (``runs/hold_and_slew_1_3.rst``).
 * Setup slack at SS is +43.6 ps, and hold slack at FF +9.6 ps.
 * The record port register (64 bits) keeps its enable multiplexers, because ``rec_ready`` leaves too little time to reach a clock gate.
-* Five of the 50 mutants that sign-off draws survive (28 of 30 caught over all modules and 17 of 20 in control logic). Each is the same change as a survivor of release 1.2 that ``runs/mutants.rst`` traces to the ports, and none changes a value that the interface specifies. No new test catches them.
-* Synthesis warns (FLOW-064) that the cells can give an unknown ``m1_wdata`` where the RTL has a value, with the drain bank as the unknown select. The select is reset before any drain read, and the four-state reset check and every gate-level bench run pass, but the warning was not traced further.
+* Six of the 50 mutants that sign-off draws survive in the ECO's configuration (28 of 30 caught over all modules and 16 of 20 in control logic). Five are the survivors of release 1.3, traced in ``runs/mutants.rst``. The sixth, a reset value of ``sched_bypass`` in the stage buffer, was set aside in the base's run as a change that only reaches a memory's pins while idle, and not in the ECO's. No new test catches them.
+* The bench cannot place two halt causes, or a cause and a completing APPLY, in one core cycle, so those two outcomes of the interface are not simulated. The halt cause run follows the error run in one bench run, because sign-off takes at most twelve runs.
+* After ``rst_n`` alone during the first parity drain after power-up, the owed parity beats that leave with zero ``wstrb`` carry unknown data, because the drain buffer has no reset and those words were never written. The interface defines only the strobes of such beats, so this is listed as a case, not a miss (``runs/synthesis_unknown_wdata.rst``, which also traces the synthesis warning of an unknown ``m1_wdata`` to a select that is known from the fourth ``clk`` edge after power-up).
+* The figures of ``runs/hold_and_slew_1_3.rst`` come from analysis scripts that were run outside the repository and are not committed.
 
 Open items
 ----------

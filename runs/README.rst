@@ -333,5 +333,23 @@ Slacks are setup at SS 0.63 V 100 C, with estimated parasitics and ideal clocks 
      -
      -
      - 6,789 hold buffers, worst clock pin 79.4 ps at SS
+   * - ECO of the halt cause on the release 1.3 database, trial runs (``eco_halt_cause.rst``)
+     - ECO, sign-off checks in parts
+     - 94,471
+     - +43.6
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0
+     - 45 cells added, 0 removed or moved, 89 nets rerouted; first bench run over the twelve-run limit
+   * - whole sign-off, clean checkout of 4813fb1, release 1.4, both configurations (``signoff_release.rst``, ``eco_halt_cause.rst``)
+     - sign-off, SIGNOFF PASS (28 and 29 checks)
+     - 94,426 and 94,471
+     - +43.6
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0
+     - 48.8%, IR drop 2.19%, 85.0 mW; every own check of the changed layout passed
 
 Overflow is the global placer's density overflow up to placement, and global-route gcell edges over capacity after it.

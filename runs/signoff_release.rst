@@ -1,6 +1,34 @@
 Release runs
 ============
 
+Release 1.4
+-----------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran in a clean checkout of commit 4813fb1 with its own build folder and a copy of the locked limits beside it, from 23:56 to 01:02 UTC (66 minutes, largest process 18.5 GB).
+It rebuilt the release 1.3 database from the RTL (the same DEF as release 1.3's, byte for byte), applied the ECO to it, built the views of the changed layout, ran the sign-off command on both configurations one after the other, and then the own checks of the changed layout and the slack at the touched registers.
+The base configuration wrote no new figure to ``runs/signoff.csv``, and the ECO's configuration added its own rows.
+
+.. code-block:: text
+
+   SIGNOFF PASS riobamba_ece: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  frozen       8 of 8 items passed, 335 s
+   PASS  goals        13 of 13 items passed, 0 s
+   SIGNOFF PASS riobamba_ece_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   scan chains: pass
+   scan shift: pass
+   scan enable: pass (26637 pins measured, latest 1.914 ns at u_stage_buffer.land_data[686]$_DFF_P_/SE, limit 2.5 ns)
+   host bus: pass
+   vt share: pass
+   x after reset: pass
+   clock arrival: pass
+   clock slew: pass
+   views pins: pass (2567 signal pins, 100 supply stripes, 0 faults)
+   views timing: pass (0 over 5 ps, 2564 port bits at SS and FF; 0 faults in 4 SDC views)
+
+Before it, checks of the ECO's configuration ran in parts on the layout of the same inputs while the scripts were written, and each passed.
+The first run of its bench failed the design check, because sign-off takes at most twelve runs and the halt cause run was a thirteenth; the halt cause test now follows the error test in one run.
+The ECO's record and its figures against release 1.3 are in ``runs/eco_halt_cause.rst``.
+
 Release 1.3
 -----------
 
