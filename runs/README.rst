@@ -351,5 +351,14 @@ Slacks are setup at SS 0.63 V 100 C, with estimated parasitics and ideal clocks 
      - 0
      - 0
      - 48.8%, IR drop 2.19%, 85.0 mW; every own check of the changed layout passed
+   * - release bars, checkout of c636964, no stage rebuilt (``signoff_release.rst``)
+     - sign-off, SIGNOFF PASS (29 and 30 checks, record compared)
+     - 94,426 and 94,471
+     - +43.6
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0
+     - every own check passed
 
 Overflow is the global placer's density overflow up to placement, and global-route gcell edges over capacity after it.

@@ -29,6 +29,21 @@ Before it, checks of the ECO's configuration ran in parts on the layout of the s
 The first run of its bench failed the design check, because sign-off takes at most twelve runs and the halt cause run was a thirteenth; the halt cause test now follows the error test in one run.
 The ECO's record and its figures against release 1.3 are in ``runs/eco_halt_cause.rst``.
 
+Commit c636964 adds to 4813fb1 only documents, the picture and that run's ``runs/signoff.csv``.
+``make signoff SIGNOFF_FLAGS=--release`` ran on a checkout of c636964 in the same clone and build folder, from 01:06 to 02:09 UTC, and rebuilt no stage (make found nothing to do for the layouts).
+
+.. code-block:: text
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS riobamba_ece: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  goals        13 of 13 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS riobamba_ece_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   views timing: pass (0 over 5 ps, 2564 port bits at SS and FF; 0 faults in 4 SDC views)
+
+Every own check of the changed layout passed again, with the same figures.
+The CI command (``.ci/run``) passed in a fresh clone with an empty home folder and the locked files beside it, at 4813fb1 in 381 s and at c636964 in 511 s, while the release run shared the machine.
+
 Release 1.3
 -----------
 
