@@ -104,15 +104,10 @@ Result
 The stage ran on a clean checkout of commit 4813fb1 in the record run of release 1.4 (``make signoff SIGNOFF_FLAGS=--record``), after the base was rebuilt to the same database as release 1.3.
 It takes about 30 s on eight threads, and two runs on the same inputs gave the same DEF byte for byte.
 
-The netlist update reported::
-
-   Of 110054 inputs of registers, blocks and output ports 39 get another signal. 7 gates of the new netlist come,
-   4 signals are mended by a few gates, 0 inputs of gates move. The solver proved 3671 nets equal and gave up on 0.
-   Registers, blocks and cells that pair by name: 8 come, 0 go, 0 change their kind, 0 their name, 0 hold the inverse.
-   Of 101734 cells 0 go and 33 come; 7 pins of cells that stay change nets; 63 nets have other pins.
+The netlist update found 39 inputs of registers, memories and output ports with another signal, proved 3,671 nets of the new netlist equal to nets of the layout, and brought 7 gates of the new netlist and 33 cells in all, with 7 pins of kept cells moved to other nets and 63 nets changed. The 8 new flops paired by name, and no cell went. Its messages are kept in ``tools/logs/eco.txt``.
 
 After placement and routing of the change, hold at FF in ``shift`` missed by 92 ps at the two new synchronizers' first stages, whose data comes from ``clk`` registers while one tester clock drives both trees.
-Repair put seven buffers before one and five before the other (12 in all, about 70 ps each, 15 ps of slack left at FF by the router's extraction), as the base has five before ``u_halted_sync``, and resized or buffered no other path.
+Repair put seven buffers before one and five before the other (12 in all, about 70 ps a chain, with 15 ps of slack left at FF by the router's extraction), as the base has five before ``u_halted_sync``, and resized or buffered no other path.
 Updated to the base's own netlist instead, the routed database changes in no cell and no net (``make eco-null``).
 
 .. list-table:: Plan against what was done
