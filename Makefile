@@ -105,28 +105,22 @@ model:
 # the checks of the RTL run beside the flow to placement
 ci:
 	$(MAKE) -j2 ci-rtl place
-	$(MAKE) -j2 equiv early ci-eco
+	$(MAKE) -j2 equiv early
 	$(MAKE) check
 
 ci-rtl:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 
-# the ECO's configuration on the patched copy of the RTL and bench
-ci-eco: eco-source
-	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench --out $(ECO_BUILD)/signoff/ci
-
-# whole sign-off: the base layout to GDS, the ECO on it with the hand-off
-# views of the changed layout, the sign-off command on both, then the own
-# checks of the changed layout, which read its extracted parasitics;
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv
+# whole sign-off: layout to GDS and views, the sign-off command, then the own
+# checks, which read its extracted parasitics, and the ECO stage's null
+# update on the routed database; SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
 signoff:
-	$(MAKE) final gds check eco-layout eco-gds eco-views
+	$(MAKE) final gds views check
 	status=0; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) eco-own-checks || status=1; \
-	$(MAKE) eco-paths || status=1; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) eco-null || status=1; \
 	exit $$status
 
 # later stages

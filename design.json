@@ -34,7 +34,7 @@
   "bench": {
     "top": "riobamba_ece_tb",
     "files": ["model/ece_model.sv", "tb/riobamba_ece_tb.sv"],
-    "inc": [],
+    "inc": ["."],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -45,7 +45,7 @@
       "+test=k2",
       "+test=reorder",
       "+test=backpressure",
-      "+test=errors",
+      "+test=errors +then=halt_cause",
       "+test=ring",
       "+test=core_reset",
       "+test=ring_reset",

@@ -1,8 +1,9 @@
 # functional ECO on the routed base layout: the patched RTL and bench are
-# copies under the ECO's build folder, and the base folder stays as it is
+# copies under the ECO's build folder, and the base folder stays as it is.
+# ECO_PATCHES names the patches, and signoff/$(TOP)_eco.toml judges the result
 ECO_BUILD := build/$(TOP)_eco
 ECO_SOURCE := $(ECO_BUILD)/source
-ECO_PATCHES := eco/rtl.patch eco/tb.patch
+ECO_PATCHES ?=
 ECO_RTL := $(addprefix $(ECO_SOURCE)/,$(RTL))
 ECO_LOGS := $(ECO_BUILD)/logs
 ECO_VIEWS := $(ECO_BUILD)/views
@@ -17,6 +18,7 @@ $(ECO_BUILD)/%.sum: FORCE
 eco-source: $(ECO_SOURCE)/patched
 $(ECO_BUILD)/source.sum: STAGE_INPUTS = $(ECO_PATCHES) $(ECO_COPIED)
 $(ECO_SOURCE)/patched: $(ECO_BUILD)/source.sum
+	@test -n "$(ECO_PATCHES)" || { echo "eco-source: no patch given in ECO_PATCHES"; exit 1; }
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
 	cp -r rtl tb model $(ECO_SOURCE)/

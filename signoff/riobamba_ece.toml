@@ -85,10 +85,10 @@ reason = "the request, the shadow's valid flag and the pending level reach the c
 # core to ring
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_config_sync.*", "status_configured", "status_halted", "status_idle"]
+from = ["u_config_sync.*", "status_configured", "status_halted", "status_idle", "status_halt_reject", "status_halt_overflow"]
 to = ["u_ring_node.u_*_sync.*"]
 modes = ["func"]
-reason = "the acknowledge and the status bits reach the ring domain through two-flop synchronizers"
+reason = "the acknowledge and the status bits, the two halt causes among them, reach the ring domain through two-flop synchronizers"
 
 # pin resets
 [[crossing]]
