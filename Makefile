@@ -8,6 +8,7 @@ export TMPDIR ?= /tmp
 
 include tools/tools.mk
 include scripts/own/own.mk
+include formal/formal.mk
 
 RTL := $(shell scripts/design_field files)
 FLOW_COMMON := flow/settings.tcl flow/kit.tcl flow/checks.tcl constraints/func.sdc
@@ -104,7 +105,7 @@ model:
 # continuous integration
 # the checks of the RTL run beside the flow to placement
 ci:
-	$(MAKE) -j2 ci-rtl place
+	$(MAKE) -j2 ci-rtl place formal
 	$(MAKE) -j2 equiv early
 	$(MAKE) check
 
