@@ -360,5 +360,14 @@ Slacks are setup at SS 0.63 V 100 C, with estimated parasitics and ideal clocks 
      - 0
      - 0
      - every own check passed
+   * - formal check of the halt cause on the RTL at 0e8dfec (``formal_halt_cause.rst``)
+     - RTL, proof
+     -
+     -
+     -
+     -
+     -
+     -
+     - 12 properties proved by induction, 6 covers reached, 12 of 12 mutants failed
 
 Overflow is the global placer's density overflow up to placement, and global-route gcell edges over capacity after it.
