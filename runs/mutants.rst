@@ -73,6 +73,9 @@ Survivors
    * - 105
      - the read issuer's clock gate is enabled while bursts are owed
      - None beyond power.
+   * - 109 (release 1.4)
+     - ``sched_bypass`` resets to 1
+     - None. ``op_bypass`` is 1 for a while after a core reset, while no op is valid, and no column takes it.
 
 Mutant 14
 ~~~~~~~~~
@@ -219,3 +222,84 @@ Each is the same change as a survivor above, traced there.
 Survivor 26 of release 1.2 has no counterpart, because ``op_hold`` is now ``op_read``, which loads the same net (``runs/equivalence.rst``, section Release 1.3).
 No new test was written for the five, since the testbench is locked and none of them changes a value that the interface specifies; they stay listed here.
 
+Release 1.4
+-----------
+
+The release run of commit c636964 (``make signoff SIGNOFF_FLAGS=--release``) drew the same mutants for both configurations.
+The stage buffer, the parity columns, the parity drain and the retire scoreboard are the same in both.
+The base configuration set mutant 109 aside by rule, as a change that reaches only a memory's idle pins, unused reads, the order of words or scan mode, and drew 110 in its place, which the bench caught.
+The ECO's configuration did not set it aside, so it counts as a survivor there.
+Its two proofs of the mutant gave no result within their time limits.
+The ECO's record gives the same counts for the record run of 4813fb1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - all (bar 26)
+     - control (bar 14)
+     - survivors
+   * - ``riobamba_ece``
+     - 28 of 30 (15 proved equivalent)
+     - 17 of 20 (109 set aside)
+     - 14, 25, 92, 94, 104
+   * - ``riobamba_ece_eco``
+     - 28 of 30 (15 proved equivalent)
+     - 16 of 20
+     - 14, 25, 92, 94, 104, 109
+
+Mutants 14, 25, 92, 94 and 104 are the changes of release 1.3 above.
+
+Mutant 109
+~~~~~~~~~~
+
+The mutated cell is the reset value of ``sched_bypass`` in the issue register (stage_buffer.sv line 657), which becomes 1.
+Outside reset the register loads ``same_word`` at every stage buffer clock (line 673), and its only reader is ``op_bypass`` (line 742), which goes to the three parity columns alone.
+``sched_bypass`` is in no clock gate enable, so every clock edge stays where it was.
+
+``sched_bypass`` differs from the first edge of a core reset to the first stage buffer edge after the release.
+On that edge it loads ``same_word``, which is 0 because ``sched_emit`` is still 0, and ``op_bypass`` takes the 1.
+``op_bypass`` then holds it until the next stage buffer edge, with ``op_emit`` and ``op_valid`` at 0.
+How long each lasts depends on the stage buffer clock gate.
+After a reset that also resets the AXI4 port logic, ``m0_rready`` is low and keeps the gate open at the release, so ``sched_bypass`` differs only in the first cycle and ``op_bypass`` stays 1 until the first piece arrives.
+After a core reset that ends with the AXI4 port logic running, the gate closes at the release, so ``sched_bypass`` stays 1 until the first activity and ``op_bypass`` differs for one cycle.
+The cycles below count from the first cycle with ``core_reset`` low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench run and reset
+     - ``sched_bypass`` differs
+     - ``op_bypass`` differs
+   * - every run, first reset
+     - 0
+     - 1 to 241 (1 to 1796 in ``ring``)
+   * - ``core_reset``, ``rst_n`` alone
+     - 0 to 26
+     - 27
+   * - ``errors`` then ``halt_cause``, ``rst_n`` alone
+     - 0 to 50
+     - 51
+   * - ``both_resets``, second reset
+     - 0
+     - 1 to 498
+   * - ``both_resets``, third reset
+     - 0 to 469
+     - 470
+
+In a column, ``op_bypass`` is taken into ``e1_bypass`` on the column clock (parity_column.sv line 122), whose enable is ``core_reset``, ``op_emit``, the E1 to E3 valid bits or ``drain_rd`` (line 81).
+None of these is high while ``op_bypass`` differs.
+The valid bits were cleared by the reset and load only from ``op_emit``, and ``drain_rd`` needs a segment closed after the release (parity_drain.sv lines 172 and 204), which needs ops and so runs the stage buffer clock first.
+The column therefore never takes the 1, and no bypass bit of a column differed in any bench run.
+Where the column clock does run (``scan_en`` high), the 1 moves from E1 to E3 in the same registers as a valid bit of 0.
+Every use of the bypass bits is qualified by that valid bit: the accumulator read (line 215), the write-back (line 216) and the bypass register, whose clock is enabled by ``e3_valid`` (line 256).
+
+By this reading the mutant changes no port, so no bench case can catch it, and it is no miss of a value that *Riobamba-ECE interface* specifies.
+To confirm this, the 12 bench runs were simulated in Verilator on a copy of the RTL with the mutation and on a copy without it, with a probe bound to the bench that logs every output port of the core at every edge of either clock.
+Both copies passed every run, and the port logs were identical, both with the default initial values and with random ones (seed 1, as the sign-off's mutant runs take them).
+The comparison was seen to fail once on a bad input. With ``sched_bypass`` held at 1 outside reset, the port logs of ``workload_aligned`` part at cycle 369 on ``m1_wdata``, and the bench stops after 20 errors, the first of them::
+
+   BENCH FAIL at cycle 463: segment 0f0000 retired with 765 parity bytes missing or wrong
+
+The argument is a reading of the RTL and a simulation of the bench runs, not a proof.
+The mutant was simulated in Verilator alone, and the 16-lane build was not run.
