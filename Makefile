@@ -9,6 +9,7 @@ export TMPDIR ?= /tmp
 include tools/tools.mk
 include scripts/own/own.mk
 include formal/formal.mk
+include scripts/hold_report.mk
 
 RTL := $(shell scripts/design_field files)
 FLOW_COMMON := flow/settings.tcl flow/kit.tcl flow/checks.tcl constraints/func.sdc
