@@ -369,5 +369,14 @@ Slacks are setup at SS 0.63 V 100 C, with estimated parasitics and ideal clocks 
      -
      -
      - 12 properties proved by induction, 6 covers reached, 12 of 12 mutants failed
+   * - hold report and release targets on the release 1.4 changed layout, no layout run (``hold_report.rst``, ``own_checks.rst``)
+     - analysis of the routed database
+     - 94,471
+     -
+     -
+     -
+     -
+     -
+     - 6,801 hold buffers, worst clock pin 79.35 ps at SS, and the hold buffer and 70 ps slew targets fail
 
 Overflow is the global placer's density overflow up to placement, and global-route gcell edges over capacity after it.

@@ -123,6 +123,75 @@ Run: ``make own-scan-enable`` at commit 5a0e789 on the release 1.2 layout (``fin
 The earliest arrival is 0.183 ns and the median 0.708 ns, so the ``scan_en`` tree spreads its loads over nearly 2 ns.
 The bound was 4.5 ns in this run, and is 2.5 ns since the chip's own distribution of ``scan_en`` is given 2.0 ns of the half period (*Riobamba-ECE plan*, section Scan), which this layout meets by 0.42 ns.
 
+Release targets
+---------------
+
+Two checks hold the next layout to bars that release 1.4 does not meet.
+``own-hold-buffers`` counts the cells of ``final.v`` whose names begin with ``hold``, as the hold repair names its buffers, and fails above 2,431, the count of release 1.2.
+It also fails when it finds none, because every routed layout of this block has had some, and a repair that named its buffers otherwise would then pass unseen.
+``own-clock-slew-target`` reads the SS logs that ``own-clock-slew`` writes for each file of ``constraints/*.sdc``, and fails when the worst clock tree pin of any clock is over 70 ps.
+The make target depends on ``own-clock-slew``, which keeps its 80 ps limit, so the logs that it reads are written in the same make run.
+The check also fails when a log is missing or older than ``final.def``, or has a result line that it cannot read.
+The logs give the slew to 0.1 ps, so a pin up to 70.05 ps passes.
+
+Both ran at commit 43ef407 on the release 1.2 layout (the record run of a clean checkout of ad9c651, ``final.def`` sha256 ``249d3652e1b2...``) and on the changed layout of the release 1.4 record run (a clean checkout of 4813fb1, ``final.def`` ``d6f9eef151d7...``), each with its sign-off extraction and with the work folder outside the build folders.
+Each run took about two minutes on four cores, nearly all of it in the slew sessions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 13 13
+
+   * - target
+     - release 1.2
+     - release 1.4, changed layout
+     - limit
+     - result
+   * - ``own-hold-buffers``
+     - 2,431 (1,420 ``BUFx2``, 1,011 ``BUFx4``)
+     - 6,801 (4,924 ``BUFx2``, 1,877 ``BUFx4``)
+     - 2,431
+     - pass, fail
+   * - ``own-clock-slew-target``
+     - 69.9 ps at ``clkbuf_2_0_0__028546_/A`` (``clk``), 66.7 ps (``clk_ring``)
+     - 79.2 ps at ``clkbuf_leaf_6__028533_/A`` (``clk``), 39.6 ps (``clk_ring``)
+     - 70 ps
+     - pass, fail
+
+.. code-block:: text
+
+   6801 hold buffers (limit 2431)
+   hold buffers: FAIL
+   func SS clk: worst of 28467 tree pins 79.2 ps at clkbuf_leaf_6__028533_/A, over 70 ps
+   func SS clk_ring: worst of 1305 tree pins 39.6 ps at clkbuf_0_clk_ring/A, within 70 ps
+   shift SS clk: worst of 28467 tree pins 79.2 ps at clkbuf_leaf_6__028533_/A, over 70 ps
+   shift SS clk_ring: worst of 1305 tree pins 39.6 ps at clkbuf_0_clk_ring/A, within 70 ps
+   clock slew target: FAIL
+
+The release 1.4 layout is the failing input of both checks, and ``own-clock-slew`` passed on it in the same run (79.2 ps against 80 ps).
+Each check also failed on the faults below, the last two on a copy of the release 1.2 logs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - target
+     - fault
+     - report
+   * - ``own-hold-buffers``
+     - ``synth.v`` of release 1.4 in place of ``final.v``
+     - ``no cell of 77753 is named hold*``
+   * - ``own-clock-slew-target``
+     - an empty work folder
+     - ``.../clock_slew_func_SS.log is missing (make own-clock-slew writes it)``
+   * - ``own-clock-slew-target``
+     - ``69.9ps`` for ``69.9 ps`` in the shift log
+     - ``unparsed line in .../clock_slew_shift_SS.log``
+   * - ``own-clock-slew-target``
+     - the func log dated before ``final.def``
+     - ``.../clock_slew_func_SS.log is older than .../final.def``
+
+``make signoff`` runs both in ``make own-checks``, so it fails on the layouts of release 1.4 until a layout meets the two bars.
+
 Bad inputs
 ----------
 
