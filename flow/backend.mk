@@ -7,7 +7,7 @@ PYTHON_EXE ?= python3
 
 # clock tree and repair at both corners
 cts: $(BUILD)/07_cts.odb
-$(BUILD)/07_cts.sum: STAGE_INPUTS = $(BUILD)/06_place.odb $(BACKEND_COMMON) flow/cts.tcl flow/scan_chains.tcl flow/clock_balance.tcl
+$(BUILD)/07_cts.sum: STAGE_INPUTS = $(BUILD)/06_place.odb $(BACKEND_COMMON) flow/cts.tcl flow/scan_chains.tcl flow/clock_balance.tcl flow/clock_gates.tcl
 $(BUILD)/07_cts.sum: $(BUILD)/06_place.odb
 $(BUILD)/07_cts.odb: $(BUILD)/07_cts.sum
 	$(call run_stage,cts)
@@ -15,7 +15,7 @@ $(BUILD)/07_cts.odb: $(BUILD)/07_cts.sum
 
 # global and detailed routing, fill
 route: $(BUILD)/09_detail_route.odb
-$(BUILD)/08_global_route.sum: STAGE_INPUTS = $(BUILD)/07_cts.odb $(BACKEND_COMMON) flow/global_route.tcl flow/clock_balance.tcl
+$(BUILD)/08_global_route.sum: STAGE_INPUTS = $(BUILD)/07_cts.odb $(BACKEND_COMMON) flow/global_route.tcl
 $(BUILD)/08_global_route.sum: $(BUILD)/07_cts.odb
 $(BUILD)/08_global_route.odb: $(BUILD)/08_global_route.sum
 	$(call run_stage,global_route)

@@ -32,11 +32,10 @@ proc distance {a b} {
 # in shift one tester clock drives both clock ports, and a ring tree that
 # is 150 ps shorter than the core tree would need that much hold delay on
 # every ring-to-core path, the 548-bit shadow among them. A few buffers at
-# the root of clk_ring bring its registers to the arrival at FF of the core
-# registers that they feed, plus 15 ps, since the two trees share no cells
-# and the 5% derate on each takes about 18 ps from a path between them. The
-# global routes lengthen the core tree more than the short ring tree, so
-# the global route stage tops the chain up.
+# the root of clk_ring bring its registers to the arrival at FF of the
+# latest core register that they feed, plus 15 ps, since the two trees
+# share no cells and the 5% derate on each takes about 18 ps from a path
+# between them. Set on the mean, the registers after it needed hold buffers.
 proc balance_ring_clock {parasitics} {
   set ring_sinks [all_registers -clock clk_ring -clock_pins]
   set core_clock_pins {}
@@ -54,7 +53,7 @@ proc balance_ring_clock {parasitics} {
     }
   }
   set ring_fed [dict values $ring_fed]
-  set target [expr {[mean_arrival $ring_fed ff] + 15}]
+  set target [expr {[tcl::mathfunc::max {*}[lmap pin $ring_fed {clock_arrival $pin ff}]] + 15}]
 
   # the chain stands beside the pin, so that the pin's wire is short and the
   # top sees only the first buffer's input as its load
@@ -71,7 +70,7 @@ proc balance_ring_clock {parasitics} {
     incr buffers
     estimate_parasitics -$parasitics
   }
-  format "clk_ring root: %d buffers added, registers at %.1f ps against %.1f ps for the %d clk registers they feed at FF, %.1f against %.1f at SS" \
-    $buffers [mean_arrival $ring_sinks ff clk_ring] [mean_arrival $ring_fed ff] [llength $ring_fed] \
+  format "clk_ring root: %d buffers added, registers at %.1f ps against %.1f ps (latest %.1f) for the %d clk registers they feed at FF, %.1f against %.1f at SS" \
+    $buffers [mean_arrival $ring_sinks ff clk_ring] [mean_arrival $ring_fed ff] [expr {$target - 15}] [llength $ring_fed] \
     [mean_arrival $ring_sinks ss clk_ring] [mean_arrival $ring_fed ss]
 }

@@ -38,9 +38,29 @@ foreach inst [$block getInsts] {
   }
 }
 
+# clock gates
+# each gate stands at the centroid of its loads, and a gate whose loads lie
+# in two clusters over 60 um apart gets a copy for the far one. The two
+# host bus stage gates stand together halfway between their fences instead.
+source flow/clock_balance.tcl
+source flow/clock_gates.tcl
+set fence_pairs [fence_gates]
+set fence_gate_names [lmap pair $fence_pairs {[lindex $pair 1] getName}]
+puts "fence gates: $fence_gate_names at [pair_fence_gates $fence_pairs]"
+lassign [place_clock_gates 60 8 $fence_gate_names] moved copies
+set port_gate_loads [port_gates {clk clk_ring scan_* rst_*}]
+foreach gate $moved {
+  puts [format "gate %s: %d loads, moved %s um" {*}$gate]
+}
+foreach copy $copies {
+  puts [format "gate copy %s: %d loads, clusters %s um apart" {*}$copy]
+}
+detailed_placement
+
 # register trees
+# an aim of 55 ps gave 79 ps at SS on routed wires against the 80 ps limit
 set tree_buffer BUFx12f_ASAP7_75t_L
-clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffer -max_skew 40 -max_slew 55
+clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffer -max_skew 40 -max_slew 45
 
 # clk pin buffer
 # with the register gates the builder puts the root buffer at the middle of
@@ -60,7 +80,23 @@ detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-source flow/clock_balance.tcl
+# repeaters on long tree nets
+# the placement estimate gave the worst tree pin 68 ps at SS where the
+# routed layout had 79 ps, so nets over 54 ps here get a repeater
+foreach net [repeat_slow_tree_nets 54 40 $tree_buffer] {
+  puts [format "tree net %s: %s ps at SS, repeater for %d loads %s um away" {*}$net]
+}
+estimate_parasitics -placement
+
+# port gates sized for the earliest arrival
+dict for {name loads} $port_gate_loads {
+  if {$loads >= 16} {
+    puts "[size_port_gate $name], $loads port registers"
+  }
+}
+
+# host bus stage gates on one net, balanced together
+puts [balance_fence_gates $fence_pairs BUFx2_ASAP7_75t_L 5 12]
 
 # ring tree delayed to the core tree
 puts [balance_ring_clock placement]
@@ -182,8 +218,17 @@ foreach mode {shift func} {
 # repair at both corners
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+# sign-off reads setup about 6 ps below the flow's extraction, so the
+# repairs keep 50 ps for the +40 ps aim
+repair_timing -setup -setup_margin 50
+# the placement estimate puts capture 4 ps further after launch than the
+# routed layout does, so no margin is kept here. The kit's delay cells,
+# barred elsewhere with the other weak cells, give one cell where a port
+# bit needs some 30 ps at FF, four or five buffers.
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 0 -setup_margin 50
+set_dont_use $delay_cells
 detailed_placement
 check_placement
 

@@ -48,6 +48,9 @@ proc limit_violations {} {
   regexp -all {VIOLATED} $text
 }
 
+# hold is repaired here to a margin of 5 ps on extracted wires, only at the
+# ends that miss it
+set hold_margin 5
 set setup_before [worst_slack max]
 set hold_before [worst_slack min]
 set limits_before [limit_violations]
@@ -56,7 +59,7 @@ file mkdir $reports
 
 # a clean design is passed on as it is, because a new extraction would
 # drop the router's patches from a database written after it
-if {$setup_before >= 0 && $hold_before >= 0 && $limits_before == 0} {
+if {$setup_before >= 0 && $hold_before >= $hold_margin && $limits_before == 0} {
   file copy -force $build/09_detail_route.odb $build/10_eco.odb
   file mtime $build/10_eco.odb [clock seconds]
   set file [open $reports/eco.txt w]
@@ -67,7 +70,7 @@ if {$setup_before >= 0 && $hold_before >= 0 && $limits_before == 0} {
 
 # repair round
 remove_fillers
-repair_routed_timing -rounds 2 -hold_margin 5
+repair_routed_timing -rounds 2 -hold_margin $hold_margin -hold_args -hold_missed_only
 filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
   DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 global_connect

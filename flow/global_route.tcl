@@ -55,13 +55,11 @@ if {$congested > 20} {
   error "global route leaves $congested gcell edges over capacity"
 }
 
-# ring tree topped up, and repair on global routes
-# the hold margin is that of the tree stage, and what the extracted wires
-# leave is repaired by the ECO stage
+# repair on global routes
+# hold is left to the repair after routing, since the global route estimate
+# puts capture 8 to 16 ps further after launch than the routed layout does
 global_route -start_incremental
 estimate_parasitics -global_routing
-source flow/clock_balance.tcl
-puts [balance_ring_clock global_routing]
 
 # electrical repair with scan_en free
 # both modes hold scan_en constant, and a constant net shows no slew, so
@@ -76,8 +74,7 @@ foreach mode {shift func} value {1 0} {
   set_case_analysis $value [get_ports scan_en]
 }
 set_mode func
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
+repair_timing -setup -setup_margin 50
 detailed_placement
 global_route -end_incremental
 check_placement

@@ -55,7 +55,8 @@ puts "scan swap: [dict size $excluded] reset synchronizer flops stay plain"
 # flop swap
 # each plain rising-edge flop is replaced by the scan flop of its drive
 # strength under the same name. D, CLK and QN keep their nets, and the
-# two flops compute the same function with SE low.
+# two flops compute the same function with SE low. A new cell belongs to no
+# group, so the scan flop joins the fence of the flop it replaces.
 set scan_enable [[$block findBTerm scan_en] getNet]
 set swapped 0
 foreach inst [$block getInsts] {
@@ -66,8 +67,13 @@ foreach inst [$block getInsts] {
   foreach pin {D CLK QN} {
     dict set nets $pin [[$inst findITerm $pin] getNet]
   }
+  set group [$inst getGroup]
   $inst rename "${name}.plain"
   set scan [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour] $name]
+  if {$group ne "NULL"} {
+    $group removeInst $inst
+    $group addInst $scan
+  }
   dict for {pin net} $nets {
     if {$net ne "NULL"} {
       [$scan findITerm $pin] connect $net
@@ -78,6 +84,9 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 puts "scan swap: $swapped flops swapped"
+foreach group [$block getGroups] {
+  puts "scan swap: fence [$group getName] holds [llength [$group getInsts]] cells"
+}
 global_connect
 
 write_db $build/03_scan.odb

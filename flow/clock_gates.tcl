@@ -1,0 +1,375 @@
+# clock gates before and after the tree is built
+
+proc gate_loads {gate} {
+  set net [[$gate findITerm GCLK] getNet]
+  lmap term [$net getITerms] {expr {[$term isOutputSignal] ? [continue] : $term}}
+}
+
+proc term_place {term} {
+  lassign [$term getAvgXY] ok x y
+  set dbu [[ord::get_db_block] getDefUnits]
+  list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
+}
+
+proc centroid {places} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach place $places {
+    set sum_x [expr {$sum_x + [lindex $place 0]}]
+    set sum_y [expr {$sum_y + [lindex $place 1]}]
+  }
+  list [expr {$sum_x / [llength $places]}] [expr {$sum_y / [llength $places]}]
+}
+
+proc move_cell {inst place} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  set master [$inst getMaster]
+  set x [expr {round([lindex $place 0] * $dbu - [$master getWidth] / 2.0)}]
+  set y [expr {round([lindex $place 1] * $dbu - [$master getHeight] / 2.0)}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# gates in order of depth, those that drive no other gate first
+proc clock_gates_by_depth {} {
+  set block [ord::get_db_block]
+  set gates [lmap cell [get_cells -hierarchical * -filter "is_clock_gate==1"] {$block findInst [get_full_name $cell]}]
+  set depth [dict create]
+  foreach gate $gates {
+    dict set depth [$gate getName] 0
+  }
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach gate $gates {
+      set level 0
+      foreach term [gate_loads $gate] {
+        set name [[$term getInst] getName]
+        if {[dict exists $depth $name]} {
+          set level [expr {max($level, [dict get $depth $name] + 1)}]
+        }
+      }
+      if {$level != [dict get $depth [$gate getName]]} {
+        dict set depth [$gate getName] $level
+        set changed 1
+      }
+    }
+  }
+  lsort -command [list apply {{depth a b} {
+    expr {[dict get $depth [$a getName]] - [dict get $depth [$b getName]]}
+  }} $depth] $gates
+}
+
+# two clusters by k-means from the two loads furthest apart in x or y
+proc split_loads {terms} {
+  set places [lmap term $terms {term_place $term}]
+  set xs [lmap place $places {lindex $place 0}]
+  set ys [lmap place $places {lindex $place 1}]
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$span_x >= $span_y ? 0 : 1}]
+  set values [expr {$axis ? $ys : $xs}]
+  set centers [list [lreplace {0 0} $axis $axis [tcl::mathfunc::min {*}$values]] \
+                    [lreplace {0 0} $axis $axis [tcl::mathfunc::max {*}$values]]]
+  set centers [lmap center $centers {lreplace $center [expr {1 - $axis}] [expr {1 - $axis}] [lindex [centroid $places] [expr {1 - $axis}]]}]
+  for {set round 0} {$round < 20} {incr round} {
+    set sides {{} {}}
+    foreach term $terms place $places {
+      set near [expr {[distance $place [lindex $centers 0]] <= [distance $place [lindex $centers 1]] ? 0 : 1}]
+      lset sides $near [concat [lindex $sides $near] [list [list $term $place]]]
+    }
+    if {![llength [lindex $sides 0]] || ![llength [lindex $sides 1]]} break
+    set centers [lmap side $sides {centroid [lmap pair $side {lindex $pair 1}]}]
+  }
+  list $centers [lmap side $sides {lmap pair $side {lindex $pair 0}}]
+}
+
+# mean distance of pins from their centroid
+proc spread {terms} {
+  set places [lmap term $terms {term_place $term}]
+  set center [centroid $places]
+  set sum 0.0
+  foreach place $places {
+    set sum [expr {$sum + [distance $place $center]}]
+  }
+  expr {$sum / [llength $places]}
+}
+
+# a gate whose loads lie in two clusters further apart than the reach gets
+# a copy for the far one, on the same clock, enable and test enable
+proc copy_gate {gate terms} {
+  set block [ord::get_db_block]
+  set name [$gate getName]
+  set copy_name "${name}_copy"
+  set copy [odb::dbInst_create $block [$gate getMaster] $copy_name]
+  foreach term [$gate getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$term isOutputSignal] || [$term getSigType] in {POWER GROUND}} continue
+    [$copy findITerm [[$term getMTerm] getName]] connect $net
+  }
+  set net [odb::dbNet_create $block "${copy_name}_gclk"]
+  [$copy findITerm GCLK] connect $net
+  foreach term $terms {
+    $term disconnect
+    $term connect $net
+  }
+  return $copy
+}
+
+proc place_clock_gates {reach least_loads skipped} {
+  set moved {}
+  set copies {}
+  foreach gate [clock_gates_by_depth] {
+    if {[$gate getName] in $skipped} continue
+    set terms [gate_loads $gate]
+    set places [lmap term $terms {term_place $term}]
+    lassign [term_place [$gate findITerm GCLK]] from_x from_y
+    set drives_gates 0
+    foreach term $terms {
+      if {[get_property [get_cells [[$term getInst] getName]] is_clock_gate]} {
+        set drives_gates 1
+      }
+    }
+    if {!$drives_gates && [llength $terms] >= 2 * $least_loads} {
+      lassign [split_loads $terms] centers sides
+      lassign $sides near far
+      if {[llength $near] >= $least_loads && [llength $far] >= $least_loads &&
+          [distance {*}$centers] > $reach &&
+          [distance {*}$centers] > 2 * ([spread $near] + [spread $far])} {
+        set copy [copy_gate $gate $far]
+        move_cell $copy [lindex $centers 1]
+        lappend copies [list [$copy getName] [llength $far] [format %.1f [distance {*}$centers]]]
+        set terms $near
+        set places [lmap term $terms {term_place $term}]
+      }
+    }
+    set center [centroid $places]
+    move_cell $gate $center
+    lappend moved [list [$gate getName] [llength $terms] [format %.1f [distance [list $from_x $from_y] $center]]]
+  }
+  list $moved $copies
+}
+
+# gates of the fenced stages, in the order of the fences
+proc fence_gates {} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach group [$block getGroups] {
+    set gates {}
+    foreach gate [clock_gates_by_depth] {
+      set inside 0
+      foreach term [gate_loads $gate] {
+        if {[[$term getInst] getGroup] eq $group} {
+          incr inside
+        }
+      }
+      if {$inside * 2 > [llength [gate_loads $gate]]} {
+        lappend gates $gate
+      }
+    }
+    if {[llength $gates] != 1} {
+      error "fence [$group getName] has [llength $gates] clock gates, not one"
+    }
+    lappend found [list $group [lindex $gates 0]]
+  }
+  return $found
+}
+
+proc group_box_center {group} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  set box [lindex [[$group getRegion] getBoundaries] 0]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+# the stage gates of the fences side by side, halfway between the fences,
+# so that the tree reaches both through the same cells
+proc pair_fence_gates {pairs} {
+  set centers [lmap pair $pairs {group_box_center [lindex $pair 0]}]
+  set middle [centroid $centers]
+  set offset -1.0
+  foreach pair $pairs {
+    lassign $pair group gate
+    if {[$gate getGroup] ne "NULL"} {
+      [$gate getGroup] removeInst $gate
+    }
+    move_cell $gate [list [expr {[lindex $middle 0] + $offset}] [lindex $middle 1]]
+    set offset [expr {-$offset}]
+  }
+  return $middle
+}
+
+# registers behind a gate, through the tree below it
+proc gate_registers {gate} {
+  set registers {}
+  set front [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} continue
+        set cell [get_cells [[$term getInst] getName]]
+        if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+          lappend next [[lindex [lmap output [[$term getInst] getITerms] {expr {[$output isOutputSignal] ? $output : [continue]}}] 0] getNet]
+        } elseif {[get_property $cell is_sequential] && ![get_property $cell is_clock_gate]} {
+          lappend registers [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+        }
+      }
+    }
+    set front $next
+  }
+  return $registers
+}
+
+# both stage gates on one tree net. A later stage that arrives earlier
+# than the one before it is delayed until their means meet at FF; the first
+# stage is never delayed, since it takes the input ports, whose hold budget
+# is 0 ps.
+proc balance_fence_gates {pairs delay_cell tolerance most} {
+  set gates [lmap pair $pairs {lindex $pair 1}]
+  set first_net [[[lindex $gates 0] findITerm CLK] getNet]
+  foreach gate [lrange $gates 1 end] {
+    set term [$gate findITerm CLK]
+    if {[$term getNet] ne $first_net} {
+      $term disconnect
+      $term connect $first_net
+    }
+  }
+  estimate_parasitics -placement
+  set registers [lmap gate $gates {gate_registers $gate}]
+  set added 0
+  while {$added < $most} {
+    lassign [lmap group $registers {mean_arrival $group ff}] late early
+    set early_gate [lindex $gates 1]
+    if {$late - $early < $tolerance} break
+    set clock_pin [get_pins [$early_gate getName]/CLK]
+    insert_buffer -buffer_cell $delay_cell -load_pins $clock_pin -location [term_place [$early_gate findITerm CLK]] \
+      -buffer_name gate_pair_delay -net_name gate_pair_delay
+    estimate_parasitics -placement
+    incr added
+  }
+  set means [lmap group $registers {mean_arrival $group ff}]
+  format "fence gates: one tree net, %d delay cells, stage means %s ps at FF" $added [lmap mean $means {format %.1f $mean}]
+}
+
+# gates of the registers that take input ports, and how many each has
+proc port_gates {skipped_ports} {
+  set block [ord::get_db_block]
+  set counts [dict create]
+  foreach port [get_ports -filter "direction==input"] {
+    set name [get_full_name $port]
+    if {[lsearch -glob $skipped_ports $name] >= 0} continue
+    foreach end [get_fanout -from $port -endpoints_only] {
+      if {[get_property $end is_port]} continue
+      set clock_term [[$block findInst [get_full_name [get_cells -of_objects $end]]] findITerm CLK]
+      if {$clock_term eq "NULL"} continue
+      set driver [[$clock_term getNet] getFirstOutput]
+      if {$driver eq "NULL"} continue
+      if {[get_property [get_cells [[$driver getInst] getName]] is_clock_gate]} {
+        dict incr counts [[$driver getInst] getName]
+      }
+    }
+  }
+  return $counts
+}
+
+# a port gate takes the size whose registers are reached earliest at FF
+proc size_port_gate {name} {
+  set cell [get_cells $name]
+  set registers [gate_registers [[ord::get_db_block] findInst $name]]
+  if {![llength $registers]} {
+    error "port gate $name reaches no register"
+  }
+  set clock [lindex [lmap candidate {clk clk_ring} {expr {[catch {clock_arrival [lindex $registers 0] ff $candidate}] ? [continue] : $candidate}}] 0]
+  set sizes [lsort -real -index 1 [lmap lib_cell [get_lib_cells -filter "is_clock_gate==1"] {
+    list [get_name $lib_cell] [get_property $lib_cell area]
+  }]]
+  set original [get_property $cell ref_name]
+  set best [list $original [mean_arrival $registers ff $clock]]
+  set tried [list $original]
+  foreach size [lmap size $sizes {lindex $size 0}] {
+    if {$size in $tried} continue
+    lappend tried $size
+    if {[lsearch [lmap pair $sizes {lindex $pair 0}] $original] > [lsearch [lmap pair $sizes {lindex $pair 0}] $size]} continue
+    if {![replace_cell $cell $size]} continue
+    estimate_parasitics -placement
+    set arrival [mean_arrival $registers ff $clock]
+    if {$arrival > [lindex $best 1] - 0.5} break
+    set best [list $size $arrival]
+  }
+  replace_cell $cell [lindex $best 0]
+  estimate_parasitics -placement
+  format "port gate %s: %s, %d registers at %.1f ps at FF on %s" $name [lindex $best 0] [llength $registers] [lindex $best 1] $clock
+}
+
+# tree nets whose far loads see a slew over the limit at SS get a repeater
+# halfway to the far cluster of their loads, where that is beyond reach. On these wires the repeater
+# costs about the delay that it saves on the wire, so the balance holds.
+proc repeat_slow_tree_nets {limit reach buffer_cell} {
+  set block [ord::get_db_block]
+  set repeated {}
+  foreach clock [all_clocks] {
+    foreach net [tree_nets $clock] {
+      set driver [lindex [get_pins -of_objects $net -filter "direction==output"] 0]
+      if {$driver eq ""} continue
+      set cell [get_cells -of_objects $driver]
+      if {![get_property $cell is_buffer] || [[$block findInst [get_full_name $cell]] isDoNotTouch]} continue
+      set worst 0.0
+      foreach load [get_pins -of_objects $net -filter "direction==input"] {
+        set worst [expr {max($worst, [load_slew $load])}]
+      }
+      if {$worst <= $limit} continue
+      set db_net [$block findNet [get_full_name $net]]
+      set terms [lmap term [$db_net getITerms] {expr {[$term isOutputSignal] ? [continue] : $term}}]
+      set from [term_place [$db_net getFirstOutput]]
+      if {[llength $terms] < 2} {
+        set far $terms
+        set center [term_place [lindex $terms 0]]
+      } else {
+        lassign [split_loads $terms] centers sides
+        set side [expr {[distance $from [lindex $centers 0]] > [distance $from [lindex $centers 1]] ? 0 : 1}]
+        set far [lindex $sides $side]
+        set center [lindex $centers $side]
+      }
+      if {[distance $from $center] < $reach} continue
+      set middle [list [expr {([lindex $from 0] + [lindex $center 0]) / 2}] [expr {([lindex $from 1] + [lindex $center 1]) / 2}]]
+      set pins [lmap term $far {get_pins [[$term getInst] getName]/[[$term getMTerm] getName]}]
+      insert_buffer -buffer_cell $buffer_cell -load_pins $pins -location $middle \
+        -buffer_name clock_repeater -net_name clock_repeater
+      lappend repeated [list [get_full_name $net] [format %.1f $worst] [llength $far] [format %.1f [distance $from $center]]]
+    }
+  }
+  return $repeated
+}
+
+# the worst slew of any scene, which is the slow one
+proc load_slew {pin} {
+  get_property $pin slew_max
+}
+
+# nets of a clock's tree below its source, through buffers, inverters and
+# clock gates
+proc tree_nets {clock} {
+  set nets {}
+  set front [lmap source [get_property $clock sources] {get_nets -of_objects $source}]
+  set seen {}
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      set name [get_full_name $net]
+      if {[dict exists $seen $name]} continue
+      dict set seen $name 1
+      lappend nets $net
+      foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_buffer] || [get_property $cell is_inverter] ||
+            ([get_property $cell is_clock_gate] && [get_property $pin lib_pin_name] eq "CLK")} {
+          foreach output [get_pins -of_objects $cell -filter "direction==output"] {
+            lappend next [get_nets -of_objects $output]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return $nets
+}
