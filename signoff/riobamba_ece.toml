@@ -124,11 +124,25 @@ figure = "bench_coarse_beats_per_kcycle"
 min = 1000
 
 # release 1.3 aims for register clock gating, from release 1.2's 108,756 cells
-# at synthesis and 100.4 mW on the sign-off workload
+# at synthesis
 [[goal]]
 figure = "synth_cells"
 max = 97880
 
+# release 1.5 targets for the new trees and hold repair, against release
+# 1.4's +43.6 ps, 85.02 mW, 54.5 ps and 21.7 ps
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.040
+
 [[goal]]
 figure = "power_mw"
-max = 92.4
+max = 85.0
+
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.0545
+
+[[goal]]
+figure = "port_skew_ns"
+max = 0.0217
