@@ -6,6 +6,8 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export TMPDIR ?= /tmp
 
+.DEFAULT_GOAL := all
+
 include tools/tools.mk
 include scripts/own/own.mk
 include formal/formal.mk
