@@ -16,7 +16,7 @@ include scripts/hold_report.mk
 RTL := $(shell scripts/design_field files)
 FLOW_COMMON := flow/settings.tcl flow/kit.tcl flow/checks.tcl constraints/func.sdc
 
-.PHONY: all synth floorplan place picture equiv check early sim sim-verilator sim-simulator sim-lanes16 model ci ci-rtl signoff \
+.PHONY: all synth floorplan place picture equiv check early sim sim-verilator sim-simulator sim-lanes16 model ci ci-rtl signoff pin-outline \
         cts route final views gds lef lib spef netlist sdc clean FORCE
 
 all: place
@@ -126,6 +126,16 @@ signoff:
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) eco-null || status=1; \
 	exit $$status
+
+# start file of the frozen table: outline, macros and pins of release 1.4's
+# routed layout, from the DEF of its record run (commit c636964), given as
+# PIN_OUTLINE_LAYOUT=.../riobamba_ece_eco/final.def
+PIN_OUTLINE_LAYOUT ?=
+pin-outline:
+	@test -n "$(PIN_OUTLINE_LAYOUT)" || { echo "pin-outline: give PIN_OUTLINE_LAYOUT"; exit 1; }
+	$(PYTHON_EXE) scripts/pin_outline_def.py $(PIN_OUTLINE_LAYOUT) signoff/release_1_4_pins.def \
+	  --source "the routed database of release 1.4 (commit c636964, DEF of its record run)" \
+	  --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 
 # later stages
 include flow/backend.mk
