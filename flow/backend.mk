@@ -15,7 +15,7 @@ $(BUILD)/07_cts.odb: $(BUILD)/07_cts.sum
 
 # global and detailed routing, fill
 route: $(BUILD)/09_detail_route.odb
-$(BUILD)/08_global_route.sum: STAGE_INPUTS = $(BUILD)/07_cts.odb $(BACKEND_COMMON) flow/global_route.tcl
+$(BUILD)/08_global_route.sum: STAGE_INPUTS = $(BUILD)/07_cts.odb $(BACKEND_COMMON) flow/global_route.tcl flow/clock_balance.tcl flow/clock_gates.tcl
 $(BUILD)/08_global_route.sum: $(BUILD)/07_cts.odb
 $(BUILD)/08_global_route.odb: $(BUILD)/08_global_route.sum
 	$(call run_stage,global_route)

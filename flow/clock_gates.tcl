@@ -95,19 +95,18 @@ proc spread {terms} {
   expr {$sum / [llength $places]}
 }
 
-# a gate whose loads lie in two clusters further apart than the reach gets
-# a copy for the far one, on the same clock, enable and test enable
+# a gate whose registers lie in two clusters further apart than the reach
+# and one and a half times their spread gets a copy for the far one, on the
+# same clock, enable and test enable
 proc copy_gate {gate terms} {
   set block [ord::get_db_block]
-  set name [$gate getName]
-  set copy_name "${name}_copy"
-  set copy [odb::dbInst_create $block [$gate getMaster] $copy_name]
+  set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy"]
   foreach term [$gate getITerms] {
     set net [$term getNet]
     if {$net eq "NULL" || [$term isOutputSignal] || [$term getSigType] in {POWER GROUND}} continue
     [$copy findITerm [[$term getMTerm] getName]] connect $net
   }
-  set net [odb::dbNet_create $block "${copy_name}_gclk"]
+  set net [odb::dbNet_create $block "[$copy getName]_gclk"]
   [$copy findITerm GCLK] connect $net
   foreach term $terms {
     $term disconnect
@@ -122,7 +121,6 @@ proc place_clock_gates {reach least_loads skipped} {
   foreach gate [clock_gates_by_depth] {
     if {[$gate getName] in $skipped} continue
     set terms [gate_loads $gate]
-    set places [lmap term $terms {term_place $term}]
     lassign [term_place [$gate findITerm GCLK]] from_x from_y
     set drives_gates 0
     foreach term $terms {
@@ -135,15 +133,15 @@ proc place_clock_gates {reach least_loads skipped} {
       lassign $sides near far
       if {[llength $near] >= $least_loads && [llength $far] >= $least_loads &&
           [distance {*}$centers] > $reach &&
-          [distance {*}$centers] > 2 * ([spread $near] + [spread $far])} {
+          [distance {*}$centers] > 1.5 * ([spread $near] + [spread $far])} {
         set copy [copy_gate $gate $far]
         move_cell $copy [lindex $centers 1]
-        lappend copies [list [$copy getName] [llength $far] [format %.1f [distance {*}$centers]]]
+        lappend copies [list [$copy getName] [$gate getName] [lmap term $far {[$term getInst] getName}] \
+          [format %.1f [distance {*}$centers]]]
         set terms $near
-        set places [lmap term $terms {term_place $term}]
       }
     }
-    set center [centroid $places]
+    set center [centroid [lmap term $terms {term_place $term}]]
     move_cell $gate $center
     lappend moved [list [$gate getName] [llength $terms] [format %.1f [distance [list $from_x $from_y] $center]]]
   }
@@ -251,94 +249,115 @@ proc balance_fence_gates {pairs delay_cell tolerance most} {
   format "fence gates: one tree net, %d delay cells, stage means %s ps at FF" $added [lmap mean $means {format %.1f $mean}]
 }
 
-# gates of the registers that take input ports, and how many each has
+# gates whose registers take or drive ports, for most of their registers
 proc port_gates {skipped_ports} {
   set block [ord::get_db_block]
-  set counts [dict create]
+  set port_registers [dict create]
   foreach port [get_ports -filter "direction==input"] {
-    set name [get_full_name $port]
-    if {[lsearch -glob $skipped_ports $name] >= 0} continue
+    if {[lsearch -glob $skipped_ports [get_full_name $port]] >= 0} continue
     foreach end [get_fanout -from $port -endpoints_only] {
       if {[get_property $end is_port]} continue
-      set clock_term [[$block findInst [get_full_name [get_cells -of_objects $end]]] findITerm CLK]
-      if {$clock_term eq "NULL"} continue
-      set driver [[$clock_term getNet] getFirstOutput]
-      if {$driver eq "NULL"} continue
-      if {[get_property [get_cells [[$driver getInst] getName]] is_clock_gate]} {
-        dict incr counts [[$driver getInst] getName]
-      }
+      dict set port_registers [get_full_name [get_cells -of_objects $end]] 1
     }
   }
-  return $counts
+  foreach port [get_ports -filter "direction==output"] {
+    if {[lsearch -glob $skipped_ports [get_full_name $port]] >= 0} continue
+    foreach start [get_fanin -to $port -startpoints_only] {
+      if {[get_property $start is_port]} continue
+      dict set port_registers [get_full_name [get_cells -of_objects $start]] 1
+    }
+  }
+  set gates {}
+  foreach gate [clock_gates_by_depth] {
+    set registers 0
+    set taking 0
+    foreach term [gate_loads $gate] {
+      set name [[$term getInst] getName]
+      if {[get_property [get_cells $name] is_clock_gate]} continue
+      incr registers
+      if {[dict exists $port_registers [get_full_name [get_cells $name]]]} {
+        incr taking
+      }
+    }
+    if {$registers && $taking * 2 >= $registers} {
+      lappend gates [list [$gate getName] $taking $registers]
+    }
+  }
+  return $gates
 }
 
-# a port gate takes the size whose registers are reached earliest at FF
-proc size_port_gate {name} {
+proc clock_of {registers} {
+  lindex [lmap candidate {clk clk_ring} {expr {[catch {clock_arrival [lindex $registers 0] ff $candidate}] ? [continue] : $candidate}}] 0
+}
+
+# a port gate takes the size that brings its registers nearest the mean
+# arrival of their clock's registers at FF, which is where the port budgets
+# count from, and delay cells at its clock pin while they are still early
+proc balance_port_gate {name delay_cell tolerance most} {
   set cell [get_cells $name]
   set registers [gate_registers [[ord::get_db_block] findInst $name]]
   if {![llength $registers]} {
     error "port gate $name reaches no register"
   }
-  set clock [lindex [lmap candidate {clk clk_ring} {expr {[catch {clock_arrival [lindex $registers 0] ff $candidate}] ? [continue] : $candidate}}] 0]
-  set sizes [lsort -real -index 1 [lmap lib_cell [get_lib_cells -filter "is_clock_gate==1"] {
-    list [get_name $lib_cell] [get_property $lib_cell area]
-  }]]
-  set original [get_property $cell ref_name]
-  set best [list $original [mean_arrival $registers ff $clock]]
-  set tried [list $original]
-  foreach size [lmap size $sizes {lindex $size 0}] {
-    if {$size in $tried} continue
-    lappend tried $size
-    if {[lsearch [lmap pair $sizes {lindex $pair 0}] $original] > [lsearch [lmap pair $sizes {lindex $pair 0}] $size]} continue
+  set clock [clock_of $registers]
+  set sinks [lmap pin [all_registers -clock $clock -clock_pins] {
+    expr {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]] ? [continue] : $pin}
+  }]
+  set target [mean_arrival $sinks ff $clock]
+  set sizes {}
+  foreach lib_cell [lsort -real -index 1 [lmap lib_cell [get_lib_cells -filter "is_clock_gate==1"] {
+    list [get_name $lib_cell] [get_property $lib_cell area]}]] {
+    if {[lindex $lib_cell 0] ni $sizes} {
+      lappend sizes [lindex $lib_cell 0]
+    }
+  }
+  set best {}
+  foreach size $sizes {
     if {![replace_cell $cell $size]} continue
     estimate_parasitics -placement
-    set arrival [mean_arrival $registers ff $clock]
-    if {$arrival > [lindex $best 1] - 0.5} break
-    set best [list $size $arrival]
+    set offset [expr {[mean_arrival $registers ff $clock] - $target}]
+    if {![llength $best] || abs($offset) < abs([lindex $best 1])} {
+      set best [list $size $offset]
+    }
   }
   replace_cell $cell [lindex $best 0]
   estimate_parasitics -placement
-  format "port gate %s: %s, %d registers at %.1f ps at FF on %s" $name [lindex $best 0] [llength $registers] [lindex $best 1] $clock
+  set offset [lindex $best 1]
+  set added 0
+  while {$offset < -$tolerance && $added < $most} {
+    set gate [[ord::get_db_block] findInst $name]
+    insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $name/CLK] -location [term_place [$gate findITerm CLK]] \
+      -buffer_name port_gate_delay -net_name port_gate_delay
+    estimate_parasitics -placement
+    set offset [expr {[mean_arrival $registers ff $clock] - $target}]
+    incr added
+  }
+  format "port gate %s: %s and %d delay cells, %d registers %+.1f ps from the mean of %s at FF" \
+    $name [lindex $best 0] $added [llength $registers] $offset $clock
 }
 
-# tree nets whose far loads see a slew over the limit at SS get a repeater
-# halfway to the far cluster of their loads, where that is beyond reach. On these wires the repeater
-# costs about the delay that it saves on the wire, so the balance holds.
-proc repeat_slow_tree_nets {limit reach buffer_cell} {
-  set block [ord::get_db_block]
-  set repeated {}
+# tree buffers whose loads see a slew over the limit at SS become the
+# stronger cell. Their slew comes mostly from the wire load on the driver,
+# and a larger cell of the same kind keeps the tree's levels and balance.
+proc strengthen_slow_tree_nets {limit strong_cell} {
+  set strengthened {}
   foreach clock [all_clocks] {
     foreach net [tree_nets $clock] {
       set driver [lindex [get_pins -of_objects $net -filter "direction==output"] 0]
       if {$driver eq ""} continue
       set cell [get_cells -of_objects $driver]
-      if {![get_property $cell is_buffer] || [[$block findInst [get_full_name $cell]] isDoNotTouch]} continue
+      if {![get_property $cell is_buffer] || [get_property $cell ref_name] eq $strong_cell} continue
+      if {[[[ord::get_db_block] findInst [get_full_name $cell]] isDoNotTouch]} continue
       set worst 0.0
       foreach load [get_pins -of_objects $net -filter "direction==input"] {
         set worst [expr {max($worst, [load_slew $load])}]
       }
       if {$worst <= $limit} continue
-      set db_net [$block findNet [get_full_name $net]]
-      set terms [lmap term [$db_net getITerms] {expr {[$term isOutputSignal] ? [continue] : $term}}]
-      set from [term_place [$db_net getFirstOutput]]
-      if {[llength $terms] < 2} {
-        set far $terms
-        set center [term_place [lindex $terms 0]]
-      } else {
-        lassign [split_loads $terms] centers sides
-        set side [expr {[distance $from [lindex $centers 0]] > [distance $from [lindex $centers 1]] ? 0 : 1}]
-        set far [lindex $sides $side]
-        set center [lindex $centers $side]
-      }
-      if {[distance $from $center] < $reach} continue
-      set middle [list [expr {([lindex $from 0] + [lindex $center 0]) / 2}] [expr {([lindex $from 1] + [lindex $center 1]) / 2}]]
-      set pins [lmap term $far {get_pins [[$term getInst] getName]/[[$term getMTerm] getName]}]
-      insert_buffer -buffer_cell $buffer_cell -load_pins $pins -location $middle \
-        -buffer_name clock_repeater -net_name clock_repeater
-      lappend repeated [list [get_full_name $net] [format %.1f $worst] [llength $far] [format %.1f [distance $from $center]]]
+      replace_cell $cell $strong_cell
+      lappend strengthened [list [get_full_name $net] [format %.1f $worst]]
     }
   }
-  return $repeated
+  return $strengthened
 }
 
 # the worst slew of any scene, which is the slow one
@@ -373,3 +392,4 @@ proc tree_nets {clock} {
   }
   return $nets
 }
+

@@ -39,23 +39,36 @@ foreach inst [$block getInsts] {
 }
 
 # clock gates
-# each gate stands at the centroid of its loads, and a gate whose loads lie
-# in two clusters over 60 um apart gets a copy for the far one. The two
-# host bus stage gates stand together halfway between their fences instead.
+# each gate stands at the centroid of its loads, and a gate whose registers
+# lie in two clusters more than 60 um and one and a half times their spread
+# apart gets a copy for the far one. The two host bus stage gates stand
+# together halfway between their fences instead. The copies are written
+# down, so that the ECO stage's target netlist can carry them.
 source flow/clock_balance.tcl
 source flow/clock_gates.tcl
 set fence_pairs [fence_gates]
 set fence_gate_names [lmap pair $fence_pairs {[lindex $pair 1] getName}]
 puts "fence gates: $fence_gate_names at [pair_fence_gates $fence_pairs]"
 lassign [place_clock_gates 60 8 $fence_gate_names] moved copies
-set port_gate_loads [port_gates {clk clk_ring scan_* rst_*}]
 foreach gate $moved {
   puts [format "gate %s: %d loads, moved %s um" {*}$gate]
 }
+set file [open $build/gate_copies.txt w]
 foreach copy $copies {
-  puts [format "gate copy %s: %d loads, clusters %s um apart" {*}$copy]
+  lassign $copy name original registers apart
+  puts "gate copy $name: [llength $registers] registers, clusters $apart um apart"
+  puts $file [concat $name $original $registers]
 }
+close $file
+set port_gate_loads [port_gates {clk clk_ring scan_* rst_*}]
 detailed_placement
+
+# the tree builder moves gates toward their registers (31 gates by up to
+# 90 um, the stage gates back into their fences), so the stage gates are
+# fixed where they stand
+foreach pair $fence_pairs {
+  [lindex $pair 1] setPlacementStatus FIRM
+}
 
 # register trees
 # an aim of 55 ps gave 79 ps at SS on routed wires against the 80 ps limit
@@ -80,23 +93,14 @@ detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# repeaters on long tree nets
-# the placement estimate gave the worst tree pin 68 ps at SS where the
-# routed layout had 79 ps, so nets over 54 ps here get a repeater
-foreach net [repeat_slow_tree_nets 54 40 $tree_buffer] {
-  puts [format "tree net %s: %s ps at SS, repeater for %d loads %s um away" {*}$net]
-}
-estimate_parasitics -placement
-
-# port gates sized for the earliest arrival
-dict for {name loads} $port_gate_loads {
-  if {$loads >= 16} {
-    puts "[size_port_gate $name], $loads port registers"
-  }
-}
-
 # host bus stage gates on one net, balanced together
 puts [balance_fence_gates $fence_pairs BUFx2_ASAP7_75t_L 5 12]
+
+# port gates at the mean arrival
+foreach gate $port_gate_loads {
+  lassign $gate name taking registers
+  puts "[balance_port_gate $name BUFx2_ASAP7_75t_L 4 8], $taking of them on ports"
+}
 
 # ring tree delayed to the core tree
 puts [balance_ring_clock placement]
@@ -213,6 +217,13 @@ foreach mode {shift func} {
   read_sdc -mode $mode constraints/$mode.sdc
   set_mode $mode
   set_propagated_clock [all_clocks]
+}
+
+# the gates stay where the tree was built for them, so that no repair
+# lengthens the wires above the tree
+detailed_placement
+foreach cell [get_cells -hierarchical * -filter "is_clock_gate==1"] {
+  [[ord::get_db_block] findInst [get_full_name $cell]] setPlacementStatus FIRM
 }
 
 # repair at both corners

@@ -72,6 +72,37 @@ foreach inst [$block getInsts] {
   odb::dbInst_destroy $inst
 }
 
+# clock gate copies of the base layout, each with the registers that it
+# clocks, so that the netlist update keeps them
+set copies 0
+set file [open $base/gate_copies.txt]
+while {[gets $file line] >= 0} {
+  set registers [lassign $line name original]
+  set gate [$block findInst $original]
+  if {$gate eq "NULL"} {
+    error "eco netlist: clock gate $original of the copy $name is gone"
+  }
+  set copy [odb::dbInst_create $block [$gate getMaster] $name]
+  foreach term [$gate getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$term isOutputSignal] || [$term getSigType] in {POWER GROUND}} continue
+    [$copy findITerm [[$term getMTerm] getName]] connect $net
+  }
+  set net [odb::dbNet_create $block "${name}_gclk"]
+  [$copy findITerm GCLK] connect $net
+  foreach register $registers {
+    set inst [$block findInst $register]
+    if {$inst ne "NULL"} {
+      set clock [$inst findITerm CLK]
+      $clock disconnect
+      $clock connect $net
+    }
+  }
+  incr copies
+}
+close $file
+puts "eco netlist: $copies clock gate copies of the base"
+
 # base flops that the change removed
 set missing 0
 dict for {chain members} $chains {

@@ -61,6 +61,17 @@ if {$congested > 20} {
 global_route -start_incremental
 estimate_parasitics -global_routing
 
+# slow tree nets
+# the global route estimate came within a few ps of sign-off's extraction
+# on most tree nets, so buffers driving nets over 64 ps here are made
+# stronger
+source flow/clock_balance.tcl
+source flow/clock_gates.tcl
+foreach net [strengthen_slow_tree_nets 64 BUFx24_ASAP7_75t_L] {
+  puts [format "tree net %s: %s ps at SS, driven by a stronger buffer" {*}$net]
+}
+estimate_parasitics -global_routing
+
 # electrical repair with scan_en free
 # both modes hold scan_en constant, and a constant net shows no slew, so
 # its buffer tree would go unrepaired although the pin does switch
