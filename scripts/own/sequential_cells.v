@@ -44,3 +44,60 @@ endmodule
 module DLLx1_ASAP7_75t_L (output reg Q, input D, input CLK);
   always @(*) if (!CLK) Q <= #0.01 D;
 endmodule
+
+// clock gates of the sizes that the tree stage may give a gate, with the
+// behaviour of the bench's model of ICGx1
+
+module ICGx2_ASAP7_75t_L (output GCLK, input ENA, input SE, input CLK);
+  reg enable_latch;
+  always @(*) if (!CLK) enable_latch = ENA | SE;
+  assign GCLK = CLK & enable_latch;
+endmodule
+
+module ICGx3_ASAP7_75t_L (output GCLK, input ENA, input SE, input CLK);
+  reg enable_latch;
+  always @(*) if (!CLK) enable_latch = ENA | SE;
+  assign GCLK = CLK & enable_latch;
+endmodule
+
+module ICGx4_ASAP7_75t_L (output GCLK, input ENA, input SE, input CLK);
+  reg enable_latch;
+  always @(*) if (!CLK) enable_latch = ENA | SE;
+  assign GCLK = CLK & enable_latch;
+endmodule
+
+module ICGx5_ASAP7_75t_L (output GCLK, input ENA, input SE, input CLK);
+  reg enable_latch;
+  always @(*) if (!CLK) enable_latch = ENA | SE;
+  assign GCLK = CLK & enable_latch;
+endmodule
+
+module ICGx2p67DC_ASAP7_75t_L (output GCLK, input ENA, input SE, input CLK);
+  reg enable_latch;
+  always @(*) if (!CLK) enable_latch = ENA | SE;
+  assign GCLK = CLK & enable_latch;
+endmodule
+
+module ICGx4DC_ASAP7_75t_L (output GCLK, input ENA, input SE, input CLK);
+  reg enable_latch;
+  always @(*) if (!CLK) enable_latch = ENA | SE;
+  assign GCLK = CLK & enable_latch;
+endmodule
+
+module ICGx5p33DC_ASAP7_75t_L (output GCLK, input ENA, input SE, input CLK);
+  reg enable_latch;
+  always @(*) if (!CLK) enable_latch = ENA | SE;
+  assign GCLK = CLK & enable_latch;
+endmodule
+
+module ICGx6p67DC_ASAP7_75t_L (output GCLK, input ENA, input SE, input CLK);
+  reg enable_latch;
+  always @(*) if (!CLK) enable_latch = ENA | SE;
+  assign GCLK = CLK & enable_latch;
+endmodule
+
+module ICGx8DC_ASAP7_75t_L (output GCLK, input ENA, input SE, input CLK);
+  reg enable_latch;
+  always @(*) if (!CLK) enable_latch = ENA | SE;
+  assign GCLK = CLK & enable_latch;
+endmodule
