@@ -3,6 +3,7 @@ Riobamba-ECE design review
 
 The plan was reviewed against the requirements before design work began, by working concrete cases through it and recomputing its budgets.
 Rows 45 to 52 are the review of the release 1.4 change (the halt cause in STATUS) and its ECO plan, made before the patch was written.
+Rows 53 to 72 are the review of the release 1.5 layout plan (*Clock trees and hold repair of release 1.5*), made before its first layout run.
 Each row gives a case that failed, its severity, the fix now in the plan or the reason for none, and the test or run that covers it.
 Bench runs are entries of the testbench's run list. Each named run passes on the RTL in the run recorded in the README.
 
@@ -275,3 +276,103 @@ Bench runs are entries of the testbench's run list. Each named run passes on the
      - minor
      - Recounted before the ECO was signed off: 48 cells added, 4 removed and 90 nets rerouted, with goals of twice these. Fill is not counted by the frozen check, as a start layout with one fill cell removed and one renamed showed.
      - the plan in ``runs/eco_halt_cause.rst``, goals of the ECO's sign-off run
+   * - 53
+     - Release 1.5 layout plan. The repair stage after routing passes the database on unchanged whenever hold and setup are both at or above 0 ps, so the ends between 0 and 5 ps that the plan leaves to it are never repaired.
+     - serious
+     - The stage now repairs whenever the worst hold slack on its own extraction is under 5 ps, and then only the ends under that margin.
+     - the repair stage's report in the record run (hold before and after), sign-off ``slack`` on its own extraction
+   * - 54
+     - The 0 ps aim at the tree stage rests on the medians of buffered chains, while the tail and the paths that were never buffered decide what the repair after routing must do, and global route still runs electrical and setup repair with nothing repairing hold after them.
+     - serious
+     - Judged by runs instead of medians. In the record run the stage after routing found a worst hold of -26.1 ps on its own extraction and added 95 hold buffers, with no router marker, and the run's sign-off hold is +3.5 ps at FF.
+     - *Clock trees and hold repair of release 1.5*, section Runs, repair stage report in the record run
+   * - 55
+     - The two host bus stage gates cannot stand halfway between the fences, since each is a member of its own exclusive fence, and the tree builder moves gates toward their registers.
+     - serious
+     - Each gate leaves its fence group before it is moved, and the two are fixed in place before the tree is built, since the builder had moved them back into their fences. The builder then feeds both from one net, and their stage means at FF differ by 1.9 ps (203.6 and 201.7 ps).
+     - tree stage log (fence gates), *Clock trees and hold repair of release 1.5*
+   * - 56
+     - Delaying the earlier host bus stage would delay stage 1, which captures the 600 ``hbi_`` inputs whose hold budget is 0 ps, and add to the port skew.
+     - serious
+     - Stage 1 is never delayed. Only a second stage that arrives before the first would be, and neither run needed it.
+     - tree stage log (0 delay cells), hold report by group, sign-off goal ``port_skew_ns``
+   * - 57
+     - The port gate rule and the host bus rule give the stage 1 gate two positions, and the port gate rule also catches gates that are mostly not port registers.
+     - moderate
+     - The host bus rule wins for the two stage gates. A port gate is one whose registers take or drive ports for at least half of them, and it is sized, and delayed where it is early, to bring its registers to the mean arrival at FF. The tree stage log names every gate moved, copied and sized.
+     - tree stage log, sign-off goal ``port_skew_ns``
+   * - 58
+     - A 60 ps bound at the tree stage does not secure 70 ps routed, since the routed wires added 11 ps in release 1.3, and the memory taps and the ring chain are not built by the tree builder.
+     - moderate
+     - Not fixed. Tree buffers over 64 ps on the global route estimate get a stronger driver, and the record run's worst pin is 71.8 ps, which misses the target. Repeaters, wider wires, stronger drivers at the tree stage and second drivers at global route were tried and are recorded with their cost, and the one that met 70 ps took the hold buffers over their target.
+     - own check ``own-clock-slew-target`` (70 ps), which fails in the record run and is an open item, *Clock trees and hold repair of release 1.5*
+   * - 59
+     - The hold buffer and 70 ps slew targets are judged by own checks that do not exist.
+     - moderate
+     - Both checks were added to ``own-checks`` and seen to fail on release 1.4 (6,801 buffers, 79.2 ps).
+     - own checks ``own-hold-buffers`` and ``own-clock-slew-target``, *Own sign-off checks*
+   * - 60
+     - The hold buffer target has no derivation, and the expected gains of the rows overlap and add up to more buffers than there are.
+     - moderate
+     - The plan's gains are kept as written, and the record gives the measured count by group for the baseline run and for each run of the changed flow.
+     - ``make hold-report``, *Clock trees and hold repair of release 1.5*
+   * - 61
+     - The plan compares with release 1.4's 6,801 buffers, while the same RTL through the unchanged flow gave 6,372 before routing repair and 6,547 routed.
+     - moderate
+     - The baseline run is recorded beside release 1.4 in the before-and-after table.
+     - *Clock trees and hold repair of release 1.5*
+   * - 62
+     - Setting the ring chain against the latest fed register costs hold on the paths from ``clk`` into the ring in ``shift``, most at SS, and the integration notes still say the ring tree ends 15 to 25 ps after the registers that it feeds.
+     - moderate
+     - The paths from ``clk`` into the ring are repaired like the others (16 buffers in the record run), and the integration notes give the new arrivals.
+     - sign-off ``slack`` in ``shift`` at SS and FF, the integration notes (Clocks)
+   * - 63
+     - The chip integrator gets no limit on the skew between the two clock pins in ``shift``, and with the ring buffers gone the crossing paths keep less slack to absorb it.
+     - moderate
+     - Partly answered. The integration notes give the least hold slack from ``clk`` into the ring in ``shift`` (+37.1 ps at FF) as the skew by which ``clk_ring`` may arrive late. The other direction was not queried, and no run times ``shift`` with a source latency between the pins.
+     - the integration notes (Clocks), from the record run's timing
+   * - 64
+     - Port hold at 0 ps leaves no room for the 5 ps by which the hand-off models may differ from the netlist.
+     - moderate
+     - The repair after routing keeps 5 ps at every end on the flow's extraction, ports included, and the model check compares every port figure with the netlist.
+     - own check ``own-views-timing``, sign-off ``slack``
+   * - 65
+     - Moving and copying gates changes their enable paths, which come from ports with 320 to 420 ps.
+     - moderate
+     - The gating checks are among the setup checks of sign-off, and setup repair fixes them with the gates fixed in place.
+     - sign-off ``slack`` (setup at SS, gating checks included), goal ``setup_slack_func_SS_ns``
+   * - 66
+     - Copied and resized gates may break the equivalence proofs and the null update of the ECO stage.
+     - moderate
+     - Both run on the final layout in ``make signoff``.
+     - sign-off ``equiv`` and ``rtl``, ``make eco-null`` in the record run
+   * - 67
+     - The 50 ps memory hold advance is no longer protected between the tree stage and routing.
+     - moderate
+     - The taps are built as before, and the inputs of the memories are repaired after routing like every other end.
+     - tree stage report ``cts_memories.txt``, sign-off ``slack`` at FF
+   * - 68
+     - Power must fall below 85.0 mW while the changes add clock power that is not estimated.
+     - moderate
+     - Measured on the sign-off workload.
+     - sign-off goal ``power_mw``
+   * - 69
+     - Repair buffers join the host bus fences.
+     - minor
+     - Buffers that the repair puts on the fenced registers' nets join their group, as the placer keeps them with their driver. The fences hold about half their area in flops, so there is room.
+     - placement check ``check``, *Clock trees and hold repair of release 1.5*
+   * - 70
+     - The plan cites the ``u_issue_gate`` net as 154 um where its source gives both 154.3 um routed and 118 um to the far registers.
+     - minor
+     - Both figures are right for what they measure: 154.3 um is the routed length of the net and 118 um the distance between its two clusters.
+     - *Hold buffers and clock slew of release 1.3*
+   * - 71
+     - The ``scan_en`` arrival bound is not among the checks of mode changes, while copies add test enable pins.
+     - minor
+     - It is an own check of ``make signoff``.
+     - own check ``own-scan-enable``
+   * - 72
+     - Stages balanced at FF may differ more at SS.
+     - minor
+     - The two stage gates are fed from one net with no delay cells, so the stages differ only by their own trees.
+     - sign-off goal ``clock_skew_ns``, *Clock trees and hold repair of release 1.5*

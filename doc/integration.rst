@@ -80,7 +80,7 @@ Clocks
 ``clk`` is the DDR5-8000 buffer clock at 1:4, 1.0 GHz, and enters at the middle of the south edge.
 ``clk_ring`` is the 200 MHz ring clock, asynchronous to ``clk`` in ``func``, and enters on the north edge beside the ring pins.
 The port budgets count from the mean clock arrival at the port registers of each clock, which the chip's tree must balance against its own registers.
-The table gives those arrivals in the routed block of release 1.4, with sign-off's extraction (own check ``own-clock-arrival`` in the record run of the changed layout, ``runs/signoff_release.rst``).
+The table gives those arrivals in the routed block of release 1.5, with sign-off's extraction (own check ``own-clock-arrival`` in the record run, ``runs/signoff_release.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -91,23 +91,24 @@ The table gives those arrivals in the routed block of release 1.4, with sign-off
      - FF
      - registers
    * - ``clk``
-     - 320.9 ps
-     - 195.7 ps
+     - 318.0 ps
+     - 200.4 ps
      - 2,514
    * - ``clk_ring``
-     - 422.2 ps
-     - 245.5 ps
+     - 366.8 ps
+     - 214.8 ps
      - 600
 
 The ``clk`` pin drives one buffer beside it, which drives the wire to the root of the tree, so the pin's load is that buffer's input.
 
 In ``shift`` both clock ports must be driven from one tester clock at 100 MHz, with ``scan_en`` high, because paths between the two trees are then timed against each other.
-The ``clk_ring`` tree is therefore delayed at its pin to end 15 to 25 ps after the ``clk`` registers that it feeds at FF, which is why its insertion delay is larger than that of ``clk`` although it is the smaller tree.
+The ``clk_ring`` tree is therefore delayed at its pin to end about 15 ps after the latest ``clk`` register that it feeds at FF, which is why its insertion delay is larger than that of ``clk`` although it is the smaller tree.
+In the record run of release 1.5 the least hold slack from ``clk`` into the ring in ``shift`` is +37.1 ps at FF, which is how much later than ``clk`` the chip's tester clock may reach the ``clk_ring`` pin; the other direction was not measured, so the chip should deliver both pins from one point with no more skew than that.
 In ``func`` ``scan_en`` must be held low.
 The tester must change ``scan_en`` only at the middle of its 10 ns period, and the chip's distribution must bring each change to the block's pin within 2.0 ns.
-Inside the block both edges reach every scan-enable pin of a flip-flop and every test-enable pin of a clock gate within 1.914 ns at SS in the record run of release 1.4, against the 2.5 ns that the plan gives (section Scan).
-Every clock gate, 163 in all, is open while ``scan_en`` is high.
-The memory clock pins are clocked 38 to 49 ps at FF before their neighbouring registers, inside the block, and need nothing from the chip.
+Inside the block both edges reach every scan-enable pin of a flip-flop and every test-enable pin of a clock gate within 1.714 ns at SS in the record run of release 1.5, against the 2.5 ns that the plan gives (section Scan).
+Every clock gate, 193 in all (163 and 30 copies), is open while ``scan_en`` is high.
+The memory clock pins are clocked 34.7 to 49.0 ps at FF before the earliest register that feeds them, inside the block, and need nothing from the chip.
 
 Resets
 ------
@@ -169,7 +170,7 @@ Software sequence
 
 The registers and their indices are listed in *Riobamba-ECE interface*, section Register ring.
 
-#. Read ID. Release 1.4 reads 0x0ECE0002, and release 1.3 and earlier read 0x0ECE0001, which have no halt cause in STATUS.
+#. Read ID. Releases 1.4 and 1.5 read 0x0ECE0002, and release 1.3 and earlier read 0x0ECE0001, which have no halt cause in STATUS.
 #. After both resets, ``desc_ready`` is low until a configuration has been applied.
 #. Write K, the three COEF_LO and COEF_HI pairs, and the BASE_LO and BASE_HI pair of each member in use (data members 0 to k - 1, parity members at 8 to 10).
 #. Write APPLY. The engine copies the configuration once it is idle, STATUS.CONFIGURED is set, and ``desc_ready`` rises.
@@ -185,16 +186,16 @@ After ``rst_ring_n`` alone, the ring registers hold their reset values, while th
 Power
 -----
 
-In the record run of release 1.4 the block draws 85.0 mW at SS in the sustained aligned copy, counting 2.5 mW for each staging memory and 2.0 mW for each accumulator memory, as the memory views give no power of their own.
+In the record run of release 1.5 the block draws 84.2 mW at SS in the sustained aligned copy, counting 2.5 mW for each staging memory and 2.0 mW for each accumulator memory, as the memory views give no power of their own.
 Its supply pins are the M8 and M9 mesh straps, 1.6 um wide at a pitch of 10.8 um, and the chip's grid reaches them from above.
-Static IR drop from those pins down is 2.19% on VDD and 1.54% on VSS at SS, with each pin shape on M9 taken as an ideal source.
-Of the 2.5% per rail (15.75 mV at 0.63 V), the chip's grid down to the M8 and M9 pins may therefore take 0.31% on VDD and 0.96% on VSS.
+Static IR drop from those pins down is 2.41% on VDD and 1.60% on VSS at SS, with each pin shape on M9 taken as an ideal source.
+Of the 2.5% per rail (15.75 mV at 0.63 V), the chip's grid down to the M8 and M9 pins may therefore take 0.09% on VDD and 0.90% on VSS.
 Memory power and drop rest on the stated figures, not on a model, and are estimates.
 
 Hand-off views
 --------------
 
-Each view is built from the signed-off changed layout by ``make eco-views`` and by ``make signoff`` (``make views`` builds those of the release 1.3 layout).
+Each view is built from the signed-off layout by ``make views`` and by ``make signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -204,26 +205,30 @@ Each view is built from the signed-off changed layout by ``make eco-views`` and 
      - make target
      - rests on
    * - GDS with the kit's cells merged
-     - ``eco-gds``
+     - ``gds``
      - the final DEF; the memories have no layout in the kit and stay empty boxes, so DRC and LVS take them as their LEF pins
    * - LEF abstract
-     - ``eco-views``
+     - ``views``
      - pins on their edges and layers, obstructions on M1 to M7, and the M8 and M9 supply straps as pins
    * - Liberty at SS and FF
-     - ``eco-views``
+     - ``views``
      - one corner a session, written from the ``func`` constraints without the driving cells; the memories' timing is typical-only, so arcs through them are estimates, and the reset pins carry no timing (see below)
    * - netlist
-     - ``eco-views``
+     - ``views``
      - the final netlist with scan, without fill, decap and tap cells
    * - SPEF at the slow and fast corners
-     - ``eco-views``
-     - the kit's one set of extraction rules, so both files hold the same values
+     - ``views``
+     - the kit's one RC corner, so both files hold the same values (see below)
    * - SDC of ``func`` and ``shift`` at SS and FF
-     - ``eco-views``
+     - ``views``
      - the constraints as the block was closed to, without the driving cells and with each port delay a number against the ideal edge at the clock port (see below)
    * - pin order
-     - ``eco-views``
+     - ``views``
      - one line a pin (name, edge, layer, offset in um from the south-west corner along the edge), generated from the final DEF
+
+The kit defines one set of extraction rules with a single, nominal RC corner, and sign-off extracts with it for every timing corner, so its SS and FF parasitics are one extraction under two names.
+Both SPEF views carry that nominal RC corner, and each Liberty model is timed on it, the SS model with the SS cells and the FF model with the FF cells.
+No minimum or maximum RC corner exists, so the spread of wire resistance and capacitance is covered only by the 5% net derates of the constraints, which the top must also apply.
 
 The block's constraints count each port budget from the mean clock arrival at its registers, which the sign-off command measures when they are read.
 The SDC views carry that arrival as a number instead, measured at each corner on the routed layout from an ideal edge at the clock pin, so an input delay is the budget plus the arrival and an output delay the budget less it, and each view states the arrivals that it used in its first lines.
@@ -236,5 +241,15 @@ The top must bound both pins itself in the same way and ignore the model's arcs 
 The ``min_clock_tree_path`` and ``max_clock_tree_path`` values of ``clk`` and ``clk_ring`` give the earliest and latest sink without on-chip derate.
 The own checks of ``make signoff`` hold the LEF, the DEF, the netlist and the pin order file to the same pins, and each Liberty model to the netlist and its parasitics port by port (``runs/views.rst``).
 The models are written with a gate's inputs that carry one signal timed one by one, as the open timer times them.
-In the record run of release 1.4 the models and the SDC views agreed with the netlist within 5 ps at every port figure; the largest difference was 4.25 ps on the pessimistic side (``scan_in[3]`` setup at SS), and the largest on the optimistic side 3.69 ps (``scan_in[4]`` hold at SS).
+In the record run of release 1.5 the models and the SDC views agreed with the netlist within 5 ps at every port figure; the largest difference was 4.94 ps on the pessimistic side (``scan_in[3]`` setup at SS), and the largest on the optimistic side 4.11 ps (``scan_in[7]`` hold at SS).
 The scan inputs have no buffer beside their pins, so their models lump the wire into the pin capacitance; at the other ports the differences stay within 1.5 ps.
+
+Functional ECO
+--------------
+
+A later change of function can be made on the routed database of a release without a new layout, as release 1.4 was made on release 1.3.
+The RTL and bench changes are written as patches, and ``make eco-layout ECO_PATCHES="..."`` applies them to a copy, synthesizes the copy with the release's script, carries the release's scan flops, sizes and chains into the new netlist by name, and updates the routed database to it by function.
+The target netlist also carries the clock gate copies that the tree stage made (``gate_copies.txt``). Every cell of the release stays where it is, new cells are placed among them, only the nets whose pins changed are routed again, and only the hold misses that the change brings are repaired.
+``make eco-gds`` and ``make eco-views`` then build the GDS and the hand-off views of the changed layout, whose pins, outline and clock ports stay those of the release.
+The change is signed off by a configuration of its own, ``signoff/riobamba_ece_eco.toml``, which freezes the release's ports, pins, outline, placement, logic and clock tree with the changed cells excepted, as release 1.4's configuration did (commit c636964).
+``make signoff`` also updates each new routed database to its own synthesized netlist (``make eco-null``) and fails if that changes any cell or net, so the update is known to keep what the layout added after synthesis.

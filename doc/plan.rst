@@ -628,7 +628,7 @@ North and south pins are on M5 and M7, on average about 0.23 um apart under ``m0
 The bus pins sit above the macros, from y = 110.16 um to 173.88 um in core coordinates, each ``hbo_`` pin at the height of its ``hbi_`` pin.
 On M4 alone they would take about one track in two over that height, which leaves too little pin access, so they alternate between M4 and M6, 300 pins per layer at about 0.21 um (4.4 M4 tracks or 3.3 M6 tracks).
 The straight bus wires then take about 35% of the M4 and M6 tracks in that band across the full width, which is where congestion with the fan-out of the aligner is expected.
-Each stage fence (8.64 x 63.72 um) holds 600 scan flip-flops and two clock gates at about half density.
+Each stage fence (8.64 x 63.72 um) holds its stage's 600 scan flip-flops at about half density, and the stage gates stand between the fences (see Clock tree).
 
 Power grid
 ~~~~~~~~~~
@@ -654,9 +654,17 @@ Paths from registers into the macros have over 400 ps of setup slack to pay for 
 The ``clk_ring`` tree is small and local to the ring node and configuration registers in the north-east.
 In ``shift`` one tester clock drives both clock ports, so every path between the two trees is timed for hold, the 548-bit shadow into the configuration registers among them.
 A ``clk_ring`` tree of about 165 ps against about 300 ps for ``clk`` (at SS) would need about 150 ps of hold delay on each such path.
-A chain of BUFx4 cells at the ``clk_ring`` root therefore brings the ring registers to the FF arrival of the ``clk`` registers that they feed plus 15 ps.
+A chain of BUFx4 cells at the ``clk_ring`` root therefore brings the ring registers to the FF arrival of the latest ``clk`` register that they feed plus 15 ps.
 The two trees share no cell, so the 5% derate on each takes about 18 ps at FF from each path between them, and the offset covers most of it while the few paths from ``clk`` into the ring side take the rest as hold buffers.
-The chain is built with the tree and topped up at global routing, whose wires lengthen the ``clk`` tree more than the short ring tree.
+The chain is built with the tree and not changed afterwards.
+
+Before the tree is built, each clock gate is placed at the centroid of the pins that it drives, and a gate whose registers lie in two clusters, each of eight pins or more and further apart than 60 um and one and a half times their spread, gets a copy for the far cluster on the same clock, enable and test enable.
+The two host bus stage gates stand side by side halfway between their fences instead, and are fed from one net of the tree, so that the clock paths of the two stages part only below the gates.
+The first stage is never delayed against the second, because it captures the host bus inputs, whose hold budget is 0 ps.
+The gates of registers that capture input ports are sized for the earliest arrival at their registers.
+The tree builder may move the other gates toward their registers, and every gate stays where the builder leaves it, so that no later repair lengthens the wires above the tree.
+The trees are built to a slew of 45 ps, and at global route a tree net whose slew at SS exceeds 64 ps on the global route estimate gets a BUFx24 driver.
+Hold is repaired to 0 ps at the tree stage, with the kit's delay cells allowed for it, and to 5 ps on extracted wires after routing.
 
 Vt mix
 ~~~~~~

@@ -1,32 +1,70 @@
-Riobamba-ECE release 1.4
+Riobamba-ECE release 1.5
 ========================
 
-Release 1.4 of ``riobamba_ece`` is commit c636964. The repository holds no tags, so each release is named by its commit.
-A clean checkout of commit 4813fb1 ran ``make signoff SIGNOFF_FLAGS=--record``, which rebuilds the release 1.3 database, applies the ECO to it and runs the sign-off command on both configurations, with the result below. Commit c636964 adds to it only documents, the layout picture and the record of figures that the run wrote (``runs/signoff_release.rst``).
-``make signoff SIGNOFF_FLAGS=--release`` on a checkout of c636964, with no stage rebuilt, gave SIGNOFF PASS with 29 checks on ``signoff/riobamba_ece.toml`` and 30 on ``signoff/riobamba_ece_eco.toml``, each with the comparison with the record (22 of 22 figures), and every own check passed.
+Release 1.5 of ``riobamba_ece`` is the commit that adds the records of its sign-off run to commit 988fe12. The repository holds no tags, so each release is named by its commit.
+A clean checkout of commit 988fe12 ran ``make signoff SIGNOFF_FLAGS=--record``, which builds the layout from the RTL, its GDS and views, and runs the sign-off command, the own checks and the ECO stage's null update (``runs/signoff_release.rst``).
 
 .. code-block:: text
 
-   SIGNOFF PASS riobamba_ece: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-   SIGNOFF PASS riobamba_ece_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS riobamba_ece: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-Release 1.4 puts the cause of a halt into STATUS, so that software can tell a rejected descriptor from a member overflow without draining the record port: bit 5 HALT_REJECT and bit 6 HALT_OVERFLOW, taken in the cycle in which the halt begins and cleared when it ends (*Riobamba-ECE interface*, sections Errors and Register ring).
-ID reads 0x0ECE0002.
-The change was made as an ECO on the routed database of release 1.3, whose RTL, constraints and flow are unchanged and still sign off (``runs/eco_halt_cause.rst``).
-The RTL and bench changes are patches in ``eco/`` that make applies to a copy, and the ECO has its own sign-off configuration, ``signoff/riobamba_ece_eco.toml``, with the same limits, a frozen table and its own goals.
-The ECO added 45 cells (8 scan flops, 25 gates and 12 hold buffers), removed none, moved no cell of the base and routed 89 nets again.
+Release 1.5 is a new full layout of the function of release 1.4, whose halt cause in STATUS (bit 5 HALT_REJECT, bit 6 HALT_OVERFLOW) and ID 0x0ECE0002 are now in the RTL and bench.
+The ECO patches and the ECO's configuration of release 1.4 are retired, and the ECO stage stays as the block's procedure for a later change of function (*Riobamba-ECE integration notes*, section Functional ECO).
+Ports, pins, pin order and outline are those of release 1.4, held by the sign-off frozen table.
 
-The release also answers the review of release 1.3:
+The layout takes the hold buffers and the clock slew of release 1.4 to their causes (``runs/clock_and_hold_1_5.rst``):
 
-* releases are named by commit, since a clone holds no tags,
-* the synthesis warning of an unknown ``m1_wdata`` is traced to the drain bank select of the three parity columns, which is known from the fourth ``clk`` edge after power-up, so no reachable state gives an unknown output through it (``runs/synthesis_unknown_wdata.rst``),
-* the hold buffers and the 79.2 ps tree slew of release 1.3 are traced to their causes on its routed database, with the fixes for the next full layout (``runs/hold_and_slew_1_3.rst``). The base is frozen in this release, so none is made.
+* the host bus fences hold their registers again, which the scan swap had dropped since the first layout,
+* the two host bus stage gates stand side by side between the fences on one net of the tree, and the first stage is never delayed,
+* every clock gate stands at the centroid of its registers, with a copy where they form two clusters, and stays where the tree was built for it,
+* the gates of port registers are sized and delayed toward the mean arrival,
+* the ``clk_ring`` chain is set against the latest ``clk`` register that it feeds, and not topped up at global route,
+* the trees are built to 45 ps, and tree buffers over 64 ps on the global route estimate become BUFx24,
+* hold is repaired to 0 ps at the tree stage with the kit's delay cells allowed, and to 5 ps on extracted wires after routing.
+
+.. list-table:: Release 1.5 against release 1.4 (record runs)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.4
+     - release 1.5
+   * - hold buffers
+     - 6,801
+     - 1,346
+   * - worst clock tree pin at SS
+     - 79.2 ps
+     - 71.8 ps (target 70 ps, missed)
+   * - setup at SS, ``func``
+     - +43.6 ps
+     - +96.3 ps
+   * - hold at FF
+     - +9.6 ps
+     - +3.5 ps
+   * - power
+     - 85.02 mW
+     - 84.19 mW
+   * - clock skew, port skew at SS
+     - 54.5 ps, 21.7 ps
+     - 43.2 ps, 18.9 ps
+   * - IR drop VDD, VSS
+     - 2.19%, 1.54%
+     - 2.41%, 1.60%
+   * - placed cells
+     - 94,471
+     - 88,622
+
+The release also answers the review of release 1.4:
+
+* the two halt cause outcomes that the bench cannot reach, two causes in one core cycle and a cause in the cycle of a completing APPLY, are proved on the RTL by a formal property check that runs in CI, each property seen to fail on a mutated copy (``runs/formal_halt_cause.rst``),
+* mutant 109 (reset value of ``sched_bypass``) is traced to the ports: it changes no port, since the bypass bit differs only while no operation is valid (``runs/mutants.rst``),
+* every figure of the README comes from the run that it names, and the two utilization figures are given with what each counts,
+* the integration notes state which RC corner the hand-off SPEF carries and that both timing models use it.
 
 Hand-off views
 --------------
 
-Every view is built from the changed database, into ``build/riobamba_ece_eco/views/`` unless stated, by ``make eco-gds eco-views`` and by ``make signoff``.
-``make views`` still builds the views of the base layout into ``build/riobamba_ece/views/``.
+Every view is built from the signed-off layout into ``build/riobamba_ece/views/`` by ``make views`` and by ``make signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -36,49 +74,48 @@ Every view is built from the changed database, into ``build/riobamba_ece_eco/vie
      - make target
      - file
    * - GDS with the kit's cells merged
-     - ``eco-gds``
-     - ``build/riobamba_ece_eco/final.gds``
+     - ``gds``
+     - ``build/riobamba_ece/final.gds``
    * - LEF abstract
-     - ``eco-views``
+     - ``views``
      - ``riobamba_ece.lef``
    * - Liberty at SS and FF
-     - ``eco-views``
+     - ``views``
      - ``riobamba_ece_ss.lib``, ``riobamba_ece_ff.lib``
    * - netlist
-     - ``eco-views``
+     - ``views``
      - ``riobamba_ece.v``
    * - SPEF at the slow and fast corners
-     - ``eco-views``
+     - ``views``
      - ``riobamba_ece_ss.spef``, ``riobamba_ece_ff.spef``
    * - SDC of each mode at SS and FF
-     - ``eco-views``
+     - ``views``
      - ``riobamba_ece_func_ss.sdc``, ``riobamba_ece_func_ff.sdc``, ``riobamba_ece_shift_ss.sdc``, ``riobamba_ece_shift_ff.sdc``
    * - pin order
-     - ``eco-views``
+     - ``views``
      - ``riobamba_ece_pins.txt``
 
 The views and what each rests on are described in *Riobamba-ECE integration notes*, section Hand-off views.
-In the record run ``own-views-pins`` and ``own-views-timing`` passed on the views of the changed layout.
+In the record run ``own-views-pins`` and ``own-views-timing`` passed on the views (run by hand in the same checkout, see Known limits).
 
 Known limits
 ------------
 
+* The worst clock tree pin reads 71.8 ps at SS against the 70 ps target of this release, on the net at the top of the tree below the clock gate of parity column 2. The fixes tried are recorded in ``runs/clock_and_hold_1_5.rst``; the one that met it (60.7 ps) took the hold buffers to 2,441, over their target, and was not kept.
+* ``make signoff`` stops the own checks at the first that fails, so in the record run the slew target's failure left ``own-hold-buffers``, ``own-views-pins`` and ``own-views-timing`` to be run by hand in the same checkout, where they passed.
+* Static IR drop on VDD is 2.41% against 2.5%, at a BUFx24 tree buffer of parity column 2, up from 2.19% in release 1.4.
+* Hold at FF is +3.5 ps, against +9.6 ps in release 1.4, since the repair after routing keeps 5 ps on the flow's own extraction and no more.
 * The memory macros have no layout in the kit and typical-only timing views. DRC and LVS take them as their LEF pins, and timing through them, power and IR drop are estimates.
 * LVS traces the GDS's metal and vias to the cells' pins, since the kit has no LVS deck with device extraction.
-* The ``LANES`` = 16 build was simulated at the top level only (``runs/bench_lanes16.rst``), with no synthesis or layout, and without the release 1.4 change.
+* The ``LANES`` = 16 build was simulated at the top level only (``runs/bench_lanes16.rst``), with no synthesis or layout.
 * The full rate with out-of-order read completion holds for read latencies with 2 Lmax - Lmin <= 248 cycles from Lmin = 20 cycles, with ready bursts returned in the order in which they became ready (*Riobamba-ECE integration notes*, section Fabric).
 * The Liberty models carry no usable timing for the two asynchronous reset pins, which the top bounds itself.
-* Synthesis of the base gives 42.6% utilization (cells and memories over the core), below the 46.3% at which the outline was fixed at RTL freeze, because the register gates remove most enable multiplexers. The outline is kept. The routed layout is at 48.8%, with no router or DRC markers.
-* Hold repair places 6,801 buffers against 2,431 in release 1.2 (the ECO added 12 of them), most of them on the port registers and between registers behind different gates. ``runs/hold_and_slew_1_3.rst`` traces each group to its cause and gives the fixes for the next full layout, of which none is made in this release.
-* The worst pin of the clock trees reads 79.2 ps of slew at SS against the 80 ps limit, on the net below the issue gate of the read issuer, which reaches a cluster of registers 90 um away in one level (``runs/hold_and_slew_1_3.rst``).
-* Setup slack at SS is +43.6 ps, and hold slack at FF +9.6 ps.
 * The record port register (64 bits) keeps its enable multiplexers, because ``rec_ready`` leaves too little time to reach a clock gate.
-* Six of the 50 mutants that sign-off draws survive in the ECO's configuration (28 of 30 caught over all modules and 16 of 20 in control logic). Five are the survivors of release 1.3, traced in ``runs/mutants.rst``. The sixth, a reset value of ``sched_bypass`` in the stage buffer, was set aside in the base's run as a change that only reaches a memory's pins while idle, and not in the ECO's. No new test catches them.
-* The bench cannot place two halt causes, or a cause and a completing APPLY, in one core cycle, so those two outcomes of the interface are not simulated. The halt cause run follows the error run in one bench run, because sign-off takes at most twelve runs.
-* After ``rst_n`` alone during the first parity drain after power-up, the owed parity beats that leave with zero ``wstrb`` carry unknown data, because the drain buffer has no reset and those words were never written. The interface defines only the strobes of such beats, so this is listed as a case, not a miss (``runs/synthesis_unknown_wdata.rst``, which also traces the synthesis warning of an unknown ``m1_wdata`` to a select that is known from the fourth ``clk`` edge after power-up).
-* The figures of ``runs/hold_and_slew_1_3.rst`` come from analysis scripts that were run outside the repository and are not committed.
+* Six of the 50 mutants that sign-off draws survive (28 of 30 over all modules and 16 of 20 in control logic), the same six as in release 1.4, traced in ``runs/mutants.rst``. No new test catches them.
+* The formal check of the halt cause covers the descriptor queue and the status path with the other blocks cut, ideal synchronizers and no scan (``runs/formal_halt_cause.rst``).
+* After ``rst_n`` alone during the first parity drain after power-up, the owed parity beats that leave with zero ``wstrb`` carry unknown data, because the drain buffer has no reset and those words were never written. The interface defines only the strobes of such beats (``runs/synthesis_unknown_wdata.rst``).
 
 Open items
 ----------
 
-None: ``signoff/pending`` does not exist.
+The slew target of this release (70 ps at SS) is missed, as above. It is a target of the project's own check, not an item of the sign-off command, so ``signoff/pending`` does not exist and sign-off passes.

@@ -378,5 +378,23 @@ Slacks are setup at SS 0.63 V 100 C, with estimated parasitics and ideal clocks 
      -
      -
      - 6,801 hold buffers, worst clock pin 79.35 ps at SS, and the hold buffer and 70 ps slew targets fail
+   * - clock trees and hold repair of release 1.5, runs 1 to 15 (``clock_and_hold_1_5.rst``)
+     - routed, flow's checks
+     - 88,622 (run 12)
+     - +87.8 (own)
+     - 0
+     - +5.2 (own)
+     - 3
+     - 0
+     - 1,346 hold buffers and 71.8 ps in run 12; 60.7 ps with 2,441 buffers in run 14
+   * - whole sign-off, clean checkout of 988fe12, release 1.5 (``signoff_release.rst``, ``clock_and_hold_1_5.rst``)
+     - sign-off, SIGNOFF PASS (29 checks)
+     - 88,622
+     - +96.3
+     - 0
+     - +3.5 (FF)
+     - 3
+     - 0
+     - 48.2%, IR drop 2.41%, 84.19 mW; own checks pass but the 70 ps slew target (71.8 ps)
 
 Overflow is the global placer's density overflow up to placement, and global-route gcell edges over capacity after it.

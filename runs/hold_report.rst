@@ -289,3 +289,23 @@ Hold buffers are known by the repair's names, so a buffer that another step puts
 Only the worst path of each chain is reported, and the branches of a chain to other endpoints are not.
 The slack without the chain takes off the chain's delay alone, and leaves out the wire that would replace it and the change of load on the driver.
 The SS figures are those of the mode that binds at FF.
+
+Release 1.5
+-----------
+
+``make hold-report`` on the final database of release 1.5's record run (clean checkout of 988fe12, its own sign-off extraction), right after the run:
+
+.. code-block:: text
+
+   group                   buffers  chains  untimed  capture-launch FF  capture-launch SS  slack FF  slack FF without chain  chains failing without
+   ports                      1114     727        0              +29.2              +52.9     +22.1                   -17.7                     583
+   other functional paths      193     180        0              +31.6              +52.6     +16.4                    +3.1                      18
+   ring to core                 12       6        0              +14.3               -2.2     +39.1                   +14.7                       0
+   core to ring                 16       6        0              +47.2             +107.2     +38.6                   -20.2                       6
+   chain links                  11      10        0              +37.7              +62.3     +19.8                    +1.7                       3
+   total                      1346     929        0
+
+   hold report: 1346 hold buffers in 929 chains, worst clock tree pin 71.81 ps at SS (func, clkbuf_leaf_0__028679_/A)
+
+The ports keep most of the buffers: 512 on ``m0_rdata`` (two a bit), 357 on the host bus inputs and 205 on ``desc_data``, where the capture register still lies 25 to 38 ps after the port's reference at FF.
+The host bus stage 1 to stage 2 path, which held 2,427 buffers in release 1.4, holds none.

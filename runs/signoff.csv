@@ -6,19 +6,19 @@ riobamba_ece,bench_interleaved_beats_per_kcycle,911
 riobamba_ece,bench_k2_beats_per_kcycle,690
 riobamba_ece,bench_reorder_beats_per_kcycle,1000
 riobamba_ece,bench_shifted_beats_per_kcycle,1000
-riobamba_ece,cell_area_um2,16974.9
+riobamba_ece,cell_area_um2,16597.8
 riobamba_ece,core_area_um2,65840.9
 riobamba_ece,die_area_um2,69013.6
-riobamba_ece,excepted_endpoints,1138
+riobamba_ece,excepted_endpoints,1142
 riobamba_ece,exceptions,10
-riobamba_ece,hold_slack_ns,0.00962
+riobamba_ece,hold_slack_ns,0.003528
 riobamba_ece,max_delays_ns,1
 riobamba_ece,period_ns,1
-riobamba_ece,power_mw,85.0101
-riobamba_ece,setup_slack_ns,0.043629
-riobamba_ece,synth_cells,77743
-riobamba_ece,timed_endpoints,113302
-riobamba_ece,wire_length_um,1.18153e+06
+riobamba_ece,power_mw,84.1883
+riobamba_ece,setup_slack_ns,0.096258
+riobamba_ece,synth_cells,77212
+riobamba_ece,timed_endpoints,113394
+riobamba_ece,wire_length_um,1.17901e+06
 riobamba_ece_eco,bench_aligned_beats_per_kcycle,1000
 riobamba_ece_eco,bench_coarse_beats_per_kcycle,1000
 riobamba_ece_eco,bench_cycles,4280

@@ -1,6 +1,56 @@
 Release runs
 ============
 
+Release 1.5
+-----------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran in a clean checkout of commit 988fe12 with its own build folder and a copy of the locked limits beside it, from 06:41 to 07:19 UTC.
+It built the layout from the RTL (the final DEF is byte for byte that of the last working run of the flow), its GDS and views, ran the sign-off command, the own checks and the ECO stage's null update.
+The record replaced the base configuration's rows of ``runs/signoff.csv``; the rows of ``riobamba_ece_eco`` are those of release 1.4's ECO configuration, which is retired.
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 212 s
+   PASS  slack        42 of 42 items passed, 242 s
+   PASS  power        4 of 4 items passed, 589 s
+   PASS  ir           2 of 2 items passed, 815 s
+   PASS  clocks       16 of 16 items passed, 1629 s
+   PASS  goals        12 of 12 items passed, 0 s
+   SIGNOFF PASS riobamba_ece: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+   drop/VDD 2.4144 % (at most 2.5), 15.2 mV at clkbuf_0_g_column_2__u_column_u_product_gate_u_icg_copy_gclk (281.286, 66.15)
+   drop/VSS 1.6043 % (at most 2.5), 10.1 mV at clkbuf_0__028676_ (229.986, 77.22)
+   port_skew/func/SS/clk 0.018927 ns (at most 0.05), u_data_writer.m0_wstrb[31]$_DFF_P_/CLK at 0.3398, mean 0.3209
+
+Own checks in the run:
+
+.. code-block:: text
+
+   scan chains: pass                  (2,647 to 2,648 flops, +0.04%)
+   scan shift: pass                   (5006 bits over 3148 cycles, 0 mismatches)
+   scan enable: pass                  (26667 pins, latest 1.714 ns, limit 2.5 ns)
+   host bus: pass                     (600 bits)
+   vt share: pass                     (all LVT)
+   utilization: pass                  (47.9%)
+   x after reset: pass
+   clock arrival: pass                (memories 34.7 to 49.0 ps ahead of the earliest feeding register at FF)
+   clock slew: pass                   (worst 71.8 ps at SS, limit 80 ps)
+   clock slew target: FAIL            (71.8 ps at clkbuf_leaf_0__028679_/A, over 70 ps)
+   eco null update: 0 nets with other pins, 95930 cells before and 95930 after, fill aside
+
+``make signoff`` stops ``own-checks`` at the first check that fails, so the last three of its list did not run in the record run.
+They were run by hand in the same checkout right after it (``make -k own-hold-buffers own-views-pins own-views-timing``):
+
+.. code-block:: text
+
+   1346 hold buffers (limit 2431)
+   hold buffers: pass
+   views pins: pass (2567 signal pins, 100 supply stripes, 0 faults)
+   views timing: pass (0 over 5 ps, 2564 port bits at SS and FF; 0 faults in 4 SDC views)
+
+The hold report of the run's layout (``make hold-report`` in the same checkout) gives 1,346 hold buffers in 929 chains (ports 1,114, other functional paths 193, ring to core 12, core to ring 16, chain links 11) and the worst tree pin at 71.81 ps.
+CI (``.ci/run`` in a fresh clone of 988fe12 with an empty HOME and the locked files beside it) exited 0 in 324 s.
+
 Release 1.4
 -----------
 
