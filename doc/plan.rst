@@ -661,7 +661,7 @@ The chain is built with the tree and not changed afterwards.
 Before the tree is built, each clock gate is placed at the centroid of the pins that it drives, and a gate whose registers lie in two clusters, each of eight pins or more and further apart than 60 um and one and a half times their spread, gets a copy for the far cluster on the same clock, enable and test enable.
 The two host bus stage gates stand side by side halfway between their fences instead, and are fed from one net of the tree, so that the clock paths of the two stages part only below the gates.
 The first stage is never delayed against the second, because it captures the host bus inputs, whose hold budget is 0 ps.
-The gates of registers that capture input ports are sized for the earliest arrival at their registers.
+A gate whose registers mostly take or drive ports is sized, and delayed where it is early, to bring its registers to the mean arrival at FF, where the port budgets count from.
 The tree builder may move the other gates toward their registers, and every gate stays where the builder leaves it, so that no later repair lengthens the wires above the tree.
 The trees are built to a slew of 45 ps, and at global route a tree net whose slew at SS exceeds 64 ps on the global route estimate gets a BUFx24 driver.
 Hold is repaired to 0 ps at the tree stage, with the kit's delay cells allowed for it, and to 5 ps on extracted wires after routing.

@@ -1,12 +1,15 @@
 Riobamba-ECE release 1.5
 ========================
 
-Release 1.5 of ``riobamba_ece`` is the commit that adds the records of its sign-off run to commit 988fe12. The repository holds no tags, so each release is named by its commit.
+Release 1.5 of ``riobamba_ece`` is commit fda9dfe, which adds the records of its sign-off run to commit 988fe12. The repository holds no tags, so each release is named by its commit.
 A clean checkout of commit 988fe12 ran ``make signoff SIGNOFF_FLAGS=--record``, which builds the layout from the RTL, its GDS and views, and runs the sign-off command, the own checks and the ECO stage's null update (``runs/signoff_release.rst``).
+
+``make signoff SIGNOFF_FLAGS=--release`` on a checkout of fda9dfe, with no stage rebuilt, gave SIGNOFF PASS with 30 checks, the comparison with the record (22 of 22 figures) among them.
 
 .. code-block:: text
 
    SIGNOFF PASS riobamba_ece: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS riobamba_ece: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Release 1.5 is a new full layout of the function of release 1.4, whose halt cause in STATUS (bit 5 HALT_REJECT, bit 6 HALT_OVERFLOW) and ID 0x0ECE0002 are now in the RTL and bench.
 The ECO patches and the ECO's configuration of release 1.4 are retired, and the ECO stage stays as the block's procedure for a later change of function (*Riobamba-ECE integration notes*, section Functional ECO).

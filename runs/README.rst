@@ -396,5 +396,14 @@ Slacks are setup at SS 0.63 V 100 C, with estimated parasitics and ideal clocks 
      - 3
      - 0
      - 48.2%, IR drop 2.41%, 84.19 mW; own checks pass but the 70 ps slew target (71.8 ps)
+   * - release bars, checkout of fda9dfe, no stage rebuilt (``signoff_release.rst``)
+     - sign-off, SIGNOFF PASS (30 checks, record compared)
+     - 88,622
+     - +96.3
+     - 0
+     - +3.5 (FF)
+     - 3
+     - 0
+     - own checks as in the record run
 
 Overflow is the global placer's density overflow up to placement, and global-route gcell edges over capacity after it.

@@ -51,6 +51,21 @@ They were run by hand in the same checkout right after it (``make -k own-hold-bu
 The hold report of the run's layout (``make hold-report`` in the same checkout) gives 1,346 hold buffers in 929 chains (ports 1,114, other functional paths 193, ring to core 12, core to ring 16, chain links 11) and the worst tree pin at 71.81 ps.
 CI (``.ci/run`` in a fresh clone of 988fe12 with an empty HOME and the locked files beside it) exited 0 in 324 s.
 
+Release bars
+~~~~~~~~~~~~
+
+Commit fda9dfe adds to 988fe12 only documents, the layout pictures and the record that the run wrote.
+``make signoff SIGNOFF_FLAGS=--release`` ran in the same checkout at fda9dfe from 07:22 to 07:58 UTC, rebuilt no stage, and gave:
+
+.. code-block:: text
+
+   PASS  goals        12 of 12 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS riobamba_ece: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The own checks gave the same results as in the record run, ``own-clock-slew-target`` failing at 71.8 ps and stopping the list, and the three after it passed when run by hand in the same checkout. The null update again changed nothing (95,930 cells).
+CI in a fresh clone of fda9dfe exited 0 in 437 s, while the release run shared the machine.
+
 Release 1.4
 -----------
 
