@@ -1,5 +1,11 @@
 # core clock
-create_clock -name clk -period 1000 [get_ports clk]
+# the layout is closed at the 1.1 GHz grade, and the 1.0 GHz grade's
+# sign-off gives its own period in CLK_PERIOD_PS
+set clk_period 909
+if {[info exists ::env(CLK_PERIOD_PS)]} {
+  set clk_period $::env(CLK_PERIOD_PS)
+}
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -92,8 +98,8 @@ set_output_delay {*}$core_clock -min 0 $scan_outputs
 # handshake and two-flop synchronizers. Bound every crossing to one core
 # period so that held data settles before its qualifier is seen, and drop
 # hold, which the synchronizers make meaningless.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_ring]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_ring]
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_ring]
 
