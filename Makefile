@@ -36,7 +36,7 @@ $(BUILD)/synth.sum: STAGE_INPUTS = $(RTL) constraints/func.sdc tools/synth.tcl
 $(BUILD)/synth.v: $(BUILD)/synth.sum
 	@mkdir -p $(LOGS)
 	$(SYNTHESIZE) $(BUILD) $(RTL) > $(LOGS)/synth.log 2>&1 || { tail -40 $(LOGS)/synth.log; exit 1; }
-	@grep -E "^(cells|registers|area|worst slack)" $(LOGS)/synth.log
+	@grep -E "$(SYNTHESIS_SUMMARY)" $(LOGS)/synth.log
 
 # floorplan, power grid and scan flops
 floorplan: $(BUILD)/03_scan.odb

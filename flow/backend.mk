@@ -7,7 +7,8 @@ PYTHON_EXE ?= python3
 
 # clock tree and repair at both corners
 cts: $(BUILD)/07_cts.odb
-$(BUILD)/07_cts.sum: STAGE_INPUTS = $(BUILD)/06_place.odb $(BACKEND_COMMON) flow/cts.tcl flow/scan_chains.tcl flow/clock_balance.tcl flow/clock_gates.tcl
+$(BUILD)/07_cts.sum: STAGE_INPUTS = $(BUILD)/06_place.odb $(BACKEND_COMMON) flow/cts.tcl flow/scan_chains.tcl flow/clock_balance.tcl flow/clock_gates.tcl \
+  $(CTS_HOOK)
 $(BUILD)/07_cts.sum: $(BUILD)/06_place.odb
 $(BUILD)/07_cts.odb: $(BUILD)/07_cts.sum
 	$(call run_stage,cts)
@@ -21,7 +22,7 @@ $(BUILD)/08_global_route.odb: $(BUILD)/08_global_route.sum
 	$(call run_stage,global_route)
 	@head -1 $(BUILD)/reports/global_route_slack.txt
 
-$(BUILD)/09_detail_route.sum: STAGE_INPUTS = $(BUILD)/08_global_route.odb $(BACKEND_COMMON) flow/detail_route.tcl
+$(BUILD)/09_detail_route.sum: STAGE_INPUTS = $(BUILD)/08_global_route.odb $(BACKEND_COMMON) flow/detail_route.tcl $(ROUTE_HOOK)
 $(BUILD)/09_detail_route.sum: $(BUILD)/08_global_route.odb
 $(BUILD)/09_detail_route.odb: $(BUILD)/09_detail_route.sum
 	$(call run_stage,detail_route)
@@ -29,7 +30,7 @@ $(BUILD)/09_detail_route.odb: $(BUILD)/09_detail_route.sum
 
 # repair on extracted wires, passed through when nothing fails
 eco: $(BUILD)/10_eco.odb
-$(BUILD)/10_eco.sum: STAGE_INPUTS = $(BUILD)/09_detail_route.odb $(BACKEND_COMMON) flow/eco.tcl \
+$(BUILD)/10_eco.sum: STAGE_INPUTS = $(BUILD)/09_detail_route.odb $(BACKEND_COMMON) flow/eco.tcl $(ROUTE_HOOK) \
   $(if $(SIGNOFF_PARASITICS),$(SIGNOFF_PARASITICS)/SS.spef $(SIGNOFF_PARASITICS)/FF.spef)
 $(BUILD)/10_eco.sum: $(BUILD)/09_detail_route.odb
 $(BUILD)/10_eco.odb: $(BUILD)/10_eco.sum
@@ -38,7 +39,7 @@ $(BUILD)/10_eco.odb: $(BUILD)/10_eco.sum
 
 # sign-off database, DEF and netlist
 final: $(BUILD)/final.def
-$(BUILD)/final.sum: STAGE_INPUTS = $(BUILD)/10_eco.odb flow/settings.tcl flow/kit.tcl flow/finish.tcl
+$(BUILD)/final.sum: STAGE_INPUTS = $(BUILD)/10_eco.odb flow/settings.tcl flow/kit.tcl flow/finish.tcl $(ROUTE_HOOK)
 $(BUILD)/final.sum: $(BUILD)/10_eco.odb
 $(BUILD)/final.def: $(BUILD)/final.sum
 	$(call run_stage,finish)
@@ -68,7 +69,7 @@ SDC_VIEWS := func_ss func_ff shift_ss shift_ff
 sdc: $(SDC_VIEWS:%=$(VIEWS)/$(TOP)_%.sdc)
 pins: $(VIEWS)/$(TOP)_pins.txt
 
-$(BUILD)/views_%.sum: STAGE_INPUTS = $(BUILD)/final.def flow/settings.tcl constraints/func.sdc flow/views.tcl $(VIEWS_HOOK)
+$(BUILD)/views_%.sum: STAGE_INPUTS = $(BUILD)/final.def flow/settings.tcl constraints/func.sdc flow/views.tcl $(VIEWS_HOOK) $(ROUTE_HOOK)
 $(BUILD)/views_ss.sum $(BUILD)/views_ff.sum: $(BUILD)/final.def
 $(VIEWS)/$(TOP)_%.lib: $(BUILD)/views_%.sum
 	@mkdir -p $(LOGS)

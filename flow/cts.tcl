@@ -21,6 +21,9 @@ set_wire_rc -clock -layer M5
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock M5-M7
 
+# the router's own steps (tools/)
+source $::env(CTS_HOOK)
+
 # output port buffers
 # the inputs have theirs from placement
 buffer_ports -outputs
@@ -73,7 +76,9 @@ foreach pair $fence_pairs {
 # register trees
 # an aim of 55 ps gave 79 ps at SS on routed wires against the 80 ps limit
 set tree_buffer BUFx12f_ASAP7_75t_L
-clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffer -max_skew 40 -max_slew 45
+set max_skew 40
+set slew_aim 45
+build_clock_trees $tree_buffer $max_skew $slew_aim
 
 # clk pin buffer
 # with the register gates the builder puts the root buffer at the middle of
@@ -163,7 +168,7 @@ foreach name $memories {
   set kept 0
   foreach candidate [lrange [lsort -real -index 0 $candidates] 0 5] {
     lassign $candidate length output place
-    begin_trial
+    start_trial
     connect_pin [get_full_name [get_nets -of_objects $output]] [get_full_name $clock_pin]
     set stops [expr {max(1, int(ceil($length / $repeater_reach)))}]
     set made {}
@@ -183,11 +188,11 @@ foreach name $memories {
       set arrival [clock_arrival $clock_pin ff]
     }
     if {$arrival < $target + 12} {
-      end_trial -keep
+      keep_trial
       set kept 1
       break
     }
-    end_trial -undo
+    undo_trial
   }
   if {!$kept} {
     error "no tap puts $name within 12 ps of its target"

@@ -21,33 +21,32 @@ define_scene shift_ss -mode shift -liberty $slow_libs
 define_scene shift_ff -mode shift -liberty $fast_libs
 set_mode func
 source $platform/setRC.tcl
-set_extraction_rules_file $platform/rcx_patterns.rules
+source $::env(ROUTE_HOOK)
+use_extraction_rules $platform/rcx_patterns.rules
 set_dont_use $dont_use
 
 # routing
 set reports $build/reports
 file mkdir $reports
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/route_drc.rpt
-set markers [finish_route]
-set faults [check_wiring]
+set markers [route_finish]
+set faults [wiring_faults]
 
 # a net left with a ring or an open loses its wire and is routed again
 if {$faults} {
-  with_output_to_variable wiring_text {check_wiring -verbose}
   set block [ord::get_db_block]
   set rerouted {}
-  foreach line [split $wiring_text "\n"] {
-    if {[regexp {^\S+ (\S+) M\d+ } $line -> name] && [set net [$block findNet $name]] ne "NULL"} {
-      if {$name ni $rerouted && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        lappend rerouted $name
-      }
+  foreach name [wiring_fault_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && $name ni $rerouted && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      lappend rerouted $name
     }
   }
   puts "routed again: $rerouted"
   detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/route_drc.rpt
-  set markers [finish_route]
-  set faults [check_wiring]
+  set markers [route_finish]
+  set faults [wiring_faults]
 }
 check_placement
 
@@ -55,7 +54,7 @@ check_placement
 write_db $build/09_detail_route.odb
 
 # reports
-extract_parasitics -for_timing
+extract_for_timing
 with_output_to_variable route_text {
   puts "router markers: $markers"
   puts "wiring faults: $faults"

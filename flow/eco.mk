@@ -32,7 +32,7 @@ $(ECO_BUILD)/synth.sum: $(ECO_SOURCE)/patched
 $(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.sum
 	@mkdir -p $(ECO_LOGS)
 	$(SYNTHESIZE) $(ECO_BUILD) $(ECO_RTL) > $(ECO_LOGS)/synth.log 2>&1 || { tail -40 $(ECO_LOGS)/synth.log; exit 1; }
-	@grep -E "^(cells|registers|area|worst slack)" $(ECO_LOGS)/synth.log
+	@grep -E "$(SYNTHESIS_SUMMARY)" $(ECO_LOGS)/synth.log
 
 # the new netlist with the base's scan flops and chains, new flops inserted
 eco-netlist: $(ECO_BUILD)/eco_target.v
@@ -46,7 +46,8 @@ $(ECO_BUILD)/eco_target.v: $(ECO_BUILD)/eco_netlist.sum
 
 # the change on the routed base database
 eco-layout: $(ECO_BUILD)/final.def
-$(ECO_BUILD)/eco_apply.sum: STAGE_INPUTS = $(ECO_BUILD)/eco_target.v $(BUILD)/final.odb $(BACKEND_COMMON) flow/eco_apply.tcl $(ECO_HOOK)
+$(ECO_BUILD)/eco_apply.sum: STAGE_INPUTS = $(ECO_BUILD)/eco_target.v $(BUILD)/final.odb $(BACKEND_COMMON) flow/eco_apply.tcl $(ECO_HOOK) \
+  $(ROUTE_HOOK)
 $(ECO_BUILD)/eco_apply.sum: $(ECO_BUILD)/eco_target.v $(BUILD)/final.def
 $(ECO_BUILD)/final.def: $(ECO_BUILD)/eco_apply.sum
 	@mkdir -p $(ECO_LOGS)
@@ -61,7 +62,7 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def flow/gds_merge.py
 eco-views: $(ECO_VIEWS)/$(TOP).lef $(ECO_VIEWS)/$(TOP)_ss.lib $(ECO_VIEWS)/$(TOP)_ff.lib \
   $(SDC_VIEWS:%=$(ECO_VIEWS)/$(TOP)_%.sdc) $(ECO_VIEWS)/$(TOP)_pins.txt
 
-$(ECO_BUILD)/views_%.sum: STAGE_INPUTS = $(ECO_BUILD)/final.def flow/settings.tcl constraints/func.sdc flow/views.tcl $(VIEWS_HOOK)
+$(ECO_BUILD)/views_%.sum: STAGE_INPUTS = $(ECO_BUILD)/final.def flow/settings.tcl constraints/func.sdc flow/views.tcl $(VIEWS_HOOK) $(ROUTE_HOOK)
 $(ECO_BUILD)/views_ss.sum $(ECO_BUILD)/views_ff.sum: $(ECO_BUILD)/final.def
 $(ECO_VIEWS)/$(TOP)_%.lib: $(ECO_BUILD)/views_%.sum
 	@mkdir -p $(ECO_LOGS)

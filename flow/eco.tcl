@@ -21,7 +21,8 @@ define_scene shift_ss -mode shift -liberty $slow_libs
 define_scene shift_ff -mode shift -liberty $fast_libs
 set_mode func
 source $platform/setRC.tcl
-set_extraction_rules_file $platform/rcx_patterns.rules
+source $::env(ROUTE_HOOK)
+use_extraction_rules $platform/rcx_patterns.rules
 set_dont_use $dont_use
 
 # parasitics
@@ -33,7 +34,7 @@ if {$parasitics ne ""} {
   read_spef -corner ff $parasitics/FF.spef
   set source "sign-off parasitics in $parasitics"
 } else {
-  extract_parasitics -for_timing
+  extract_for_timing
   set source "own extraction"
 }
 
@@ -70,16 +71,16 @@ if {$setup_before >= 0 && $hold_before >= $hold_margin && $limits_before == 0} {
 
 # repair round
 remove_fillers
-repair_routed_timing -rounds 2 -hold_margin $hold_margin -hold_args -hold_missed_only
+repair_routed 2 $hold_margin
 filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
   DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 global_connect
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/eco_drc.rpt
-set markers [finish_route]
+set markers [route_finish]
 check_placement
 write_db $build/10_eco.odb
 
-extract_parasitics -for_timing
+extract_for_timing
 set file [open $reports/eco.txt w]
 puts $file "eco: repaired by $source"
 puts $file "setup [format %.1f $setup_before] -> [format %.1f [worst_slack max]]"

@@ -21,7 +21,8 @@ define_scene shift_ss -mode shift -liberty $slow_libs
 define_scene shift_ff -mode shift -liberty $fast_libs
 set_mode func
 source $platform/setRC.tcl
-set_extraction_rules_file $platform/rcx_patterns.rules
+source $::env(ROUTE_HOOK)
+use_extraction_rules $platform/rcx_patterns.rules
 set_dont_use $dont_use
 
 # the place and route tool's own commands for the netlist update, the
@@ -57,7 +58,7 @@ foreach inst [$block getInsts] {
 }
 
 # timing before the change, on the router's extraction
-extract_parasitics -for_timing
+extract_for_timing
 proc worst_slack {side} {
   with_output_to_variable text {report_worst_slack -$side -digits 1}
   regexp {worst slack \S+ (\S+)} $text -> slack
@@ -182,7 +183,7 @@ dict for {name place} $base_places {
   }
 }
 
-extract_parasitics -for_timing
+extract_for_timing
 set file [open $reports/eco_apply.txt w]
 puts $file "eco: nets with other pins after the netlist update $changed_nets"
 puts $file "eco: cells added [llength $added], removed [llength $removed], resized [llength $resized], moved [llength $moved]"

@@ -2,9 +2,10 @@ source flow/settings.tcl
 source flow/kit.tcl
 set_thread_count 6
 read_db $build/10_eco.odb
+source $::env(ROUTE_HOOK)
 
 check_placement
-set faults [check_wiring -verbose]
+set faults [list_wiring_faults]
 puts "finish: $faults wiring faults"
 
 write_db $build/final.odb

@@ -45,7 +45,8 @@ set_propagated_clock [all_clocks]
 
 # parasitics
 # the kit has one set of extraction rules, so both corners carry the same values
-set_extraction_rules_file $platform/rcx_patterns.rules
+source $::env(ROUTE_HOOK)
+use_extraction_rules $platform/rcx_patterns.rules
 extract_parasitics
 write_spef $views/${top}_$corner.spef
 read_spef $views/${top}_$corner.spef

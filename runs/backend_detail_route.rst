@@ -6,13 +6,13 @@ The router went from 13,527 violations after the first pass to 86 after the sixt
 
    [WARNING DRT-9910] 4 violations are left after 7 rounds; this layout does not close.
 
-``finish_route`` then reports five markers, and ``check_wiring`` one loop on ``net12340`` (M2, at 164.46, 123.62 um), which is no open.
+The mending of the router's markers then leaves five, and the wiring check finds one loop on ``net12340`` (M2, at 164.46, 123.62 um), which is no open.
 Three of the markers are the same M4 spacing fault, one in each accumulator column, at the corner where the two macros of the column abut (x = 231.98, 282.96 and 333.94 um, y = 59.76 um).
 The upper macro's ``rd_out[0]`` pin lies 48 nm above its bottom edge, so the wire into it passes against the lower macro's top.
 The fourth marker is a V4 cut spacing beside the pins of column 1, and the fifth is not in the report.
 Routing with the vias kept inside the M4 pins gave the same five.
 A gap of a row or two between the macros of a column should clear them, which is a floorplan change.
-On the later layout with both modes timed (see the shift mode record), the router leaves only those three markers and ``check_wiring`` finds no fault, and sign-off's routing check reports the same three.
+On the later layout with both modes timed (see the shift mode record), the router leaves only those three markers and the wiring check finds no fault, and sign-off's routing check reports the same three.
 
 Fill was first placed after routing with the two plain filler cells, to keep decap metal off the finished wires.
 That came to 1,022,269 filler instances and a 230 MB DEF.

@@ -283,5 +283,5 @@ Release 1.3 removes every finding of the table above but the three guarded reads
    * - ``parity_drain.sv``, the AW address read
      - the register gate of the ``m1_`` AW port register hides the test of ``aw_member`` that used to guard this read, so it carries the guard of the W data read, and the RTL step proves again
 
-A synthesis of the RTL of commit 1818459 with the register record written (``synthesize -removed``) lists no register bit that nothing reads, against 61 in release 1.2, and keeps 26,478 flip-flops against 26,486.
+A synthesis of the RTL of commit 1818459 with the record of removed register bits written lists no register bit that nothing reads, against 61 in release 1.2, and keeps 26,478 flip-flops against 26,486.
 Both steps of the proof end equivalent on the RTL of each unit's changes and on the merged RTL (``tools/equivalence.sh`` on the synthesized netlist, and ``make equiv`` on the placed one).
