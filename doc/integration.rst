@@ -212,14 +212,14 @@ Each view is built from the signed-off layout by ``make views`` and by ``make si
      - pins on their edges and layers, obstructions on M1 to M7, and the M8 and M9 supply straps as pins
    * - Liberty at SS and FF
      - ``views``
-     - one corner a session, written from the ``func`` constraints without the driving cells; the memories' timing is typical-only, so arcs through them are estimates, and the reset pins carry no timing (see below)
+     - one corner a session, written from the ``func`` constraints without the driving cells, and one set for both speed grades; the memories' timing is typical-only, so arcs through them are estimates, and the reset pins carry no timing (see below)
    * - netlist
      - ``views``
      - the final netlist with scan, without fill, decap and tap cells
    * - SPEF at the slow and fast corners
      - ``views``
      - the kit's one RC corner, so both files hold the same values (see below)
-   * - SDC of ``func`` and ``shift`` at SS and FF
+   * - SDC of ``func`` for each speed grade and of ``shift``, at SS and FF
      - ``views``
      - the constraints as the block was closed to, without the driving cells and with each port delay a number against the ideal edge at the clock port (see below)
    * - pin order
@@ -235,11 +235,34 @@ The SDC views carry that arrival as a number instead, measured at each corner on
 These arrivals leave out the driver that the budgets assume, and are therefore 4 to 14 ps below those that sign-off counts from the driver's input (run record *Hand-off views*, section SDC views).
 The views need no part of the sign-off command.
 
+One layout is signed off at two speed grades, and the functional constraints take the ``clk`` period of each from ``CLK_PERIOD_PS``.
+The ``func`` views are therefore written once for each grade, and they differ only in the ``clk`` period and in the bound of the clock crossings, which is one core period.
+The ``shift`` views serve both grades, because the tester clock is the same.
+The Liberty models are one set, because none of their arcs depends on the core period.
+Each SDC view gives its clock periods in its first lines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 14 48
+
+   * - grade
+     - configuration
+     - ``clk`` period
+     - SDC views
+   * - 1.0 GHz
+     - ``riobamba_ece``
+     - 1000 ps
+     - ``riobamba_ece_func_ss.sdc``, ``riobamba_ece_func_ff.sdc``, ``riobamba_ece_shift_ss.sdc``, ``riobamba_ece_shift_ff.sdc``
+   * - 1.1 GHz
+     - ``riobamba_ece_1100``
+     - 909 ps
+     - ``riobamba_ece_1100_func_ss.sdc``, ``riobamba_ece_1100_func_ff.sdc``, and the ``shift`` views above
+
 The Liberty models carry no usable timing for ``rst_n`` and ``rst_ring_n``.
 Both are asynchronous, and the block bounds each from its pin to the reset synchronizer by a maximum delay of 1 ns without clock latency and no hold check, which a Liberty arc cannot express, so the model gives a recovery arc against the clock that counts the clock tree.
 The top must bound both pins itself in the same way and ignore the model's arcs for them.
 The ``min_clock_tree_path`` and ``max_clock_tree_path`` values of ``clk`` and ``clk_ring`` give the earliest and latest sink without on-chip derate.
-The own checks of ``make signoff`` hold the LEF, the DEF, the netlist and the pin order file to the same pins, and each Liberty model to the netlist and its parasitics port by port (``runs/views.rst``).
+The own checks of ``make signoff`` hold the LEF, the DEF, the netlist and the pin order file to the same pins, and each Liberty model to the netlist and its parasitics port by port, once with the ``func`` views of each grade (run records *Hand-off views* and *Own sign-off checks*, section Speed grades).
 The models are written with a gate's inputs that carry one signal timed one by one, as the open timer times them.
 In the record run of release 1.5 the models and the SDC views agreed with the netlist within 5 ps at every port figure; the largest difference was 4.94 ps on the pessimistic side (``scan_in[3]`` setup at SS), and the largest on the optimistic side 4.11 ps (``scan_in[7]`` hold at SS).
 The scan inputs have no buffer beside their pins, so their models lump the wire into the pin capacitance; at the other ports the differences stay within 1.5 ps.

@@ -66,7 +66,8 @@ lib: $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_ff.lib
 spef: $(VIEWS)/$(TOP)_ss.spef $(VIEWS)/$(TOP)_ff.spef
 netlist: $(VIEWS)/$(TOP).v
 SDC_VIEWS := func_ss func_ff shift_ss shift_ff
-sdc: $(SDC_VIEWS:%=$(VIEWS)/$(TOP)_%.sdc)
+SDC_GRADE_VIEWS := 1100_func_ss 1100_func_ff
+sdc: $(SDC_VIEWS:%=$(VIEWS)/$(TOP)_%.sdc) $(SDC_GRADE_VIEWS:%=$(VIEWS)/$(TOP)_%.sdc)
 pins: $(VIEWS)/$(TOP)_pins.txt
 
 $(BUILD)/views_%.sum: STAGE_INPUTS = $(BUILD)/final.def flow/settings.tcl constraints/func.sdc flow/views.tcl $(VIEWS_HOOK) $(ROUTE_HOOK)
@@ -77,19 +78,37 @@ $(VIEWS)/$(TOP)_%.lib: $(BUILD)/views_%.sum
 $(VIEWS)/$(TOP)_%.spef: $(VIEWS)/$(TOP)_%.lib ;
 $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v: $(VIEWS)/$(TOP)_ss.lib ;
 
+# core period of each speed grade's functional views: the 1.0 GHz views keep
+# the names without a grade, and the shift views serve both grades
+SDC_VIEW_PERIOD_func := 1000
+SDC_VIEW_PERIOD_1100_func := 909
+view_period = $(SDC_VIEW_PERIOD_$(patsubst %_ss,%,$(patsubst %_ff,%,$(1))))
+
+# the period stands in a file of its own, so that a new period writes the
+# views again
+$(BUILD)/views_sdc_%.period: FORCE
+	@test -n "$(SDC_VIEW_PERIOD_$*)" || { echo "no core period for the $* views"; exit 1; }
+	@mkdir -p $(@D)
+	@echo "CLK_PERIOD_PS=$(SDC_VIEW_PERIOD_$*)" | cmp -s - $@ || echo "CLK_PERIOD_PS=$(SDC_VIEW_PERIOD_$*)" > $@
+
 # constraints of each mode and corner, with the port delays referred to the
 # clock ports by the mean clock arrival that the corner's parasitics give
 SDC_VIEW_INPUTS := $(BUILD)/final.def flow/settings.tcl flow/views_sdc.tcl
-$(BUILD)/views_sdc_func_ss.sum: STAGE_INPUTS = $(SDC_VIEW_INPUTS) constraints/func.sdc $(VIEWS)/$(TOP)_ss.spef
-$(BUILD)/views_sdc_func_ff.sum: STAGE_INPUTS = $(SDC_VIEW_INPUTS) constraints/func.sdc $(VIEWS)/$(TOP)_ff.spef
+$(BUILD)/views_sdc_func_ss.sum: STAGE_INPUTS = $(SDC_VIEW_INPUTS) constraints/func.sdc $(BUILD)/views_sdc_func.period $(VIEWS)/$(TOP)_ss.spef
+$(BUILD)/views_sdc_func_ff.sum: STAGE_INPUTS = $(SDC_VIEW_INPUTS) constraints/func.sdc $(BUILD)/views_sdc_func.period $(VIEWS)/$(TOP)_ff.spef
+$(BUILD)/views_sdc_1100_func_ss.sum: STAGE_INPUTS = $(SDC_VIEW_INPUTS) constraints/func.sdc $(BUILD)/views_sdc_1100_func.period $(VIEWS)/$(TOP)_ss.spef
+$(BUILD)/views_sdc_1100_func_ff.sum: STAGE_INPUTS = $(SDC_VIEW_INPUTS) constraints/func.sdc $(BUILD)/views_sdc_1100_func.period $(VIEWS)/$(TOP)_ff.spef
 $(BUILD)/views_sdc_shift_ss.sum: STAGE_INPUTS = $(SDC_VIEW_INPUTS) constraints/shift.sdc $(VIEWS)/$(TOP)_ss.spef
 $(BUILD)/views_sdc_shift_ff.sum: STAGE_INPUTS = $(SDC_VIEW_INPUTS) constraints/shift.sdc $(VIEWS)/$(TOP)_ff.spef
-$(BUILD)/views_sdc_func_ss.sum $(BUILD)/views_sdc_shift_ss.sum: $(BUILD)/final.def $(VIEWS)/$(TOP)_ss.spef
-$(BUILD)/views_sdc_func_ff.sum $(BUILD)/views_sdc_shift_ff.sum: $(BUILD)/final.def $(VIEWS)/$(TOP)_ff.spef
+$(BUILD)/views_sdc_func_ss.sum $(BUILD)/views_sdc_1100_func_ss.sum $(BUILD)/views_sdc_shift_ss.sum: $(BUILD)/final.def $(VIEWS)/$(TOP)_ss.spef
+$(BUILD)/views_sdc_func_ff.sum $(BUILD)/views_sdc_1100_func_ff.sum $(BUILD)/views_sdc_shift_ff.sum: $(BUILD)/final.def $(VIEWS)/$(TOP)_ff.spef
+$(BUILD)/views_sdc_func_ss.sum $(BUILD)/views_sdc_func_ff.sum: $(BUILD)/views_sdc_func.period
+$(BUILD)/views_sdc_1100_func_ss.sum $(BUILD)/views_sdc_1100_func_ff.sum: $(BUILD)/views_sdc_1100_func.period
 $(VIEWS)/$(TOP)_%.sdc: $(BUILD)/views_sdc_%.sum
 	@mkdir -p $(LOGS)
-	VIEW_MODE=$(firstword $(subst _, ,$*)) VIEW_CORNER=$(lastword $(subst _, ,$*)) $(PLACE_AND_ROUTE) flow/views_sdc.tcl \
-	  > $(LOGS)/views_sdc_$*.log 2>&1 || { tail -40 $(LOGS)/views_sdc_$*.log; exit 1; }
+	$(if $(call view_period,$*),CLK_PERIOD_PS=$(call view_period,$*)) VIEW_NAME=$(TOP)_$* \
+	  VIEW_MODE=$(lastword $(filter func shift,$(subst _, ,$*))) VIEW_CORNER=$(lastword $(subst _, ,$*)) \
+	  $(PLACE_AND_ROUTE) flow/views_sdc.tcl > $(LOGS)/views_sdc_$*.log 2>&1 || { tail -40 $(LOGS)/views_sdc_$*.log; exit 1; }
 	@grep "^mean arrival" $(LOGS)/views_sdc_$*.log
 
 # pin order from the final DEF
