@@ -86,8 +86,12 @@ check: $(BUILD)/06_place.odb
 	openroad -exit scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1 || { tail -30 $(LOGS)/check_floorplan.log; exit 1; }
 	@tail -3 $(LOGS)/check_floorplan.log
 
+# both speed grades, the second run even when the first fails
 early: $(BUILD)/06_place.odb
-	signoff run signoff/$(TOP).toml --early $(BUILD)/06_place.def --out $(BUILD)/signoff/early
+	status=0; \
+	signoff run signoff/$(TOP).toml --early $(BUILD)/06_place.def --out $(BUILD)/signoff/early || status=1; \
+	signoff run signoff/$(TOP)_1100.toml --early $(BUILD)/06_place.def --out $(BUILD)/signoff/early_1100 || status=1; \
+	exit $$status
 
 # simulation
 sim: sim-verilator sim-simulator
@@ -112,17 +116,23 @@ ci:
 	$(MAKE) -j2 equiv early
 	$(MAKE) check
 
+# the RTL checks do not depend on the grade, and the lock is held for both
 ci-rtl:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+	status=0; \
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci || status=1; \
+	signoff run signoff/$(TOP)_1100.toml --only lock --out $(BUILD)/signoff/ci_1100 || status=1; \
+	exit $$status
 
-# whole sign-off: layout to GDS and views, the sign-off command, then the own
-# checks, which read its extracted parasitics, and the ECO stage's null
-# update on the routed database; SIGNOFF_FLAGS=--record renews runs/signoff.csv
+# whole sign-off: layout to GDS and views, the sign-off command at each speed
+# grade, then the own checks, which read its extracted parasitics, and the
+# ECO stage's null update on the routed database; every step runs when one
+# before it fails. SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) final gds views check
 	status=0; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(TOP)_1100.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) eco-null || status=1; \
 	exit $$status

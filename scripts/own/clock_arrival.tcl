@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] load_timing.tcl]
+puts [format "core period %s: %.1f" $corner [get_property [get_clocks clk] period]]
 
 proc is_register {pin} {
   regexp {^(SDFH|DFF)} [get_property [get_cells -of_objects $pin] ref_name]

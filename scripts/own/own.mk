@@ -1,12 +1,24 @@
 OWN_WORK := $(BUILD)/own_checks
 SIGNOFF_PARASITICS_DIR ?= build/signoff/$(TOP)/parasitics
+SIGNOFF_PARASITICS_1100_DIR ?= build/signoff/$(TOP)_1100/parasitics
+OWN_PENDING ?= signoff/pending
 OWN := PYTHONDONTWRITEBYTECODE=1 python3 scripts/own
 
-.PHONY: own-checks own-scan-shift own-scan-chains own-scan-enable own-x-after-reset own-vt-share own-utilization \
-        own-clock-arrival own-host-bus own-clock-slew own-clock-slew-target own-hold-buffers own-views-pins own-views-timing
+# checks whose figures depend on the core period run once for each speed
+# grade, named by its frequency in MHz
+OWN_CHECKS := own-scan-chains own-scan-shift own-scan-enable own-host-bus own-vt-share own-utilization own-x-after-reset \
+              own-clock-slew own-clock-slew-target own-hold-buffers own-views-pins \
+              own-clock-arrival-1000 own-clock-arrival-1100 own-views-timing-1000 own-views-timing-1100
 
-own-checks: own-scan-chains own-scan-shift own-scan-enable own-host-bus own-vt-share own-utilization own-x-after-reset \
-            own-clock-arrival own-clock-slew own-clock-slew-target own-hold-buffers own-views-pins own-views-timing
+.PHONY: own-checks own-clock-arrival own-views-timing $(OWN_CHECKS)
+
+# every check runs, each in a make of its own, and the misses that the
+# pending list names are reported as open
+own-checks:
+	$(OWN)/run_checks.py --pending $(OWN_PENDING) --logs $(OWN_WORK)/logs --make "$(MAKE)" $(OWN_CHECKS)
+
+own-clock-arrival: own-clock-arrival-1000 own-clock-arrival-1100
+own-views-timing: own-views-timing-1000 own-views-timing-1100
 
 # scan
 own-scan-shift:
@@ -37,16 +49,21 @@ own-x-after-reset:
 	$(OWN)/x_after_reset.py $(OWN_WORK)/x_after_reset $(BUILD)/synth.v --rtl $(RTL) -- $(SIMULATE)
 
 # clocks on the final layout
-own-clock-arrival:
-	$(OWN)/timing_checks.py arrival $(OWN_WORK)/timing --layout $(BUILD)/final.def --netlist $(BUILD)/final.v \
-	  --signoff-parasitics $(SIGNOFF_PARASITICS_DIR)
+own-clock-arrival-1000:
+	$(OWN)/timing_checks.py arrival $(OWN_WORK)/timing_1000 --layout $(BUILD)/final.def --netlist $(BUILD)/final.v \
+	  --config signoff/$(TOP).toml --signoff-parasitics $(SIGNOFF_PARASITICS_DIR)
+
+own-clock-arrival-1100:
+	$(OWN)/timing_checks.py arrival $(OWN_WORK)/timing_1100 --layout $(BUILD)/final.def --netlist $(BUILD)/final.v \
+	  --config signoff/$(TOP)_1100.toml --signoff-parasitics $(SIGNOFF_PARASITICS_1100_DIR)
 
 own-clock-slew:
 	$(OWN)/timing_checks.py slew $(OWN_WORK)/timing --layout $(BUILD)/final.def --netlist $(BUILD)/final.v \
 	  --signoff-parasitics $(SIGNOFF_PARASITICS_DIR)
 
-# the slew target for the next layout, from the logs of the check above
-own-clock-slew-target: own-clock-slew
+# the slew target for the next layout, from the logs of the check above,
+# which must run first
+own-clock-slew-target:
 	$(OWN)/clock_slew_target.py $(OWN_WORK)/timing --layout $(BUILD)/final.def
 
 # hand-off views against the final layout
@@ -54,5 +71,9 @@ own-views-pins:
 	$(OWN)/views_pins.py --lef $(VIEWS)/$(TOP).lef --def $(BUILD)/final.def --netlist $(VIEWS)/$(TOP).v \
 	  --pins $(VIEWS)/$(TOP)_pins.txt
 
-own-views-timing:
-	$(OWN)/views_timing.py $(OWN_WORK)/views --views $(VIEWS)
+own-views-timing-1000:
+	$(OWN)/views_timing.py $(OWN_WORK)/views_1000 --views $(VIEWS) --config signoff/$(TOP).toml --func-view $(TOP)_func
+
+own-views-timing-1100:
+	$(OWN)/views_timing.py $(OWN_WORK)/views_1100 --views $(VIEWS) --config signoff/$(TOP)_1100.toml \
+	  --func-view $(TOP)_1100_func

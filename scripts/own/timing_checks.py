@@ -9,11 +9,26 @@ import os
 import re
 import subprocess
 import sys
+import tomllib
 from concurrent.futures import ThreadPoolExecutor
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 CORNERS = {"arrival": ["SS", "FF"], "slew": ["SS", "TT", "FF"]}
 CLOCK_PATH_LIMIT = re.compile(r"^\s*set_max_transition\b[^\n]*-clock_path", re.M)
+CORE_PERIOD = re.compile(r"^core period \S+: ([\d.]+)$")
+
+
+def grade_period(config):
+    """core period in ps that a sign-off configuration gives its functional mode"""
+    with open(config, "rb") as text:
+        settings = tomllib.load(text)
+    for mode in settings.get("mode", []):
+        if mode.get("name") == "func":
+            value = str(mode.get("vars", {}).get("CLK_PERIOD_PS", ""))
+            if not value.isdigit():
+                break
+            return int(value)
+    raise ValueError(f"{config} gives its func mode no CLK_PERIOD_PS")
 
 
 def parasitics(corner, args):
@@ -39,6 +54,8 @@ def session(script, sdc, corner, spef, args):
     mode = os.path.splitext(os.path.basename(sdc))[0]
     log = os.path.join(args.work, f"{script}_{mode}_{corner}.log")
     environment = dict(os.environ, OWN_CORNER=corner, OWN_NETLIST=args.netlist, OWN_SPEF=spef, OWN_SDC=sdc)
+    if args.period:
+        environment["CLK_PERIOD_PS"] = str(args.period)
     try:
         with open(log, "w") as out:
             done = subprocess.run(["sta", "-no_splash", "-threads", "2", "-exit",
@@ -49,7 +66,7 @@ def session(script, sdc, corner, spef, args):
         status = "time-out"
     lines = [line for line in open(log, errors="replace").read().splitlines()
              if not line.startswith("Warning")]
-    verdict = [line for line in lines if re.match(r"(port registers|memory|clock |over:|FAIL)", line)]
+    verdict = [line for line in lines if re.match(r"(core period|port registers|memory|clock |over:|FAIL)", line)]
     errors = [line for line in lines if line.startswith("Error")]
     return status, verdict, errors, log
 
@@ -62,6 +79,7 @@ def main():
     parser.add_argument("--netlist", default="build/riobamba_ece/final.v")
     parser.add_argument("--constraints", default="constraints")
     parser.add_argument("--sdc", help="functional constraints for the arrival check")
+    parser.add_argument("--config", help="sign-off configuration whose core period the arrival check takes")
     parser.add_argument("--signoff-parasitics", default="build/signoff/riobamba_ece/parasitics")
     parser.add_argument("--timeout", type=int, default=1200)
     args = parser.parse_args()
@@ -72,6 +90,14 @@ def main():
         if not os.path.exists(path):
             print(f"{name}: FAIL {path} is missing")
             return 1
+    args.period = None
+    if args.config:
+        try:
+            args.period = grade_period(args.config)
+        except (OSError, ValueError) as error:
+            print(f"{name}: FAIL {error}")
+            return 1
+        print(f"core period {args.period} ps, from {args.config}")
     constraints = sorted(glob.glob(os.path.join(args.constraints, "*.sdc")))
     if not constraints:
         print(f"{name}: FAIL no constraints in {args.constraints}")
@@ -87,6 +113,10 @@ def main():
             print(f"{name}: FAIL {' '.join(unlimited)} set no clock-path slew limit (set_max_transition -clock_path)")
             return 1
         files = constraints
+
+    # logs of an earlier run must not stand in for a session that fails to start
+    for log in glob.glob(os.path.join(args.work, f"{script}_*.log")):
+        os.remove(log)
 
     try:
         sources = {corner: parasitics(corner, args) for corner in CORNERS[args.check]}
@@ -105,6 +135,11 @@ def main():
             print(line)
         if status != 0 or errors or not verdict:
             print(f"FAIL {os.path.basename(sdc)} at {corner}: exit {status} (see {log})")
+            failed = True
+        periods = [float(match.group(1)) for match in map(CORE_PERIOD.match, verdict) if match]
+        if args.period and periods != [args.period]:
+            read = " and ".join(f"{period:g} ps" for period in periods) or "not printed"
+            print(f"FAIL {os.path.basename(sdc)} at {corner}: core period {read}, expected {args.period} ps (see {log})")
             failed = True
     print(f"{name}:", "FAIL" if failed else "pass")
     return 1 if failed else 0

@@ -8,6 +8,8 @@ import subprocess
 import sys
 from concurrent.futures import ThreadPoolExecutor
 
+from timing_checks import grade_period
+
 HERE = os.path.dirname(os.path.abspath(__file__))
 TOP = "riobamba_ece"
 CORNERS = ["SS", "FF"]
@@ -203,7 +205,8 @@ def write_port_parasitics(spef, table, out_path):
 def session(kind, corner, args):
     log = os.path.join(args.work, f"views_{kind}_{corner}.log")
     environment = dict(os.environ, VIEWS_CORNER=corner, VIEWS_KIND=kind, VIEWS_WORK=args.work,
-                       VIEWS_NETLIST=args.netlist, VIEWS_SPEF=os.path.join(args.views, f"{TOP}_{corner.lower()}.spef"),
+                       VIEWS_NETLIST=args.netlist, VIEWS_PERIOD=str(args.period),
+                       VIEWS_SPEF=os.path.join(args.views, f"{TOP}_{corner.lower()}.spef"),
                        VIEWS_MODEL=os.path.join(args.views, f"{TOP}_{corner.lower()}.lib"),
                        VIEWS_PORT_SPEF=os.path.join(args.work, f"views_top_{corner.lower()}.spef"),
                        VIEWS_PORTS=os.path.join(args.work, f"views_ports_{corner}.tsv"))
@@ -272,12 +275,17 @@ def model_trees(path):
     return trees
 
 
+def view_name(mode, corner, args):
+    stem = args.func_view if mode == "func" else f"{TOP}_{mode}"
+    return f"{stem}_{corner.lower()}.sdc"
+
+
 def sdc_view(mode, corner, args):
-    """the latencies that an SDC view states, and its port delays as the timer reads them
+    """the latencies that an SDC view states, its core period, and its port delays as the timer reads them
 
     The view is read alone with the netlist view and written back by the
     timer, which gives every port a line of its own."""
-    name = f"{TOP}_{mode}_{corner.lower()}.sdc"
+    name = view_name(mode, corner, args)
     path = os.path.join(args.sdc_views, name)
     try:
         text = open(path).read()
@@ -309,9 +317,15 @@ def sdc_view(mode, corner, args):
     if done.returncode != 0 or errors or not os.path.exists(written):
         raise ViewsError(f"reading {name} failed, exit {done.returncode} (see {log}) {' '.join(errors[:2])}")
 
+    written_text = open(written).read().replace("\\\n", " ")
+    period = re.search(r"^create_clock -name clk -period (\S+) ", written_text, re.M)
+    if not period:
+        raise ViewsError(f"{name} creates no clock clk")
+    period = float(period.group(1))
+
     # per port and side, the clock and the delay at each edge
     found = {}
-    for line in open(written).read().replace("\\\n", " ").splitlines():
+    for line in written_text.splitlines():
         if not line.startswith(("set_input_delay", "set_output_delay")):
             continue
         match = re.match(r"set_(input|output)_delay (\S+) -clock \[get_clocks \{([^}]+)\}\]((?: -\w+)*) "
@@ -334,7 +348,7 @@ def sdc_view(mode, corner, args):
             raise ViewsError(f"{name}: {port} has delays on several clocks or different rise and fall delays")
         direction, clock = next(iter(entries))[:2]
         delays[port] = (direction, clock, {side: next(iter(values[side]))[2] for side in sides})
-    return stated, delays
+    return stated, period, delays
 
 
 def check_view(mode, corner, stated, delays, means, table, tolerance):
@@ -413,6 +427,8 @@ def main():
     parser.add_argument("--views", default=f"build/{TOP}/views")
     parser.add_argument("--netlist", help="final netlist (default: the netlist view)")
     parser.add_argument("--sdc-views", help="folder of the SDC views (default: the views folder)")
+    parser.add_argument("--config", required=True, help="sign-off configuration of the speed grade")
+    parser.add_argument("--func-view", default=f"{TOP}_func", help="name of the grade's func views, less the corner")
     parser.add_argument("--tolerance", type=float, default=TOLERANCE_PS)
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
@@ -423,6 +439,8 @@ def main():
     os.makedirs(args.work, exist_ok=True)
 
     try:
+        args.period = grade_period(args.config)
+        print(f"core period {args.period} ps, from {args.config}")
         for corner in CORNERS:
             for path in (f"{TOP}_{corner.lower()}.lib", f"{TOP}_{corner.lower()}.spef"):
                 if not os.path.exists(os.path.join(args.views, path)):
@@ -432,14 +450,15 @@ def main():
         with ThreadPoolExecutor(max_workers=2) as pool:
             constraints = dict(zip(views, pool.map(lambda view: sdc_view(*view, args), views)))
         for corner in CORNERS:
-            missing = [port for port in table if port not in RESETS and port not in constraints[("func", corner)][1]]
+            delays = constraints[("func", corner)][2]
+            missing = [port for port in table if port not in RESETS and port not in delays]
             if missing:
-                raise ViewsError(f"{TOP}_func_{corner.lower()}.sdc gives no delay at {len(missing)} ports, "
+                raise ViewsError(f"{view_name('func', corner, args)} gives no delay at {len(missing)} ports, "
                                  f"such as {missing[0]}")
-            write_ports(table, constraints[("func", corner)][1], corner, args.work)
+            write_ports(table, delays, corner, args.work)
         with ThreadPoolExecutor(max_workers=2) as pool:
             runs = dict(zip(CORNERS, pool.map(lambda corner: corner_run(corner, args, table), CORNERS)))
-    except (OSError, ViewsError) as error:
+    except (OSError, ValueError, ViewsError) as error:
         print(f"views timing: FAIL {error}")
         return 1
 
@@ -456,8 +475,13 @@ def main():
 
         # SDC views, latency and port delays
         for mode in MODES:
-            stated, delays = constraints[(mode, corner)]
+            stated, _, delays = constraints[(mode, corner)]
             view_faults += check_view(mode, corner, stated, delays, means, table, args.tolerance)
+        period = constraints[("func", corner)][1]
+        print(f"{view_name('func', corner, args)}: clk period {period:g} ps")
+        if period != args.period:
+            view_faults.append(f"{view_name('func', corner, args)}: clk period {period:g} ps, "
+                               f"the grade's is {args.period} ps")
 
         # clock latency, earliest and latest sink
         declared = model_trees(os.path.join(args.views, f"{TOP}_{corner.lower()}.lib"))
@@ -532,7 +556,7 @@ def main():
     failed = failures or view_faults
     print(f"views timing: {'FAIL' if failed else 'pass'} ({len(failures)} over {args.tolerance:g} ps, "
           f"{len(table)} port bits at {' and '.join(CORNERS)}; {len(view_faults)} faults in "
-          f"{len(constraints)} SDC views)")
+          f"{len(constraints)} SDC views; core period {args.period} ps)")
     return 1 if failed else 0
 
 

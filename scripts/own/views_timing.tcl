@@ -32,9 +32,10 @@ if {$kind eq "flat"} {
 # clocks of the block and of the registers outside it
 # the outside registers take ideal clocks, so that the latency set at each
 # of them places its edge at the port delay of the SDC view
-create_clock -name clk -period 1000 [get_ports clk]
+set period $::env(VIEWS_PERIOD)
+create_clock -name clk -period $period [get_ports clk]
 create_clock -name clk_ring -period 5000 [get_ports clk_ring]
-create_clock -name clk_outside -period 1000 [get_ports clk_outside]
+create_clock -name clk_outside -period $period [get_ports clk_outside]
 create_clock -name clk_ring_outside -period 5000 [get_ports clk_ring_outside]
 set_clock_uncertainty -setup 30 [get_clocks {clk clk_outside}]
 set_clock_uncertainty -setup 150 [get_clocks {clk_ring clk_ring_outside}]
@@ -53,8 +54,8 @@ if {$kind eq "flat"} {
 }
 
 # clock crossings inside the block, as the functional constraints bound them
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks {clk_ring clk_ring_outside}] -to [get_clocks {clk clk_outside}]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks {clk clk_outside}] -to [get_clocks {clk_ring clk_ring_outside}]
+set_max_delay $period -ignore_clock_latency -from [get_clocks {clk_ring clk_ring_outside}] -to [get_clocks {clk clk_outside}]
+set_max_delay $period -ignore_clock_latency -from [get_clocks {clk clk_outside}] -to [get_clocks {clk_ring clk_ring_outside}]
 set_false_path -hold -from [get_clocks {clk_ring clk_ring_outside}] -to [get_clocks {clk clk_outside}]
 set_false_path -hold -from [get_clocks {clk clk_outside}] -to [get_clocks {clk_ring clk_ring_outside}]
 
