@@ -2,7 +2,7 @@ Own sign-off checks
 ===================
 
 The project's own checks cover what the sign-off command does not measure on ``riobamba_ece``: the scan chains in simulation, the host bus structure, the SLVT share, the planned utilization, unknown control outputs after reset, the clock arrival at port registers and memories, clock-path slew limits and the arrival of ``scan_en``.
-They run as ``make own-checks`` (one target each, listed below), and ``make signoff`` runs them ahead of the sign-off command.
+They run as ``make own-checks``, which runs each target as a make of its own (section Runner and pending list), and ``make signoff`` runs them after the sign-off command of both speed grades.
 Scripts are in ``scripts/own/``, and their work files go to ``build/riobamba_ece/own_checks/``.
 
 The figures below were taken on the final layout written by the finish stage (``final.def``, sha256 ``9942455886ca...``, and ``final.v``, ``c4abaad09ffa...``) and on the synthesized netlist ``synth.v`` (``26a0e7193497...``).
@@ -130,7 +130,7 @@ Two checks hold the next layout to bars that release 1.4 does not meet.
 ``own-hold-buffers`` counts the cells of ``final.v`` whose names begin with ``hold``, as the hold repair names its buffers, and fails above 2,431, the count of release 1.2.
 It also fails when it finds none, because every routed layout of this block has had some, and a repair that named its buffers otherwise would then pass unseen.
 ``own-clock-slew-target`` reads the SS logs that ``own-clock-slew`` writes for each file of ``constraints/*.sdc``, and fails when the worst clock tree pin of any clock is over 70 ps.
-The make target depends on ``own-clock-slew``, which keeps its 80 ps limit, so the logs that it reads are written in the same make run.
+``make own-checks`` runs ``own-clock-slew``, which keeps its 80 ps limit, just ahead of it, and the slew check removes its earlier logs when it starts, so the target reads only logs written in the same run.
 The check also fails when a log is missing or older than ``final.def``, or has a result line that it cannot read.
 The logs give the slew to 0.1 ps, so a pin up to 70.05 ps passes.
 
@@ -191,6 +191,200 @@ Each check also failed on the faults below, the last two on a copy of the releas
      - ``.../clock_slew_func_SS.log is older than .../final.def``
 
 ``make signoff`` runs both in ``make own-checks``, so it fails on the layouts of release 1.4 until a layout meets the two bars.
+
+Speed grades
+------------
+
+One layout is signed off at two speed grades, ``clk`` at 1.0 GHz by ``signoff/riobamba_ece.toml`` and at 1.1 GHz (909 ps) by ``signoff/riobamba_ece_1100.toml``, and ``constraints/func.sdc`` takes the period from ``CLK_PERIOD_PS``.
+Two own checks have figures that depend on the period, and each runs once for each grade, with the grade's frequency in MHz in its name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 36 30
+
+   * - target
+     - period
+     - parasitics
+     - constraints
+   * - ``own-clock-arrival-1000``
+     - 1000 ps
+     - ``build/signoff/riobamba_ece/parasitics``
+     - ``func.sdc``
+   * - ``own-clock-arrival-1100``
+     - 909 ps
+     - ``build/signoff/riobamba_ece_1100/parasitics``
+     - ``func.sdc``
+   * - ``own-views-timing-1000``
+     - 1000 ps
+     - the SPEF views
+     - ``riobamba_ece_func_{ss,ff}.sdc`` and the ``shift`` views
+   * - ``own-views-timing-1100``
+     - 909 ps
+     - the SPEF views
+     - ``riobamba_ece_1100_func_{ss,ff}.sdc`` and the ``shift`` views
+
+Each check takes the period from ``CLK_PERIOD_PS`` of the ``func`` mode in the grade's configuration, and fails when the configuration gives none.
+The arrival check passes the period to the timer and fails when the timer reports another ``clk`` period.
+Its limit on port-register skew, the larger of 5% of the period and 30 ps, is 50.0 ps at 1.0 GHz and 45.5 ps at 1.1 GHz.
+The views timing check gives the period to the clocks of its test top and to its bound on the clock crossings, and fails when the grade's ``func`` view creates ``clk`` with another period.
+``make own-clock-arrival`` and ``make own-views-timing`` run both grades.
+
+The other checks run once.
+The clock-slew check times the trees against a fixed 80 ps, and tree slews do not depend on the period.
+The scan enable check reads ``shift.sdc`` only, and the rest read the netlists and the DEF, or simulate without timing.
+
+Run: ``make own-checks`` at commit 9e573d6, in a work tree whose build folder held copies of ``final.def``, ``final.v``, ``final.odb``, ``synth.v``, ``scan_chains.txt`` and the views of the release 1.5 record run (a clean checkout of 988fe12), and the sign-off extraction of that layout from the release bars run at fda9dfe, in 7 min 18 s on four cores.
+The 1.1 GHz ``func`` views were written from that database and its SPEF views by ``flow/views_sdc.tcl`` at commit 187fc7d.
+No sign-off run of ``riobamba_ece_1100`` has been made on this layout, so the 1.1 GHz checks read the same extraction files as the 1.0 GHz checks.
+Both configurations extract one layout with one set of rules, but the two extractions were not compared.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 24 24 12
+
+   * - figure
+     - 1.0 GHz
+     - 1.1 GHz
+     - result
+   * - ``clk`` port-register skew at SS and FF
+     - 35.2 and 21.8 ps (limit 50.0)
+     - 35.2 and 21.8 ps (limit 45.5)
+     - pass
+   * - ``clk_ring`` port-register skew at SS and FF
+     - 9.2 and 7.8 ps (limit 250.0)
+     - 9.2 and 7.8 ps (limit 250.0)
+     - pass
+   * - least lead of a memory clock on its earliest feeding register, SS and FF
+     - 57.7 and 34.7 ps
+     - 57.7 and 34.7 ps
+     - pass
+   * - port figures of the models over 5 ps from the netlist
+     - 0 of 2,564 port bits, largest 4.94 ps (``scan_in[3]`` setup at SS)
+     - the same
+     - pass
+   * - faults in the SDC views
+     - 0 in 4, ``func`` views at 1000 ps
+     - 0 in 4, ``func`` views at 909 ps
+     - pass
+
+Every figure is equal at both grades, because the period changes only the skew limit, the clock crossings and the views' ``clk`` period.
+The 1.1 GHz grade leaves 10.3 ps of the skew limit at SS, against 14.8 ps at 1.0 GHz.
+
+.. code-block:: text
+
+   core period 909 ps, from signoff/riobamba_ece_1100.toml
+   core period SS: 909.0
+   port registers SS clk: 2514, insertion 304.6 to 339.8 ps, mean 318.0, skew 35.2 ps (limit 45.5) pass
+
+Each grade check failed once on a bad input, and a functional view without a period was refused.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - target
+     - fault
+     - report
+   * - ``own-clock-arrival-1100``
+     - a copy of ``func.sdc`` that sets 1000 ps whatever ``CLK_PERIOD_PS`` gives
+     - ``FAIL func_fixed_period.sdc at SS: core period 1000 ps, expected 909 ps``, and the same at FF
+   * - ``own-views-timing-1100``
+     - the 1.0 GHz ``func`` views in place of the grade's (``--func-view riobamba_ece_func``)
+     - ``fault: riobamba_ece_func_ss.sdc: clk period 1000 ps, the grade's is 909 ps``, and the same at FF
+   * - ``own-clock-arrival-1100``
+     - ``signoff/riobamba_ece_common.toml``, which has no ``[[mode]]``, as the configuration
+     - ``clock arrival: FAIL signoff/riobamba_ece_common.toml gives its func mode no CLK_PERIOD_PS``
+   * - ``flow/views_sdc.tcl``
+     - a ``func`` view written without ``CLK_PERIOD_PS``
+     - ``give the core period of the view's speed grade in CLK_PERIOD_PS``, exit 1
+
+The first two were made by calling the scripts with the arguments of the make targets and the one change, for example:
+
+.. code-block:: text
+
+   scripts/own/timing_checks.py arrival WORK --config signoff/riobamba_ece_1100.toml --sdc COPY_OF_FUNC_SDC ...
+   scripts/own/views_timing.py WORK --views VIEWS --config signoff/riobamba_ece_1100.toml --func-view riobamba_ece_func
+
+Runner and pending list
+-----------------------
+
+``make own-checks`` runs ``scripts/own/run_checks.py``, which runs each target of its list as a make of its own, so that every check runs whatever the others give.
+Each output is kept in ``build/riobamba_ece/own_checks/logs/TARGET.log``, and one line is printed for each check with its last line of output.
+A check that exits non-zero fails, and so does one that cannot run (a missing file, a crash or a make error) or that runs longer than one hour, when the runner stops it.
+
+A known miss is listed in ``signoff/pending`` as a row whose key is the target's name, followed by the reason.
+The key has no colon, so the sign-off command leaves the row to the project, and the runner in turn leaves the command's rows (``NAME:CHECK[:ITEM]``) alone.
+An absent file has no rows.
+
+.. code-block:: text
+
+   own-clock-slew-target  71.8 ps at SS against the 70 ps target on the release 1.5 layout
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 40 18
+
+   * - check
+     - listed
+     - printed
+     - exit status
+   * - passes
+     - no
+     - ``pass``
+     - 0
+   * - fails
+     - yes
+     - ``open``, with the row's text and the check's last line
+     - 0
+   * - fails
+     - no
+     - ``FAIL``
+     - 1
+   * - passes
+     - yes
+     - ``FAIL``, and the row must be removed
+     - 1
+   * - a key that names no own check, a key listed twice or a row without a reason
+     - 
+     - ``fault``
+     - 1
+
+``make signoff`` runs the sign-off command on both configurations, then the runner and then the ECO stage's null update, and each step runs when one before it has failed.
+It fails when any of them fails.
+``make early`` runs the early check of both configurations on the placed DEF, and ``make ci-rtl`` holds the lock of both, so CI covers both grades.
+
+The run of the section above was made with a pending list of one own row and one row of the sign-off command, and gave:
+
+.. code-block:: text
+
+   own-clock-slew          pass    102 s  clock slew: pass
+   own-clock-slew-target   open      0 s  (listed) 71.8 ps at SS against the 70 ps target on the release 1.5 layout (clkbuf_leaf_0__028679_/A) [clock slew target: FAIL]
+   own-hold-buffers        pass      2 s  hold buffers: pass
+   ...
+   own-views-timing-1100   pass     68 s  views timing: pass (0 over 5 ps, 2564 port bits at SS and FF; 0 faults in 4 SDC views; core period 909 ps)
+   own checks: OPEN (14 passed, 1 open, 0 failed of 15)
+
+The runner failed once on each fault of the pending list, at commit 9e573d6 on the same copy of the release 1.5 layout, with ``make own-checks OWN_PENDING=COPY OWN_CHECKS="own-vt-share own-hold-buffers own-clock-slew-target"``.
+Each run exited with 1 from the runner and 2 from make, and the other checks of the list ran in each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - pending list
+     - report
+   * - absent, while ``own-clock-slew-target`` fails
+     - ``own-clock-slew-target fails and is not listed``, ``own checks: FAIL (2 passed, 0 open, 1 failed of 3)``
+   * - a row for ``own-hold-buffers``, which passes
+     - ``own-hold-buffers passes: remove its row``, ``own checks: FAIL (1 passed, 1 open, 1 failed of 3)``
+   * - a row for ``own-clock-arrival``, which is no longer a check
+     - ``line 2: own-clock-arrival names no own check``, ``own checks: FAIL (2 passed, 1 open, 0 failed of 3)``
+
+A target that does not exist (``make: *** No rule to make target``) and a check stopped after a time-out of 5 s failed as well, in a run of the script itself.
+
+``make signoff`` was not run, because the sign-off command takes about 30 minutes on each configuration.
+Its recipe was read, and ``make early`` was run on the placed DEF of this work tree's own flow run (section Notes).
+``signoff/pending`` does not exist yet, so ``make signoff`` fails on a layout whose worst tree pin is over 70 ps, as that of release 1.5 is, until the slew target's row is added or the target is met.
 
 Bad inputs
 ----------
@@ -266,5 +460,17 @@ Verilator builds of the same bench took 5 to 14 minutes on the shared machine, a
 The reset run holds every input at a known value with ``hbi_valid`` high, because the host bus has no reset and its outputs hold their last values.
 Its port list is the netlist's, and the control outputs are those whose names end in valid, ready, last, id, len, size, burst or strb.
 
-The timing checks take sign-off's extraction only when it is newer than ``final.def``, because ``make signoff`` runs them before the sign-off command refreshes it.
+The timing checks take sign-off's extraction only when it is newer than ``final.def``, so that the extraction of an earlier layout is never read.
 The memory clock check compares each memory with every register in the fan-in of its inputs, 562 to 564 registers each, including those behind logic.
+
+The periods of the two grades are written twice, in the configurations, which the checks read, and in ``flow/backend.mk``, which writes the views.
+The views timing check of a grade fails when the two differ.
+A listed check is shown as open whatever made it fail, a crash included, and only the check's last line, printed beside the row, tells the two apart.
+
+The ECO stage's targets in ``flow/eco.mk`` were not changed.
+``make eco-views`` now stops at its ``func`` views, which must be given their grade's period, and ``make eco-own-checks`` gives the ECO's extraction to the 1.0 GHz grade only and has no 1.1 GHz views for it to read.
+
+The flow of this work tree was run from the RTL to the views with the changes of commit 187fc7d (``make final gds``, 5 min 52 s, then ``make views``, 46 s).
+The four ``func`` views were written at their grades' periods, a second ``make sdc`` rewrote none, and ``make sdc SDC_VIEW_PERIOD_1100_func=900`` rewrote only the two 1.1 GHz views.
+``make early`` at commit 9e573d6 on that placed DEF gave ``SIGNOFF PARTIAL`` for both configurations in 5 min 7 s, with placement, exceptions, constrained and sdc passed (``max_delays_ns`` 1 and 1.909).
+The lock was not applicable there, because the work tree has no locked files beside it.
