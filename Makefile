@@ -12,6 +12,7 @@ include tools/tools.mk
 include scripts/own/own.mk
 include formal/formal.mk
 include scripts/hold_report.mk
+include scripts/clock_pin_skew.mk
 
 RTL := $(shell scripts/design_field files)
 FLOW_COMMON := flow/settings.tcl flow/kit.tcl flow/checks.tcl constraints/func.sdc
