@@ -329,8 +329,8 @@ Bench runs are entries of the testbench's run list. Each named run passes on the
    * - 63
      - The chip integrator gets no limit on the skew between the two clock pins in ``shift``, and with the ring buffers gone the crossing paths keep less slack to absorb it.
      - moderate
-     - Partly answered. The integration notes give the least hold slack from ``clk`` into the ring in ``shift`` (+37.1 ps at FF) as the skew by which ``clk_ring`` may arrive late. The other direction was not queried, and no run times ``shift`` with a source latency between the pins.
-     - the integration notes (Clocks), from the record run's timing
+     - Answered for release 1.5. ``make clock-pin-skew`` times ``shift`` in both directions at FF and SS on the routed layout with sign-off's extraction, and applies the budget that it finds as a source latency on each pin to see the binding slack reach 0. ``clk_ring`` may reach its pin up to 33.2 ps later or 4.6 ps earlier than ``clk``, and hold at FF binds both ways. The run also found that the open timer passes no rising clock through a clock gate while ``scan_en`` is held at its port, and the earlier +37.1 ps equals its figure with the port held, which leaves out one gated path into the ring and every path from the ring into ``clk``.
+     - ``make clock-pin-skew``, *Clock pin skew in shift*, the integration notes (Clocks)
    * - 64
      - Port hold at 0 ps leaves no room for the 5 ps by which the hand-off models may differ from the netlist.
      - moderate

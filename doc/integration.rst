@@ -103,7 +103,27 @@ The ``clk`` pin drives one buffer beside it, which drives the wire to the root o
 
 In ``shift`` both clock ports must be driven from one tester clock at 100 MHz, with ``scan_en`` high, because paths between the two trees are then timed against each other.
 The ``clk_ring`` tree is therefore delayed at its pin to end about 15 ps after the latest ``clk`` register that it feeds at FF, which is why its insertion delay is larger than that of ``clk`` although it is the smaller tree.
-In the record run of release 1.5 the least hold slack from ``clk`` into the ring in ``shift`` is +37.1 ps at FF, which is how much later than ``clk`` the chip's tester clock may reach the ``clk_ring`` pin; the other direction was not measured, so the chip should deliver both pins from one point with no more skew than that.
+The tester clock may reach the ``clk_ring`` pin later or earlier than the ``clk`` pin by at most the figures below before a setup or hold check between the two clocks fails in ``shift``.
+The figures come from ``make clock-pin-skew`` on the routed block of release 1.5 with sign-off's extraction (*Clock pin skew in shift*), and they come on top of the uncertainty of the shift constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - ``clk_ring`` against ``clk`` at the pins
+     - FF
+     - SS
+     - both
+   * - later, at most
+     - 33.2 ps
+     - 58.5 ps
+     - 33.2 ps
+   * - earlier, at most
+     - 4.6 ps
+     - 53.1 ps
+     - 4.6 ps
+
+Hold at FF binds both ways, through the paths from ``clk`` into the ring synchronizers and the configuration copy from the ring into ``clk``, so the chip should deliver both pins from one point.
 In ``func`` ``scan_en`` must be held low.
 The tester must change ``scan_en`` only at the middle of its 10 ns period, and the chip's distribution must bring each change to the block's pin within 2.0 ns.
 Inside the block both edges reach every scan-enable pin of a flip-flop and every test-enable pin of a clock gate within 1.714 ns at SS in the record run of release 1.5, against the 2.5 ns that the plan gives (section Scan).

@@ -405,5 +405,14 @@ Slacks are setup at SS 0.63 V 100 C, with estimated parasitics and ideal clocks 
      - 3
      - 0
      - own checks as in the record run
+   * - clock pin skew in ``shift`` on the release 1.5 layout, no layout run (``clock_pin_skew.rst``)
+     - analysis of the routed database
+     -
+     -
+     -
+     - +4.6 (FF, ``clk_ring`` into ``clk``, ``shift``)
+     -
+     -
+     - ``clk_ring`` up to 33.2 ps later or 4.6 ps earlier than ``clk`` at its pin
 
 Overflow is the global placer's density overflow up to placement, and global-route gcell edges over capacity after it.
