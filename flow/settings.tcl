@@ -44,7 +44,7 @@ set tap_distance 25
 
 # power grid
 set rail_width 0.018
-set strap_m5 {0.12 10.8}
+set strap_m5 {0.12 5.4}
 set strap_m6 {0.288 10.8}
 set strap_m7 {0.544 10.8}
 set mesh_m8 {1.6 10.8}
