@@ -11,14 +11,19 @@ proc term_place {term} {
   list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
 }
 
-proc centroid {places} {
+proc centroid {places {weights {}}} {
+  if {![llength $weights]} {
+    set weights [lrepeat [llength $places] 1]
+  }
   set sum_x 0.0
   set sum_y 0.0
-  foreach place $places {
-    set sum_x [expr {$sum_x + [lindex $place 0]}]
-    set sum_y [expr {$sum_y + [lindex $place 1]}]
+  set total 0.0
+  foreach place $places weight $weights {
+    set sum_x [expr {$sum_x + $weight * [lindex $place 0]}]
+    set sum_y [expr {$sum_y + $weight * [lindex $place 1]}]
+    set total [expr {$total + $weight}]
   }
-  list [expr {$sum_x / [llength $places]}] [expr {$sum_y / [llength $places]}]
+  list [expr {$sum_x / $total}] [expr {$sum_y / $total}]
 }
 
 proc move_cell {inst place} {
@@ -60,8 +65,12 @@ proc clock_gates_by_depth {} {
   }} $depth] $gates
 }
 
-# two clusters by k-means from the two loads furthest apart in x or y
-proc split_loads {terms} {
+# two clusters by k-means from the two loads furthest apart in x or y. A
+# load that is a clock gate counts as many times as the registers behind it.
+proc split_loads {terms {weights {}}} {
+  if {![llength $weights]} {
+    set weights [lrepeat [llength $terms] 1]
+  }
   set places [lmap term $terms {term_place $term}]
   set xs [lmap place $places {lindex $place 0}]
   set ys [lmap place $places {lindex $place 1}]
@@ -71,28 +80,42 @@ proc split_loads {terms} {
   set values [expr {$axis ? $ys : $xs}]
   set centers [list [lreplace {0 0} $axis $axis [tcl::mathfunc::min {*}$values]] \
                     [lreplace {0 0} $axis $axis [tcl::mathfunc::max {*}$values]]]
-  set centers [lmap center $centers {lreplace $center [expr {1 - $axis}] [expr {1 - $axis}] [lindex [centroid $places] [expr {1 - $axis}]]}]
+  set centers [lmap center $centers {lreplace $center [expr {1 - $axis}] [expr {1 - $axis}] [lindex [centroid $places $weights] [expr {1 - $axis}]]}]
   for {set round 0} {$round < 20} {incr round} {
     set sides {{} {}}
-    foreach term $terms place $places {
+    foreach term $terms place $places weight $weights {
       set near [expr {[distance $place [lindex $centers 0]] <= [distance $place [lindex $centers 1]] ? 0 : 1}]
-      lset sides $near [concat [lindex $sides $near] [list [list $term $place]]]
+      lset sides $near [concat [lindex $sides $near] [list [list $term $place $weight]]]
     }
     if {![llength [lindex $sides 0]] || ![llength [lindex $sides 1]]} break
-    set centers [lmap side $sides {centroid [lmap pair $side {lindex $pair 1}]}]
+    set centers [lmap side $sides {centroid [lmap load $side {lindex $load 1}] [lmap load $side {lindex $load 2}]}]
   }
-  list $centers [lmap side $sides {lmap pair $side {lindex $pair 0}}]
+  list $centers [lmap side $sides {lmap load $side {lindex $load 0}}]
 }
 
 # mean distance of pins from their centroid
-proc spread {terms} {
-  set places [lmap term $terms {term_place $term}]
-  set center [centroid $places]
-  set sum 0.0
-  foreach place $places {
-    set sum [expr {$sum + [distance $place $center]}]
+proc spread {terms {weights {}}} {
+  if {![llength $weights]} {
+    set weights [lrepeat [llength $terms] 1]
   }
-  expr {$sum / [llength $places]}
+  set places [lmap term $terms {term_place $term}]
+  set center [centroid $places $weights]
+  set sum 0.0
+  set total 0.0
+  foreach place $places weight $weights {
+    set sum [expr {$sum + $weight * [distance $place $center]}]
+    set total [expr {$total + $weight}]
+  }
+  expr {$sum / $total}
+}
+
+# registers that a load of a gate stands for
+proc load_weight {term} {
+  set inst [$term getInst]
+  if {[get_property [get_cells [$inst getName]] is_clock_gate]} {
+    return [llength [gate_registers $inst]]
+  }
+  return 1
 }
 
 # a gate whose registers lie in two clusters further apart than the reach
@@ -128,14 +151,18 @@ proc place_clock_gates {reach least_loads skipped} {
         set drives_gates 1
       }
     }
-    if {!$drives_gates && [llength $terms] >= 2 * $least_loads} {
-      lassign [split_loads $terms] centers sides
+    # a gate that drives other gates is split by the registers behind them
+    set weights [lmap term $terms {expr {$drives_gates ? [load_weight $term] : 1}}]
+    if {[tcl::mathop::+ {*}$weights] >= 2 * $least_loads} {
+      lassign [split_loads $terms $weights] centers sides
       lassign $sides near far
-      if {[llength $near] >= $least_loads && [llength $far] >= $least_loads &&
+      set near_weights [lmap term $near {lindex $weights [lsearch -exact $terms $term]}]
+      set far_weights [lmap term $far {lindex $weights [lsearch -exact $terms $term]}]
+      if {[tcl::mathop::+ 0 {*}$near_weights] >= $least_loads && [tcl::mathop::+ 0 {*}$far_weights] >= $least_loads &&
           [distance {*}$centers] > $reach &&
-          [distance {*}$centers] > 1.5 * ([spread $near] + [spread $far])} {
+          [distance {*}$centers] > 1.5 * ([spread $near $near_weights] + [spread $far $far_weights])} {
         set copy [copy_gate $gate $far]
-        move_cell $copy [lindex $centers 1]
+        move_cell $copy [centroid [lmap term $far {term_place $term}]]
         lappend copies [list [$copy getName] [$gate getName] [lmap term $far {[$term getInst] getName}] \
           [format %.1f [distance {*}$centers]]]
         set terms $near
