@@ -4,6 +4,7 @@ Riobamba-ECE design review
 The plan was reviewed against the requirements before design work began, by working concrete cases through it and recomputing its budgets.
 Rows 45 to 52 are the review of the release 1.4 change (the halt cause in STATUS) and its ECO plan, made before the patch was written.
 Rows 53 to 72 are the review of the release 1.5 layout plan (*Clock trees and hold repair of release 1.5*), made before its first layout run.
+Rows 73 to 80 are the review of the closure plan of the 1.1 GHz grade (*Closure of the 1.1 GHz grade*), made after its baseline run and before the layout of the release.
 Each row gives a case that failed, its severity, the fix now in the plan or the reason for none, and the test or run that covers it.
 Bench runs are entries of the testbench's run list. Each named run passes on the RTL in the run recorded in the README.
 
@@ -376,3 +377,43 @@ Bench runs are entries of the testbench's run list. Each named run passes on the
      - minor
      - The two stage gates are fed from one net with no delay cells, so the stages differ only by their own trees.
      - sign-off goal ``clock_skew_ns``, *Clock trees and hold repair of release 1.5*
+   * - 73
+     - No make target or CI step runs the 1.1 GHz configuration, so a drop of 2.73% at 909 ps on the baseline would not appear in ``make signoff``, and the plan does not say which grade the hand-off views are timed at.
+     - serious
+     - ``make signoff`` runs both configurations on the one layout and fails if either fails, ``make early`` and CI run the early check and the lock of both, and the functional SDC views are written for each grade. The Liberty models and the shift views serve both grades.
+     - record run of release 1.6 (both verdicts), ``make ci``, own checks ``own-views-timing-1000`` and ``own-views-timing-1100``
+   * - 74
+     - The rule that puts BUFx16 and larger tree buffers under the straps acts on no cell, since the tree stage uses BUFx12f and the BUFx24 drivers come at global route, and the worst points are memory clock taps whose drop grows with their distance to the nearest strap (1.1 um 6.2 mV, 5.6 um 12.6 mV, 8.8 um 17.2 mV).
+     - moderate
+     - The buffer rule was dropped. With the M5 straps at 5.4 um no cell stands more than 2.7 um from a strap of each supply, which answers the distance rule for every driver, the taps included.
+     - sign-off ``ir`` in both configurations, with the drop at the memory clock taps and the BUFx24 drivers tabulated in *Closure of the 1.1 GHz grade*
+   * - 75
+     - On a layout built for 909 ps the 1.0 GHz goals are the tighter ones. Power scales by 0.914 between the two clocks, so 93.5 mW at 909 ps gives 85.5 mW at 1.0 GHz, the ceiling at 909 ps is about 92.96 mW, and the baseline's drop at 1.0 GHz is about 2.50%. SLVT would spend that margin and is not in the flow's libraries.
+     - moderate
+     - Every candidate layout is judged with both configurations' power, drop, clock skew and port skew. No SLVT cell is used.
+     - sign-off ``power``, ``ir`` and ``clocks`` of both configurations in the runs of *Closure of the 1.1 GHz grade* and in the record run
+   * - 76
+     - The gate split as written copies more than the parity column gates (columns 1 and 2, the data writer and descriptor queue unit gates), a data writer copy could add about 70 ps to ``m0_bvalid`` into its enable, and a split lowers the clock reconvergence credit by 3.5 to 4.6 ps on hold paths between the two halves of a column.
+     - moderate
+     - The rule stays general, since every split gate meets the same cluster test, and the copies are listed in the run record. The enable paths and hold are judged on the built layout.
+     - sign-off ``slack`` (setup of the port enables, hold at FF), own check ``own-hold-buffers``, ``make eco-null`` in the record run
+   * - 77
+     - The plan counts the lost M5 tracks wrongly (225 tracks per 10.8 um, of which about 8 are lost) and leaves out the doubled M2 to M5 via stacks, which block M3 and M4 in the lane channels.
+     - minor
+     - The figures were corrected, and the change is judged by global route overflow on every layer and by the router's markers.
+     - global route overflow and detailed route markers in *Closure of the 1.1 GHz grade*
+   * - 78
+     - The drop check counts each memory's Liberty power as well as the stated 2.75 and 2.2 mW, so the memories draw 56.3 of 92.1 mW, not 24.2.
+     - minor
+     - The plan states what the check counts.
+     - sign-off ``power`` (``macro_power_mw``)
+   * - 79
+     - The early memory clock was justified by over 400 ps of setup into the memories, while at 909 ps the worst memory write has +80.8 ps against a lead of 73 to 98 ps at SS.
+     - minor
+     - The premise is restated with the 909 ps figures, and the memory write class is watched against the lead. The memory views are typical only, so these figures are estimates.
+     - sign-off ``slack`` (memory write class in *Closure of the 1.1 GHz grade*)
+   * - 80
+     - Figures of the plan were wrong: 329 ps, not 359 ps, inside the block at the record port, the stage 1 gate 216 um from ``hbi_valid``, not 120 um, the tightest windows at the gate enables (151 ps for ``m1_bvalid``, 142 ps for ``hbi_valid``), 1,449 hold buffers on the baseline, and the worst VDD point in the lane channel of ``g_column[1]``.
+     - minor
+     - Corrected in the plan.
+     - *Closure of the 1.1 GHz grade*

@@ -64,17 +64,17 @@ Every class meets on both layouts, so the table gives each class's endpoints wit
      - 43
      - +14.3 ps
      - +57.3 ps
-     - 550 ps of the cycle outside the block, 359 ps left inside at 909 ps
+     - 550 ps of the cycle outside the block and 30 ps of uncertainty, 329 ps left inside at 909 ps
    * - host bus input (``hbi_valid`` into the stage 1 gate's enable)
      - 1
      - +22.1 ps
      - +45.9 ps
-     - the gate stands between the fences, about 120 um from the west pins, its clock pin leads the registers by about 190 ps, and the gate's setup is 84 ps
+     - the gate stands between the fences, 216 um from the ``hbi_valid`` pin, its clock pin leads the registers by about 183 ps, and its setup is 54.5 ps, which leaves 142 ps for the wire and buffers
    * - ``m1_`` port (``m1_bvalid`` into the drain's unit gate enable)
      - 3
      - +27.2 ps
      - +45.7 ps
-     - an input into a clock gate's enable, whose clock pin is early
+     - an input into a clock gate's enable, whose clock pin leads by 272 ps, which leaves 151 ps
    * - scoreboard (member counts)
      - 159
      - +29.1 ps
@@ -99,7 +99,7 @@ Every class meets on both layouts, so the table gives each class's endpoints wit
      - 0
      - over +50 ps
      - +92.7 ps
-     - the macro clock pins lead their registers by 85 ps at SS
+     - the macro clock pins lead their registers by 73 to 98 ps at SS, which the plan of the block paid for with over 400 ps of setup into the memories at 1,000 ps; at 909 ps the memory writes keep about that lead as slack, on typical-only views, so the class is watched against the lead
    * - memory reads
      - 0
      - over +50 ps
@@ -132,35 +132,38 @@ Changes
      - setup closed at 909 ps, and at 1,000 ps with over 130 ps to spare
      - placement and global route slack, then the sign-off timing of the routed layout
    * - The M5 straps of the core grid go from a 10.8 um to a 5.4 um pitch (0.12 um wide).
-     - the worst VDD point lies at the east end of the lane channel of parity column 2, 9.4 um east of the channel's only M5 strap: 8.3 mV of the 16.5 mV fall in the M1 and M2 rails from the strap to the BUFx24, and 8.3 mV lie between the pins and the strap itself, 4.5 mV of them across the two-cut M5 to M6 via that feeds that strap (0.77 mA)
-     - each M5 to M6 via and each rail run carries about half the current, so the worst point falls toward 10 mV (1.6%)
-     - the sign-off drop on the routed layout, and global route overflow for the lost M5 tracks (about 4 tracks in 84 per 10.8 um)
+     - the worst VDD point lies at the east end of the lane channel of ``g_column[1]``, next to its memories' clock tap and 9.4 um east of the channel's only VDD strap: 8.3 mV of the 16.5 mV fall in the M1 and M2 rails from the strap to the end of the row, and 8.3 mV lie between the pins and the strap itself, 4.5 mV of them across the two-cut M5 to M6 via that feeds that strap (0.77 mA). On the baseline the drop at each accumulator's clock tap follows its distance to the nearest VDD strap (1.1 um 6.2 mV, 5.6 um 12.6 mV, 8.8 um 17.2 mV).
+     - no cell more than 2.7 um from a strap of each supply, and each M5 to M6 via carries about half the current, so the worst point falls toward 10 mV (1.6%)
+     - the sign-off drop on the routed layout, and global route overflow on every layer with the router's markers: the straps take about 8 more of the 225 M5 tracks per 10.8 um, and the M2 to M5 via stacks double, which blocks M3 and M4 in the lane channels
    * - The M6 straps go to 5.4 um as well, if the M5 change alone leaves the drop over 2.4%.
      - a second M6 strap halves the current through each M5 to M6 via again
      - a further 1 to 2 mV at the worst point
      - as above, and M6 overflow in the host bus band, where the bus takes about 35% of the M6 tracks
-   * - Large tree buffers stand on the grid. After the tree, each buffer of BUFx16 or larger is placed with its supply pins under an M5 strap pair.
-     - the 18 BUFx24 drivers of release 1.5 are the largest single loads of the rails, and two of the three worst points were at such buffers
-     - the rail part of the drop at those points, up to 8 mV
-     - the drop at each such buffer in the sign-off voltage file
+   * - Large clock drivers stand near the grid. The 5.4 um pitch above puts every driver, the memory clock taps at the row ends included, within 2.7 um of a strap of each supply, and no separate placement rule is added. A rule for BUFx16 and larger buffers was planned first and dropped in review, since the tree stage uses BUFx12f, the BUFx24 drivers come only at global route, and the worst points are at memory clock taps.
+     - the taps' drop follows their distance to a strap (above)
+     - the rail part of the drop at the taps and at the BUFx24 drivers
+     - the drop at each tap and each BUFx24 in the sign-off voltage files
    * - The unit gates of the parity columns are split by their register clusters. A gate that drives other gates now counts each of them as the registers behind it, and is copied where those registers form two clusters, by the rule that the leaf gates already follow (60 um apart and 1.5 times their spread).
      - the unit gate of parity column 2 drives its two matrix gates at x of about 200 um and its product and bypass gates at 281 and 318 um, so its net spans about 120 um, and the worst tree pin of release 1.5 (71.8 ps) is on that tree
-     - the worst tree pin under 70 ps
-     - the tree stage's own slew report, and the own slew check on sign-off parasitics
+     - the worst tree pin under 70 ps. Applied to the baseline placement, the rule also copies the unit gates of ``g_column[1]``, the data writer and the descriptor queue, and the copies lower the reconvergence credit on hold paths between the two halves of a gate's registers by 3.5 to 4.6 ps
+     - the tree stage's own slew report, the own slew check on sign-off parasitics, the port enable paths at SS and hold at FF
    * - The clock trees and the hold repair of release 1.5 stay as built.
-     - 1,346 hold buffers, hold +3.5 ps at FF
-     - no change
+     - 1,346 hold buffers on the release 1.5 layout, 1,449 on the baseline, hold +3.5 and +5.3 ps at FF
+     - hold buffers within 2,431, some more where copies split registers that share paths
      - hold buffer count and hold at FF
 
 Power and IR at the grade's clock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Power at 909 ps is 92.1 mW on the release 1.5 layout and 92.0 mW on the baseline, under the 93.5 mW that release 1.5's 85.0 mW budget gives at the same energy per cycle.
-The sign-off drop counts the memories at 2.75 and 2.2 mW and the cells at their power on the workload at 909 ps, so the drop grows with the clock, and only the grid and the placement of the largest loads can bring it back under 2.4%.
-No power recovery is planned, since the budget holds; SLVT would raise leakage and is used only if a path fails.
+The same layout draws 84.19 mW at 1.0 GHz and 92.07 mW at 909 ps, a ratio of 0.914, because leakage (2.7 mW) does not scale with the clock. The 1.0 GHz goal of 85.0 mW therefore caps the layout at about 92.96 mW at 909 ps, and it binds before the 93.5 mW goal does.
+The drop check counts each memory's Liberty power (about 3.2 mW) and the stated 2.75 or 2.2 mW beside it, so the memories draw 56.3 of the 92.1 mW, and the cells their power on the workload at 909 ps. The drop grows with the clock, and at 1.0 GHz the baseline's drop is about 2.50%, so the grid change is needed for both configurations.
+Every candidate layout is therefore judged with both configurations.
+No power recovery is planned while both goals hold. SLVT would raise leakage by about 6 times a cell and is not among the flow's libraries, so no SLVT cell is planned.
 
 Review
 ------
 
 The plan was read by one reviewer who had no part in it, with the requirements, the plan of the block, the micro-architecture and this plan.
-The findings stand in *Riobamba-ECE design review* with their tests and runs.
+It found eight faults, which stand in *Riobamba-ECE design review* (rows 73 to 80) with their tests and runs. The plan above carries their fixes: the sign-off runs both configurations, the buffer rule gave way to the strap pitch, power and drop are judged at both clocks, and wrong figures were corrected.
+The review found no fault in the crossing bounds that follow the core period, in the power workload at 909 ps (the bench takes the first ``+period_ns``), in the accumulate loop and its bypass at 909 ps (four cycles, +118 ps or more), or in the host bus stages.
