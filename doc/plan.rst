@@ -2,7 +2,7 @@ Riobamba-ECE plan
 =================
 
 Riobamba-ECE is the erasure-coded zone copy engine of the storage-array controller, which carries two of them.
-It is hardened as one flat ASAP7 block, ``riobamba_ece``, closed at 1.0 GHz at SS (0.63 V, 100 C) with ten SRAM macros.
+It is hardened as one flat ASAP7 block, ``riobamba_ece``, with ten SRAM macros, and one layout is closed at SS (0.63 V, 100 C) for two speed grades: 1.0 GHz, and 1.1 GHz for controllers whose DDR5-8800 buffers run at 1:4.
 The engine copies source extents into the data members of a Reed-Solomon stripe and computes three parity members over two to eight data members in GF(2^8) with the polynomial 0x11D.
 Ports, registers and formats are specified in *Riobamba-ECE interface*, and the units and the signals between them in *Riobamba-ECE micro-architecture*.
 This document gives the reasoning behind the sizes, the rates and the physical design.
@@ -319,7 +319,7 @@ Clocks and crossings
      - uncertainty and source
    * - ``clk``
      - ``func``
-     - 1.0 ns
+     - 1.0 ns, or 0.909 ns in the 1.1 GHz grade
      - 30 ps setup, 8 ps hold. Pin at the middle of the south edge.
    * - ``clk_ring``
      - ``func``
@@ -329,6 +329,10 @@ Clocks and crossings
      - ``shift``
      - 10 ns
      - both clock ports driven from one tester clock and timed together
+
+The two grades differ only in the period of ``clk`` in ``func``.
+One constraint file serves both and takes the period from ``CLK_PERIOD_PS``, which the layout flow leaves at 909 ps and the 1.0 GHz sign-off configuration sets to 1,000 ps.
+The layout is built to the 1.1 GHz grade, so every path of the 1.0 GHz grade has 91 ps more.
 
 Each unit sits behind at least one ``clock_gate``.
 Its enable includes the domain reset, so that synchronous resets take effect, and its test enable is ``scan_en``.
@@ -468,6 +472,7 @@ Port timing
 Each budget counts from the mean clock arrival at the port registers, and the hold budget is 0 ps at all ports.
 Drivers are BUFx4_ASAP7_75t_L and loads are 10 fF.
 The time left inside the block is the period less the outside budget and the setup uncertainty.
+The budgets are the same in ps at both grades, so the 1.1 GHz grade leaves 91 ps less inside; the table gives the 1.0 GHz figure and then the 1.1 GHz one.
 
 .. list-table::
    :header-rows: 1
@@ -481,18 +486,18 @@ The time left inside the block is the period less the outside budget and the set
    * - ``m0_*``, ``m1_*``
      - ``clk``
      - 400, 450 ps
-     - 570 ps
-     - 520 ps
+     - 570, 479 ps
+     - 520, 429 ps
    * - ``desc_*``, ``rec_*``
      - ``clk``
      - 550, 550 ps
-     - 420 ps
-     - 420 ps
+     - 420, 329 ps
+     - 420, 329 ps
    * - ``hbi_*``, ``hbo_*``
      - ``clk``
      - 500, 500 ps
-     - 470 ps
-     - 470 ps
+     - 470, 379 ps
+     - 470, 379 ps
    * - ``ring_*``
      - ``clk_ring``
      - 2.0, 2.0 ns
@@ -635,14 +640,15 @@ Power grid
 
 The grid has M1 and M2 rails along the rows, narrow M5, M6 and M7 straps, and an M8 and M9 mesh whose straps are the supply pins of the block.
 Each macro joins the grid through M5 straps over its M4 supply stripes.
-The M5 and M6 straps are 0.12 and 0.288 um wide at a pitch of 10.8 um, and the M7 straps 0.544 um at 10.8 um, so the three layers keep most of their tracks for the signals that cross the macros.
+The M5 straps are 0.12 um wide at a pitch of 5.4 um, the M6 straps 0.288 um at 10.8 um and the M7 straps 0.544 um at 10.8 um, so the three layers keep most of their tracks for the signals that cross the macros.
+The M5 pitch puts every cell within 2.7 um of a strap of each supply. At 10.8 um the rows at the east ends of the lane channels, where the memory clock taps stand, lay up to 9.4 um from their nearest strap, and the drop there reached 2.73% at the 1.1 GHz grade (*Closure of the 1.1 GHz grade*). The pitch costs about 8 of the 225 M5 tracks in 10.8 um, and twice the M2 to M5 via stacks.
 The M8 and M9 straps are 1.6 um wide at a pitch of 10.8 um, and the first M8 pair lies in the port band under the staging memories.
 They span the core and stop at its edge, so the chip's grid reaches them from above, not at the outline.
 In die coordinates the first M8 strap starts at y = 4.86 um and the first M9 strap at x = 15.12 um.
 The core draws about 1.5 W/mm² at SS, and a mesh at 43.2 um with M7 at 21.6 um dropped 6%, so the mesh was made four times denser (runs, first whole sign-off).
 
-Static IR drop must stay within 2.5% per rail at SS, which is 15.75 mV at 0.63 V.
-The check counts 2.5 mW for each staging macro and 2.0 mW for each accumulator macro, 22 mW in all (34.9 mA per rail), with the cells' power taken from the activity of the sustained aligned run.
+Static IR drop must stay within 2.5% per rail at SS, which is 15.75 mV at 0.63 V, and the layout aims at 2.4%.
+The check counts 2.5 mW for each staging macro and 2.0 mW for each accumulator macro, 22 mW in all (34.9 mA per rail), on top of each macro's Liberty power, with the cells' power taken from the activity of the sustained aligned run. At the 1.1 GHz grade the macros count 2.75 and 2.2 mW, and the run is at 0.909 ns.
 The densest load is a staging pair, 5 mW on about 2,800 um².
 
 Clock tree
@@ -650,7 +656,7 @@ Clock tree
 
 The ``clk`` root is at the middle of the south edge, between the ``m0_`` and ``m1_`` port rows.
 The fakeram inputs need 50 ps of hold at all corners, so the macro clock pins are balanced early against their neighbouring registers, by 50 ps at FF, which is about 85 ps at SS.
-Paths from registers into the macros have over 400 ps of setup slack to pay for it, and paths out of the macros gain it.
+Paths from registers into the macros had over 400 ps of setup slack at 1.0 GHz to pay for it, and paths out of the macros gain it. At 909 ps the worst memory write keeps about 80 to 90 ps, about the lead itself, on typical-only memory views.
 The ``clk_ring`` tree is small and local to the ring node and configuration registers in the north-east.
 In ``shift`` one tester clock drives both clock ports, so every path between the two trees is timed for hold, the 548-bit shadow into the configuration registers among them.
 A ``clk_ring`` tree of about 165 ps against about 300 ps for ``clk`` (at SS) would need about 150 ps of hold delay on each such path.
@@ -658,7 +664,8 @@ A chain of BUFx4 cells at the ``clk_ring`` root therefore brings the ring regist
 The two trees share no cell, so the 5% derate on each takes about 18 ps at FF from each path between them, and the offset covers most of it while the few paths from ``clk`` into the ring side take the rest as hold buffers.
 The chain is built with the tree and not changed afterwards.
 
-Before the tree is built, each clock gate is placed at the centroid of the pins that it drives, and a gate whose registers lie in two clusters, each of eight pins or more and further apart than 60 um and one and a half times their spread, gets a copy for the far cluster on the same clock, enable and test enable.
+Before the tree is built, each clock gate is placed at the centroid of the pins that it drives, and a gate whose registers lie in two clusters, each of eight registers or more and further apart than 60 um and one and a half times their spread, gets a copy for the far cluster on the same clock, enable and test enable.
+A gate that drives other gates counts each of them as the registers behind it, so that the unit gate of a parity column, whose matrix gates stand about 90 um west of its product and bypass gates, is split the same way.
 The two host bus stage gates stand side by side halfway between their fences instead, and are fed from one net of the tree, so that the clock paths of the two stages part only below the gates.
 The first stage is never delayed against the second, because it captures the host bus inputs, whose hold budget is 0 ps.
 A gate whose registers mostly take or drive ports is sized, and delayed where it is early, to bring its registers to the mean arrival at FF, where the port budgets count from.
