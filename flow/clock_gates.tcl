@@ -164,7 +164,7 @@ proc place_clock_gates {reach least_loads skipped} {
         set copy [copy_gate $gate $far]
         move_cell $copy [centroid [lmap term $far {term_place $term}]]
         lappend copies [list [$copy getName] [$gate getName] [lmap term $far {[$term getInst] getName}] \
-          [format %.1f [distance {*}$centers]]]
+          [format %.1f [distance {*}$centers]] [tcl::mathop::+ {*}$far_weights]]
         set terms $near
       }
     }
