@@ -19,23 +19,3 @@ riobamba_ece,setup_slack_ns,0.096258
 riobamba_ece,synth_cells,77212
 riobamba_ece,timed_endpoints,113394
 riobamba_ece,wire_length_um,1.17901e+06
-riobamba_ece_eco,bench_aligned_beats_per_kcycle,1000
-riobamba_ece_eco,bench_coarse_beats_per_kcycle,1000
-riobamba_ece_eco,bench_cycles,4280
-riobamba_ece_eco,bench_interleaved_beats_per_kcycle,911
-riobamba_ece_eco,bench_k2_beats_per_kcycle,690
-riobamba_ece_eco,bench_reorder_beats_per_kcycle,1000
-riobamba_ece_eco,bench_shifted_beats_per_kcycle,1000
-riobamba_ece_eco,cell_area_um2,16980.8
-riobamba_ece_eco,core_area_um2,65840.9
-riobamba_ece_eco,die_area_um2,69013.6
-riobamba_ece_eco,excepted_endpoints,1142
-riobamba_ece_eco,exceptions,10
-riobamba_ece_eco,hold_slack_ns,0.00962
-riobamba_ece_eco,max_delays_ns,1
-riobamba_ece_eco,period_ns,1
-riobamba_ece_eco,power_mw,85.0179
-riobamba_ece_eco,setup_slack_ns,0.043579
-riobamba_ece_eco,synth_cells,77212
-riobamba_ece_eco,timed_endpoints,113334
-riobamba_ece_eco,wire_length_um,1.1822e+06
