@@ -43,7 +43,7 @@ Timing therefore closes in the flow with the repair that it already has, and the
 Endpoint classes
 ~~~~~~~~~~~~~~~~
 
-The endpoints of ``func`` at SS were sorted by the units and ports that their paths join, from the sign-off command's list of endpoint slacks.
+The endpoints of ``func`` at SS were sorted by the units and ports that their paths join, from the sign-off command's list of endpoint slacks, by ``scripts/slack_classes.py`` (``python3 scripts/slack_classes.py build/signoff/riobamba_ece_1100/timing/func/SS/sta.tsv``), which stops on a line that it cannot read and on a table with no endpoint of the check asked for (seen on a cut line and on an empty file).
 Every class meets on both layouts, so the table gives each class's endpoints within 50 ps of failing on the release 1.5 layout and the worst slack of each on both.
 
 .. list-table::
@@ -167,3 +167,80 @@ Review
 The plan was read by one reviewer who had no part in it, with the requirements, the plan of the block, the micro-architecture and this plan.
 It found eight faults, which stand in *Riobamba-ECE design review* (rows 73 to 80) with their tests and runs. The plan above carries their fixes: the sign-off runs both configurations, the buffer rule gave way to the strap pitch, power and drop are judged at both clocks, and wrong figures were corrected.
 The review found no fault in the crossing bounds that follow the core period, in the power workload at 909 ps (the bench takes the first ``+period_ns``), in the accumulate loop and its bypass at 909 ps (four cycles, +118 ps or more), or in the host bus stages.
+
+Runs
+----
+
+Each run built the layout from the placed or the grid stage on, and was timed with the sign-off command's checks of the 1.1 GHz configuration, in a scratch checkout with its own build folder.
+Setup at the ECO stage is the flow's own figure on its extraction, and the other figures are the sign-off command's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 11 11 9 9 9 9 10 10
+
+   * - run
+     - setup at ECO stage
+     - setup SS ``func``
+     - hold FF
+     - hold buffers
+     - worst tree pin SS
+     - power at 909 ps
+     - VDD, VSS drop
+     - edges over, markers
+   * - release 1.5 record layout (988fe12), not rebuilt
+     - 
+     - +5.3 ps
+     - +3.5 ps
+     - 1,346
+     - 71.8 ps
+     - 92.07 mW
+     - 2.63%, 1.74%
+     - , 0
+   * - baseline: release 1.5 flow at 909 ps (e8cdce0)
+     - +55.6 ps
+     - +45.7 ps
+     - +5.3 ps
+     - 1,449
+     - 62.2 ps
+     - 92.01 mW
+     - 2.73%, 1.71%
+     - 7, 0
+   * - M5 straps at 5.4 um
+     - -7.6 ps
+     - not timed
+     - 
+     - 
+     - 
+     - 92.28 mW
+     - 1.00%, 0.84%
+     - 3, 0
+   * - M5 and M6 straps at 5.4 um
+     - +48.1 ps
+     - not timed
+     - 
+     - 
+     - 
+     - 92.10 mW
+     - 0.79%, 0.92%
+     - 13, 0
+   * - split of gates that drive gates, grid unchanged
+     - +63.5 ps
+     - +54.0 ps
+     - +1.7 ps
+     - 1,024
+     - 64.8 ps
+     - 
+     - 
+     - 9, 0
+
+The baseline showed that the flow closes timing at 909 ps by itself: every class of the table above gained, and the parity drain address path, which had kept the 96 ps of the old period, rose to +106 ps.
+Its worst tree pin was 62.2 ps, under the 70 ps target without any change, because the tree was built anew around gates placed for the new repair, and the pin of release 1.5 was on a net that the new placement shortened.
+
+The strap pitch decided the drop.
+With M5 at 5.4 um the worst VDD point fell from 17.2 to 6.3 mV, at a memory clock tap of ``g_column[0]`` (``memory_clock13821``, 229.9 um, 57.5 um), and no other point was near the target.
+M6 at 5.4 um as well gained 1.3 mV on VDD, lost 0.5 mV on VSS and took more of the M6 tracks in the host bus band (13 edges over capacity against 3), so it was not kept.
+The setup of -7.6 ps in the M5 run was the flow's estimate of ``hbi_valid`` into the stage 1 gate's enable, whose route had taken a detour there. The same path read +55.4 ps in the M6 run and +57.3 ps on the baseline, and the combined run below was timed by sign-off.
+
+The split copied the unit gate of ``g_column[2]`` and five other unit gates, and left ``g_column[0]`` and ``g_column[1]`` whole, since their clusters did not pass the test at their placed positions.
+The hold buffers fell by 425, which this record does not trace path by path, and the worst tree pin stayed under the target at 64.8 ps, at the clock pin of the drain's ``u_w_port_gate``.
+Hold at FF fell to +1.7 ps, on ``hbi_strb[62]`` into stage 1, a port path whose hold budget is 0 ps.
