@@ -2,10 +2,26 @@ Clock tree: memory taps
 =======================
 
 The register trees of ``clk`` and ``clk_ring`` are built with BUFx12f cells, a skew bound of 40 ps and a 60 ps slew aim, with the ten memory clock pins taken off ``clk`` beforehand.
-The tree builder reported for ``clk``::
+The tree builder reported these trees (its messages are kept in ``tools/logs/cts_memory_taps.txt``):
 
-   [INFO CTS-0901]  Latency 294.0 - 316.8 ps, skew 22.8 ps, largest slew at a register 61.5 ps, wire 33505 um
-   [INFO CTS-0901]  Latency 144.4 - 153.6 ps, skew 9.2 ps, largest slew at a register 51.3 ps, wire 1957 um
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - latency
+     - skew
+     - largest slew at a register
+     - wire
+   * - ``clk``
+     - 294.0 to 316.8 ps
+     - 22.8 ps
+     - 61.5 ps
+     - 33,505 um
+   * - ``clk_ring``
+     - 144.4 to 153.6 ps
+     - 9.2 ps
+     - 51.3 ps
+     - 1,957 um
 
 The registers that feed a memory sit at about 181 ps at FF and 298 ps at SS, so each memory clock pin aims at 50 ps at FF ahead of them.
 A first tap from the CLK net of the unit's clock gate through one BUFx4 landed between 132 and 288 ps at FF, because the wire of up to 160 um to the memory cost up to 90 ps on its own, and all six accumulator memories took the gate of column 0.
@@ -52,7 +68,7 @@ Over all ten, the memories lead by 44 to 65 ps at FF and 66 to 105 ps at SS.
 The registers moved about 10 ps later during repair, after the taps were set, which is why the lead is wider than the aim.
 
 The constraints are read a second time after the tree with ``read_sdc``, not with the strict reader of the earlier stages.
-That reader's wrapped ``get_pins`` takes the instance handles that the mean arrival procedure passes it for patterns, and stops with ``STA-0326 '_..._p_Instance' is no pin``.
+That reader's wrapped ``get_pins`` takes the instance handles that the mean arrival procedure passes it for patterns, and stops with an error that the handle is no pin (``tools/logs/cts_memory_taps.txt``).
 
 .. list-table:: Slack (ps)
    :header-rows: 1

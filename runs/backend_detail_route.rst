@@ -2,9 +2,8 @@ Detailed route, fill and GDS
 ============================
 
 Detailed routing on M2 to M7 takes about 40 s, and the whole stage with extraction and reports takes under a minute.
-The router went from 13,527 violations after the first pass to 86 after the sixth, and its own cleanup left four::
-
-   [WARNING DRT-9910] 4 violations are left after 7 rounds; this layout does not close.
+The router went from 13,527 violations after the first pass to 86 after the sixth, and its own cleanup left four after seven rounds, with a warning that the layout does not close.
+The router's message is kept in ``tools/logs/detail_route.txt``.
 
 The mending of the router's markers then leaves five, and the wiring check finds one loop on ``net12340`` (M2, at 164.46, 123.62 um), which is no open.
 Three of the markers are the same M4 spacing fault, one in each accumulator column, at the corner where the two macros of the column abut (x = 231.98, 282.96 and 333.94 um, y = 59.76 um).

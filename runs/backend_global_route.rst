@@ -3,9 +3,9 @@ Global route: layer adjustments
 
 Global routing was tried on the clock tree database with several capacity adjustments before one was fixed in ``flow/global_route.tcl``.
 Each try took about 4 s.
-With no adjustment the route ended clean, but the router named the staging pins as the tightest place::
-
-   [INFO GRT-9011] Tightest area (79.8, 18.2) (82.1, 20.5) um: 119% of what detailed routing can fill; 1.5% of the die is above 100%.
+With no adjustment the route ended clean, but the router named the staging pins as the tightest place.
+The area from (79.8, 18.2) to (82.1, 20.5) um needed 119% of what detailed routing can fill, and 1.5% of the die was above 100%.
+The router's message is kept in ``tools/logs/global_route_layers.txt``.
 
 A flat 0.25 on M2 to M7 left 66 gcell edges over capacity, 55 of them on M6.
 Binned by place, nearly all were horizontal and lay in the accumulator lane channels (x = 220 to 240, 280 to 290 and 320 to 335 um, y = 20 to 100 um), where every memory pin enters on M4 from the west and M1 to M4 are blocked over the macros.

@@ -2,15 +2,10 @@ First synthesis
 ===============
 
 The first synthesis of the complete RTL gave 107,353 cells, 26,449 of them registers, and 30,490 um2 of area, of which 14,955 um2 are the ten memories.
+By its own estimate of the layout, synthesis missed the 1,000 ps clock by 29 ps.
+The summary lines of the synthesis log are kept in ``tools/logs/first_synthesis.txt``.
 The planned size is about 50,000 cells, so the count is about twice the estimate.
 The locked limit is 100,000 cells with a ratio of 1.5, so synthesis stays within the size check.
-
-.. code-block:: text
-
-   cells 107353
-   registers 26449
-   area 30489.728
-   Note: [FLOW-040] 107353 cells, 26449 of them registers, area 30489.7; the clock of 1000 ps is missed by 29 ps, by an estimate of the layout
 
 Breakdown
 ---------
