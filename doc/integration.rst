@@ -294,5 +294,7 @@ A later change of function can be made on the routed database of a release witho
 The RTL and bench changes are written as patches, and ``make eco-layout ECO_PATCHES="..."`` applies them to a copy, synthesizes the copy with the release's script, carries the release's scan flops, sizes and chains into the new netlist by name, and updates the routed database to it by function.
 The target netlist also carries the clock gate copies that the tree stage made (``gate_copies.txt``). Every cell of the release stays where it is, new cells are placed among them, only the nets whose pins changed are routed again, and only the hold misses that the change brings are repaired.
 ``make eco-gds`` and ``make eco-views`` then build the GDS and the hand-off views of the changed layout, whose pins, outline and clock ports stay those of the release.
-The change is signed off by a configuration of its own, ``signoff/riobamba_ece_eco.toml``, which freezes the release's ports, pins, outline, placement, logic and clock tree with the changed cells excepted, as release 1.4's configuration did (commit c636964).
+The views are the release's set, with the ``func`` SDC views of both speed grades at 1000 ps and 909 ps.
+The change is signed off at each grade by a configuration of its own, ``signoff/riobamba_ece_eco.toml`` and ``signoff/riobamba_ece_eco_1100.toml``, which freeze the release's ports, pins, outline, placement, logic and clock tree with the changed cells excepted, as release 1.4's configuration did (commit c636964).
+``make eco-own-checks`` runs the own checks on the changed layout, each grade's checks with that grade's sign-off extraction and views.
 ``make signoff`` also updates each new routed database to its own synthesized netlist (``make eco-null``) and fails if that changes any cell or net, so the update is known to keep what the layout added after synthesis.

@@ -1,6 +1,7 @@
 # functional ECO on the routed base layout: the patched RTL and bench are
 # copies under the ECO's build folder, and the base folder stays as it is.
-# ECO_PATCHES names the patches, and signoff/$(TOP)_eco.toml judges the result
+# ECO_PATCHES names the patches, and signoff/$(TOP)_eco.toml and
+# signoff/$(TOP)_eco_1100.toml judge the result at the two speed grades
 ECO_BUILD := build/$(TOP)_eco
 ECO_SOURCE := $(ECO_BUILD)/source
 ECO_PATCHES ?=
@@ -60,7 +61,7 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def flow/gds_merge.py
 
 # hand-off views of the changed layout, by the base's scripts
 eco-views: $(ECO_VIEWS)/$(TOP).lef $(ECO_VIEWS)/$(TOP)_ss.lib $(ECO_VIEWS)/$(TOP)_ff.lib \
-  $(SDC_VIEWS:%=$(ECO_VIEWS)/$(TOP)_%.sdc) $(ECO_VIEWS)/$(TOP)_pins.txt
+  $(SDC_VIEWS:%=$(ECO_VIEWS)/$(TOP)_%.sdc) $(SDC_GRADE_VIEWS:%=$(ECO_VIEWS)/$(TOP)_%.sdc) $(ECO_VIEWS)/$(TOP)_pins.txt
 
 $(ECO_BUILD)/views_%.sum: STAGE_INPUTS = $(ECO_BUILD)/final.def flow/settings.tcl constraints/func.sdc flow/views.tcl $(VIEWS_HOOK) $(ROUTE_HOOK)
 $(ECO_BUILD)/views_ss.sum $(ECO_BUILD)/views_ff.sum: $(ECO_BUILD)/final.def
@@ -71,16 +72,31 @@ $(ECO_VIEWS)/$(TOP)_%.lib: $(ECO_BUILD)/views_%.sum
 $(ECO_VIEWS)/$(TOP)_%.spef: $(ECO_VIEWS)/$(TOP)_%.lib ;
 $(ECO_VIEWS)/$(TOP).lef $(ECO_VIEWS)/$(TOP).v: $(ECO_VIEWS)/$(TOP)_ss.lib ;
 
+# the functional views of both speed grades, at the base's periods
+$(ECO_BUILD)/views_sdc_%.period: FORCE
+	@test -n "$(SDC_VIEW_PERIOD_$*)" || { echo "no core period for the $* views"; exit 1; }
+	@mkdir -p $(@D)
+	@echo "CLK_PERIOD_PS=$(SDC_VIEW_PERIOD_$*)" | cmp -s - $@ || echo "CLK_PERIOD_PS=$(SDC_VIEW_PERIOD_$*)" > $@
+
 ECO_SDC_INPUTS := $(ECO_BUILD)/final.def flow/settings.tcl flow/views_sdc.tcl
-$(ECO_BUILD)/views_sdc_func_ss.sum: STAGE_INPUTS = $(ECO_SDC_INPUTS) constraints/func.sdc $(ECO_VIEWS)/$(TOP)_ss.spef
-$(ECO_BUILD)/views_sdc_func_ff.sum: STAGE_INPUTS = $(ECO_SDC_INPUTS) constraints/func.sdc $(ECO_VIEWS)/$(TOP)_ff.spef
+$(ECO_BUILD)/views_sdc_func_ss.sum: STAGE_INPUTS = $(ECO_SDC_INPUTS) constraints/func.sdc $(ECO_BUILD)/views_sdc_func.period $(ECO_VIEWS)/$(TOP)_ss.spef
+$(ECO_BUILD)/views_sdc_func_ff.sum: STAGE_INPUTS = $(ECO_SDC_INPUTS) constraints/func.sdc $(ECO_BUILD)/views_sdc_func.period $(ECO_VIEWS)/$(TOP)_ff.spef
+$(ECO_BUILD)/views_sdc_1100_func_ss.sum: STAGE_INPUTS = $(ECO_SDC_INPUTS) constraints/func.sdc $(ECO_BUILD)/views_sdc_1100_func.period \
+  $(ECO_VIEWS)/$(TOP)_ss.spef
+$(ECO_BUILD)/views_sdc_1100_func_ff.sum: STAGE_INPUTS = $(ECO_SDC_INPUTS) constraints/func.sdc $(ECO_BUILD)/views_sdc_1100_func.period \
+  $(ECO_VIEWS)/$(TOP)_ff.spef
 $(ECO_BUILD)/views_sdc_shift_ss.sum: STAGE_INPUTS = $(ECO_SDC_INPUTS) constraints/shift.sdc $(ECO_VIEWS)/$(TOP)_ss.spef
 $(ECO_BUILD)/views_sdc_shift_ff.sum: STAGE_INPUTS = $(ECO_SDC_INPUTS) constraints/shift.sdc $(ECO_VIEWS)/$(TOP)_ff.spef
-$(ECO_BUILD)/views_sdc_func_ss.sum $(ECO_BUILD)/views_sdc_shift_ss.sum: $(ECO_BUILD)/final.def $(ECO_VIEWS)/$(TOP)_ss.spef
-$(ECO_BUILD)/views_sdc_func_ff.sum $(ECO_BUILD)/views_sdc_shift_ff.sum: $(ECO_BUILD)/final.def $(ECO_VIEWS)/$(TOP)_ff.spef
+$(ECO_BUILD)/views_sdc_func_ss.sum $(ECO_BUILD)/views_sdc_1100_func_ss.sum $(ECO_BUILD)/views_sdc_shift_ss.sum: \
+  $(ECO_BUILD)/final.def $(ECO_VIEWS)/$(TOP)_ss.spef
+$(ECO_BUILD)/views_sdc_func_ff.sum $(ECO_BUILD)/views_sdc_1100_func_ff.sum $(ECO_BUILD)/views_sdc_shift_ff.sum: \
+  $(ECO_BUILD)/final.def $(ECO_VIEWS)/$(TOP)_ff.spef
+$(ECO_BUILD)/views_sdc_func_ss.sum $(ECO_BUILD)/views_sdc_func_ff.sum: $(ECO_BUILD)/views_sdc_func.period
+$(ECO_BUILD)/views_sdc_1100_func_ss.sum $(ECO_BUILD)/views_sdc_1100_func_ff.sum: $(ECO_BUILD)/views_sdc_1100_func.period
 $(ECO_VIEWS)/$(TOP)_%.sdc: $(ECO_BUILD)/views_sdc_%.sum
 	@mkdir -p $(ECO_LOGS)
-	LAYOUT_BUILD=$(ECO_BUILD) VIEW_MODE=$(firstword $(subst _, ,$*)) VIEW_CORNER=$(lastword $(subst _, ,$*)) \
+	LAYOUT_BUILD=$(ECO_BUILD) $(if $(call view_period,$*),CLK_PERIOD_PS=$(call view_period,$*)) VIEW_NAME=$(TOP)_$* \
+	  VIEW_MODE=$(lastword $(filter func shift,$(subst _, ,$*))) VIEW_CORNER=$(lastword $(subst _, ,$*)) \
 	  $(PLACE_AND_ROUTE) flow/views_sdc.tcl > $(ECO_LOGS)/views_sdc_$*.log 2>&1 || { tail -40 $(ECO_LOGS)/views_sdc_$*.log; exit 1; }
 	@grep "^mean arrival" $(ECO_LOGS)/views_sdc_$*.log
 
@@ -89,10 +105,11 @@ $(ECO_VIEWS)/$(TOP)_pins.txt: $(ECO_BUILD)/final.def flow/pin_order.py
 	$(PYTHON_EXE) flow/pin_order.py $< $@
 
 # own checks of the changed layout, against the patched RTL and the ECO's
-# sign-off parasitics
+# sign-off parasitics of each speed grade
 eco-own-checks:
 	$(MAKE) --no-print-directory own-checks BUILD=$(ECO_BUILD) VIEWS=$(ECO_VIEWS) RTL="$(ECO_RTL)" \
-	  SIGNOFF_PARASITICS_DIR=build/signoff/$(TOP)_eco/parasitics
+	  SIGNOFF_PARASITICS_DIR=build/signoff/$(TOP)_eco/parasitics \
+	  SIGNOFF_PARASITICS_1100_DIR=build/signoff/$(TOP)_eco_1100/parasitics
 
 # slack at the touched registers before and after the ECO, on each
 # layout's sign-off extraction, for the ECO's record
