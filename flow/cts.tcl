@@ -60,7 +60,7 @@ set file [open $build/gate_copies.txt w]
 foreach copy $copies {
   lassign $copy name original loads apart registers
   puts "gate copy $name: $registers registers behind [llength $loads] loads, clusters $apart um apart"
-  puts $file [concat $name $original $loads]
+  puts $file [list $name $original {*}$loads]
 }
 close $file
 set port_gate_loads [port_gates {clk clk_ring scan_* rst_*}]

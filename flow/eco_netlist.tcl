@@ -92,11 +92,13 @@ while {[gets $file line] >= 0} {
   [$copy findITerm GCLK] connect $net
   foreach register $registers {
     set inst [$block findInst $register]
-    if {$inst ne "NULL"} {
-      set clock [$inst findITerm CLK]
-      $clock disconnect
-      $clock connect $net
+    if {$inst eq "NULL"} {
+      puts "eco netlist: load $register of the copy $name is not in the new netlist"
+      continue
     }
+    set clock [$inst findITerm CLK]
+    $clock disconnect
+    $clock connect $net
   }
   incr copies
 }
