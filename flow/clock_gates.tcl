@@ -321,16 +321,17 @@ proc clock_of {registers} {
 # arrival of their clock's registers, which is where the port budgets count
 # from, at the worse of SS and FF, and delay cells at its clock pin while
 # they are still early at both. Balanced at FF alone, the gates of the long
-# port rows stood up to 30 ps late at SS.
-proc port_gate_offsets {registers targets clock} {
-  lmap scene {ss ff} target $targets {expr {[mean_arrival $registers $scene $clock] - $target}}
+# port rows stood up to 30 ps late at SS. The host bus stage gates stay
+# balanced at FF, where the inputs' 0 ps hold budget binds.
+proc port_gate_offsets {registers targets clock scenes} {
+  lmap scene $scenes target $targets {expr {[mean_arrival $registers $scene $clock] - $target}}
 }
 
 proc worse_offset {offsets} {
   tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]
 }
 
-proc balance_port_gate {name delay_cell tolerance most} {
+proc balance_port_gate {name delay_cell tolerance most {scenes {ss ff}}} {
   set cell [get_cells $name]
   set registers [gate_registers [[ord::get_db_block] findInst $name]]
   if {![llength $registers]} {
@@ -340,7 +341,7 @@ proc balance_port_gate {name delay_cell tolerance most} {
   set sinks [lmap pin [all_registers -clock $clock -clock_pins] {
     expr {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]] ? [continue] : $pin}
   }]
-  set targets [lmap scene {ss ff} {mean_arrival $sinks $scene $clock}]
+  set targets [lmap scene $scenes {mean_arrival $sinks $scene $clock}]
   set sizes {}
   foreach lib_cell [lsort -real -index 1 [lmap lib_cell [get_lib_cells -filter "is_clock_gate==1"] {
     list [get_name $lib_cell] [get_property $lib_cell area]}]] {
@@ -352,7 +353,7 @@ proc balance_port_gate {name delay_cell tolerance most} {
   foreach size $sizes {
     if {![replace_cell $cell $size]} continue
     estimate_parasitics -placement
-    set offsets [port_gate_offsets $registers $targets $clock]
+    set offsets [port_gate_offsets $registers $targets $clock $scenes]
     if {![llength $best] || [worse_offset $offsets] < [worse_offset [lindex $best 1]]} {
       set best [list $size $offsets]
     }
@@ -366,11 +367,11 @@ proc balance_port_gate {name delay_cell tolerance most} {
     insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $name/CLK] -location [term_place [$gate findITerm CLK]] \
       -buffer_name port_gate_delay -net_name port_gate_delay
     estimate_parasitics -placement
-    set offsets [port_gate_offsets $registers $targets $clock]
+    set offsets [port_gate_offsets $registers $targets $clock $scenes]
     incr added
   }
-  format "port gate %s: %s and %d delay cells, %d registers %+.1f ps at SS and %+.1f ps at FF from the mean of %s" \
-    $name [lindex $best 0] $added [llength $registers] {*}$offsets $clock
+  format "port gate %s: %s and %d delay cells, %d registers %s ps at %s from the mean of %s" \
+    $name [lindex $best 0] $added [llength $registers] [join [lmap offset $offsets {format %+.1f $offset}] /] [join [string toupper $scenes] /] $clock
 }
 
 # tree buffers whose loads see a slew over the limit at SS become the

@@ -104,7 +104,8 @@ puts [balance_fence_gates $fence_pairs BUFx2_ASAP7_75t_L 5 12]
 # port gates at the mean arrival
 foreach gate $port_gate_loads {
   lassign $gate name taking registers
-  puts "[balance_port_gate $name BUFx2_ASAP7_75t_L 4 8], $taking of them on ports"
+  set scenes [expr {$name in $fence_gate_names ? "ff" : "ss ff"}]
+  puts "[balance_port_gate $name BUFx2_ASAP7_75t_L 4 8 $scenes], $taking of them on ports"
 }
 
 # ring tree delayed to the core tree

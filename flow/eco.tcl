@@ -49,9 +49,11 @@ proc limit_violations {} {
   regexp -all {VIOLATED} $text
 }
 
-# hold is repaired here to a margin of 5 ps on extracted wires, only at the
-# ends that miss it
-set hold_margin 5
+# hold is repaired here to a margin of 12 ps on extracted wires, only at the
+# ends that miss it. The flow's extraction read the host bus input paths 6
+# to 11 ps better than sign-off's, which left them 0.5 to 5.4 ps short at FF
+# with a margin of 5 ps.
+set hold_margin 12
 set setup_before [worst_slack max]
 set hold_before [worst_slack min]
 set limits_before [limit_violations]
