@@ -1,7 +1,7 @@
 Riobamba-ECE integration notes
 ==============================
 
-``riobamba_ece`` is a flat hard block with ten SRAM macros, closed at 1.0 GHz, and the controller carries two instances.
+``riobamba_ece`` is a flat hard block with ten SRAM macros, and the controller carries two instances. One layout serves two speed grades, 1.0 GHz and 1.1 GHz, which differ only in the ``clk`` period.
 Each instance copies zone data between stripe members over two AXI4 managers toward the memory fabric, takes descriptors from the command processor, returns a record per segment, and is configured over the register ring.
 The host write path to the DRAM controller crosses it from west to east through two register stages.
 The behaviour at the ports is specified in *Riobamba-ECE interface*, and the floorplan, clocking and budgets are derived in *Riobamba-ECE plan*.
@@ -59,6 +59,7 @@ Signals use M4 to M7 at the pins and M1 to M7 inside, and the M8 and M9 mesh str
      - 500 ps out
 
 Each budget counts from the mean clock arrival at the port registers of the block, with 0 ps for hold.
+The budgets are the same in ps at both grades, so at 1.1 GHz the block keeps 91 ps less of each cycle inside.
 The budgets assume a BUFx4_ASAP7_75t_L driver and a 10 fF load at each pin.
 The pin order is delivered as a file (see Hand-off views), and the order along each edge is fixed for both AXI4 ports and the host bus.
 
@@ -77,10 +78,10 @@ The die is 688 rows high and the core begins 8 rows up, so a mirrored instance k
 Clocks
 ------
 
-``clk`` is the DDR5-8000 buffer clock at 1:4, 1.0 GHz, and enters at the middle of the south edge.
+``clk`` is the DDR buffer clock at 1:4 and enters at the middle of the south edge: 1.0 GHz (DDR5-8000) in the configuration ``riobamba_ece`` and 1.1 GHz (DDR5-8800, 909 ps) in ``riobamba_ece_1100``. The layout is closed at 909 ps and signed off at both periods.
 ``clk_ring`` is the 200 MHz ring clock, asynchronous to ``clk`` in ``func``, and enters on the north edge beside the ring pins.
 The port budgets count from the mean clock arrival at the port registers of each clock, which the chip's tree must balance against its own registers.
-The table gives those arrivals in the routed block of release 1.5, with sign-off's extraction (own check ``own-clock-arrival`` in the record run, ``runs/signoff_release.rst``).
+The table gives those arrivals in the routed block of release 1.6, from the sign-off command's clock figures in its record run (``runs/signoff_release.rst``); they are the same at both grades.
 
 .. list-table::
    :header-rows: 1
@@ -91,12 +92,12 @@ The table gives those arrivals in the routed block of release 1.5, with sign-off
      - FF
      - registers
    * - ``clk``
-     - 318.0 ps
-     - 200.4 ps
-     - 2,514
+     - 327.7 ps
+     - 202.3 ps
+     - 2,531
    * - ``clk_ring``
-     - 366.8 ps
-     - 214.8 ps
+     - 394.0 ps
+     - 230.4 ps
      - 600
 
 The ``clk`` pin drives one buffer beside it, which drives the wire to the root of the tree, so the pin's load is that buffer's input.
@@ -104,7 +105,7 @@ The ``clk`` pin drives one buffer beside it, which drives the wire to the root o
 In ``shift`` both clock ports must be driven from one tester clock at 100 MHz, with ``scan_en`` high, because paths between the two trees are then timed against each other.
 The ``clk_ring`` tree is therefore delayed at its pin to end about 15 ps after the latest ``clk`` register that it feeds at FF, which is why its insertion delay is larger than that of ``clk`` although it is the smaller tree.
 The tester clock may reach the ``clk_ring`` pin later or earlier than the ``clk`` pin by at most the figures below before a setup or hold check between the two clocks fails in ``shift``.
-The figures come from ``make clock-pin-skew`` on the routed block of release 1.5 with sign-off's extraction (*Clock pin skew in shift*), and they come on top of the uncertainty of the shift constraints.
+The figures come from ``make clock-pin-skew`` on the routed block of release 1.6 with sign-off's extraction of its record run (*Clock pin skew in shift*), and they come on top of the uncertainty of the shift constraints.
 
 .. list-table::
    :header-rows: 1
@@ -115,20 +116,20 @@ The figures come from ``make clock-pin-skew`` on the routed block of release 1.5
      - SS
      - both
    * - later, at most
-     - 33.2 ps
-     - 58.5 ps
-     - 33.2 ps
+     - 35.2 ps
+     - 67.8 ps
+     - 35.2 ps
    * - earlier, at most
-     - 4.6 ps
-     - 53.1 ps
-     - 4.6 ps
+     - 17.2 ps
+     - 68.6 ps
+     - 17.2 ps
 
 Hold at FF binds both ways, through the paths from ``clk`` into the ring synchronizers and the configuration copy from the ring into ``clk``, so the chip should deliver both pins from one point.
 In ``func`` ``scan_en`` must be held low.
 The tester must change ``scan_en`` only at the middle of its 10 ns period, and the chip's distribution must bring each change to the block's pin within 2.0 ns.
-Inside the block both edges reach every scan-enable pin of a flip-flop and every test-enable pin of a clock gate within 1.714 ns at SS in the record run of release 1.5, against the 2.5 ns that the plan gives (section Scan).
-Every clock gate, 193 in all (163 and 30 copies), is open while ``scan_en`` is high.
-The memory clock pins are clocked 34.7 to 49.0 ps at FF before the earliest register that feeds them, inside the block, and need nothing from the chip.
+Inside the block both edges reach every scan-enable pin of a flip-flop and every test-enable pin of a clock gate within 2.026 ns at SS in the record run of release 1.6, against the 2.5 ns that the plan gives (section Scan).
+Every clock gate, 196 in all (163 and 33 copies), is open while ``scan_en`` is high.
+The memory clock pins are clocked 41.4 to 52.6 ps at FF before the earliest register that feeds them, inside the block, and need nothing from the chip.
 
 Resets
 ------
@@ -206,10 +207,10 @@ After ``rst_ring_n`` alone, the ring registers hold their reset values, while th
 Power
 -----
 
-In the record run of release 1.5 the block draws 84.2 mW at SS in the sustained aligned copy, counting 2.5 mW for each staging memory and 2.0 mW for each accumulator memory, as the memory views give no power of their own.
+In the record run of release 1.6 the block draws 84.60 mW at SS in the sustained aligned copy at 1.0 GHz and 92.43 mW at 1.1 GHz, counting 2.5 and 2.0 mW (2.75 and 2.2 mW at 1.1 GHz) for each staging and accumulator memory on top of the memories' Liberty power.
 Its supply pins are the M8 and M9 mesh straps, 1.6 um wide at a pitch of 10.8 um, and the chip's grid reaches them from above.
-Static IR drop from those pins down is 2.41% on VDD and 1.60% on VSS at SS, with each pin shape on M9 taken as an ideal source.
-Of the 2.5% per rail (15.75 mV at 0.63 V), the chip's grid down to the M8 and M9 pins may therefore take 0.09% on VDD and 0.90% on VSS.
+Static IR drop from those pins down is 1.00% on VDD and 0.90% on VSS at SS at 1.1 GHz (0.91% and 0.83% at 1.0 GHz), with each pin shape on M9 taken as an ideal source.
+Of the 2.5% per rail (15.75 mV at 0.63 V), the chip's grid down to the M8 and M9 pins may therefore take 1.50% on VDD and 1.60% on VSS at the faster grade.
 Memory power and drop rest on the stated figures, not on a model, and are estimates.
 
 Hand-off views
@@ -284,7 +285,7 @@ The top must bound both pins itself in the same way and ignore the model's arcs 
 The ``min_clock_tree_path`` and ``max_clock_tree_path`` values of ``clk`` and ``clk_ring`` give the earliest and latest sink without on-chip derate.
 The own checks of ``make signoff`` hold the LEF, the DEF, the netlist and the pin order file to the same pins, and each Liberty model to the netlist and its parasitics port by port, once with the ``func`` views of each grade (run records *Hand-off views* and *Own sign-off checks*, section Speed grades).
 The models are written with a gate's inputs that carry one signal timed one by one, as the open timer times them.
-In the record run of release 1.5 the models and the SDC views agreed with the netlist within 5 ps at every port figure; the largest difference was 4.94 ps on the pessimistic side (``scan_in[3]`` setup at SS), and the largest on the optimistic side 4.11 ps (``scan_in[7]`` hold at SS).
+In the record run of release 1.6 the models and the SDC views of each grade agreed with the netlist within 5 ps at every port figure (all but ``scan_in[6]`` setup at SS, which the model gives 5.80 ps pessimistic at both grades and which stands open in ``signoff/pending``).
 The scan inputs have no buffer beside their pins, so their models lump the wire into the pin capacitance; at the other ports the differences stay within 1.5 ps.
 
 Functional ECO

@@ -668,10 +668,10 @@ Before the tree is built, each clock gate is placed at the centroid of the pins 
 A gate that drives other gates counts each of them as the registers behind it, so that the unit gate of a parity column, whose matrix gates stand about 90 um west of its product and bypass gates, is split the same way.
 The two host bus stage gates stand side by side halfway between their fences instead, and are fed from one net of the tree, so that the clock paths of the two stages part only below the gates.
 The first stage is never delayed against the second, because it captures the host bus inputs, whose hold budget is 0 ps.
-A gate whose registers mostly take or drive ports is sized, and delayed where it is early, to bring its registers to the mean arrival at FF, where the port budgets count from.
+A gate whose registers mostly take or drive ports is sized, and delayed where it is early, to bring its registers to the mean arrival, where the port budgets count from, at the worse of SS and FF. The two host bus stage gates are balanced at FF alone, where the 0 ps hold budget of the host bus inputs binds.
 The tree builder may move the other gates toward their registers, and every gate stays where the builder leaves it, so that no later repair lengthens the wires above the tree.
 The trees are built to a slew of 45 ps, and at global route a tree net whose slew at SS exceeds 64 ps on the global route estimate gets a BUFx24 driver.
-Hold is repaired to 0 ps at the tree stage, with the kit's delay cells allowed for it, and to 5 ps on extracted wires after routing.
+Hold is repaired to 0 ps at the tree stage, with the kit's delay cells allowed for it, and to 12 ps on the flow's extraction after routing, which reads the host bus input paths 6 to 11 ps better than sign-off's extraction.
 
 Vt mix
 ~~~~~~

@@ -414,5 +414,59 @@ Slacks are setup at SS 0.63 V 100 C, with estimated parasitics and ideal clocks 
      -
      -
      - ``clk_ring`` up to 33.2 ps later or 4.6 ps earlier than ``clk`` at its pin
+   * - release 1.5 layout timed at 909 ps, no layout run (``grade_1100.rst``)
+     - sign-off slack, clocks, power and drop of the 1.1 GHz configuration
+     - 88,622
+     - +5.3
+     - 0
+     - +3.5 (FF)
+     - 3
+     - 0
+     - VDD drop 2.63% at 92.07 mW, over the 2.5% limit
+   * - release 1.5 flow at 909 ps, commit e8cdce0 (``grade_1100.rst``)
+     - routed, sign-off slack, clocks, power and drop
+     - 
+     - +45.7
+     - 0
+     - +5.3 (FF)
+     - 7
+     - 0
+     - 1,449 hold buffers, VDD drop 2.73%, clock skew 59.5 ps and port skew 31.5 ps over their goals
+   * - grid and gate split trials at 909 ps (``grade_1100.rst``)
+     - routed, sign-off power and drop, or slack
+     - 
+     - -7.6 to +63.5 (own)
+     - 
+     - +1.7 (FF, split run)
+     - 3 to 13
+     - 0
+     - M5 at 5.4 um: VDD 1.00%, VSS 0.84%; split: 1,024 hold buffers, worst tree pin 64.8 ps
+   * - grid and split, commit 868b2cf, whole sign-off of the 1.1 GHz configuration (``grade_1100.rst``)
+     - sign-off, SIGNOFF FAIL (port skew goal, record)
+     - 89,349
+     - +45.4
+     - 0
+     - +1.8 (FF)
+     - 11
+     - 0
+     - 92.43 mW, VDD 0.98%, clock skew 50.0 ps, port skew 30.7 ps over the 21.7 ps goal
+   * - record run of 79398d3, stopped after the 1.0 GHz configuration (``grade_1100.rst``)
+     - sign-off, SIGNOFF FAIL (hold at FF)
+     - 89,515
+     - +136.5 (1.0 GHz)
+     - 0
+     - -5.4 (FF, host bus inputs)
+     - 9
+     - 0
+     - port skew 17.9 ps, clock skew 48.2 ps, 84.51 mW, drop 0.93%
+   * - whole sign-off, clean checkout of f6fa070, release 1.6 (``signoff_release.rst``, ``grade_1100.rst``)
+     - sign-off, SIGNOFF PASS in both configurations (29 checks each)
+     - 89,490
+     - +16.0 (909 ps), +107.0 (1,000 ps)
+     - 0
+     - +6.6 (FF)
+     - 9
+     - 0
+     - 48.4%, drop 1.00% at 92.43 mW and 0.91% at 84.60 mW; own checks pass but the views model check (5.80 ps at ``scan_in[6]``)
 
 Overflow is the global placer's density overflow up to placement, and global-route gcell edges over capacity after it.

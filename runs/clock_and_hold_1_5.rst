@@ -296,7 +296,7 @@ The clock trees now hold 193 gates (163 and 30 copies), and the ``clk_ring`` cha
    :alt: routed layout of release 1.4
    :width: 450
 
-.. image:: ../doc/layout.png
+.. image:: layout_1_5.png
    :alt: routed layout of release 1.5
    :width: 450
 

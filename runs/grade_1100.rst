@@ -232,6 +232,42 @@ Setup at the ECO stage is the flow's own figure on its extraction, and the other
      - 
      - 
      - 9, 0
+   * - M5 straps at 5.4 um and the split (commit 868b2cf), whole sign-off of both configurations
+     - +51.3 ps
+     - +45.4 ps
+     - +1.8 ps
+     - 1,260
+     - 66.3 ps
+     - 92.43 mW (84.6 mW at 1.0 GHz)
+     - 0.98%, 0.91%
+     - 11, 0
+   * - as above, port gates balanced at SS and FF (commit 79398d3), whole sign-off of the 1.0 GHz configuration
+     - +26.0 ps
+     - +136.5 ps at 1.0 GHz
+     - -5.4 ps
+     - 1,013
+     - 
+     - 84.51 mW at 1.0 GHz
+     - 0.93% at 1.0 GHz
+     - 9, 0
+   * - as above, host bus stage gates at FF alone
+     - +38.8 ps
+     - 
+     - -0.5 ps
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - as above, hold after routing repaired to 12 ps (commit f6fa070)
+     - +19.4 ps
+     - +16.0 ps
+     - +6.6 ps
+     - 1,168
+     - 
+     - 
+     - 
+     - 
 
 The baseline showed that the flow closes timing at 909 ps by itself: every class of the table above gained, and the parity drain address path, which had kept the 96 ps of the old period, rose to +106 ps.
 Its worst tree pin was 62.2 ps, under the 70 ps target without any change, because the tree was built anew around gates placed for the new repair, and the pin of release 1.5 was on a net that the new placement shortened.
@@ -244,3 +280,115 @@ The setup of -7.6 ps in the M5 run was the flow's estimate of ``hbi_valid`` into
 The split copied the unit gate of ``g_column[2]`` and five other unit gates, and left ``g_column[0]`` and ``g_column[1]`` whole, since their clusters did not pass the test at their placed positions.
 The hold buffers fell by 425, which this record does not trace path by path, and the worst tree pin stayed under the target at 64.8 ps, at the clock pin of the drain's ``u_w_port_gate``.
 Hold at FF fell to +1.7 ps, on ``hbi_strb[62]`` into stage 1, a port path whose hold budget is 0 ps.
+
+The whole sign-off of commit 868b2cf passed every check of the 1.1 GHz configuration but two.
+The record comparison had no rows yet for the new configuration, which the record run writes, and the goal on port skew failed at 30.7 ps against 21.7 ps, at ``u_parity_drain.m1_wdata[3]`` at SS (356.4 ps against a mean of 325.7 ps).
+The baseline had missed it too, by 31.5 ps at ``g_column[2].u_column.bypass_data[35]``, and its clock skew of 59.5 ps had missed the 54.5 ps goal, which the split brought to 50.0 ps.
+The port gates had been sized and delayed toward the mean arrival at FF only, where the 256 ``m1_wdata`` registers stood from -0.7 to +15.6 ps, while at SS their longer wires put them 5.7 to 33.9 ps late (figures of an OpenROAD session on the sign-off extraction, which read the worst register 3.2 ps later than sign-off).
+The gates are now balanced at the worse of the two corners, and the same session read the worst port register at +17.9 ps at SS and +17.8 ps at FF.
+Setup on the flow's extraction fell from +51.3 to +26.0 ps, since gates that were early at SS are now later.
+A rule that would have split only gates with no port register below them split no gate at all, because the bypass registers of the parity columns lie on port paths, and it was not kept.
+
+The first record run, on a clean checkout of 79398d3, failed hold at FF in both modes: -5.4 ps from ``hbi_tag[9]`` into ``u_host_bus_pipe.stage1_tag[9]``, 16 endpoints, while its port skew (17.9 ps), clock skew (48.2 ps), power (84.51 mW) and drop (0.93%) met the goals of the 1.0 GHz configuration.
+Balanced at SS as well, the stage 1 gate had become an ICGx1 and its registers later at FF, where the host bus inputs have a hold budget of 0 ps.
+The stage gates are balanced at FF alone again, as before, and the stage 1 inputs then missed by 0.5 ps on two endpoints.
+The flow's own extraction had read those paths at +5.3 ps after its repair to a 5 ps margin (+5.7 ps in the failing record run), so it reads them 6 to 11 ps better than sign-off's extraction, and the repair after routing now aims at 12 ps.
+That added 155 hold buffers and took setup on the flow's extraction from +38.8 to +19.4 ps, and sign-off read setup +16.0 ps and hold +6.6 ps at 909 ps.
+The port registers lay within 20.2 ps of the mean at SS in the OpenROAD session on that extraction, which had read the failing record run's layout exactly as sign-off (17.9 ps), so the port skew goal was met with 1.5 ps to spare before the record run.
+The second record run was started on commit f6fa070 with no further change.
+
+
+Result
+------
+
+The record run of commit f6fa070 (``runs/signoff_release.rst``) gave the figures below; release 1.5's are those of its record run at 1.0 GHz and of the run above at 909 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - figure
+     - release 1.5, 1.0 GHz
+     - release 1.5 layout, 1.1 GHz
+     - release 1.6, 1.0 GHz
+     - release 1.6, 1.1 GHz
+   * - setup at SS, ``func`` and ``shift``
+     - +96.3 ps, +974.0 ps
+     - +5.3 ps
+     - +107.0 ps, +972.5 ps
+     - +16.0 ps, +972.5 ps
+   * - setup at FF, ``func``
+     - 
+     - +161.9 ps
+     - +262.0 ps
+     - +171.0 ps
+   * - hold at FF and SS, both modes
+     - +3.5 ps, +17.5 ps
+     - +3.5 ps, +17.5 ps
+     - +6.6 ps, +25.5 ps
+     - +6.6 ps, +25.5 ps
+   * - power (internal, switching, leakage)
+     - 84.19 mW
+     - 92.07 mW
+     - 84.60 mW (44.84, 15.03, 2.73)
+     - 92.43 mW (49.13, 16.38, 2.73 mW)
+   * - power by group (clock, sequential, combinational, memories)
+     - 
+     - 
+     - 6.39, 13.79, 13.05, 51.37 mW
+     - 6.96, 14.98, 14.16, 56.34 mW
+   * - IR drop VDD, VSS
+     - 2.41%, 1.60%
+     - 2.63%, 1.74%
+     - 0.91%, 0.83%
+     - 1.00%, 0.90%
+   * - SLVT share
+     - 0%
+     - 0%
+     - 0%
+     - 0%
+   * - hold buffers
+     - 1,346
+     - 1,346
+     - 1,168
+     - 1,168
+   * - worst tree pin at SS
+     - 71.8 ps
+     - 71.8 ps
+     - 65.7 ps (``clkbuf_leaf_8_clk``)
+     - 65.7 ps (``clkbuf_leaf_8_clk``)
+   * - clock skew, port skew
+     - 43.2 ps, 18.9 ps
+     - 43.2 ps, 18.9 ps
+     - 48.6 ps, 19.9 ps
+     - 48.6 ps, 19.9 ps
+   * - placed cells, utilization (sign-off)
+     - 88,622, 48.2%
+     - 88,622, 48.2%
+     - 89,490, 48.4%
+     - 89,490, 48.4%
+   * - router markers, DRC markers
+     - 0, 0
+     - 
+     - 0, 0
+     - 0, 0
+   * - bench rates (aligned, reorder, shifted, coarse, k2, interleaved)
+     - 1000, 1000, 1000, 1000, 690, 911
+     - 
+     - 1000, 1000, 1000, 1000, 690, 911
+     - 1000, 1000, 1000, 1000, 690, 911
+
+The 1.0 GHz configuration is the tighter one for power, 84.60 mW against 85.0 mW, as the review foresaw.
+Every target of the release is met at both grades but one: the model check of the hand-off views (within 5 ps at every port figure) misses at ``scan_in[6]`` setup at SS by 0.80 ps on the pessimistic side, at both grades, since the scan inputs have no buffer beside their pins and the model lumps the long wire to the first flop into the pin capacitance (4.94 ps at ``scan_in[3]`` in release 1.5).
+It was found in the record run and stands in ``signoff/pending``, and no attempt was made on it, since a buffer beside each scan input needs a new layout.
+The worst tree pin met the 70 ps target at 65.7 ps, and the hold buffers fell to 1,168, while the drop fell to 1.00% at the higher power.
+
+.. image:: layout_1_5.png
+   :alt: routed layout of release 1.5
+   :width: 600
+
+.. image:: ../doc/layout.png
+   :alt: routed layout of release 1.6
+   :width: 600
+
+The pictures show release 1.5 and release 1.6, each drawn by ``make picture-final`` from its record run.

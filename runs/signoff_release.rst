@@ -1,6 +1,58 @@
 Release runs
 ============
 
+Release 1.6
+-----------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran in a clean checkout of commit f6fa070 with its own build folder and a copy of the locked limits beside it, from 11:18 to 12:36 UTC.
+It built the layout from the RTL to the 909 ps constraints, its GDS and views, ran the sign-off command for ``riobamba_ece`` and then for ``riobamba_ece_1100``, every own check with the clock-dependent ones once per grade, and the ECO stage's null update.
+The record wrote the rows of both configurations into ``runs/signoff.csv``.
+The final DEF is byte for byte that of the last working run of the flow at that commit (*Closure of the 1.1 GHz grade*).
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 319 s
+   PASS  clocks       16 of 16 items passed, 1945 s
+   PASS  goals        12 of 12 items passed, 0 s
+   SIGNOFF PASS riobamba_ece: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   PASS  slack        42 of 42 items passed, 305 s
+   PASS  ir           2 of 2 items passed, 903 s
+   PASS  clocks       16 of 16 items passed, 1928 s
+   PASS  goals        12 of 12 items passed, 0 s
+   SIGNOFF PASS riobamba_ece_1100: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Own checks and the null update in the run:
+
+.. code-block:: text
+
+   own-scan-chains         pass      3 s  scan chains: pass
+   own-scan-shift          pass      4 s  scan shift: pass
+   own-scan-enable         pass     49 s  scan enable: pass (26670 pins measured, latest 2.026 ns ..., limit 2.5 ns)
+   own-host-bus            pass      3 s  host bus: pass
+   own-vt-share            pass      2 s  vt share: pass
+   own-utilization         pass      1 s  utilization: pass
+   own-x-after-reset       pass      2 s  x after reset: pass
+   own-clock-slew          pass    104 s  clock slew: pass
+   own-clock-slew-target   pass      0 s  clock slew target: pass
+   own-hold-buffers        pass      2 s  hold buffers: pass
+   own-views-pins          pass      1 s  views pins: pass (2567 signal pins, 100 supply stripes, 0 faults)
+   own-clock-arrival-1000  pass     67 s  clock arrival: pass
+   own-clock-arrival-1100  pass     65 s  clock arrival: pass
+   own-views-timing-1000   FAIL     69 s  views timing: FAIL (1 over 5 ps, 2564 port bits at SS and FF; 0 faults in 4 SDC views; core period 1000 ps)
+   own-views-timing-1100   FAIL     66 s  views timing: FAIL (1 over 5 ps, 2564 port bits at SS and FF; 0 faults in 4 SDC views; core period 909 ps)
+   own checks: FAIL (13 passed, 0 open, 2 failed of 15)
+   eco null update: 0 nets with other pins, 96798 cells before and 96798 after, fill aside
+
+   over: SS scan_in[6] setup: netlist 226.83, model 221.03, difference -5.80 ps
+
+The worst tree pin was 65.7 ps at ``clkbuf_leaf_8_clk/A`` at SS, the hold buffers 1,168, the ten chains 2,647 to 2,648 flops, ``scan_en`` reached its last pin at 2.026 ns and the memory clocks led their earliest feeding register by 41.4 to 52.6 ps at FF.
+The two failures of the model check are one port figure, ``scan_in[6]`` setup at SS, on the pessimistic side at both grades; its cause and the fix for the next layout are in the release notes.
+``make signoff`` therefore exited 2. The release commit lists both checks in ``signoff/pending`` with that figure, and the runner was seen to print them as open and to exit 0 on that list in the same checkout.
+``make clock-pin-skew`` on the run's layout and extraction gave the budgets of the integration notes (``clk_ring`` up to 35.2 ps later or 17.2 ps earlier than ``clk`` at FF).
+CI (``.ci/run`` in a fresh clone of 79398d3 with an empty HOME and the locked files beside it, while a layout run shared the machine) exited 0 in 516 s; f6fa070 changes only the clock gate balance and the hold margin of the layout scripts against it.
+
+An earlier record run of 79398d3 failed hold at FF on the host bus inputs and was stopped after the 1.0 GHz configuration (*Closure of the 1.1 GHz grade*).
+
 Release 1.5
 -----------
 
