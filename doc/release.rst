@@ -1,7 +1,7 @@
 Riobamba-ECE release 1.6
 ========================
 
-Release 1.6 of ``riobamba_ece`` adds the records of its sign-off run to commit f6fa070. The repository holds no tags, so each release is named by its commit.
+Release 1.6 of ``riobamba_ece`` is commit 922be85, which adds the records of its sign-off run to commit f6fa070. The repository holds no tags, so each release is named by its commit.
 A clean checkout of commit f6fa070 ran ``make signoff SIGNOFF_FLAGS=--record``, which builds the layout from the RTL, its GDS and views, and runs the sign-off command for both speed grades, every own check and the ECO stage's null update (``runs/signoff_release.rst``).
 
 Both configurations gave SIGNOFF PASS in that run, and every own check passed but the model check of the views at both grades (Open items):
@@ -13,7 +13,15 @@ Both configurations gave SIGNOFF PASS in that run, and every own check passed bu
    own checks: FAIL (13 passed, 0 open, 2 failed of 15)
    eco null update: 0 nets with other pins, 96798 cells before and 96798 after, fill aside
 
-The two failing own checks are listed in ``signoff/pending`` in the release commit, and ``make signoff SIGNOFF_FLAGS=--release`` on a checkout of it, with no stage rebuilt, is recorded in ``runs/signoff_release.rst``.
+The two failing own checks are listed in ``signoff/pending`` in the release commit.
+``make signoff SIGNOFF_FLAGS=--release`` on a checkout of 922be85, with no stage rebuilt, gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS riobamba_ece: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS riobamba_ece_1100: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   own checks: OPEN (13 passed, 2 open, 0 failed of 15)
+   eco null update: 0 nets with other pins, 96798 cells before and 96798 after, fill aside
 
 Release 1.6 adds a 1.1 GHz speed grade, ``clk`` at 909 ps, for controllers whose DDR5-8800 buffers run at 1:4.
 Function, ports, pins, pin order, outline, ``clk_ring``, ``shift``, the uncertainties and the port budgets in ps are those of release 1.5, so the part drops into the same place, and the one layout is signed off at both clocks:

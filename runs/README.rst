@@ -465,8 +465,26 @@ Slacks are setup at SS 0.63 V 100 C, with estimated parasitics and ideal clocks 
      - +16.0 (909 ps), +107.0 (1,000 ps)
      - 0
      - +6.6 (FF)
-     - 9
+     - 8
      - 0
      - 48.4%, drop 1.00% at 92.43 mW and 0.91% at 84.60 mW; own checks pass but the views model check (5.80 ps at ``scan_in[6]``)
+   * - release bars, checkout of 922be85, no stage rebuilt (``signoff_release.rst``)
+     - sign-off, SIGNOFF PASS in both configurations (30 checks each, record compared)
+     - 89,490
+     - +16.0 (909 ps), +107.0 (1,000 ps)
+     - 0
+     - +6.6 (FF)
+     - 8
+     - 0
+     - own checks 13 passed and the 2 listed open, null update unchanged, exit 0
+   * - clock pin skew in ``shift`` on the release 1.6 layout (``clock_pin_skew.rst``, integration notes)
+     - analysis of the routed database
+     -
+     -
+     -
+     - +17.2 (FF, ``clk_ring`` into ``clk``, ``shift``)
+     -
+     -
+     - ``clk_ring`` up to 35.2 ps later or 17.2 ps earlier than ``clk`` at FF
 
 Overflow is the global placer's density overflow up to placement, and global-route gcell edges over capacity after it.

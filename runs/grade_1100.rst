@@ -383,6 +383,25 @@ Every target of the release is met at both grades but one: the model check of th
 It was found in the record run and stands in ``signoff/pending``, and no attempt was made on it, since a buffer beside each scan input needs a new layout.
 The worst tree pin met the 70 ps target at 65.7 ps, and the hold buffers fell to 1,168, while the drop fell to 1.00% at the higher power.
 
+The drop at the largest clock loads in the record run's drop check of the 1.1 GHz configuration, from its voltage files, shows that no driver stands far from the grid any more:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - cells
+     - worst VDD drop
+     - worst VSS rise
+   * - memory clock taps
+     - 6.29 mV (``memory_clock13820``), the worst point of the rail
+     - 5.47 mV (``memory_clock13824``)
+   * - the 14 BUFx24 tree drivers
+     - 3.96 mV (``clkbuf_2_2__f_clk``)
+     - 4.14 mV (``clkbuf_0__028625_``)
+   * - other tree buffers
+     - 6.11 mV (``clkbuf_0__028677_``)
+     - 5.69 mV (``clkbuf_2_2__f__028680_``), the worst point of the rail
+
 .. image:: layout_1_5.png
    :alt: routed layout of release 1.5
    :width: 600

@@ -49,9 +49,30 @@ The worst tree pin was 65.7 ps at ``clkbuf_leaf_8_clk/A`` at SS, the hold buffer
 The two failures of the model check are one port figure, ``scan_in[6]`` setup at SS, on the pessimistic side at both grades; its cause and the fix for the next layout are in the release notes.
 ``make signoff`` therefore exited 2. The release commit lists both checks in ``signoff/pending`` with that figure, and the runner was seen to print them as open and to exit 0 on that list in the same checkout.
 ``make clock-pin-skew`` on the run's layout and extraction gave the budgets of the integration notes (``clk_ring`` up to 35.2 ps later or 17.2 ps earlier than ``clk`` at FF).
-CI (``.ci/run`` in a fresh clone of 79398d3 with an empty HOME and the locked files beside it, while a layout run shared the machine) exited 0 in 516 s; f6fa070 changes only the clock gate balance and the hold margin of the layout scripts against it.
+CI (``.ci/run`` in a fresh clone of 79398d3 with an empty HOME and the locked files beside it, while a layout run shared the machine) exited 0 in 516 s; f6fa070 changes only the clock gate balance and the hold margin of the layout scripts against it, which CI does not reach.
 
 An earlier record run of 79398d3 failed hold at FF on the host bus inputs and was stopped after the 1.0 GHz configuration (*Closure of the 1.1 GHz grade*).
+
+Release bars
+~~~~~~~~~~~~
+
+Commit 922be85 adds to f6fa070 the documents, the layout pictures, the record that the run wrote and ``signoff/pending`` with the two rows of the model check.
+``make signoff SIGNOFF_FLAGS=--release`` ran in the same checkout at 922be85 from 12:40 to 13:52 UTC, rebuilt no stage, and gave:
+
+.. code-block:: text
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS riobamba_ece: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS riobamba_ece_1100: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   own-views-timing-1000   open     71 s  (listed) 5.80 ps at scan_in[6] setup at SS ...
+   own-views-timing-1100   open     81 s  (listed) 5.80 ps at scan_in[6] setup at SS ...
+   own checks: OPEN (13 passed, 2 open, 0 failed of 15)
+   eco null update: 0 nets with other pins, 96798 cells before and 96798 after, fill aside
+
+``make signoff`` exited 0.
+CI (``.ci/run`` in a fresh clone of 922be85 with an empty HOME, while the release run shared the machine) exited 0 in 634 s.
+
 
 Release 1.5
 -----------
