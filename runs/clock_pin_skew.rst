@@ -214,3 +214,28 @@ The source latency is one figure for both edges and both early and late paths, s
 The script relies on ``scan_en`` reaching nothing but scan-enable and test-enable pins, which was counted on this netlist only.
 The budget counts functional paths into ``D`` pins, which the flip-flops do not capture while the chains shift, so the shift alone would allow more than 4.6 ps of early ``clk_ring``, and that larger figure was not taken.
 The +37.1 ps of the integration notes equals the open timer's figure with the port held, but the run that gave it was not traced, and whether the sign-off timing of ``shift`` times the gated crossings was not examined.
+
+Release 1.6
+-----------
+
+``make clock-pin-skew`` ran on the record layout of release 1.6 (commit f6fa070) with the sign-off extraction of its record run, in a session per corner.
+The gate split and the port gate balance of that release moved the binding paths, and the budget at FF grew from 4.6 to 17.2 ps on the early side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - ``clk_ring`` against ``clk`` at the pins
+     - FF
+     - SS
+     - both
+   * - later, at most
+     - 35.25 ps
+     - 67.79 ps
+     - 35.25 ps
+   * - earlier, at most
+     - 17.20 ps
+     - 68.57 ps
+     - 17.20 ps
+
+Hold binds in every case: from ``u_config_sync.request`` into the ring's request synchronizer for a late ``clk_ring``, and from ``u_ring_node.shadow[190]`` into ``u_config_sync.cfg[190]`` for an early one, at FF.
