@@ -1,4 +1,4 @@
-include = ["signoff/riobamba_ece_1100.limits.toml", "signoff/riobamba_ece_common.toml"]
+include = ["signoff/riobamba_ece_1100.limits.toml", "signoff/riobamba_ece_common.toml", "signoff/riobamba_ece_layout.toml"]
 
 # one constraint set for both grades, which differ only in the core period
 [[mode]]

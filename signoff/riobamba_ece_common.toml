@@ -2,11 +2,6 @@ design = "design.json"
 # about 140,000 instances with fill, so every tool gets four times its usual time
 patience = 4
 
-[files]
-synth = "build/riobamba_ece/synth.v"
-def = "build/riobamba_ece/final.def"
-gds = "build/riobamba_ece/final.gds"
-
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.sv"]
@@ -108,14 +103,6 @@ reason = "every burst is INCR of 32-byte beats, and every parity burst has eight
 what = "unread_input"
 names = ["desc_data[112]", "desc_data[113]", "desc_data[114]", "desc_data[115]", "desc_data[116]", "desc_data[117]", "desc_data[118]", "desc_data[119]", "desc_data[120]", "desc_data[121]", "desc_data[122]", "desc_data[123]", "desc_data[124]", "desc_data[125]", "desc_data[126]", "desc_data[127]", "desc_data[60]", "desc_data[61]", "desc_data[62]", "desc_data[63]", "m1_bid[2]", "m1_bid[3]"]
 reason = "reserved descriptor fields, and the upper bits of the parity write IDs, which are 8 to 10 and told apart by their low bits"
-
-# ports, pins, their order and the outline stay those of release 1.4, which
-# the top level has placed; the start file holds the outline, macros and pins
-# of release 1.4's routed layout (make pin-outline)
-[frozen]
-start = "signoff/release_1_4_pins.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the top level has placed the block by the pins and outline of release 1.4, and release 1.5 changes only the layout inside them"
 
 # coarse extents are cut into one-segment pieces, so they hold the aligned rate
 [[goal]]
