@@ -56,14 +56,21 @@ $(BUILD)/03_scan.sum: $(BUILD)/02_grid.odb
 $(BUILD)/03_scan.odb: $(BUILD)/03_scan.sum
 	$(call run_stage,scan_swap)
 
+# spare cells
+$(BUILD)/03_spares.sum: STAGE_INPUTS = $(BUILD)/03_scan.odb flow/settings.tcl flow/spares.tcl flow/spare_list.tcl
+$(BUILD)/03_spares.sum: $(BUILD)/03_scan.odb
+$(BUILD)/03_spares.odb: $(BUILD)/03_spares.sum
+	$(call run_stage,spares)
+	@tail -1 $(LOGS)/spares.log
+
 # placement, scan chains and repair
 place: $(BUILD)/06_place.odb
-$(BUILD)/04_global.sum: STAGE_INPUTS = $(BUILD)/03_scan.odb $(FLOW_COMMON) flow/global_place.tcl
-$(BUILD)/04_global.sum: $(BUILD)/03_scan.odb
+$(BUILD)/04_global.sum: STAGE_INPUTS = $(BUILD)/03_spares.odb $(FLOW_COMMON) flow/global_place.tcl
+$(BUILD)/04_global.sum: $(BUILD)/03_spares.odb
 $(BUILD)/04_global.odb: $(BUILD)/04_global.sum
 	$(call run_stage,global_place)
 
-$(BUILD)/05_stitch.sum: STAGE_INPUTS = $(BUILD)/04_global.odb $(FLOW_COMMON) flow/scan_stitch.tcl flow/scan_chains.tcl
+$(BUILD)/05_stitch.sum: STAGE_INPUTS = $(BUILD)/04_global.odb $(FLOW_COMMON) flow/scan_stitch.tcl flow/scan_chains.tcl flow/spare_list.tcl
 $(BUILD)/05_stitch.sum: $(BUILD)/04_global.odb
 $(BUILD)/05_stitch.odb: $(BUILD)/05_stitch.sum
 	$(call run_stage,scan_stitch)

@@ -39,7 +39,7 @@ $(BUILD)/10_eco.odb: $(BUILD)/10_eco.sum
 
 # sign-off database, DEF and netlist
 final: $(BUILD)/final.def
-$(BUILD)/final.sum: STAGE_INPUTS = $(BUILD)/10_eco.odb flow/settings.tcl flow/kit.tcl flow/finish.tcl $(ROUTE_HOOK)
+$(BUILD)/final.sum: STAGE_INPUTS = $(BUILD)/10_eco.odb flow/settings.tcl flow/kit.tcl flow/finish.tcl flow/scan_chains.tcl flow/spare_list.tcl $(ROUTE_HOOK)
 $(BUILD)/final.sum: $(BUILD)/10_eco.odb
 $(BUILD)/final.def: $(BUILD)/final.sum
 	$(call run_stage,finish)

@@ -37,7 +37,7 @@ $(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.sum
 
 # the new netlist with the base's scan flops and chains, new flops inserted
 eco-netlist: $(ECO_BUILD)/eco_target.v
-$(ECO_BUILD)/eco_netlist.sum: STAGE_INPUTS = $(ECO_BUILD)/synth.v $(BUILD)/final.def $(BUILD)/scan_chains.txt $(BUILD)/gate_copies.txt \
+$(ECO_BUILD)/eco_netlist.sum: STAGE_INPUTS = $(ECO_BUILD)/synth.v $(BUILD)/final.def $(BUILD)/scan_chains.txt $(BUILD)/gate_copies.txt $(BUILD)/spares.txt \
   flow/settings.tcl flow/kit.tcl flow/scan_chains.tcl flow/eco_netlist.tcl
 $(ECO_BUILD)/eco_netlist.sum: $(ECO_BUILD)/synth.v $(BUILD)/final.def
 $(ECO_BUILD)/eco_target.v: $(ECO_BUILD)/eco_netlist.sum

@@ -72,6 +72,51 @@ foreach inst [$block getInsts] {
   odb::dbInst_destroy $inst
 }
 
+# spare cells of the base, from its list
+# gates and ties keep their tie nets, and a spare flop takes its gate net,
+# the scan enable and the low tie, and its chain place at the stitch below
+set spares 0
+set file [open $base/spares.txt]
+while {[gets $file line] >= 0} {
+  set fields [split $line " "]
+  switch -- [lindex $fields 0] {
+    cell {
+      lassign $fields - name master
+      odb::dbInst_create $block [$db findMaster $master] $name
+      incr spares
+    }
+    pin {
+      lassign $fields - name pin net_name
+      set inst [$block findInst $name]
+      if {[string match $spare_flop* [[$inst getMaster] getName]] && $pin ne "D"} continue
+      set net [$block findNet $net_name]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $net_name]
+      }
+      [$inst findITerm $pin] connect $net
+    }
+    clock {
+      lassign $fields - name gate_name
+      set gate [$block findInst $gate_name]
+      if {$gate eq "NULL"} {
+        error "eco netlist: clock gate $gate_name of the spare flop $name is not in the new netlist"
+      }
+      set inst [$block findInst $name]
+      [$inst findITerm CLK] connect [[$gate findITerm GCLK] getNet]
+      [$inst findITerm SE] connect $scan_enable
+    }
+    group - "" {}
+    chain {}
+    default {
+      if {![string match #* $line]} {
+        error "eco netlist: unread line of the spare list: $line"
+      }
+    }
+  }
+}
+close $file
+puts "eco netlist: $spares spare cells of the base"
+
 # clock gate copies of the base layout, each with the registers that it
 # clocks, so that the netlist update keeps them
 set copies 0

@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/checks.tcl
 source flow/kit.tcl
-read_db $build/03_scan.odb
+read_db $build/03_spares.odb
 read_constraints constraints/func.sdc
 source $platform/setRC.tcl
 set_dont_use $dont_use

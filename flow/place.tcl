@@ -12,22 +12,36 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_clock_latency -$macro_clock_advance [get_pins *u_macro/clk]
 
 # input port buffers
-# each input but the clocks and scan gets a buffer beside its pin, kept
-# with the net from the pin, so that the wire into the block lies behind it
-# and the timing model sees one cell's pin load at the port. Left to
-# repair, some host bus inputs were buffered 110 um inward, next to their
-# stage.
+# each functional input gets a buffer beside its pin, kept with the net from
+# the pin, so that the wire into the block lies behind it and the timing
+# model sees one cell's pin load at the port. Left to repair, some host bus
+# inputs were buffered 110 um inward, next to their stage. The scan inputs
+# and the scan enable get one where their nearest load stands farther from
+# the pin than the buffer distance, since the model otherwise lumps that
+# wire into the port's pin capacitance.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set dbu [$block getDefUnits]
-set skipped {clk clk_ring scan_en}
+set clocks {clk clk_ring}
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
-  if {[$bterm getIoType] ne "INPUT" || $name in $skipped || [string match scan_in* $name]} continue
-  lassign [$bterm getFirstPinLocation] ok x y
-  set x [expr {min(max($x, [$core xMin]), [$core xMax]) / double($dbu)}]
-  set y [expr {min(max($y, [$core yMin]), [$core yMax]) / double($dbu)}]
+  if {[$bterm getIoType] ne "INPUT" || $name in $clocks} continue
+  lassign [$bterm getFirstPinLocation] ok pin_x pin_y
+  if {$name eq "scan_en" || [string match scan_in* $name]} {
+    set nearest ""
+    foreach iterm [[$bterm getNet] getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    puts [format "input %s: nearest load %.1f um from the pin" $name $nearest]
+    if {$nearest <= $port_buffer_distance} continue
+  }
+  set x [expr {min(max($pin_x, [$core xMin]), [$core xMax]) / double($dbu)}]
+  set y [expr {min(max($pin_y, [$core yMin]), [$core yMax]) / double($dbu)}]
   set port_net [get_nets -of_objects [get_ports $name]]
   set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $port_net -location [list $x $y] \
     -buffer_name port_input -net_name port_input]

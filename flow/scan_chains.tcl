@@ -170,6 +170,16 @@ proc scan_net {name} {
   return $net
 }
 
+proc output_net_of {inst pin name} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [scan_net $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
 # a flop whose output nothing reads has no net yet
 proc output_net {inst} {
   set iterm [$inst findITerm QN]
@@ -208,6 +218,14 @@ proc scan_stitch {ordered report_file} {
     if {$previous_net eq "NULL"} {
       set previous_net [scan_net "scan_in\[$chain\]"]
       $port_in connect $previous_net
+    }
+
+    # a chain whose input has a buffer beside its pin starts behind it
+    foreach iterm [$previous_net getITerms] {
+      set buffer [$iterm getInst]
+      if {[$buffer isDoNotTouch] && [string match BUF* [[$buffer getMaster] getName]]} {
+        set previous_net [output_net_of $buffer Y "[$buffer getName].out"]
+      }
     }
     set previous_root ""
     set previous_inst ""

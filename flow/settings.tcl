@@ -41,6 +41,8 @@ set bus_pin_layers {M4 M6}
 set edge_pin_layers {M5 M7}
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
+# inputs whose nearest load stands farther than this get a buffer at the pin
+set port_buffer_distance 5.0
 
 # power grid
 set rail_width 0.018
@@ -57,3 +59,19 @@ set place_density 0.60
 set macro_clock_advance 85
 set scan_chains 10
 set lockup_cell DLLx1_ASAP7_75t_L
+
+# spare cells
+# a group of each kind on a grid of nine columns, at the full pitch in the
+# south and at half of it in the north control band
+set spare_kinds {XOR2x2 XNOR2x2 NAND2x1 NOR2x1 AND2x2 OR2x2 AOI21x1 OAI21x1 AO22x1 AO22x1 OA22x2 INVx1 INVx3 BUFx2 BUFx4}
+set spare_flop SDFHx1
+set spare_flops_south 1
+set spare_flops_north 2
+set spare_columns 9
+set spare_pitch_south 36.0
+set spare_pitch_north 18.0
+set spare_north_y 112.32
+set spare_edge_keepout 5.4
+set spare_south_keepout 10.8
+set spare_search 20.0
+set spare_merge 15.0
