@@ -9,6 +9,21 @@ foreach lib [lsort -unique [concat $slow_libs $fast_libs]] {
   read_liberty $lib
 }
 read_db $build/09_detail_route.odb
+source $platform/setRC.tcl
+source $::env(ROUTE_HOOK)
+use_extraction_rules $platform/rcx_patterns.rules
+set_dont_use $dont_use
+
+# the port budgets count from a register at the mean clock arrival, which
+# the constraints pick when they are read, so the wires are extracted
+# first. Read on bare wires, the pick left the host bus input hold 3 to
+# 8 ps better on the flow's extraction than on sign-off's.
+set parasitics [expr {[info exists ::env(SIGNOFF_PARASITICS)] ? $::env(SIGNOFF_PARASITICS) : ""}]
+if {$parasitics ne ""} {
+  read_spef $parasitics/SS.spef
+} else {
+  extract_for_timing
+}
 set ::clock_tree_built 1
 foreach mode {shift func} {
   read_sdc -mode $mode constraints/$mode.sdc
@@ -20,15 +35,10 @@ define_scene ff -mode func -liberty $fast_libs
 define_scene shift_ss -mode shift -liberty $slow_libs
 define_scene shift_ff -mode shift -liberty $fast_libs
 set_mode func
-source $platform/setRC.tcl
-source $::env(ROUTE_HOOK)
-use_extraction_rules $platform/rcx_patterns.rules
-set_dont_use $dont_use
 
-# parasitics
+# parasitics of the scenes
 # a sign-off run's own extraction is taken where its folder is given, and
 # the router's extraction otherwise
-set parasitics [expr {[info exists ::env(SIGNOFF_PARASITICS)] ? $::env(SIGNOFF_PARASITICS) : ""}]
 if {$parasitics ne ""} {
   read_spef -corner ss $parasitics/SS.spef
   read_spef -corner ff $parasitics/FF.spef
@@ -49,11 +59,11 @@ proc limit_violations {} {
   regexp -all {VIOLATED} $text
 }
 
-# hold is repaired here to a margin of 12 ps on extracted wires, only at the
-# ends that miss it. The flow's extraction read the host bus input paths 6
-# to 11 ps better than sign-off's, which left them 0.5 to 5.4 ps short at FF
-# with a margin of 5 ps.
-set hold_margin 12
+# hold is repaired here to a margin of 10 ps on extracted wires, only at the
+# ends that miss it. On the release 1.6 layout the flow's extraction read
+# hold at FF at most 7.05 ps better than sign-off's at the host bus inputs
+# and 9.50 ps at any register, with the constraints read after extraction.
+set hold_margin 10
 set setup_before [worst_slack max]
 set hold_before [worst_slack min]
 set limits_before [limit_violations]

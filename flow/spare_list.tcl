@@ -15,11 +15,11 @@ proc spare_um {value} {
 }
 
 # spare flop clocks
-# each spare flop takes the clock gate net of the nearest core register
-# outside the host bus fences, which is the gated clock of the unit that
-# lies beneath its group. The gate's name is kept on the flop, since the
-# tree and the gate copies rename the net at its clock pin later, and
-# synthesis names the net anew at every run.
+# each spare flop takes the unit gate above the nearest core register
+# outside the host bus fences: that register's gate, or the gate that
+# clocks it where gates stand behind gates. The gate's name is kept on the
+# flop, since the tree and the gate copies rename the net at its clock pin
+# later, and synthesis names the net anew at every run.
 proc spare_clocks {} {
   set block [ord::get_db_block]
   set registers {}
@@ -47,8 +47,13 @@ proc spare_clocks {} {
     if {$best eq ""} {
       error "spares: no gated core register for [$inst getName]"
     }
-    [$inst findITerm CLK] connect $best
     set gate [net_driver $best]
+    while {1} {
+      set parent [net_driver [[$gate findITerm CLK] getNet]]
+      if {$parent eq "" || ![string match ICG* [[$parent getMaster] getName]]} break
+      set gate $parent
+    }
+    [$inst findITerm CLK] connect [[$gate findITerm GCLK] getNet]
     odb::dbStringProperty_create $inst spare_clock [$gate getName]
     puts "spares: [$inst getName] clocked by [$gate getName], [spare_um $best_distance] um from its register"
   }
