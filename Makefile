@@ -13,6 +13,7 @@ include scripts/own/own.mk
 include formal/formal.mk
 include scripts/hold_report.mk
 include scripts/clock_pin_skew.mk
+include scripts/extraction_compare.mk
 
 RTL := $(shell scripts/design_field files)
 FLOW_COMMON := flow/settings.tcl flow/kit.tcl flow/checks.tcl constraints/func.sdc
