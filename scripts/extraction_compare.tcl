@@ -53,8 +53,6 @@ proc write_slacks {file extraction mode sides} {
   }
 }
 
-set file [open $out/slacks_$corner.tsv w]
-
 # sign-off parasitics
 # read once ahead of the constraints, and again once every scene is
 # defined, because a scene defined after a read gets no parasitics from it
@@ -67,6 +65,8 @@ if {[catch {read_spef $spef} message]} {
 # them, because the port delays count from the clock arrival of a register
 # that the constraints choose by the parasitics then in force. The core
 # clock is timed at 909 ps, and at SS also at the 1.0 GHz grade's 1000 ps.
+# a period left in the environment would replace the 909 ps of func
+unset -nocomplain ::env(CLK_PERIOD_PS)
 set ::clock_tree_built 1
 set modes {func shift}
 if {$corner eq "SS"} {
@@ -140,6 +140,7 @@ foreach mode $modes {
   check_annotation $mode
 }
 
+set file [open $out/slacks_$corner.tsv w]
 foreach mode $modes {
   write_slacks $file signoff $mode [expr {$mode eq "func_1000" ? "max" : "max min"}]
 }
