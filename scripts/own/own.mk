@@ -8,7 +8,7 @@ OWN := PYTHONDONTWRITEBYTECODE=1 python3 scripts/own
 # grade, named by its frequency in MHz
 OWN_CHECKS := own-scan-chains own-scan-shift own-scan-enable own-host-bus own-vt-share own-utilization own-x-after-reset \
               own-clock-slew own-clock-slew-target own-hold-buffers own-views-pins \
-              own-clock-arrival-1000 own-clock-arrival-1100 own-views-timing-1000 own-views-timing-1100
+              own-clock-arrival-1000 own-clock-arrival-1100 own-views-timing-1000 own-views-timing-1100 own-spares
 
 .PHONY: own-checks own-clock-arrival own-views-timing $(OWN_CHECKS)
 
@@ -43,6 +43,15 @@ own-utilization:
 
 own-hold-buffers:
 	$(OWN)/hold_buffers.py $(BUILD)/final.v
+
+# spare cells (Riobamba-ECE plan, section Spare cells)
+SPARE_DISTANCE_UM ?= 30
+SPARE_COUNT_MIN ?= 800
+SPARE_COUNT_MAX ?= 1300
+
+own-spares:
+	$(OWN)/spares.py $(BUILD)/final.def --spares $(BUILD)/spares.txt --chains $(BUILD)/scan_chains.txt \
+	  --distance $(SPARE_DISTANCE_UM) --count $(SPARE_COUNT_MIN) $(SPARE_COUNT_MAX)
 
 # four-state reset
 own-x-after-reset:
