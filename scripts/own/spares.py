@@ -99,6 +99,8 @@ def power_unit(text, path):
 
 def read_leakage(paths):
     """SS leakage of each cell in uW, and where it came from"""
+    # the kit's cells give leakage only by state, so a cell without
+    # cell_leakage_power takes the mean of its states, each summed over VDD and VSS
     leakage = {}
     for path in paths:
         opener = gzip.open if path.endswith(".gz") else open
@@ -737,6 +739,8 @@ def main():
                 elif name not in spares.clocks:
                     faults.add("clock", f"{name} has no clock record")
                 else:
+                    # a gate whose registers lie in two clusters is copied for the far one, and
+                    # a spare flop under that copy keeps the listed gate's enable
                     named = spares.clocks[name]
                     named_driver = connectivity.driver(named) if named in layout.nets else None
                     if gate[1] == named:
