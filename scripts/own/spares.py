@@ -18,6 +18,7 @@ CLOCK_GATE = re.compile(r"^ICG")
 SCAN_FLOP = re.compile(r"^SDFH")
 LOCKUP = re.compile(r"^DLL")
 ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
+DATABASE_ORIENTS = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MY": "FN", "MYR90": "FE", "MX": "FS", "MXR90": "FW"}
 CLOCK_PORT = "clk"
 SCAN_ENABLE = "scan_en"
 POWER_UNITS = {"W": 1e6, "mW": 1e3, "uW": 1.0, "nW": 1e-3, "pW": 1e-6, "fW": 1e-9}
@@ -375,6 +376,7 @@ def read_spares(path):
                 raise InputError(f"{where}: group {name} twice")
             spares.groups[name] = (number(words[2], where), number(words[3], where), words[4])
         elif kind == "cell":
+            words[6] = DATABASE_ORIENTS.get(words[6], words[6])
             if words[6] not in ORIENTS:
                 raise InputError(f"{where}: orientation {words[6]} unknown")
             if name in spares.cells:
@@ -742,10 +744,16 @@ def main():
                     # a gate whose registers lie in two clusters is copied for the far one, and
                     # a spare flop under that copy keeps the listed gate's enable
                     named = spares.clocks[name]
-                    named_driver = connectivity.driver(named) if named in layout.nets else None
-                    if gate[1] == named:
+                    listed_gate = None
+                    if named in layout.nets:
+                        driver = connectivity.driver(named)
+                        listed_gate = driver[0] if driver else None
+                    elif named in layout.components and CLOCK_GATE.match(layout.components[named].master):
+                        listed_gate = named
+                        faults.add("clock record", f"{name} gives the gate {named}, not its output net")
+                    if gate[0] == listed_gate:
                         pass
-                    elif named_driver and gate[0] == f"{named_driver[0]}_copy":
+                    elif gate[0] == f"{listed_gate}_copy":
                         under_copies += 1
                     else:
                         faults.add("clock", f"{name} is clocked by {gate[0]} ({gate[1]}), not by the gate of {named}")
