@@ -1,7 +1,7 @@
 Own sign-off checks
 ===================
 
-The project's own checks cover what the sign-off command does not measure on ``riobamba_ece``: the scan chains in simulation, the host bus structure, the SLVT share, the planned utilization, unknown control outputs after reset, the clock arrival at port registers and memories, clock-path slew limits and the arrival of ``scan_en``.
+The project's own checks cover what the sign-off command does not measure on ``riobamba_ece``: the scan chains in simulation, the host bus structure, the SLVT share, the planned utilization, unknown control outputs after reset, the clock arrival at port registers and memories, clock-path slew limits, the arrival of ``scan_en`` and the spare cells.
 They run as ``make own-checks``, which runs each target as a make of its own (section Runner and pending list), and ``make signoff`` runs them after the sign-off command of both speed grades.
 Scripts are in ``scripts/own/``, and their work files go to ``build/riobamba_ece/own_checks/``.
 
@@ -304,6 +304,295 @@ The first two were made by calling the scripts with the arguments of the make ta
 
    scripts/own/timing_checks.py arrival WORK --config signoff/riobamba_ece_1100.toml --sdc COPY_OF_FUNC_SDC ...
    scripts/own/views_timing.py WORK --views VIEWS --config signoff/riobamba_ece_1100.toml --func-view riobamba_ece_func
+
+Spare cells
+-----------
+
+The layout carries groups of spare cells for functional ECOs, and the finish stage lists them in ``spares.txt``, which the ECO stage reads.
+``own-spares`` (``scripts/own/spares.py``) holds the routed ``final.def`` to that list and to ``scan_chains.txt``, with the LEF views, margins and macro halos of ``flow/settings.tcl`` and the SS Liberty files of its ``slow_libs``.
+It does not read ``final.v``, because the DEF of the finish stage holds the same connections.
+The bounds are make variables in ``scripts/own/own.mk`` (*Riobamba-ECE plan*, section Spare cells).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 64 18
+
+   * - report
+     - fault
+     - bound
+   * - ``list``
+     - a listed cell is not in the DEF, a ``spare_*`` cell of the DEF is not listed, or the master, origin, orientation or net of a pin differs between the two
+     - 
+   * - ``fixed``
+     - a spare gate, flop or tie cell is not ``+ FIXED``
+     - 
+   * - ``input``
+     - a gate input is on no net or on a net other than the tie nets of its group, or the ``D`` of a flop is on no tie net
+     - 
+   * - ``output``
+     - a gate output is on a net
+     - 
+   * - ``chain``
+     - a flop is not at the chain and place of its ``chain`` record among the flops of ``scan_chains.txt``, its ``SI`` is not driven from the flop before it (or ``scan_in``), the ``SI`` of the flop after it (or ``scan_out``) is not driven from its ``QN``, or its ``SE`` is not reached from ``scan_en`` through an even number of inversions
+     - 
+   * - ``clock``
+     - ``CLK`` is on no net, the path above it does not pass a clock gate on its way to the ``clk`` port, or the first gate above it is neither the gate of its ``clock`` record nor a copy of that gate
+     - 
+   * - ``clock record``
+     - a ``clock`` record gives the clock gate instead of the gate's output net
+     - 
+   * - ``count``
+     - spare gates and flops, ties not counted
+     - ``SPARE_COUNT_MIN`` 800, ``SPARE_COUNT_MAX`` 1,300
+   * - ``kind``, ``distance``
+     - a kind has no free spare, or a core row point lies further in a straight line from the nearest free spare of a kind than the bound
+     - ``SPARE_DISTANCE_UM`` 30 um
+   * - ``core``
+     - the extent of the DEF's rows differs by more than 0.01 um from the die less ``die_margin_x`` and ``die_margin_y``
+     - 
+
+A line of the list, the chain listing, the DEF or a Liberty file that cannot be read, a DEF section that holds another count than its header gives, a missing file and a placed master without SS leakage stop the check with a failure.
+The chain and clock traces pass buffers, inverters and hold buffers, and the chain trace also passes lockup latches.
+The split of clock gates names a copy after its gate with ``_copy`` and gives it the gate's enable, so a spare flop under a copy of its listed gate passes, and the check counts such flops.
+The list may give orientations in the database's names (``R0``, ``MX`` and the rest), which are read as their DEF names.
+
+The figures are taken as follows.
+
+* A spare gate is free when its outputs are on no net, and a spare flop when its ``D`` is on a tie net. Only free spares count for the reach.
+* The reach is measured from points 1 um apart along every row of the DEF, and at its end, at half the row height. Points inside a macro grown by ``macro_halo`` (1.08 um) and, at its top edge, by ``macro_top_halo`` (2.16 um) are left out, as ``scripts/check_floorplan.tcl`` grows them. The distance runs to the centre of the nearest free spare of the kind. The Manhattan figure is the worst over all points of the Manhattan distance to the nearest spare by that measure, and it is printed only.
+* Placed cells are the placed components of the DEF except ``FILLER*``, ``DECAP*``, ``TAPCELL*`` and the memories (LEF class ``BLOCK``). The core is the extent of the rows.
+* The kit's SS libraries give no ``cell_leakage_power`` for standard cells, so the leakage of a cell is the mean over its ``when`` states of each state's leakage, with the ``VDD`` and ``VSS`` entries of a state summed (the ``VSS`` entries are 0). A cell that gives ``cell_leakage_power`` takes that figure, and the check prints how many masters took each. The libraries give leakage in pW, and the check prints uW. The memories are left out of the total, at 128.9 uW each by their ``cell_leakage_power``.
+
+Run: ``make own-spares`` at commit dc4719b on copies of the trial layout with spares (``final.def`` sha256 ``9a54869b2b18...``, ``spares.txt`` ``adf58bfe901f...`` and ``scan_chains.txt`` ``7a7bd096bd1a...``) in this work tree's build folder, in 7 s.
+No sign-off run of that layout was read, and the check failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 10 10 10 22 22
+
+   * - kind
+     - north
+     - south
+     - free
+     - total
+     - worst reach, um
+     - Manhattan, um
+   * - ``AND2x2``
+     - 35
+     - 25
+     - 60
+     - 60
+     - 54.9
+     - 74.8
+   * - ``AO22x1``
+     - 70
+     - 50
+     - 120
+     - 120
+     - 56.1
+     - 76.3
+   * - ``AOI21x1``
+     - 35
+     - 25
+     - 60
+     - 60
+     - 54.3
+     - 74.1
+   * - ``BUFx2``
+     - 35
+     - 25
+     - 60
+     - 60
+     - 55.0
+     - 75.0
+   * - ``BUFx4``
+     - 35
+     - 25
+     - 60
+     - 60
+     - 54.7
+     - 74.7
+   * - ``INVx1``
+     - 35
+     - 25
+     - 60
+     - 60
+     - 55.4
+     - 75.5
+   * - ``INVx3``
+     - 35
+     - 25
+     - 60
+     - 60
+     - 55.2
+     - 75.2
+   * - ``NAND2x1``
+     - 35
+     - 25
+     - 60
+     - 60
+     - 55.5
+     - 75.4
+   * - ``NOR2x1``
+     - 35
+     - 25
+     - 60
+     - 60
+     - 55.2
+     - 75.1
+   * - ``OA22x2``
+     - 35
+     - 25
+     - 60
+     - 60
+     - 55.7
+     - 75.8
+   * - ``OAI21x1``
+     - 35
+     - 25
+     - 60
+     - 60
+     - 53.9
+     - 73.7
+   * - ``OR2x2``
+     - 35
+     - 25
+     - 60
+     - 60
+     - 54.6
+     - 74.5
+   * - ``SDFHx1``
+     - 70
+     - 25
+     - 95
+     - 95
+     - 53.9
+     - 73.8
+   * - ``XNOR2x2``
+     - 35
+     - 25
+     - 60
+     - 60
+     - 55.9
+     - 75.9
+   * - ``XOR2x2``
+     - 35
+     - 25
+     - 60
+     - 60
+     - 56.4
+     - 76.5
+   * - spares
+     - 595
+     - 400
+     - 995
+     - 995
+     - 
+     - 
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 35 each
+     - 25 each
+     - 
+     - 60 each
+     - 
+     - 
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 44 14 12
+
+   * - figure
+     - trial layout
+     - bound
+     - result
+   * - spare gates and flops
+     - 995 in 60 groups (35 north, 25 south), 95 of them flops
+     - 800 to 1,300
+     - pass
+   * - share of the 91,263 placed cells
+     - 1.09%, and 1.22% with the 120 ties
+     - 
+     - 
+   * - share of the core, 362.88 x 181.44 um (65,840.9 um2)
+     - 130.9 um2, 0.199%, and 0.207% with the ties
+     - 
+     - 
+   * - leakage at SS, mean of the states for all 94 masters
+     - 14.86 uW of the 1,639.5 uW of the placed cells (0.906%), ties 0.0002 uW
+     - 
+     - 
+   * - worst reach to a free spare of a kind
+     - 56.4 um to ``XOR2x2`` from (367.2, 2.3) um, Manhattan 76.5 um
+     - 30 um
+     - fail
+   * - list, placement, tie inputs, open outputs, chain places and links, clocks
+     - no fault in 1,115 cells, 34 of the 95 flops under a copy of their listed gate
+     - 
+     - pass
+   * - clock records
+     - 95 of 95 give the clock gate
+     - 
+     - fail
+
+.. code-block:: text
+
+   groups 60 (35 north, 25 south), spare flops 95, 34 of them under a copy of their listed clock gate
+   placed cells 91263 (fill, decap, tap cells and 10 macros left out): spares 1.09%, 1.22% with the ties
+   worst reach 56.4 um to a free XOR2x2 at (367.2, 2.3) (limit 30 um)
+   FAIL clock record: spare_g00_flop_0 gives the gate u_stage_buffer.g_land[2].u_land_gate.u_icg, not its output net
+   FAIL distance: (367.2, 2.3) is 56.4 um from the nearest free XOR2x2, over 30 um
+   spares: FAIL (clock record 95, distance 15)
+
+Every kind misses the reach in the channel along the south edge of the core, below the memories.
+Of the 182,387 row points, 2,539 lie more than 30 um from a free spare of at least one kind.
+All but six of them stand at y = 10.7 um or lower, where the nearest groups stand at y = 29.4 um and up to 48 um aside, and the other six at the north-east corner of the core.
+The lowest groups stand at y = 29.4 um, between the memories, so the channel below them needs groups of its own, or the bound must leave it out.
+The clock records of the trial list give the clock gate (``u_stage_buffer.g_land\[2\].u_land_gate.u_icg``), where the list's format gives the gate's output net.
+Every spare flop was found under its listed gate or a copy of it, so only the records are at fault.
+The list's kinds differ from the mix first planned: ``XOR2x2`` and ``XNOR2x2`` stand for the x1 cells, each group has two ``AO22x1``, and ``AOI22``, ``OAI22``, ``AO21`` and ``OA21`` are absent.
+The check reads the kinds from the list, so it needed no change for them.
+
+``make own-checks OWN_CHECKS=own-spares`` ran the check through the runner on the same copies and gave ``own-spares  FAIL  6 s  spares: FAIL (clock record 95, distance 15)``, exit 2 from make.
+
+The check failed once on a copy of the trial DEF with three faults, each reported, and exited with 1.
+
+.. code-block:: text
+
+   sed -e 's/ ( spare_g10_nand2_0 A )//' \
+       -e 's/^    - _010088_ (/    - _010088_ ( spare_g10_nand2_0 A ) (/' \
+       -e 's/^\(    - spare_g20_xor2_0 XOR2x2_ASAP7_75t_L\) + FIXED/\1 + PLACED/' \
+       -e '/^    - spare_g30_or2_0 /d' -e 's/ ( spare_g30_or2_0 [A-Z0-9]* )//g' \
+       -e 's/^COMPONENTS 277785 ;/COMPONENTS 277784 ;/' \
+       build/riobamba_ece/final.def > build/bad/final.def
+   scripts/own/spares.py build/bad/final.def --spares build/riobamba_ece/spares.txt \
+       --chains build/riobamba_ece/scan_chains.txt --distance 30 --count 800 1300
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - fault
+     - report
+   * - ``A`` of ``spare_g10_nand2_0`` moved from ``spare_g10_zero`` to the signal net ``_010088_``
+     - ``FAIL input: spare_g10_nand2_0/A is on _010088_, not a tie net of spare_g10``, and a ``list`` fault for the pin
+   * - ``spare_g20_xor2_0`` made ``+ PLACED``
+     - ``FAIL fixed: spare_g20_xor2_0 is PLACED, not FIXED``
+   * - ``spare_g30_or2_0`` removed with its connections
+     - ``FAIL list: spare_g30_or2_0 is listed and not in the layout``, and 59 ``OR2x2`` in the table
+   * - the three together
+     - ``spares: FAIL (list 2, fixed 1, input 1, clock record 95, distance 15)``
+
+Before the trial layout existed, the check was run on a synthetic layout of six groups (114 spares, one memory and two chains with a lockup latch and a hold buffer) and on copies of it with one fault each.
+It failed with the expected report on a spare in the DEF and not in the list, an output on a net, a flop's ``D`` on a signal, a wrong chain place, a bypassed flop, ``CLK`` on no net and on the port, a wrong clock record, a count or a reach out of bounds, a kind with no free spare, an unreadable line of the list and of the DEF, a missing chain listing and a missing settings file.
+The clean layout passed, and so did a flop moved under a copy of its gate.
+The synthetic layout and its script are not kept in the repository.
+
+The check has these limits.
+The reach runs from cell centres and row mid-heights, and does not follow routing channels.
+The chain and clock traces read the DEF, and ``final.v`` was not compared with it.
+A spare with a ``CLK`` pin is taken for a flop and one of LEF class ``TIEHIGH`` or ``TIELOW`` for a tie, and the port names ``clk`` and ``scan_en`` are fixed in the script.
+The leakage is an unweighted mean over states and was not compared with the power figures of sign-off.
+The check was not run in a whole ``make own-checks`` with the other checks on the trial layout.
 
 Runner and pending list
 -----------------------
