@@ -50,8 +50,8 @@ SPARE_COUNT_MIN ?= 800
 SPARE_COUNT_MAX ?= 1300
 
 own-spares:
-	$(OWN)/spares.py $(BUILD)/final.def --spares $(BUILD)/spares.txt --chains $(BUILD)/scan_chains.txt \
-	  --distance $(SPARE_DISTANCE_UM) --count $(SPARE_COUNT_MIN) $(SPARE_COUNT_MAX)
+	$(OWN)/spares.py $(BUILD)/final.def --netlist $(BUILD)/final.v --spares $(BUILD)/spares.txt \
+	  --chains $(BUILD)/scan_chains.txt --distance $(SPARE_DISTANCE_UM) --count $(SPARE_COUNT_MIN) $(SPARE_COUNT_MAX)
 
 # four-state reset
 own-x-after-reset:

@@ -11,6 +11,8 @@ from collections import Counter, defaultdict
 
 import numpy
 
+from netlist import NetlistError, read_netlist
+
 PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 PASSING = re.compile(r"^(BUF|INV|CKINV|HB)")
 INVERTING = re.compile(r"^(INV|CKINV)")
@@ -552,7 +554,80 @@ def size(master, orient):
     return master.width, master.height
 
 
+def flop_links(name, links, spares, chains, place):
+    """faults of a spare flop's scan enable, chain links and clock gate in one view of the connections"""
+    found = []
+    pins = links.layout.components[name].pins
+    enable, inversions = links.trace(pins.get("SE"), through_latches=False)
+    if enable != ("port", SCAN_ENABLE) or inversions % 2:
+        found.append(("chain", f"{name}/SE is not reached from {SCAN_ENABLE} without inversion"))
+
+    if place is not None:
+        chain, index = place
+        members = chains[chain]
+        before = ("flop", members[index - 1]) if index > 0 else ("port", f"scan_in[{chain}]")
+        behind, _ = links.trace(pins.get("SI"), through_latches=True)
+        if behind != before:
+            found.append(("chain", f"{name}/SI comes from {behind[1]}, not {before[1]}"))
+        if index + 1 < len(members):
+            follower = members[index + 1]
+            if follower not in links.layout.components:
+                raise InputError(f"{follower}, next on chain {chain}, is missing")
+            ahead, _ = links.trace(links.layout.components[follower].pins.get("SI"), through_latches=True)
+        else:
+            follower = f"scan_out[{chain}]"
+            ahead, _ = links.trace(links.port_nets.get(follower), through_latches=True)
+        if ahead != ("flop", name):
+            found.append(("chain", f"{follower} takes its scan data from {ahead[1]}, not {name}/QN"))
+
+    copied = False
+    clock = pins.get("CLK")
+    if clock is None:
+        found.append(("clock", f"{name}/CLK is on no net"))
+        return found, copied
+    gate, root = links.clock_path(clock)
+    if gate is None or root != CLOCK_PORT:
+        found.append(("clock", f"{name}/CLK does not reach {CLOCK_PORT} through a clock gate "
+                               f"({'no gate' if gate is None else gate[0]}, ends at {root})"))
+    elif name in spares.clocks:
+        # a gate whose registers lie in two clusters is copied for the far one, and
+        # a spare flop under that copy keeps the listed gate's enable
+        named = spares.clocks[name]
+        listed_gate = None
+        if named in links.layout.nets:
+            driver = links.driver(named)
+            listed_gate = driver[0] if driver else None
+        elif named in links.layout.components and CLOCK_GATE.match(links.layout.components[named].master):
+            listed_gate = named
+            found.append(("clock record", f"{name} gives the gate {named}, not its output net"))
+        if gate[0] == f"{listed_gate}_copy":
+            copied = True
+        elif gate[0] != listed_gate:
+            found.append(("clock", f"{name} is clocked by {gate[0]} ({gate[1]}), not by the gate of {named}"))
+    return found, copied
+
+
 # checks
+
+def read_netlist_view(path):
+    """the final netlist in the shape of the layout, for the traces"""
+    try:
+        design = read_netlist(path)
+    except NetlistError as error:
+        raise InputError(str(error))
+    view = Layout()
+    for name, master in design.cells.items():
+        cell = Component(plain(name), master, "PLACED", None, None, None)
+        cell.pins = {pin: plain(net) for pin, net in design.pins[name].items()}
+        view.components[cell.name] = cell
+        for pin, net in cell.pins.items():
+            view.nets[net].append((cell.name, pin))
+    for port, direction in design.ports.items():
+        net = plain(design.assigns.get(port, port))
+        view.ports[port] = (net, direction)
+        view.nets[net].append(("PIN", port))
+    return view
+
 
 class Faults:
     def __init__(self):
@@ -581,6 +656,7 @@ def main():
     parser.add_argument("layout", help="final DEF")
     parser.add_argument("--spares", required=True, help="spare list of the layout")
     parser.add_argument("--chains", required=True, help="scan chain listing")
+    parser.add_argument("--netlist", required=True, help="final netlist")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--distance", type=float, required=True, help="worst reach of a free spare of each kind, um")
     parser.add_argument("--count", type=int, nargs=2, required=True, metavar=("LEAST", "MOST"))
@@ -594,6 +670,7 @@ def main():
         spares = read_spares(args.spares)
         chains = read_chains(args.chains)
         layout = read_def(args.layout)
+        final_netlist = read_netlist_view(args.netlist)
         margin_x = float(settings["die_margin_x"][0])
         margin_y = float(settings["die_margin_y"][0])
         halo = float(settings["macro_halo"][0])
@@ -606,6 +683,7 @@ def main():
     units = layout.units
     try:
         connectivity = Connectivity(layout, masters)
+        netlist_links = Connectivity(final_netlist, masters)
         for cell in layout.components.values():
             if cell.master not in masters:
                 raise InputError(f"no LEF view of {cell.master} ({cell.name})")
@@ -641,6 +719,17 @@ def main():
             pin = differing[0][0]
             faults.add("list", f"{name}/{pin} is on {cell.pins.get(pin, 'no net')} in the layout "
                                f"and on {listed.get(pin, 'no net')} in the list")
+
+    # layout against netlist
+    for name in sorted(present):
+        pins = layout.components[name].pins
+        cell = final_netlist.components.get(name)
+        if cell is None:
+            faults.add("netlist", f"{name} is not in the netlist")
+        elif cell.pins != pins:
+            pin = sorted(set(cell.pins.items()) ^ set(pins.items()))[0][0]
+            faults.add("netlist", f"{name}/{pin} is on {pins.get(pin, 'no net')} in the DEF "
+                                  f"and on {cell.pins.get(pin, 'no net')} in the netlist")
 
     # roles
     ties, flops, gates = {}, {}, {}
@@ -699,66 +788,30 @@ def main():
         else:
             faults.add("input", f"{name}/D is on {cell.pins.get('D', 'no net')}, not a tie net")
 
-        try:
-            enable, inversions = connectivity.trace(cell.pins.get("SE"), through_latches=False)
-            if enable != ("port", SCAN_ENABLE) or inversions % 2:
-                faults.add("chain", f"{name}/SE is not reached from {SCAN_ENABLE} without inversion")
+        place = spares.chains.get(name)
+        listed = places.get(name, [])
+        if place is None:
+            faults.add("chain", f"{name} has no chain record")
+        elif listed != [place]:
+            at = ", ".join(f"chain {chain} place {index}" for chain, index in listed) or "no chain"
+            faults.add("chain", f"{name} is listed at chain {place[0]} place {place[1]} and "
+                                f"the scan chain listing has it at {at}")
+            place = None
+        if name not in spares.clocks:
+            faults.add("clock", f"{name} has no clock record")
 
-            place = spares.chains.get(name)
-            listed = places.get(name, [])
-            if place is None:
-                faults.add("chain", f"{name} has no chain record")
-            elif listed != [place]:
-                at = ", ".join(f"chain {chain} place {index}" for chain, index in listed) or "no chain"
-                faults.add("chain", f"{name} is listed at chain {place[0]} place {place[1]} and "
-                                    f"the scan chain listing has it at {at}")
-            else:
-                chain, index = place
-                members = chains[chain]
-                before = ("flop", members[index - 1]) if index > 0 else ("port", f"scan_in[{chain}]")
-                behind, _ = connectivity.trace(cell.pins.get("SI"), through_latches=True)
-                if behind != before:
-                    faults.add("chain", f"{name}/SI comes from {behind[1]}, not {before[1]}")
-                if index + 1 < len(members):
-                    follower = members[index + 1]
-                    if follower not in layout.components:
-                        raise InputError(f"{follower} of chain {chain} is not in the layout")
-                    ahead, _ = connectivity.trace(layout.components[follower].pins.get("SI"), through_latches=True)
-                else:
-                    follower = f"scan_out[{chain}]"
-                    ahead, _ = connectivity.trace(connectivity.port_nets.get(follower), through_latches=True)
-                if ahead != ("flop", name):
-                    faults.add("chain", f"{follower} takes its scan data from {ahead[1]}, not {name}/QN")
-
-            clock = cell.pins.get("CLK")
-            if clock is None:
-                faults.add("clock", f"{name}/CLK is on no net")
-            else:
-                gate, root = connectivity.clock_path(clock)
-                if gate is None or root != CLOCK_PORT:
-                    faults.add("clock", f"{name}/CLK does not reach {CLOCK_PORT} through a clock gate "
-                                        f"({'no gate' if gate is None else gate[0]}, ends at {root})")
-                elif name not in spares.clocks:
-                    faults.add("clock", f"{name} has no clock record")
-                else:
-                    # a gate whose registers lie in two clusters is copied for the far one, and
-                    # a spare flop under that copy keeps the listed gate's enable
-                    named = spares.clocks[name]
-                    listed_gate = None
-                    if named in layout.nets:
-                        driver = connectivity.driver(named)
-                        listed_gate = driver[0] if driver else None
-                    elif named in layout.components and CLOCK_GATE.match(layout.components[named].master):
-                        listed_gate = named
-                        faults.add("clock record", f"{name} gives the gate {named}, not its output net")
-                    if gate[0] == listed_gate:
-                        pass
-                    elif gate[0] == f"{listed_gate}_copy":
-                        under_copies += 1
-                    else:
-                        faults.add("clock", f"{name} is clocked by {gate[0]} ({gate[1]}), not by the gate of {named}")
-        except InputError as error:
-            faults.add("connectivity", f"{name}: {error}")
+        for view, links in (("", connectivity), ("netlist: ", netlist_links)):
+            if name not in links.layout.components:
+                continue
+            try:
+                found, copied = flop_links(name, links, spares, chains, place)
+            except InputError as error:
+                found, copied = [("connectivity", str(error))], False
+            for topic, text in found:
+                if not (view and topic == "clock record"):
+                    faults.add(topic, view + text)
+            if copied and not view:
+                under_copies += 1
 
     # count
     spare_cells = {**gates, **flops}
