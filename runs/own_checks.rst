@@ -309,8 +309,7 @@ Spare cells
 -----------
 
 The layout carries groups of spare cells for functional ECOs, and the finish stage lists them in ``spares.txt``, which the ECO stage reads.
-``own-spares`` (``scripts/own/spares.py``) holds the routed ``final.def`` to that list and to ``scan_chains.txt``, with the LEF views, margins and macro halos of ``flow/settings.tcl`` and the SS Liberty files of its ``slow_libs``.
-It does not read ``final.v``, because the DEF of the finish stage holds the same connections.
+``own-spares`` (``scripts/own/spares.py``) holds the routed ``final.def`` and ``final.v`` to that list and to ``scan_chains.txt``, with the LEF views, margins and macro halos of ``flow/settings.tcl`` and the SS Liberty files of its ``slow_libs``.
 The bounds are make variables in ``scripts/own/own.mk`` (*Riobamba-ECE plan*, section Spare cells).
 
 .. list-table::
@@ -322,6 +321,9 @@ The bounds are make variables in ``scripts/own/own.mk`` (*Riobamba-ECE plan*, se
      - bound
    * - ``list``
      - a listed cell is not in the DEF, a ``spare_*`` cell of the DEF is not listed, or the master, origin, orientation or net of a pin differs between the two
+     - 
+   * - ``netlist``
+     - a spare cell of the DEF is not in ``final.v``, or the net of one of its pins differs between the two
      - 
    * - ``fixed``
      - a spare gate, flop or tie cell is not ``+ FIXED``
@@ -352,7 +354,8 @@ The bounds are make variables in ``scripts/own/own.mk`` (*Riobamba-ECE plan*, se
      - 
 
 A line of the list, the chain listing, the DEF or a Liberty file that cannot be read, a DEF section that holds another count than its header gives, a missing file and a placed master without SS leakage stop the check with a failure.
-The chain and clock traces pass buffers, inverters and hold buffers, and the chain trace also passes lockup latches.
+The chain and clock traces are made in the DEF and again in ``final.v``, and a fault found only in the netlist is reported with ``netlist:`` ahead of it.
+They pass buffers, inverters and hold buffers, and the chain trace also passes lockup latches.
 The split of clock gates names a copy after its gate with ``_copy`` and gives it the gate's enable, so a spare flop under a copy of its listed gate passes, and the check counts such flops.
 The list may give orientations in the database's names (``R0``, ``MX`` and the rest), which are read as their DEF names.
 
@@ -363,7 +366,7 @@ The figures are taken as follows.
 * Placed cells are the placed components of the DEF except ``FILLER*``, ``DECAP*``, ``TAPCELL*`` and the memories (LEF class ``BLOCK``). The core is the extent of the rows.
 * The kit's SS libraries give no ``cell_leakage_power`` for standard cells, so the leakage of a cell is the mean over its ``when`` states of each state's leakage, with the ``VDD`` and ``VSS`` entries of a state summed (the ``VSS`` entries are 0). A cell that gives ``cell_leakage_power`` takes that figure, and the check prints how many masters took each. The libraries give leakage in pW, and the check prints uW. The memories are left out of the total, at 128.9 uW each by their ``cell_leakage_power``.
 
-Run: ``make own-spares`` at commit dc4719b on copies of the trial layout with spares (``final.def`` sha256 ``9a54869b2b18...``, ``spares.txt`` ``adf58bfe901f...`` and ``scan_chains.txt`` ``7a7bd096bd1a...``) in this work tree's build folder, in 7 s.
+Run: ``make own-spares`` at commit b4f1b44 on copies of the trial layout with spares (``final.def`` sha256 ``9a54869b2b18...``, ``final.v`` ``0e5a421b94ba...``, ``spares.txt`` ``adf58bfe901f...`` and ``scan_chains.txt`` ``7a7bd096bd1a...``) in this work tree's build folder, in 9 s.
 No sign-off run of that layout was read, and the check failed.
 
 .. list-table::
@@ -525,8 +528,8 @@ No sign-off run of that layout was read, and the check failed.
      - 56.4 um to ``XOR2x2`` from (367.2, 2.3) um, Manhattan 76.5 um
      - 30 um
      - fail
-   * - list, placement, tie inputs, open outputs, chain places and links, clocks
-     - no fault in 1,115 cells, 34 of the 95 flops under a copy of their listed gate
+   * - list, netlist, placement, tie inputs, open outputs, chain places and links, clocks
+     - no fault in 1,115 cells, in the DEF or the netlist, and 34 of the 95 flops under a copy of their listed gate
      - 
      - pass
    * - clock records
@@ -552,7 +555,7 @@ Every spare flop was found under its listed gate or a copy of it, so only the re
 The list's kinds differ from the mix first planned: ``XOR2x2`` and ``XNOR2x2`` stand for the x1 cells, each group has two ``AO22x1``, and ``AOI22``, ``OAI22``, ``AO21`` and ``OA21`` are absent.
 The check reads the kinds from the list, so it needed no change for them.
 
-``make own-checks OWN_CHECKS=own-spares`` ran the check through the runner on the same copies and gave ``own-spares  FAIL  6 s  spares: FAIL (clock record 95, distance 15)``, exit 2 from make.
+``make own-checks OWN_CHECKS=own-spares`` ran the check through the runner on the same copies and gave ``own-spares  FAIL  8 s  spares: FAIL (clock record 95, distance 15)``, exit 2 from make.
 
 The check failed once on a copy of the trial DEF with three faults, each reported, and exited with 1.
 
@@ -564,8 +567,9 @@ The check failed once on a copy of the trial DEF with three faults, each reporte
        -e '/^    - spare_g30_or2_0 /d' -e 's/ ( spare_g30_or2_0 [A-Z0-9]* )//g' \
        -e 's/^COMPONENTS 277785 ;/COMPONENTS 277784 ;/' \
        build/riobamba_ece/final.def > build/bad/final.def
-   scripts/own/spares.py build/bad/final.def --spares build/riobamba_ece/spares.txt \
-       --chains build/riobamba_ece/scan_chains.txt --distance 30 --count 800 1300
+   scripts/own/spares.py build/bad/final.def --netlist build/riobamba_ece/final.v \
+       --spares build/riobamba_ece/spares.txt --chains build/riobamba_ece/scan_chains.txt \
+       --distance 30 --count 800 1300
 
 .. list-table::
    :header-rows: 1
@@ -574,22 +578,22 @@ The check failed once on a copy of the trial DEF with three faults, each reporte
    * - fault
      - report
    * - ``A`` of ``spare_g10_nand2_0`` moved from ``spare_g10_zero`` to the signal net ``_010088_``
-     - ``FAIL input: spare_g10_nand2_0/A is on _010088_, not a tie net of spare_g10``, and a ``list`` fault for the pin
+     - ``FAIL input: spare_g10_nand2_0/A is on _010088_, not a tie net of spare_g10``, and a ``list`` and a ``netlist`` fault for the pin
    * - ``spare_g20_xor2_0`` made ``+ PLACED``
      - ``FAIL fixed: spare_g20_xor2_0 is PLACED, not FIXED``
    * - ``spare_g30_or2_0`` removed with its connections
      - ``FAIL list: spare_g30_or2_0 is listed and not in the layout``, and 59 ``OR2x2`` in the table
    * - the three together
-     - ``spares: FAIL (list 2, fixed 1, input 1, clock record 95, distance 15)``
+     - ``spares: FAIL (list 2, netlist 1, fixed 1, input 1, clock record 95, distance 15)``
 
 Before the trial layout existed, the check was run on a synthetic layout of six groups (114 spares, one memory and two chains with a lockup latch and a hold buffer) and on copies of it with one fault each.
-It failed with the expected report on a spare in the DEF and not in the list, an output on a net, a flop's ``D`` on a signal, a wrong chain place, a bypassed flop, ``CLK`` on no net and on the port, a wrong clock record, a count or a reach out of bounds, a kind with no free spare, an unreadable line of the list and of the DEF, a missing chain listing and a missing settings file.
+It failed with the expected report on a spare in the DEF and not in the list, an output on a net, a flop's ``D`` on a signal, a wrong chain place, a bypassed flop in the DEF and in the netlist alone, ``CLK`` on no net and on the port, a wrong clock record, a count or a reach out of bounds, a kind with no free spare, an unreadable line of the list and of the DEF, and a missing chain listing, netlist and settings file.
 The clean layout passed, and so did a flop moved under a copy of its gate.
 The synthetic layout and its script are not kept in the repository.
 
 The check has these limits.
 The reach runs from cell centres and row mid-heights, and does not follow routing channels.
-The chain and clock traces read the DEF, and ``final.v`` was not compared with it.
+The netlist is compared with the DEF only at the spare cells and along the traces of the spare flops.
 A spare with a ``CLK`` pin is taken for a flop and one of LEF class ``TIEHIGH`` or ``TIELOW`` for a tie, and the port names ``clk`` and ``scan_en`` are fixed in the script.
 The leakage is an unweighted mean over states and was not compared with the power figures of sign-off.
 The check was not run in a whole ``make own-checks`` with the other checks on the trial layout.
