@@ -20,7 +20,8 @@ CLOCK_GATE = re.compile(r"^ICG")
 SCAN_FLOP = re.compile(r"^SDFH")
 LOCKUP = re.compile(r"^DLL")
 ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
-DATABASE_ORIENTS = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MY": "FN", "MYR90": "FE", "MX": "FS", "MXR90": "FW"}
+DATABASE_ORIENTS = {"R0": "N", "R90": "W", "R180": "S", "R270": "E",
+                    "MY": "FN", "MYR90": "FE", "MX": "FS", "MXR90": "FW"}
 CLOCK_PORT = "clk"
 SCAN_ENABLE = "scan_en"
 POWER_UNITS = {"W": 1e6, "mW": 1e3, "uW": 1.0, "nW": 1e-3, "pW": 1e-6, "fW": 1e-9}
@@ -39,7 +40,8 @@ def flow_settings(path, names):
     helper = os.path.join(os.path.dirname(os.path.abspath(__file__)), "flow_settings.tcl")
     result = subprocess.run(["tclsh", helper, path, *names], capture_output=True, text=True)
     if result.returncode != 0:
-        raise InputError(f"cannot read {path}: {result.stderr.strip().splitlines()[0] if result.stderr.strip() else 'tclsh failed'}")
+        reason = result.stderr.strip().splitlines()[0] if result.stderr.strip() else "tclsh failed"
+        raise InputError(f"cannot read {path}: {reason}")
     values = {}
     for line in result.stdout.splitlines():
         words = line.split()
@@ -302,12 +304,11 @@ def read_def(path):
             elif section == "PINS":
                 words = statement.split()
                 name = plain(words[1]) if len(words) > 1 and words[0] == "-" else None
-                net = re.search(r"\+ NET (\S+)", statement)
+                port_net = re.search(r"\+ NET (\S+)", statement)
                 direction = re.search(r"\+ DIRECTION (\w+)", statement)
-                if name is None or not net or not direction:
+                if name is None or not port_net or not direction:
                     raise InputError(f"{where}: cannot read pin {statement[:80]}")
-                layout.ports[name] = (plain(net.group(1)), direction.group(1).lower())
-                net = None
+                layout.ports[name] = (plain(port_net.group(1)), direction.group(1).lower())
 
     if section is not None:
         raise InputError(f"{path} ends inside {section}")
@@ -437,9 +438,7 @@ class Connectivity:
     def __init__(self, layout, masters):
         self.layout = layout
         self.masters = masters
-        self.port_nets = {}
-        for port, (net, direction) in layout.ports.items():
-            self.port_nets[port] = net
+        self.port_nets = {port: net for port, (net, _) in layout.ports.items()}
 
     def direction(self, cell, pin):
         master = self.masters.get(cell.master)
@@ -857,7 +856,8 @@ def main():
             worst = (straight, kind, at)
 
     # table
-    print(f"{'kind':<10} {'north':>6} {'south':>6} {'total':>6} {'free':>6} {'reach um':>9} {'Manhattan':>9}  worst point")
+    print(f"{'kind':<10} {'north':>6} {'south':>6} {'total':>6} {'free':>6} {'reach um':>9} {'Manhattan':>9}  "
+          "worst point")
     for kind, by_region, total, spots, straight, manhattan, at in table:
         reach_text = f"{straight:9.1f} {manhattan:9.1f}  ({at[0]:.1f}, {at[1]:.1f})" if spots else f"{'-':>9} {'-':>9}"
         print(f"{short(kind):<10} {by_region['north']:>6} {by_region['south']:>6} {total:>6} {spots:>6} {reach_text}")
