@@ -46,12 +46,15 @@ own-hold-buffers:
 
 # spare cells (Riobamba-ECE plan, section Spare cells)
 SPARE_DISTANCE_UM ?= 30
+SPARE_PORT_ROW_UM ?= 10.8
+SPARE_PORT_ROW_DISTANCE_UM ?= 60
 SPARE_COUNT_MIN ?= 800
 SPARE_COUNT_MAX ?= 1300
 
 own-spares:
 	$(OWN)/spares.py $(BUILD)/final.def --netlist $(BUILD)/final.v --spares $(BUILD)/spares.txt \
-	  --chains $(BUILD)/scan_chains.txt --distance $(SPARE_DISTANCE_UM) --count $(SPARE_COUNT_MIN) $(SPARE_COUNT_MAX)
+	  --chains $(BUILD)/scan_chains.txt --distance $(SPARE_DISTANCE_UM) \
+	  --port-row $(SPARE_PORT_ROW_UM) --port-row-distance $(SPARE_PORT_ROW_DISTANCE_UM) --count $(SPARE_COUNT_MIN) $(SPARE_COUNT_MAX)
 
 # four-state reset
 own-x-after-reset:

@@ -593,12 +593,10 @@ def flop_links(name, links, spares, chains, place):
         # a spare flop under that copy keeps the listed gate's enable
         named = spares.clocks[name]
         listed_gate = None
-        if named in links.layout.nets:
-            driver = links.driver(named)
-            listed_gate = driver[0] if driver else None
-        elif named in links.layout.components and CLOCK_GATE.match(links.layout.components[named].master):
+        if named in links.layout.components and CLOCK_GATE.match(links.layout.components[named].master):
             listed_gate = named
-            found.append(("clock record", f"{name} gives the gate {named}, not its output net"))
+        else:
+            found.append(("clock record", f"{name} names {named}, which is no clock gate of the layout"))
         if gate[0] == f"{listed_gate}_copy":
             copied = True
         elif gate[0] != listed_gate:
@@ -658,6 +656,10 @@ def main():
     parser.add_argument("--netlist", required=True, help="final netlist")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--distance", type=float, required=True, help="worst reach of a free spare of each kind, um")
+    parser.add_argument("--port-row", type=float, required=True,
+                        help="height of the port row along the core's south edge, which holds no group, um")
+    parser.add_argument("--port-row-distance", type=float, required=True,
+                        help="worst reach of a free spare of each kind from the port row, um")
     parser.add_argument("--count", type=int, nargs=2, required=True, metavar=("LEAST", "MOST"))
     args = parser.parse_args()
 
@@ -833,6 +835,12 @@ def main():
     regions = {name: spares.groups[record["group"]][2] for name, record in present.items()}
     table = []
     worst = (0.0, None, None)
+    port_worst = (0.0, None, None)
+    south = min(bottom for _, _, _, bottom, _ in layout.rows) / units + args.port_row
+    inside = y >= south
+    if not inside.any() or inside.all():
+        faults.add("distance", f"no core row point {'above' if not inside.any() else 'below'} the port row "
+                               f"edge at y = {south:.2f} um")
     for kind in kinds:
         members = [name for name in spare_cells if layout.components[name].master == kind]
         spots = []
@@ -847,13 +855,19 @@ def main():
             faults.add("kind", f"no free spare of {kind}")
             table.append((kind, by_region, len(members), 0, None, None, None))
             continue
-        straight, at, manhattan = reach(x, y, spots)
+        straight, at, manhattan = reach(x[inside], y[inside], spots)
         table.append((kind, by_region, len(members), len(spots), straight, manhattan, at))
         if straight > args.distance:
             faults.add("distance", f"({at[0]:.1f}, {at[1]:.1f}) is {straight:.1f} um from the nearest free "
                                    f"{short(kind)}, over {args.distance:g} um")
         if straight > worst[0]:
             worst = (straight, kind, at)
+        row_straight, row_at, _ = reach(x[~inside], y[~inside], spots)
+        if row_straight > args.port_row_distance:
+            faults.add("distance", f"({row_at[0]:.1f}, {row_at[1]:.1f}) in the port row is {row_straight:.1f} um "
+                                   f"from the nearest free {short(kind)}, over {args.port_row_distance:g} um")
+        if row_straight > port_worst[0]:
+            port_worst = (row_straight, kind, row_at)
 
     # table
     print(f"{'kind':<10} {'north':>6} {'south':>6} {'total':>6} {'free':>6} {'reach um':>9} {'Manhattan':>9}  "
@@ -922,13 +936,16 @@ def main():
     if worst[1]:
         print(f"worst reach {worst[0]:.1f} um to a free {short(worst[1])} at ({worst[2][0]:.1f}, {worst[2][1]:.1f}) "
               f"(limit {args.distance:g} um)")
+    if port_worst[1]:
+        print(f"worst reach from the south port row {port_worst[0]:.1f} um to a free {short(port_worst[1])} at "
+              f"({port_worst[2][0]:.1f}, {port_worst[2][1]:.1f}) (limit {args.port_row_distance:g} um)")
 
     faults.report()
     if faults:
         print(f"spares: FAIL ({', '.join(f'{topic} {len(texts)}' for topic, texts in faults.items.items())})")
         return 1
     print(f"spares: pass ({count} spare cells, worst reach {worst[0]:.1f} um to a free {short(worst[1])}, "
-          f"limit {args.distance:g} um)")
+          f"limit {args.distance:g} um, {port_worst[0]:.1f} um from the port row, limit {args.port_row_distance:g} um)")
     return 0
 
 
