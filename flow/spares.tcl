@@ -171,14 +171,14 @@ proc find_place {x y width} {
 # columns at an even pitch over the core; the south has rows at the
 # full pitch and the north band at half of it, twice the density there
 set points {}
-set pitch_x [expr {($x_high - $x_low) / double($spare_columns)}]
+set pitch_x [expr {([$core xMax] - [$core xMin]) / double($spare_columns)}]
 set north_y [expr {round($spare_north_y * $dbu)}]
-foreach {band y_from y_to pitch} [list south $y_low $north_y $spare_pitch_south north $north_y $y_high $spare_pitch_north] {
+foreach {band y_from y_to pitch} [list south [$core yMin] $north_y $spare_pitch_south north $north_y [$core yMax] $spare_pitch_north] {
   set count [expr {max(1, round(($y_to - $y_from) / ($pitch * $dbu)))}]
   set step [expr {($y_to - $y_from) / double($count)}]
   for {set row 0} {$row < $count} {incr row} {
     for {set column 0} {$column < $spare_columns} {incr column} {
-      lappend points [list $band [expr {round($x_low + ($column + 0.5) * $pitch_x)}] [expr {round($y_from + ($row + 0.5) * $step)}]]
+      lappend points [list $band [expr {round([$core xMin] + ($column + 0.5) * $pitch_x)}] [expr {round($y_from + ($row + 0.5) * $step)}]]
     }
   }
 }
