@@ -701,6 +701,152 @@ The tree of ``scan_en`` reaches about 26,500 pins and took 2.1 ns in release 1.2
 Each edge comes 5.0 ns after the clock edge before it, far behind the latest clock arrival of about 0.4 ns, so hold at those pins holds by construction.
 The project's own check measures the latest arrival of both edges at every such pin and fails above 2.5 ns.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.7 the layout carries spare cells, so that a later change of function can be made in the metal and via layers alone.
+Such a change leaves every placed cell, tap and filler where it stands, and with them every layer below V0.
+Spares are no part of the RTL, and the cell count at synthesis does not include them.
+The flow places them after the floorplan and before global placement (``flow/spares.tcl``), fixes them, and writes them with their tie nets, clocks and chain places to ``spares.txt``, which the stitch and finish stages write again and every ECO stage adds to its target netlist.
+
+Mix
+^^^
+
+A group holds one tie-high and one tie-low cell and the gates below, with one scan flip-flop in the south and two in the north band.
+The mix follows the cell use of the release 1.6 netlist at synthesis (77,767 cells), in which AO22x1 (6,024), AND2x2 (5,946), the three-input AND-OR cells, INVx1 (9,240), OR2x2 (2,591), NOR2x1 (1,901) and XOR2x2 and XNOR2x2 (about 1,500 each, the parity arithmetic) lead.
+The kit has no two-input multiplexer, so an AO22x1 with an inverter stands in for one, and the second AO22x1 of a group serves as AO21 with one input tied high.
+OA22x2 serves as OA21 with one input tied low in the same way.
+The three-input and wider cells (AND3, OR3, OA222, AO222) are left out, since each can be built from two of the group's gates, and a wider spare would leave most of its inputs tied.
+The mix is sized by remapping the halt-cause change of release 1.4 onto these kinds alone (see *Remapping of the halt-cause change* below).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - kind
+     - per group
+     - use
+   * - XOR2x2, XNOR2x2
+     - 1 each
+     - parity and compare logic
+   * - NAND2x1, NOR2x1, AND2x2, OR2x2
+     - 1 each
+     - decode and enables
+   * - AOI21x1, OAI21x1
+     - 1 each
+     - inverting and-or terms
+   * - AO22x1
+     - 2
+     - next-state and read multiplexing, AO21
+   * - OA22x2
+     - 1
+     - or-and terms, OA21
+   * - INVx1, INVx3
+     - 1 each
+     - inversion in two strengths
+   * - BUFx2, BUFx4
+     - 1 each
+     - buffering in two strengths, a hold delay
+   * - SDFHx1
+     - 1 (south), 2 (north)
+     - a register bit on the scan chains
+   * - TIEHIx1, TIELOx1
+     - 1 each
+     - hold every data input
+
+Grid
+^^^^
+
+Groups stand on a grid over the whole core of nine columns (40.32 um), with three rows in the south (36.72 um, below y = 112.32 um in the die) and four rows in the north control band (17.82 um), which holds the descriptor queue, the read issuer, the ring node, the configuration and the scoreboard, where late changes are likeliest.
+The north band thus has twice the groups per area and twice the flip-flops per group.
+Each grid point takes the free place nearest to it, found by query of the free spans of the rows, for a group of two rows about 7 um long.
+A place must keep clear of the macros and their halos, the host bus fences, the rows within 5.4 um of the west, east and north edges, and the 10.8 um port row along the south edge.
+A grid point over a macro moves to the nearest channel or edge beside it, and is dropped where another group already stands within 15 um.
+This leaves about 60 groups and about 1,000 spares (1,115 cells with the ties), near 1% of the placed cells and about 0.2% of the core's area.
+
+Every core row position outside the south port row lies within about 30 um, in a straight line, of a free spare of each kind.
+The south port row lies under the staging and accumulator macros, so its positions lie up to about 60 um from a group.
+The own check ``own-spares`` holds the layout to 30 um and 60 um, to 800 to 1,300 spares, and to the rules below.
+
+Inputs and ties
+^^^^^^^^^^^^^^^
+
+Every gate input is tied, alternately to the group's tie-high and tie-low net, so each tie cell drives 17 or 18 inputs within about 7 um.
+Gate outputs are left open.
+The gates, the ties and the two tie nets are marked dont_touch, so that no repair sizes, buffers or removes them.
+A metal-only change moves a spare's input from its tie net to a net of the change and its output onto the change's load.
+
+Spare flip-flops
+^^^^^^^^^^^^^^^^
+
+A spare flip-flop is a scan flip-flop on the chains, with its data input on the tie-low net and its scan enable on ``scan_en``.
+It is clocked from the unit gate above its nearest core register, outside the host bus fences: that register's clock gate, or the gate that clocks that gate.
+A flip-flop under a gate deep inside a unit (an entry or word gate) left its next state undecided in sign-off's equivalence proof on the first trial layout, and on the unit gates it was proved, so the unit gate is the rule.
+The flip-flops are not marked dont_touch, since the tree builder must reach them, and they are stitched by location with the registers of their gate.
+About 95 spare flip-flops add about 0.04 mW at 1.0 GHz, clock pins included, and the spares' leakage is about 0.015 mW (sign-off power of the first trial layout), against 0.40 mW of room under the 85.0 mW goal in release 1.6.
+
+Setup room by region
+^^^^^^^^^^^^^^^^^^^^
+
+One spare stage 25 um from its logic costs about 60 to 80 ps at SS, more than the worst setup slack of the release 1.6 layout at 909 ps (+16.0 ps), and the stage places and sizes nothing.
+The table gives the setup slack at SS of the endpoints in each region of the release 1.6 layout on sign-off's parasitics, worst and 5th percentile (*Extraction correlation on the release 1.6 layout*, section Setup room by region).
+Regions are four columns of the core, split at the north band.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 35 35
+
+   * - region
+     - endpoints
+     - ``func`` at 909 ps, ps
+     - ``func`` at 1000 ps, ps
+   * - south 1
+     - 4,165
+     - 100.3 / 192.3
+     - 192.5 / 283.5
+   * - south 2
+     - 10,574
+     - 89.4 / 246.4
+     - 181.6 / 337.4
+   * - south 3
+     - 8,948
+     - 68.7 / 241.5
+     - 160.9 / 332.5
+   * - south 4
+     - 5,800
+     - 72.5 / 199.7
+     - 164.7 / 290.7
+   * - north 1
+     - 2,830
+     - 79.6 / 189.0
+     - 171.8 / 280.0
+   * - north 2
+     - 11,675
+     - 16.3 / 164.7
+     - 108.5 / 256.7
+   * - north 3
+     - 8,786
+     - 64.3 / 134.7
+     - 156.5 / 225.7
+   * - north 4
+     - 2,462
+     - 148.3 / 291.3
+     - 239.3 / 382.3
+
+A change at 909 ps therefore has about 130 ps on 95% of the endpoints of every region, enough for one spare stage at the grid's reach, but not on the host bus stages (north 2) and the scoreboard's worst paths (north 3).
+The metal-only stage times every mapped path at both grades before routing and stops on one that misses, naming it, and a change that cannot close at 909 ps in the metal layers is not made as a metal-only change.
+
+Metal-only changes
+^^^^^^^^^^^^^^^^^^
+
+A change of function is given as an RTL patch in ``eco/``, applied to a copy, as the functional ECO of release 1.4 was.
+The stage on the routed database synthesizes the patched RTL onto the group's kinds alone, finds what differs from the base netlist, maps each new gate onto the nearest free spare of its kind and each new register onto a free spare flip-flop, and times every mapped path at both grades before routing.
+Only then does it move the spares' pins from their ties to the change's nets and route the nets whose pins changed.
+It places, sizes and removes no cell.
+Its own sign-off configuration keeps ``base_layers`` with the ports, pins, pin order and outline in its frozen table, whose start is the base's routed layout.
+``make signoff`` runs it on the record layout with an empty patch, and that configuration's frozen check must find no cell, place or wire changed.
+
+
 RTL freeze
 ----------
 
