@@ -73,8 +73,9 @@ foreach inst [$block getInsts] {
 }
 
 # spare cells of the base, from its list
-# gates and ties keep their tie nets, and a spare flop takes its gate net,
-# the scan enable and the low tie, and its chain place at the stitch below
+# gates and ties keep their tie nets, and a spare flop takes the clock net
+# of its gate or port, the scan enable and the low tie, and its chain place
+# at the stitch below
 set spares 0
 set file [open $base/spares.txt]
 while {[gets $file line] >= 0} {
@@ -96,13 +97,17 @@ while {[gets $file line] >= 0} {
       [$inst findITerm $pin] connect $net
     }
     clock {
-      lassign $fields - name gate_name
-      set gate [$block findInst $gate_name]
-      if {$gate eq "NULL"} {
-        error "eco netlist: clock gate $gate_name of the spare flop $name is not in the new netlist"
-      }
+      lassign $fields - name source
       set inst [$block findInst $name]
-      [$inst findITerm CLK] connect [[$gate findITerm GCLK] getNet]
+      set gate [$block findInst $source]
+      set port [$block findBTerm $source]
+      if {$gate ne "NULL"} {
+        [$inst findITerm CLK] connect [[$gate findITerm GCLK] getNet]
+      } elseif {$port ne "NULL"} {
+        [$inst findITerm CLK] connect [$port getNet]
+      } else {
+        error "eco netlist: clock $source of the spare flop $name is not in the new netlist"
+      }
       [$inst findITerm SE] connect $scan_enable
     }
     group - "" {}

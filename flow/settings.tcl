@@ -62,8 +62,10 @@ set lockup_cell DLLx1_ASAP7_75t_L
 
 # spare cells
 # a group of each kind on a grid of nine columns, at the full pitch in the
-# south and at half of it in the north control band
-set spare_kinds {XOR2x2 XNOR2x2 NAND2x1 NOR2x1 AND2x2 OR2x2 AOI21x1 OAI21x1 AO22x1 AO22x1 OA22x2 INVx1 INVx3 BUFx2 BUFx4}
+# south and at half of it in the north control band. The halt cause change
+# of release 1.4, remapped onto these kinds, used inverters and AND2 gates
+# most, hence two of each.
+set spare_kinds {XOR2x2 XNOR2x2 NAND2x1 NOR2x1 AND2x2 AND2x2 OR2x2 AOI21x1 OAI21x1 AO22x1 AO22x1 OA22x2 INVx1 INVx1 INVx3 BUFx2 BUFx4}
 set spare_flop SDFHx1
 set spare_flops_south 1
 set spare_flops_north 2

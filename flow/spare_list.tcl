@@ -15,29 +15,36 @@ proc spare_um {value} {
 }
 
 # spare flop clocks
-# each spare flop takes the unit gate above the nearest core register
-# outside the host bus fences: that register's gate, or the gate that
-# clocks it where gates stand behind gates. The gate's name is kept on the
-# flop, since the tree and the gate copies rename the net at its clock pin
-# later, and synthesis names the net anew at every run.
+# the first spare flop of a group takes the unit gate above the nearest
+# core register outside the host bus fences: that register's gate, or the
+# gate that clocks it where gates stand behind gates. A second flop, which
+# the north groups have, takes the ungated clock of the nearest register of
+# either clock, for synchronizers and status registers, which stand on the
+# clock ports' own trees. The gate or port is kept on the flop, since the
+# tree and the gate copies rename the net at its clock pin later, and
+# synthesis names the net anew at every run.
 proc spare_clocks {} {
   set block [ord::get_db_block]
-  set registers {}
+  set gated {}
+  set any {}
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_g* [$inst getName]]} continue
     if {[$inst getGroup] ne "NULL"} continue
     set net [[$inst findITerm CLK] getNet]
-    if {$net eq "NULL" || [clock_root $net] ne "clk"} continue
-    set driver [net_driver $net]
-    if {$driver eq "" || ![string match ICG* [[$driver getMaster] getName]]} continue
+    if {$net eq "NULL"} continue
+    set root [clock_root $net]
     lassign [$inst getLocation] x y
-    lappend registers [list $x $y $net]
+    lappend any [list $x $y $root]
+    set driver [net_driver $net]
+    if {$root ne "clk" || $driver eq "" || ![string match ICG* [[$driver getMaster] getName]]} continue
+    lappend gated [list $x $y $net]
   }
   foreach inst [spare_cells] {
     if {[$inst getMaster] ne [[ord::get_db] findMaster ${::spare_flop}_ASAP7_75t_L]} continue
     lassign [$inst getLocation] x y
+    set ungated [string match *_flop_1 [$inst getName]]
     set best ""
-    foreach register $registers {
+    foreach register [expr {$ungated ? $any : $gated}] {
       set distance [expr {abs([lindex $register 0] - $x) + abs([lindex $register 1] - $y)}]
       if {$best eq "" || $distance < $best_distance} {
         set best [lindex $register 2]
@@ -45,17 +52,24 @@ proc spare_clocks {} {
       }
     }
     if {$best eq ""} {
-      error "spares: no gated core register for [$inst getName]"
+      error "spares: no core register for [$inst getName]"
     }
-    set gate [net_driver $best]
-    while {1} {
-      set parent [net_driver [[$gate findITerm CLK] getNet]]
-      if {$parent eq "" || ![string match ICG* [[$parent getMaster] getName]]} break
-      set gate $parent
+    if {$ungated} {
+      set source $best
+      set net [[$block findBTerm $best] getNet]
+    } else {
+      set gate [net_driver $best]
+      while {1} {
+        set parent [net_driver [[$gate findITerm CLK] getNet]]
+        if {$parent eq "" || ![string match ICG* [[$parent getMaster] getName]]} break
+        set gate $parent
+      }
+      set source [$gate getName]
+      set net [[$gate findITerm GCLK] getNet]
     }
-    [$inst findITerm CLK] connect [[$gate findITerm GCLK] getNet]
-    odb::dbStringProperty_create $inst spare_clock [$gate getName]
-    puts "spares: [$inst getName] clocked by [$gate getName], [spare_um $best_distance] um from its register"
+    [$inst findITerm CLK] connect $net
+    odb::dbStringProperty_create $inst spare_clock $source
+    puts "spares: [$inst getName] clocked by $source, [spare_um $best_distance] um from its register"
   }
 }
 

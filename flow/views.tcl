@@ -53,6 +53,29 @@ read_spef $views/${top}_$corner.spef
 
 write_timing_model -library_name ${top}_$corner $views/${top}_$corner.lib
 
+# leakage
+# the model writer leaves the block's leakage out, so the timer's total at
+# this corner, every cell and memory of the netlist with the spares, goes
+# into the model's cell group
+with_output_to_variable power {report_power -digits 6}
+if {![regexp -line {^Total\s+\S+\s+\S+\s+(\S+)} $power -> leakage]} {
+  error "views: the power report gives no total leakage"
+}
+set model [open $views/${top}_$corner.lib]
+set text [read $model]
+close $model
+set cell_line "cell (\"$top\") \{"
+set at [string first $cell_line $text]
+if {$at < 0} {
+  error "views: no cell group of $top in the model"
+}
+set at [expr {$at + [string length $cell_line]}]
+set text "[string range $text 0 [expr {$at - 1}]]\n    cell_leakage_power : [format %.1f [expr {$leakage * 1e12}]];[string range $text $at end]"
+set model [open $views/${top}_$corner.lib w]
+puts -nonewline $model $text
+close $model
+puts [format "views: leakage %.4f mW at %s" [expr {$leakage * 1e3}] $corner]
+
 # corner-free views, from the slow session
 if {$corner eq "ss"} {
   write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $views/$top.v
