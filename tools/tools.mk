@@ -22,3 +22,7 @@ export CTS_HOOK = tools/cts_hook.tcl
 export ROUTE_HOOK = tools/route_hook.tcl
 
 TOOL_VERSIONS = gatesyn --version; laypnr --version; poppy --version; eqcheck --version
+
+# sourced by flow/metal_edits.tcl: the netlist update that finds the edits
+# of a metal-only change
+METAL_HOOK = tools/metal_hook.tcl
