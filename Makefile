@@ -151,6 +151,7 @@ pin-outline:
 # later stages
 include flow/backend.mk
 include flow/eco.mk
+include flow/metal.mk
 
 clean:
 	rm -rf $(BUILD)

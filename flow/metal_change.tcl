@@ -1,0 +1,419 @@
+source flow/settings.tcl
+set base $build
+set build $::env(METAL_BUILD)
+set limit $::env(METAL_SPARE_DISTANCE_UM)
+set_thread_count 4
+
+set fast_libs [lmap lib $slow_libs {string map {_SS_ _FF_} $lib}]
+foreach lib [lsort -unique [concat $slow_libs $fast_libs]] {
+  read_liberty $lib
+}
+read_db $base/final.odb
+source $::env(ROUTE_HOOK)
+
+set block [ord::get_db_block]
+set unit [$block getDbUnitsPerMicron]
+set reports $build/reports
+file mkdir $reports
+
+# base cells as they stand
+set base_cells {}
+foreach inst [$block getInsts] {
+  dict set base_cells [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+
+# spare list of the base
+set groups {}
+set spares {}
+set spare_clocks {}
+set file [open $base/spares.txt]
+while {[gets $file line] >= 0} {
+  if {[string index $line 0] eq "#" || [string trim $line] eq ""} continue
+  set fields [split $line " "]
+  switch [lindex $fields 0] {
+    group {
+      dict set groups [lindex $fields 1] [lrange $fields 2 3]
+    }
+    cell {
+      lassign $fields - name master group x y
+      if {[$block findInst $name] eq "NULL"} {
+        error "metal: spare $name of the list is not in the base layout"
+      }
+      dict set spares $name [list $master $group $x $y]
+    }
+    clock {
+      dict set spare_clocks [lindex $fields 1] [lindex $fields 2]
+    }
+    pin - chain {}
+    default {
+      error "metal: unknown line in the spare list: $line"
+    }
+  }
+}
+close $file
+
+# edits of the netlist update
+set new_cells {}
+set edit_nets {}
+set disconnects {}
+set left_cells {}
+set file [open $build/edits.txt]
+while {[gets $file line] >= 0} {
+  if {[string index $line 0] eq "#"} continue
+  switch [lindex $line 0] {
+    cell {
+      dict set new_cells [lindex $line 1] [lrange $line 2 4]
+    }
+    net {
+      lappend edit_nets [lrange $line 1 3]
+    }
+    moved {
+      lassign $line - name pin was now
+      if {$now eq ""} {
+        lappend disconnects [list $name $pin]
+      }
+    }
+    removed {
+      lappend left_cells [lindex $line 1]
+    }
+    summary - reach - gone {}
+    default {
+      error "metal: unknown line in the edits: [lindex $line 0]"
+    }
+  }
+}
+close $file
+set report [open $reports/metal_change.txt w]
+puts $report "metal: [dict size $new_cells] cells added by the netlist update, [llength $edit_nets] nets touched,\
+  [llength $left_cells] cells that it removed stay in place"
+
+# the clock gate net above a clock pin
+proc gate_net_of {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} {
+      return [$net getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+proc is_flop {master} {
+  regexp {^(SDF|DFF)} $master
+}
+
+# mapping
+# each new gate takes the nearest free spare of its kind, each new flop the
+# nearest free spare flop on the same clock gate, by the distance between
+# cell origins from the place that the update gave it; a new tie becomes
+# the tie net of the nearest group
+proc spare_is_free {name master} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {[is_flop $master]} {
+    set net [[$inst findITerm D] getNet]
+    return [expr {$net ne "NULL" && [string match spare_g*_zero [$net getName]]}]
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set clock_of_new {}
+foreach entry $edit_nets {
+  lassign $entry name driver loads
+  foreach load $loads {
+    if {[llength $load] == 2 && [lindex $load 1] eq "CLK" && [dict exists $new_cells [lindex $load 0]]} {
+      set net [$block findNet $name]
+      dict set clock_of_new [lindex $load 0] [expr {$net eq "NULL" ? $name : [gate_net_of $net]}]
+    }
+  }
+}
+
+set map {}
+set tie_nets {}
+set used {}
+foreach name [lsort [dict keys $new_cells]] {
+  lassign [dict get $new_cells $name] master x y
+  if {[string match TIE* $master]} {
+    set best ""
+    dict for {group centre} $groups {
+      set distance [expr {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $group
+        set best_distance $distance
+      }
+    }
+    set level [expr {[string match TIEHI* $master] ? "one" : "zero"}]
+    dict set tie_nets $name ${best}_$level
+    puts $report "metal: constant $name on ${best}_$level"
+    continue
+  }
+  set best ""
+  set nearest ""
+  dict for {spare entry} $spares {
+    lassign $entry spare_master group spare_x spare_y
+    if {$spare_master ne $master || [dict exists $used $spare] || ![spare_is_free $spare $master]} continue
+    if {[is_flop $master]} {
+      set wanted [expr {[dict exists $clock_of_new $name] ? [dict get $clock_of_new $name] : ""}]
+      if {![dict exists $spare_clocks $spare] || [dict get $spare_clocks $spare] ne $wanted} continue
+    }
+    set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+      if {$distance <= $limit} {
+        set best $spare
+      }
+    }
+  }
+  if {$best eq ""} {
+    set clock_text [expr {[is_flop $master] && [dict exists $clock_of_new $name] ? " on clock [dict get $clock_of_new $name]" : ""}]
+    set nearest_text [expr {$nearest eq "" ? "none free in the layout" : [format "the nearest free one is %.1f um away" $nearest]}]
+    error "metal: no free spare $master$clock_text within $limit um of $name at ($x, $y), $nearest_text"
+  }
+  dict set used $best 1
+  dict set map $name $best
+  dict set distances $name $nearest
+  puts $report [format "metal: spare %s (%s, %s) for %s, %.1f um from its place" $best $master \
+    [lindex [dict get $spares $best] 1] $name $nearest]
+}
+
+# edits on the spares
+# a net that the update drove from a new gate gets a net of its own; one
+# from a kept cell or a port stays that cell's net. A new flop's scan input,
+# scan enable and clock are those of its spare, which its chain and clock
+# tree already reach, and its output joins the spare's chain net
+proc real_inst {name} {
+  global map
+  if {[dict exists $map $name]} {
+    set name [dict get $map $name]
+  }
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "metal: cell $name of the edits is not in the layout"
+  }
+  return $inst
+}
+
+proc move_pin {iterm net} {
+  global changes touched
+  set old [$iterm getNet]
+  if {$old ne "NULL" && [$old getName] eq [$net getName]} return
+  lappend changes [list $iterm $old]
+  if {$old ne "NULL"} {
+    dict set touched [$old getName] 1
+    $iterm disconnect
+  }
+  $iterm connect $net
+  dict set touched [$net getName] 1
+}
+
+proc apply_edits {} {
+  global edit_nets tie_nets new_cells map disconnects changes touched created
+  set block [ord::get_db_block]
+  set changes {}
+  set touched {}
+  set created {}
+  dict for {name spare} $map {
+    [$block findInst $spare] setDoNotTouch 0
+  }
+  foreach entry $edit_nets {
+    lassign $entry name driver loads
+    if {$driver eq ""} {
+      if {[llength $loads]} {
+        error "metal: net $name has loads and no driver after the update"
+      }
+      continue
+    }
+    lassign $driver inst pin
+    if {$inst eq "port"} {
+      set net [[$block findBTerm $pin] getNet]
+    } elseif {[dict exists $tie_nets $inst]} {
+      set net [$block findNet [dict get $tie_nets $inst]]
+    } else {
+      set iterm [[real_inst $inst] findITerm $pin]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        set net_name "metal_$name"
+        while {[$block findNet $net_name] ne "NULL"} {
+          append net_name _
+        }
+        set net [odb::dbNet_create $block $net_name]
+        lappend created $net
+        move_pin $iterm $net
+      }
+    }
+    foreach load $loads {
+      lassign $load inst pin
+      if {$inst eq "port"} {
+        set bterm [$block findBTerm $pin]
+        if {[$bterm getNet] ne $net} {
+          error "metal: output port $pin would change its net"
+        }
+        continue
+      }
+      if {[dict exists $new_cells $inst] && [is_flop [lindex [dict get $new_cells $inst] 0]] && $pin in {SI SE CLK}} continue
+      move_pin [[real_inst $inst] findITerm $pin] $net
+    }
+  }
+  foreach entry $disconnects {
+    lassign $entry inst pin
+    set iterm [[real_inst $inst] findITerm $pin]
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+      lappend changes [list $iterm $old]
+      dict set touched [$old getName] 1
+      $iterm disconnect
+    }
+  }
+  dict for {name spare} $map {
+    [$block findInst $spare] setDoNotTouch [expr {![is_flop [[[$block findInst $spare] getMaster] getName]]}]
+  }
+}
+
+proc undo_edits {} {
+  global changes created map
+  set block [ord::get_db_block]
+  dict for {name spare} $map {
+    [$block findInst $spare] setDoNotTouch 0
+  }
+  foreach change [lreverse $changes] {
+    lassign $change iterm old
+    $iterm disconnect
+    if {$old ne "NULL"} {
+      $iterm connect $old
+    }
+  }
+  foreach net $created {
+    odb::dbNet_destroy $net
+  }
+  dict for {name spare} $map {
+    [$block findInst $spare] setDoNotTouch [expr {![is_flop [[[$block findInst $spare] getMaster] getName]]}]
+  }
+}
+
+# timing of the mapped paths before routing
+# both speed grades at SS and FF, with every wire estimated from the
+# placement, so that a path through a spare far from its logic shows
+set ::clock_tree_built 1
+set scenes {}
+foreach period {909 1000} {
+  set ::env(CLK_PERIOD_PS) $period
+  read_sdc -mode func_$period constraints/func.sdc
+  set_mode func_$period
+  set_propagated_clock [all_clocks]
+}
+foreach period {909 1000} {
+  define_scene ss_$period -mode func_$period -liberty $slow_libs
+  define_scene ff_$period -mode func_$period -liberty $fast_libs
+  lappend scenes ss_$period ff_$period
+}
+set_mode func_909
+source $platform/setRC.tcl
+
+apply_edits
+estimate_parasitics -placement
+set failures {}
+set worst {}
+dict for {name spare} $map {
+  set inst [$block findInst $spare]
+  set checks {}
+  if {[is_flop [[$inst getMaster] getName]]} {
+    lappend checks -to [get_pins $spare/D] -from [get_pins $spare/QN]
+  } else {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend checks -through [get_pins $spare/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  foreach scene $scenes {
+    foreach delay {max min} {
+      foreach {option pins} $checks {
+        foreach path [find_timing_paths $option $pins -path_delay $delay -scenes $scene -group_path_count 1 -sort_by_slack] {
+          set slack [get_property $path slack]
+          set start [get_full_name [get_property $path startpoint]]
+          set end [get_full_name [get_property $path endpoint]]
+          set key "$scene $delay"
+          if {![dict exists $worst $key] || $slack < [lindex [dict get $worst $key] 0]} {
+            dict set worst $key [list $slack $start $end $spare]
+          }
+          if {$slack < 0} {
+            lappend failures [format "%s %s %.1f ps from %s to %s through %s" $scene [expr {$delay eq "max" ? "setup" : "hold"}] \
+              $slack $start $end $spare]
+          }
+        }
+      }
+    }
+  }
+}
+foreach key [lsort [dict keys $worst]] {
+  lassign [dict get $worst $key] slack start end spare
+  puts $report [format "metal: timing %s %s worst %.1f ps, %s to %s through %s" {*}$key $slack $start $end $spare]
+}
+if {![dict size $map]} {
+  puts $report "metal: timing: no mapped path"
+}
+if {[llength $failures]} {
+  close $report
+  error "metal: mapped paths miss timing: [join [lsort -unique $failures] {; }]"
+}
+undo_edits
+
+# the change in metal
+# only the nets whose pins changed lose their wires and are routed again
+set_routing_layers -signal $signal_layers -clock M5-M7
+global_route -start_incremental
+apply_edits
+set rerouted {}
+foreach name [lsort [dict keys $touched]] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  lappend rerouted $name
+}
+global_route -end_incremental
+if {[llength $rerouted]} {
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/metal_drc.rpt
+}
+set faults [wiring_faults]
+check_placement
+
+# no cell may be added, removed, moved or resized
+set differences {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $base_cells $name]} {
+    lappend differences "added $name"
+    continue
+  }
+  if {[dict get $base_cells $name] ne [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} {
+    lappend differences "changed $name"
+  }
+}
+if {[llength [$block getInsts]] != [dict size $base_cells]} {
+  lappend differences "[expr {[dict size $base_cells] - [llength [$block getInsts]]}] cells gone"
+}
+if {[llength $differences]} {
+  error "metal: cells of the base changed: [lrange $differences 0 9]"
+}
+
+puts $report "metal: [dict size $map] spares used, [llength $rerouted] nets routed again, $faults wiring faults"
+foreach name $rerouted {
+  puts $report "net $name"
+}
+close $report
+
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $build/final.v
