@@ -68,6 +68,7 @@ $(METAL_BUILD)/metal_change.sum: STAGE_INPUTS = $(METAL_BUILD)/edits.txt $(BUILD
   $(BACKEND_COMMON) flow/metal_change.tcl $(ROUTE_HOOK) scripts/same_layout.py $(METAL_BUILD)/distance.txt
 $(METAL_BUILD)/metal_change.sum: $(METAL_BUILD)/edits.txt $(METAL_BUILD)/distance.txt
 $(METAL_BUILD)/final.def: $(METAL_BUILD)/metal_change.sum
+	rm -f $(METAL_BUILD)/final.odb $(METAL_BUILD)/final.def $(METAL_BUILD)/final.v $(METAL_BUILD)/final.gds
 	METAL_BUILD=$(METAL_BUILD) METAL_SPARE_DISTANCE_UM=$(METAL_SPARE_DISTANCE_UM) \
 	  $(PLACE_AND_ROUTE) flow/metal_change.tcl > $(METAL_LOGS)/metal_change.log 2>&1 || { tail -40 $(METAL_LOGS)/metal_change.log; exit 1; }
 	@grep "^metal:" $(METAL_BUILD)/reports/metal_change.txt

@@ -12,7 +12,6 @@ read_db $base/final.odb
 source $::env(ROUTE_HOOK)
 
 set block [ord::get_db_block]
-set unit [$block getDbUnitsPerMicron]
 set reports $build/reports
 file mkdir $reports
 
@@ -87,7 +86,8 @@ set report [open $reports/metal_change.txt w]
 puts $report "metal: [dict size $new_cells] cells added by the netlist update, [llength $edit_nets] nets touched,\
   [llength $left_cells] cells that it removed stay in place"
 
-# the clock gate net above a clock pin
+# the clock gate net above a clock pin; the spare list names a gate by its
+# cell or its output net
 proc gate_net_of {net} {
   while {$net ne "NULL"} {
     set driver ""
@@ -133,7 +133,12 @@ foreach entry $edit_nets {
   foreach load $loads {
     if {[llength $load] == 2 && [lindex $load 1] eq "CLK" && [dict exists $new_cells [lindex $load 0]]} {
       set net [$block findNet $name]
-      dict set clock_of_new [lindex $load 0] [expr {$net eq "NULL" ? $name : [gate_net_of $net]}]
+      set gate [expr {$net eq "NULL" ? $name : [gate_net_of $net]}]
+      set gate_net [$block findNet $gate]
+      if {$gate_net ne "NULL" && [$gate_net getFirstOutput] ne "NULL"} {
+        lappend gate [[[$gate_net getFirstOutput] getInst] getName]
+      }
+      dict set clock_of_new [lindex $load 0] $gate
     }
   }
 }
@@ -164,7 +169,7 @@ foreach name [lsort [dict keys $new_cells]] {
     if {$spare_master ne $master || [dict exists $used $spare] || ![spare_is_free $spare $master]} continue
     if {[is_flop $master]} {
       set wanted [expr {[dict exists $clock_of_new $name] ? [dict get $clock_of_new $name] : ""}]
-      if {![dict exists $spare_clocks $spare] || [dict get $spare_clocks $spare] ne $wanted} continue
+      if {![dict exists $spare_clocks $spare] || [dict get $spare_clocks $spare] ni $wanted} continue
     }
     set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
     if {$nearest eq "" || $distance < $nearest} {
@@ -175,22 +180,39 @@ foreach name [lsort [dict keys $new_cells]] {
     }
   }
   if {$best eq ""} {
-    set clock_text [expr {[is_flop $master] && [dict exists $clock_of_new $name] ? " on clock [dict get $clock_of_new $name]" : ""}]
+    set clock_text [expr {[is_flop $master] && [dict exists $clock_of_new $name] ? " on clock [lindex [dict get $clock_of_new $name] end]" : ""}]
     set nearest_text [expr {$nearest eq "" ? "none free in the layout" : [format "the nearest free one is %.1f um away" $nearest]}]
     error "metal: no free spare $master$clock_text within $limit um of $name at ($x, $y), $nearest_text"
   }
   dict set used $best 1
   dict set map $name $best
-  dict set distances $name $nearest
   puts $report [format "metal: spare %s (%s, %s) for %s, %.1f um from its place" $best $master \
     [lindex [dict get $spares $best] 1] $name $nearest]
 }
 
-# edits on the spares
-# a net that the update drove from a new gate gets a net of its own; one
-# from a kept cell or a port stays that cell's net. A new flop's scan input,
-# scan enable and clock are those of its spare, which its chain and clock
-# tree already reach, and its output joins the spare's chain net
+# spare gates and their tie nets are dont_touch, which is lifted while
+# their pins move and given back after
+set held {}
+proc hold_spares {value} {
+  global map held
+  set block [ord::get_db_block]
+  set objects {}
+  dict for {name spare} $map {
+    lappend objects [$block findInst $spare]
+  }
+  foreach net [$block getNets] {
+    if {[regexp {^spare_g\d+_(one|zero)$} [$net getName]]} {
+      lappend objects $net
+    }
+  }
+  foreach object $objects {
+    if {![dict exists $held $object]} {
+      dict set held $object [$object isDoNotTouch]
+    }
+    $object setDoNotTouch [expr {$value && [dict get $held $object]}]
+  }
+}
+
 proc real_inst {name} {
   global map
   if {[dict exists $map $name]} {
@@ -216,15 +238,18 @@ proc move_pin {iterm net} {
   dict set touched [$net getName] 1
 }
 
+# edits on the spares
+# a net that the update drove from a new gate gets a net of its own; one
+# from a kept cell or a port stays that cell's net. A new flop's scan input,
+# scan enable and clock are those of its spare, which its chain and clock
+# tree already reach, and its output joins the spare's chain net
 proc apply_edits {} {
   global edit_nets tie_nets new_cells map disconnects changes touched created
   set block [ord::get_db_block]
   set changes {}
   set touched {}
   set created {}
-  dict for {name spare} $map {
-    [$block findInst $spare] setDoNotTouch 0
-  }
+  hold_spares 0
   foreach entry $edit_nets {
     lassign $entry name driver loads
     if {$driver eq ""} {
@@ -274,17 +299,12 @@ proc apply_edits {} {
       $iterm disconnect
     }
   }
-  dict for {name spare} $map {
-    [$block findInst $spare] setDoNotTouch [expr {![is_flop [[[$block findInst $spare] getMaster] getName]]}]
-  }
+  hold_spares 1
 }
 
 proc undo_edits {} {
   global changes created map
-  set block [ord::get_db_block]
-  dict for {name spare} $map {
-    [$block findInst $spare] setDoNotTouch 0
-  }
+  hold_spares 0
   foreach change [lreverse $changes] {
     lassign $change iterm old
     $iterm disconnect
@@ -295,9 +315,7 @@ proc undo_edits {} {
   foreach net $created {
     odb::dbNet_destroy $net
   }
-  dict for {name spare} $map {
-    [$block findInst $spare] setDoNotTouch [expr {![is_flop [[[$block findInst $spare] getMaster] getName]]}]
-  }
+  hold_spares 1
 }
 
 # timing of the mapped paths before routing
@@ -383,10 +401,17 @@ foreach name [lsort [dict keys $touched]] {
   lappend rerouted $name
 }
 global_route -end_incremental
+file delete $reports/metal_drc.rpt
 if {[llength $rerouted]} {
   detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/metal_drc.rpt
+  if {[file size $reports/metal_drc.rpt]} {
+    error "metal: the router left violations, listed in $reports/metal_drc.rpt"
+  }
 }
 set faults [wiring_faults]
+if {$faults} {
+  error "metal: $faults wiring faults after routing"
+}
 check_placement
 
 # no cell may be added, removed, moved or resized

@@ -55,6 +55,60 @@ foreach inst [$block getInsts] {
   odb::dbInst_destroy $inst
 }
 
+# spare cells of the base, with their ties and clocks
+# a spare pin keeps the net that the base gives it, but for the scan enable,
+# which the netlist takes from its port, and the clock, which the list gives
+# as the gate of the synthesized netlist (its cell or its output net); the
+# gate copies below then take the spare flops that they clock in the base
+set clocks {}
+set pins {}
+set spare_count 0
+set file [open $base/spares.txt]
+while {[gets $file line] >= 0} {
+  if {[string index $line 0] eq "#" || [string trim $line] eq ""} continue
+  set fields [split $line " "]
+  switch [lindex $fields 0] {
+    cell {
+      lassign $fields - name master
+      odb::dbInst_create $block [$db findMaster $master] $name
+      incr spare_count
+    }
+    pin {
+      lappend pins [lrange $fields 1 3]
+    }
+    clock {
+      dict set clocks [lindex $fields 1] [lindex $fields 2]
+    }
+  }
+}
+close $file
+foreach entry $pins {
+  lassign $entry cell pin net_name
+  set iterm [[$block findInst $cell] findITerm $pin]
+  switch $pin {
+    SI - QN {}
+    SE {
+      $iterm connect $scan_enable
+    }
+    CLK {
+      set gate [dict get $clocks $cell]
+      set net [$block findNet $gate]
+      if {$net eq "NULL"} {
+        set gate_inst [$block findInst $gate]
+        if {$gate_inst eq "NULL"} {
+          error "metal netlist: clock gate $gate of $cell is not in the new netlist"
+        }
+        set net [[$gate_inst findITerm GCLK] getNet]
+      }
+      $iterm connect $net
+    }
+    default {
+      $iterm connect [scan_net $net_name]
+    }
+  }
+}
+puts "metal netlist: $spare_count spare cells"
+
 # clock gate copies of the base with their registers
 set file [open $base/gate_copies.txt]
 while {[gets $file line] >= 0} {
@@ -84,42 +138,6 @@ while {[gets $file line] >= 0} {
   }
 }
 close $file
-
-# spare cells of the base, with their ties and clocks
-# a spare pin keeps the net that the base gives it, and a spare flop's
-# clock is the gate net of the synthesized netlist that the list names
-set clocks {}
-set pins {}
-set spare_count 0
-set file [open $base/spares.txt]
-while {[gets $file line] >= 0} {
-  if {[string index $line 0] eq "#" || [string trim $line] eq ""} continue
-  set fields [split $line " "]
-  switch [lindex $fields 0] {
-    cell {
-      lassign $fields - name master
-      odb::dbInst_create $block [$db findMaster $master] $name
-      incr spare_count
-    }
-    pin {
-      lappend pins [lrange $fields 1 3]
-    }
-    clock {
-      dict set clocks [lindex $fields 1] [lindex $fields 2]
-    }
-  }
-}
-close $file
-foreach entry $pins {
-  lassign $entry cell pin net_name
-  if {$pin in {SI QN}} continue
-  set inst [$block findInst $cell]
-  if {$pin eq "CLK"} {
-    set net_name [dict get $clocks $cell]
-  }
-  [$inst findITerm $pin] connect [scan_net $net_name]
-}
-puts "metal netlist: $spare_count spare cells"
 
 # chains of the base, spare flops among them
 # new flops stay out of the chains: each takes the place of a spare flop
