@@ -143,10 +143,15 @@ foreach entry $edit_nets {
   }
 }
 
+# flops go first, since only spare flops on their own clock gate serve them
+set order {}
+foreach name [lsort [dict keys $new_cells]] {
+  lappend order [list [expr {![is_flop [lindex [dict get $new_cells $name] 0]]}] $name]
+}
 set map {}
 set tie_nets {}
 set used {}
-foreach name [lsort [dict keys $new_cells]] {
+foreach name [lmap entry [lsort -integer -index 0 $order] {lindex $entry 1}] {
   lassign [dict get $new_cells $name] master x y
   if {[string match TIE* $master]} {
     set best ""

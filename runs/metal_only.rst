@@ -1,0 +1,202 @@
+Metal-only change
+=================
+
+From this release the base layout carries groups of spare cells, so that a later change of function can be made in the metal and via layers alone.
+Every placed cell, tap and fill cell keeps its place, so every layer below V0 stays as the base's masks have it.
+``make metal-change`` makes such a change on the routed base database from RTL patches, and ``make metal-frozen`` holds the result to the base with the sign-off command's frozen check.
+The stage places, sizes and removes no cell, and adds none: it only moves the pins of spare cells from their tie nets onto the nets of the change and routes the nets whose pins moved.
+
+Stage
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - step
+     - script
+     - output in ``build/riobamba_ece_metal``
+   * - patched copy of ``rtl/``
+     - ``flow/metal.mk``, ``METAL_PATCHES`` (files in ``eco/``)
+     - ``source/``
+   * - spare kinds
+     - the masters of the ``cell`` lines of the base's ``spares.txt``
+     - ``kinds.txt``, ``synth_kinds.txt``
+   * - synthesis onto the spare kinds
+     - ``tools/synth.tcl`` with ``SYNTH_ALLOWED_CELLS``
+     - ``synth.v``
+   * - target netlist
+     - ``flow/metal_netlist.tcl``
+     - ``metal_target.v``
+   * - edits
+     - ``flow/metal_edits.tcl``, the router's netlist update on a scratch copy of the base
+     - ``edits.txt``
+   * - mapping, timing and routing
+     - ``flow/metal_change.tcl``
+     - ``final.odb``, ``final.def``, ``final.v``, ``reports/metal_change.txt``
+   * - GDS
+     - ``flow/gds_merge.py``
+     - ``final.gds``
+   * - with no patch, the layout against the base
+     - ``scripts/same_layout.py``
+     - the make run stops on a difference
+
+Synthesis maps a scan flop by its plain twin, so ``DFFHQNx1`` stands for ``SDFHx1``. The base's own registers also keep ``DFFHQNx1`` and the reset synchronizers ``DFFASRHQNx1``, which no spare replaces; without the plain flop in the list, synthesis mapped every register onto the set and reset flop.
+
+The target netlist is the new synthesis with the base's scan flops at their sizes, the clock gate copies of ``gate_copies.txt``, every spare and tie cell of the spare list on its tie nets, and the chains of ``scan_chains.txt`` stitched as in the base, spare flops among them.
+A spare flop's clock is the gate that the spare list names (by its cell or its output net), and its scan enable is the ``scan_en`` port.
+A new flop stays out of the chains, since it takes the place of a spare flop that is already stitched.
+
+The netlist update pairs registers, memories and ports by name and the logic before them by function, and keeps every cell whose signal still serves, so the edits file holds only the cells that the change needs, the pins of kept cells that it moved, and each touched net with its driver and loads.
+The update runs with every cell but the spare kinds barred.
+
+``flow/metal_change.tcl`` then works on a fresh copy of the base database:
+
+- Each new flop takes the nearest free spare flop on the same clock gate, and then each new gate the nearest free spare of exactly its kind. A spare gate is free when its output is on no net, and a spare flop when its data input is on a tie net. Distance is Manhattan between cell origins, from the place that the update gave the new cell, which lies among the cells that it joins but is not legal. A new tie becomes the tie net of the nearest group.
+- A net that the update drives from a new cell gets a net of its own (``metal_`` and the update's name). A net driven by a kept cell or a port stays that driver's net in the base. A new flop keeps its spare's scan input, scan enable and clock, and its output joins the spare's chain net.
+- The edits are applied, and every path through a mapped cell is timed in ``func`` at SS and FF at 909 and 1000 ps, with every wire estimated from the placement. The edits are then taken back.
+- Only then does the stage open an incremental global route, apply the edits again, destroy the wires of every net whose pins changed, close the global route and run detailed routing on M2 to M7.
+- Spare gates and tie nets are dont_touch in the base. That is lifted while their pins move and given back after.
+
+The stage stops with an error, before it writes anything, where a new cell has no free spare of its kind within ``METAL_SPARE_DISTANCE_UM`` (the error names the cell, its kind and the distance of the nearest free one), where a mapped path misses setup or hold in any of the four scenes (the error names each path, its scene and slack and the spare it passes), where the router leaves a violation or a wiring fault, and where any cell of the base was added, removed, moved or resized.
+
+.. list-table:: Targets and variables
+   :header-rows: 1
+   :widths: 30 70
+
+   * - name
+     - meaning
+   * - ``make metal-change``
+     - the stage; its inputs are the base's ``final.odb``, ``final.def``, ``spares.txt``, ``scan_chains.txt`` and ``gate_copies.txt`` in ``build/riobamba_ece``, the RTL and the patches
+   * - ``make metal-frozen``
+     - ``signoff run signoff/riobamba_ece_metal.toml --only frozen --out build/signoff/metal_frozen``, after the stage and the base's ``final.def``
+   * - ``make spare-remap``
+     - the cells that a change of RTL adds on the spare kinds (``runs/spare_remap.rst``)
+   * - ``METAL_PATCHES``
+     - patches of ``rtl/``, applied with ``-p1`` in order; empty by default
+   * - ``METAL_SPARE_DISTANCE_UM``
+     - the farthest a spare may stand from its new cell, 30 by default
+
+``signoff/riobamba_ece_metal.toml`` and ``signoff/riobamba_ece_metal_1100.toml`` judge the change at the two grades. They include the grade's locked limits and ``signoff/riobamba_ece_common.toml``, read the base's ``synth.v`` and the change's DEF and GDS, and hold ``base_layers``, ports, pins, pin order and outline to the base's routed DEF, with no exception for spares.
+Their modes and the 1.1 GHz workload are those of the base configurations. Both pass ``signoff validate``.
+Only the frozen check was run with them.
+
+Runs
+----
+
+Every run below is on trial layout 1 with spares (60 groups, 1,115 spare and tie cells with 95 spare flops), copied into ``build/riobamba_ece``, with four threads (synthesis given ``SYNTH_THREADS=4`` through ``SYNTHESIZE``).
+The trial's groups hold one of each gate kind but two ``AO22x1``, and one spare flop (25 groups) or two (35 groups). Its spare list names a flop's clock gate by the gate cell.
+
+Empty patch
+~~~~~~~~~~~
+
+``make metal-change`` with no patch took 39 s from an empty folder. Synthesis onto the 17 spare kinds gave 94,279 cells.
+The netlist update found none of the 112,573 inputs of registers, memories and output ports with another signal, proved 9,185 nets equal and brought no cell, although the two netlists were mapped onto different cells.
+No spare was used and no net was routed, so detailed routing did not run. The DEF that the stage wrote equals the base's (``same layout: 2762470 lines alike``), and the DEF has no date line to normalize.
+
+``make metal-frozen`` on the empty patch does not pass. The sign-off command refuses a start whose content is that of the final layout:
+
+.. code-block:: text
+
+   ERROR frozen       0 of 1 items passed, 13 s
+           error run: frozen.start is the final layout itself
+
+The stage must write the base's DEF unchanged on an empty patch, and the frozen table must start from that DEF, so the two cannot both hold while the check runs. The frozen table was therefore shown on the test patch below, and the empty patch rests on the comparison by ``scripts/same_layout.py``.
+
+Test patch on a status bit
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``eco/metal_test_status.patch`` is a test of the stage, not a change of function of the block: STATUS bit 7 reads the OR of the two halt causes.
+``make metal-change METAL_PATCHES=eco/metal_test_status.patch`` took 24 s. The update found one register input with another signal (``u_ring_node.ring_out_data[7]``), brought four gates and moved one output pin of a kept gate onto a new net.
+It gave all four the same place, (238.6, 151.5).
+
+.. list-table:: Spares used
+   :header-rows: 1
+   :widths: 22 20 30 28
+
+   * - new gate
+     - kind
+     - spare
+     - distance (um)
+   * - ``eco18911``
+     - ``NOR2x1``
+     - ``spare_g47_nor2_0``
+     - 16.6
+   * - ``eco18912``
+     - ``NOR2x1``
+     - ``spare_g48_nor2_0``
+     - 25.8
+   * - ``eco18913``
+     - ``NOR2x1``
+     - ``spare_g38_nor2_0``
+     - 29.8
+   * - ``eco18914``
+     - ``AND2x2``
+     - ``spare_g47_and2_0``
+     - 16.2
+
+A group holds one ``NOR2x1``, so the third took a group 29.8 um away, just inside the bar.
+Every mapped path is in the ring clock's domain, so the two grades gave the same slacks:
+
+.. list-table:: Worst mapped path before routing, placement estimates (ps)
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - scene
+     - setup
+     - hold
+   * - SS, 909 and 1000 ps
+     - +1972.0 (``ring_in_valid`` to ``ring_out_data[7]``)
+     - +185.9 (``working[287]`` to ``ring_out_data[7]``)
+   * - FF, 909 and 1000 ps
+     - +2379.3
+     - +90.3
+
+The stage routed 14 nets again: the four new nets, the four nets that gained or lost pins and the six tie nets of the three groups. Detailed routing ended with no violation and the wiring check with no fault.
+A comparison of the NETS sections of the two DEFs found 16 nets changed: the 14 and two neighbours that the router moved, ``_025835_`` and the clock leaf net ``clknet_leaf_8__028567_``.
+The COMPONENTS sections are the same.
+Two runs on the same inputs wrote the same DEF byte for byte.
+
+``make metal-frozen METAL_PATCHES=eco/metal_test_status.patch`` passed in 149 s:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 149 s
+   figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=16
+
+Stops and checks seen to fail
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - run
+     - result
+   * - status patch, ``METAL_SPARE_DISTANCE_UM=20``
+     - ``no free spare NOR2x1_ASAP7_75t_L within 20 um of eco18912 at (238.618, 151.47), the nearest free one is 25.8 um away``, exit 2, nothing written
+   * - ``eco/metal_test_timing.patch`` (host bus stage 1 gate held open a cycle longer, a test patch)
+     - the ``OR2x2`` went to ``spare_g46_or2_0`` 22.7 um away, and the stage stopped on ``ss_909 setup -21.5 ps from hbi_valid to u_host_bus_pipe.u_stage1_gate.u_icg/ENA through spare_g46_or2_0``; the same path read +69.5 ps at 1000 ps
+   * - ``eco/metal_test_flop.patch`` (a new flop behind the scoreboard's gate, a test patch)
+     - the update brought the flop and 16 gates, nine of them ``INVx1``, 15 of the gates within 4 um of (207.6, 167.9); the stage stopped on ``no free spare AND2x2_ASAP7_75t_L within 30 um of _161082_``, and at 60 um on an ``INVx1`` 62.2 um away
+   * - the same at ``METAL_SPARE_DISTANCE_UM=100``
+     - the flop took ``spare_g46_flop_1`` 13.2 um away, on the scoreboard's gate as the spare list gives it, and the stage stopped on setup misses of up to -198.7 ps at SS at 909 ps through the far inverters
+   * - ``scripts/same_layout.py`` on the base DEF and a copy with ``spare_g47_and2_0`` moved by 0.216 um
+     - ``line 254972 differs``, exit 1
+   * - ``scripts/same_layout.py`` with a missing file
+     - exit 2
+
+The stops on router violations, wiring faults and a changed base cell were not seen to fail, since no run gave one.
+
+Weak or untested
+----------------
+
+- ``make metal-frozen`` does not pass on the empty patch (see above).
+- No change with a new flop went through to a routed layout. The flop mapping and its clock check were seen only up to the timing stop.
+- Timing covers ``func`` alone. Hold in ``shift``, which the functional ECO of release 1.4 had to repair with 12 buffers before two new synchronizer first stages, is not checked, and a metal-only change cannot add such buffers.
+- Only paths through a mapped cell are timed. A kept net that gains loads slows other paths through it, which are not checked.
+- Every wire is estimated from the placement when the stage times, routed nets included, and the routed change was not timed on extracted wires or by the sign-off command.
+- The router moved two nets that the change did not touch, one of them a clock leaf net.
+- The distance is taken from the update's place of each new cell, which put all four gates of the test patch on one point. Mapping is greedy in name order, flops first, and does not search for the best assignment.
+- A spare serves only a cell of exactly its kind; an ``INVx3`` does not stand in for an ``INVx1``.
+- The changed netlist was not proved equal to the patched RTL, and the rest of the sign-off checks were not run on the change.
