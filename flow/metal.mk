@@ -88,13 +88,16 @@ metal-frozen: metal-change $(BUILD)/final.def
 
 # cells that the halt cause change of release 1.4 adds when both sides are
 # synthesized onto the spare kinds: the RTL before it is that of de47c93^,
-# and the present rtl/ holds it. SPARE_REMAP_KINDS names the kinds
+# and the present rtl/ holds it. SPARE_REMAP_KINDS names the kinds, the
+# layout gives the places, and SPARE_REMAP_SPARES, if given, the spares to
+# map the new cells onto
 SPARE_REMAP := build/spare_remap
 SPARE_REMAP_BEFORE := de47c93^
 SPARE_REMAP_KINDS ?= XOR2x2 XNOR2x2 NAND2x1 NOR2x1 AND2x2 OR2x2 AOI21x1 OAI21x1 AO21x1 AO22x1 OA22x2 OA222x2 INVx1 INVx3 \
   BUFx2 BUFx4 SDFHx1 TIEHIx1 TIELOx1
 SPARE_REMAP_NAME ?= group
 SPARE_REMAP_LAYOUT ?= $(BUILD)/final.def
+SPARE_REMAP_SPARES ?=
 spare-remap:
 	@test -f $(SPARE_REMAP_LAYOUT) || { echo "spare-remap: no layout $(SPARE_REMAP_LAYOUT)"; exit 1; }
 	rm -rf $(SPARE_REMAP)/$(SPARE_REMAP_NAME)
@@ -114,4 +117,4 @@ spare-remap:
 	  || { tail -20 $(SPARE_REMAP)/$(SPARE_REMAP_NAME)/edits.log; exit 1; }
 	@grep "^metal edits" $(SPARE_REMAP)/$(SPARE_REMAP_NAME)/edits.log
 	$(PYTHON_EXE) scripts/spare_remap.py $(SPARE_REMAP)/$(SPARE_REMAP_NAME)/edits.txt --def $(SPARE_REMAP_LAYOUT) \
-	  --out $(SPARE_REMAP)/$(SPARE_REMAP_NAME)/clusters.txt
+	  --out $(SPARE_REMAP)/$(SPARE_REMAP_NAME)/clusters.txt $(if $(SPARE_REMAP_SPARES),--spares $(SPARE_REMAP_SPARES))

@@ -178,9 +178,9 @@ Stops and checks seen to fail
    * - ``eco/metal_test_timing.patch`` (host bus stage 1 gate held open a cycle longer, a test patch)
      - the ``OR2x2`` went to ``spare_g46_or2_0`` 22.7 um away, and the stage stopped on ``ss_909 setup -21.5 ps from hbi_valid to u_host_bus_pipe.u_stage1_gate.u_icg/ENA through spare_g46_or2_0``; the same path read +69.5 ps at 1000 ps
    * - ``eco/metal_test_flop.patch`` (a new flop behind the scoreboard's gate, a test patch)
-     - the update brought the flop and 16 gates, nine of them ``INVx1``, 15 of the gates within 4 um of (207.6, 167.9); the stage stopped on ``no free spare AND2x2_ASAP7_75t_L within 30 um of _161082_``, and at 60 um on an ``INVx1`` 62.2 um away
+     - the update brought the flop and 16 gates, nine of them ``INVx1``, 15 of the gates within 4 um of (207.6, 167.9); the flop took ``spare_g46_flop_1`` 13.2 um away, on the scoreboard's gate as the spare list gives it, and the stage stopped on ``no free spare AND2x2_ASAP7_75t_L within 30 um of _161082_``, and at 60 um on an ``INVx1`` 62.2 um away
    * - the same at ``METAL_SPARE_DISTANCE_UM=100``
-     - the flop took ``spare_g46_flop_1`` 13.2 um away, on the scoreboard's gate as the spare list gives it, and the stage stopped on setup misses of up to -198.7 ps at SS at 909 ps through the far inverters
+     - every cell found a spare, the farthest ``INVx1`` 65.3 um away, and the stage stopped on setup misses of up to -198.7 ps at SS at 909 ps through the far spares, on paths from ``acc_seen_slot`` and ``acc_seen_member`` into ``member_bytes`` and ``flags`` of the scoreboard (the update had also moved three input pins of kept gates onto new nets and left three cells unused)
    * - ``scripts/same_layout.py`` on the base DEF and a copy with ``spare_g47_and2_0`` moved by 0.216 um
      - ``line 254972 differs``, exit 1
    * - ``scripts/same_layout.py`` with a missing file

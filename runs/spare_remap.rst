@@ -13,7 +13,7 @@ Method
 2. Both are synthesized by ``tools/synth.tcl`` with ``SYNTH_ALLOWED_CELLS`` naming the kinds, so that every other cell of the kit is barred. A scan flop is given by its plain twin (``DFFHQNx1`` for ``SDFHx1``).
    The reset synchronizers need the set flop ``DFFASRHQNx1``, without which synthesis stops at ``u_ring_reset_sync.capture_second`` (no flip-flop with set), so it is added to both lists. The change adds no such flop.
 3. ``flow/metal_edits.tcl`` reads the netlist before the change as a scratch database and takes it to the netlist after it with the router's netlist update, with every cell outside the kinds barred. The update pairs registers, memories and ports by name and the logic before them by function, so it gives the cells that the change needs rather than every cell that the two syntheses happen to map differently.
-4. ``scripts/spare_remap.py`` places each new cell on the routed layout of release 1.6, which holds the change. A new flop stands where that layout has it. A new gate is put at the median of the registers, memories and ports that it reaches through at most six levels of logic, since its own name has no counterpart there. Cells within 10 um of each other form a cluster.
+4. ``scripts/spare_remap.py`` places each new cell on a routed layout that holds the change, that of release 1.6 (``SPARE_REMAP_LAYOUT``) for the tables below. A new flop stands where that layout has it. A new gate is put at the median of the registers, memories and ports that it reaches through at most six levels of logic, since its own name has no counterpart there. Cells within 10 um of each other form a cluster.
 
 The places of new gates are therefore estimates of where their logic lies, not places that a router chose.
 
@@ -131,3 +131,13 @@ Flops bind harder than gates. Six of the eight new flops are on the ungated ``cl
 The two descriptor queue flops need a spare on that unit's gate.
 
 The functional ECO of release 1.4 also needed 12 hold buffers before the two new synchronizer first stages in ``shift`` (about 70 ps at FF). A metal-only change can only take them from spare ``BUFx2`` and ``BUFx4`` cells near the ring node, and the stage times only the functional mode, so this hold in shift is not checked by it.
+
+Against trial layout 1
+----------------------
+
+Trial layout 1 of this release has 60 groups, each with one of ``XOR2x2 XNOR2x2 NAND2x1 NOR2x1 AND2x2 OR2x2 AOI21x1 OAI21x1 OA22x2 INVx1 INVx3 BUFx2 BUFx4``, two ``AO22x1`` and one or two ``SDFHx1``, about 39 um apart in x, in rows 33.2 um apart in the south half and 16.5 um in the north half.
+``make spare-remap SPARE_REMAP_NAME=group_trial SPARE_REMAP_LAYOUT=build/riobamba_ece/final.def SPARE_REMAP_SPARES=build/riobamba_ece/spares.txt`` placed the same 33 cells on the trial layout, which holds the change too, and gave each the nearest free spare of its kind within 30 um (Manhattan, flops first, the flop's clock not compared).
+30 of the 33 found one. The ``AND2x2`` ``eco24`` and the ``INVx1`` ``eco3`` and ``eco4`` of the ring node cluster did not: the nearest free ones stood 37.9, 42.3 and 39.9 um away, once the groups ``spare_g30``, ``g38``, ``g47`` and ``g56`` around (225, 145) had given theirs.
+With clocks compared, as the stage does, the six ring node and status flops find no spare, since the spare flops of those groups hang on the gates of the stage buffer, the configuration synchronizer and the retire scoreboard. Of the two descriptor queue flops, one can take ``spare_g45_flop_0`` on ``u_desc_queue.u_gate`` and the other finds no second spare on that gate.
+So the trial's mix serves the gates of this change but for one ``AND2x2`` and two ``INVx1`` by the ring node, and none of the six flops there.
+

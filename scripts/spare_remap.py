@@ -79,6 +79,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--link", type=float, default=10.0, help="cluster link distance in um")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--spares", help="spare list of a layout, to map the new cells onto its spares")
+    parser.add_argument("--distance", type=float, default=30.0, help="farthest spare in um, Manhattan")
     args = parser.parse_args()
 
     cells, reach = read_edits(args.edits)
@@ -144,6 +146,30 @@ def main():
             out.write(f"flops {len(flops)}, centre of the most at ({centre[0]:.1f}, {centre[1]:.1f})\n")
             for name in sorted(flops, key=lambda n: math.dist(centre, located[n])):
                 out.write(f"flop {name} {math.dist(centre, located[name]):.1f}\n")
+        if args.spares:
+            # nearest free spare of the same kind, flops first; a flop's clock is not compared
+            spares = []
+            for line in open(args.spares):
+                fields = line.split()
+                if fields and fields[0] == "cell":
+                    spares.append((fields[1], fields[2], float(fields[4]), float(fields[5])))
+            used = set()
+            order = sorted(names, key=lambda n: (not re.match(r"^(DFF|SDF)", cells[n]), n))
+            mapped = 0
+            for name in order:
+                master = re.sub(r"^DFFHQN", "SDFH", cells[name])
+                x, y = located[name]
+                free = [(abs(sx - x) + abs(sy - y), spare) for spare, kind, sx, sy in spares
+                        if kind == master and spare not in used]
+                if free and min(free)[0] <= args.distance:
+                    distance, spare = min(free)
+                    used.add(spare)
+                    mapped += 1
+                    out.write(f"map {name} {master} {spare} {distance:.1f}\n")
+                else:
+                    nearest = f"{min(free)[0]:.1f}" if free else "none"
+                    out.write(f"unmapped {name} {master} nearest {nearest}\n")
+            out.write(f"mapped {mapped} of {len(names)} within {args.distance:g} um\n")
     print(open(args.out).read(), end="")
 
 
