@@ -47,6 +47,7 @@ $(METAL_BUILD)/metal_netlist.sum: STAGE_INPUTS = $(METAL_BUILD)/synth.v $(BUILD)
   $(BUILD)/gate_copies.txt $(BUILD)/spares.txt flow/settings.tcl flow/kit.tcl flow/scan_chains.tcl flow/metal_netlist.tcl
 $(METAL_BUILD)/metal_netlist.sum: $(METAL_BUILD)/synth.v $(BUILD)/final.def
 $(METAL_BUILD)/metal_target.v: $(METAL_BUILD)/metal_netlist.sum
+	@mkdir -p $(METAL_LOGS)
 	METAL_BUILD=$(METAL_BUILD) $(PLACE_AND_ROUTE) flow/metal_netlist.tcl > $(METAL_LOGS)/metal_netlist.log 2>&1 \
 	  || { tail -40 $(METAL_LOGS)/metal_netlist.log; exit 1; }
 	@grep "^metal netlist" $(METAL_LOGS)/metal_netlist.log
@@ -56,6 +57,7 @@ $(METAL_BUILD)/metal_edits.sum: STAGE_INPUTS = $(METAL_BUILD)/metal_target.v $(B
   flow/settings.tcl flow/metal_edits.tcl $(METAL_HOOK)
 $(METAL_BUILD)/metal_edits.sum: $(METAL_BUILD)/metal_target.v
 $(METAL_BUILD)/edits.txt: $(METAL_BUILD)/metal_edits.sum
+	@mkdir -p $(METAL_LOGS)
 	METAL_START=$(BUILD)/final.odb METAL_TARGET=$(METAL_BUILD)/metal_target.v METAL_EDITS=$@ \
 	  METAL_KINDS=$(METAL_BUILD)/kinds.txt METAL_HOOK=$(METAL_HOOK) \
 	  $(PLACE_AND_ROUTE) flow/metal_edits.tcl > $(METAL_LOGS)/metal_edits.log 2>&1 || { tail -40 $(METAL_LOGS)/metal_edits.log; exit 1; }
@@ -68,6 +70,7 @@ $(METAL_BUILD)/metal_change.sum: STAGE_INPUTS = $(METAL_BUILD)/edits.txt $(BUILD
   $(BACKEND_COMMON) flow/metal_change.tcl $(ROUTE_HOOK) scripts/same_layout.py $(METAL_BUILD)/distance.txt
 $(METAL_BUILD)/metal_change.sum: $(METAL_BUILD)/edits.txt $(METAL_BUILD)/distance.txt
 $(METAL_BUILD)/final.def: $(METAL_BUILD)/metal_change.sum
+	@mkdir -p $(METAL_LOGS)
 	rm -f $(METAL_BUILD)/final.odb $(METAL_BUILD)/final.def $(METAL_BUILD)/final.v $(METAL_BUILD)/final.gds
 	METAL_BUILD=$(METAL_BUILD) METAL_SPARE_DISTANCE_UM=$(METAL_SPARE_DISTANCE_UM) \
 	  $(PLACE_AND_ROUTE) flow/metal_change.tcl > $(METAL_LOGS)/metal_change.log 2>&1 || { tail -40 $(METAL_LOGS)/metal_change.log; exit 1; }

@@ -1,10 +1,8 @@
 #!/usr/bin/env python3
-"""Cells that a change adds, by kind and by place.
+"""Cells that a change adds, by kind and by place, from the edits of flow/metal_edits.tcl.
 
-Reads the edits file of flow/metal_edits.tcl and a routed DEF that holds the
-change's registers. A new flop stands where the DEF has it; a new gate is put
-at the median of the registers, memories and ports that it reaches through
-logic. Cells within the link distance of each other form one cluster.
+A new flop stands where the layout has it, and a new gate at the median of the
+registers, memories and ports that it reaches through logic.
 """
 import argparse
 import math
