@@ -4,7 +4,7 @@ Metal-only change
 From this release the base layout carries groups of spare cells, so that a later change of function can be made in the metal and via layers alone.
 Every placed cell, tap and fill cell keeps its place, so every layer below V0 stays as the base's masks have it.
 ``make metal-change`` makes such a change on the routed base database from RTL patches, and ``make metal-frozen`` holds the result to the base with the sign-off command's frozen check.
-The stage places, sizes and removes no cell, and adds none: it only moves the pins of spare cells from their tie nets onto the nets of the change and routes the nets whose pins moved.
+The stage places, sizes and removes no cell, and adds none. It only moves the pins of spare cells from their tie nets onto the nets of the change and routes the nets whose pins moved.
 
 Stage
 -----
@@ -41,7 +41,7 @@ Stage
      - ``scripts/same_layout.py``
      - the make run stops on a difference
 
-Synthesis maps a scan flop by its plain twin, so ``DFFHQNx1`` stands for ``SDFHx1``. The base's own registers also keep ``DFFHQNx1`` and the reset synchronizers ``DFFASRHQNx1``, which no spare replaces; without the plain flop in the list, synthesis mapped every register onto the set and reset flop.
+Synthesis maps a scan flop by its plain twin, so ``DFFHQNx1`` stands for ``SDFHx1``. The base's own registers also keep ``DFFHQNx1`` and the reset synchronizers ``DFFASRHQNx1``, which no spare replaces. Without the plain flop in the list, synthesis mapped every register onto the set and reset flop.
 
 The target netlist is the new synthesis with the base's scan flops at their sizes, the clock gate copies of ``gate_copies.txt``, every spare and tie cell of the spare list on its tie nets, and the chains of ``scan_chains.txt`` stitched as in the base, spare flops among them.
 A spare flop's clock is the gate that the spare list names (by its cell or its output net), and its scan enable is the ``scan_en`` port.
@@ -67,13 +67,13 @@ The stage stops with an error, before it writes anything, where a new cell has n
    * - name
      - meaning
    * - ``make metal-change``
-     - the stage; its inputs are the base's ``final.odb``, ``final.def``, ``spares.txt``, ``scan_chains.txt`` and ``gate_copies.txt`` in ``build/riobamba_ece``, the RTL and the patches
+     - the stage, whose inputs are the base's ``final.odb``, ``final.def``, ``spares.txt``, ``scan_chains.txt`` and ``gate_copies.txt`` in ``build/riobamba_ece``, the RTL and the patches
    * - ``make metal-frozen``
      - ``signoff run signoff/riobamba_ece_metal.toml --only frozen --out build/signoff/metal_frozen``, after the stage and the base's ``final.def``
    * - ``make spare-remap``
      - the cells that a change of RTL adds on the spare kinds (``runs/spare_remap.rst``)
    * - ``METAL_PATCHES``
-     - patches of ``rtl/``, applied with ``-p1`` in order; empty by default
+     - patches of ``rtl/``, applied with ``-p1`` in order, empty by default
    * - ``METAL_SPARE_DISTANCE_UM``
      - the farthest a spare may stand from its new cell, 30 by default
 
@@ -106,7 +106,7 @@ The stage must write the base's DEF unchanged on an empty patch, and the frozen 
 Test patch on a status bit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``eco/metal_test_status.patch`` is a test of the stage, not a change of function of the block: STATUS bit 7 reads the OR of the two halt causes.
+``eco/metal_test_status.patch`` is a test of the stage, not a change of function of the block. STATUS bit 7 reads the OR of the two halt causes.
 ``make metal-change METAL_PATCHES=eco/metal_test_status.patch`` took 24 s. The update found one register input with another signal (``u_ring_node.ring_out_data[7]``), brought four gates and moved one output pin of a kept gate onto a new net.
 It gave all four the same place, (238.6, 151.5).
 
@@ -176,9 +176,9 @@ Stops and checks seen to fail
    * - status patch, ``METAL_SPARE_DISTANCE_UM=20``
      - ``no free spare NOR2x1_ASAP7_75t_L within 20 um of eco18912 at (238.618, 151.47), the nearest free one is 25.8 um away``, exit 2, nothing written
    * - ``eco/metal_test_timing.patch`` (host bus stage 1 gate held open a cycle longer, a test patch)
-     - the ``OR2x2`` went to ``spare_g46_or2_0`` 22.7 um away, and the stage stopped on ``ss_909 setup -21.5 ps from hbi_valid to u_host_bus_pipe.u_stage1_gate.u_icg/ENA through spare_g46_or2_0``; the same path read +69.5 ps at 1000 ps
+     - the ``OR2x2`` went to ``spare_g46_or2_0`` 22.7 um away, and the stage stopped on ``ss_909 setup -21.5 ps from hbi_valid to u_host_bus_pipe.u_stage1_gate.u_icg/ENA through spare_g46_or2_0``. The same path read +69.5 ps at 1000 ps
    * - ``eco/metal_test_flop.patch`` (a new flop behind the scoreboard's gate, a test patch)
-     - the update brought the flop and 16 gates, nine of them ``INVx1``, 15 of the gates within 4 um of (207.6, 167.9); the flop took ``spare_g46_flop_1`` 13.2 um away, on the scoreboard's gate as the spare list gives it, and the stage stopped on ``no free spare AND2x2_ASAP7_75t_L within 30 um of _161082_``, and at 60 um on an ``INVx1`` 62.2 um away
+     - the update brought the flop and 16 gates, nine of them ``INVx1``, 15 of the gates within 4 um of (207.6, 167.9). The flop took ``spare_g46_flop_1`` 13.2 um away, on the scoreboard's gate as the spare list gives it, and the stage stopped on ``no free spare AND2x2_ASAP7_75t_L within 30 um of _161082_``, and at 60 um on an ``INVx1`` 62.2 um away
    * - the same at ``METAL_SPARE_DISTANCE_UM=100``
      - every cell found a spare, the farthest ``INVx1`` 65.3 um away, and the stage stopped on setup misses of up to -198.7 ps at SS at 909 ps through the far spares, on paths from ``acc_seen_slot`` and ``acc_seen_member`` into ``member_bytes`` and ``flags`` of the scoreboard (the update had also moved three input pins of kept gates onto new nets and left three cells unused)
    * - ``scripts/same_layout.py`` on the base DEF and a copy with ``spare_g47_and2_0`` moved by 0.216 um
@@ -198,5 +198,5 @@ Weak or untested
 - Every wire is estimated from the placement when the stage times, routed nets included, and the routed change was not timed on extracted wires or by the sign-off command.
 - The router moved two nets that the change did not touch, one of them a clock leaf net.
 - The distance is taken from the update's place of each new cell, which put all four gates of the test patch on one point. Mapping is greedy in name order, flops first, and does not search for the best assignment.
-- A spare serves only a cell of exactly its kind; an ``INVx3`` does not stand in for an ``INVx1``.
+- A spare serves only a cell of exactly its kind, so an ``INVx3`` does not stand in for an ``INVx1``.
 - The changed netlist was not proved equal to the patched RTL, and the rest of the sign-off checks were not run on the change.

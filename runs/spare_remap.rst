@@ -115,7 +115,7 @@ Four added kinds
 
 The same run with ``AND3x1 OR3x1 AOI22x1 OAI22x1`` added (``SPARE_REMAP_NAME=wide``) gave netlists of 88,481 and 88,916 cells, and the update added 58 cells (8 flops, 20 ``INVx1``, 7 ``AND2x2``, 7 ``AO22x1``, 4 ``OR3x1``, 3 ``AO21x1``, 2 ``OAI22x1``, 2 ``NOR2x1``, 2 ``OR2x2``, one ``OAI21x1`` and a tie of each level) and left 9 cells of the netlist before the change without a load (three ``OA222x2``, three ``AO22x1``, an ``AO21x1``, an ``AOI21x1`` and an ``INVx1``), which a metal-only change would leave in place.
 No ``AND3x1`` or ``AOI22x1`` was used.
-The four kinds did not save cells on this change: the patch grew from 25 gates to 48 gates and two ties. Why the update reused less of the wider netlist was not looked into.
+The four kinds did not save cells on this change, since the patch grew from 25 gates to 48 gates and two ties. Why the update reused less of the wider netlist was not looked into.
 This rests on one change only, and another synthesis of the same RTL can fall the other way.
 
 What it means for a group
@@ -137,7 +137,7 @@ Against trial layout 1
 
 Trial layout 1 of this release has 60 groups, each with one of ``XOR2x2 XNOR2x2 NAND2x1 NOR2x1 AND2x2 OR2x2 AOI21x1 OAI21x1 OA22x2 INVx1 INVx3 BUFx2 BUFx4``, two ``AO22x1`` and one or two ``SDFHx1``, about 39 um apart in x, in rows 33.2 um apart in the south half and 16.5 um in the north half.
 ``make spare-remap SPARE_REMAP_NAME=group_trial SPARE_REMAP_LAYOUT=build/riobamba_ece/final.def SPARE_REMAP_SPARES=build/riobamba_ece/spares.txt`` placed the same 33 cells on the trial layout, which holds the change too, and gave each the nearest free spare of its kind within 30 um (Manhattan, flops first, the flop's clock not compared).
-30 of the 33 found one. The ``AND2x2`` ``eco24`` and the ``INVx1`` ``eco3`` and ``eco4`` of the ring node cluster did not: the nearest free ones stood 37.9, 42.3 and 39.9 um away, once the groups ``spare_g30``, ``g38``, ``g47`` and ``g56`` around (225, 145) had given theirs.
+30 of the 33 found one. The ``AND2x2`` ``eco24`` and the ``INVx1`` ``eco3`` and ``eco4`` of the ring node cluster did not, since the nearest free ones stood 37.9, 42.3 and 39.9 um away, once the groups ``spare_g30``, ``g38``, ``g47`` and ``g56`` around (225, 145) had given theirs.
 With clocks compared, as the stage does, the six ring node and status flops find no spare, since the spare flops of those groups hang on the gates of the stage buffer, the configuration synchronizer and the retire scoreboard. Of the two descriptor queue flops, one can take ``spare_g45_flop_0`` on ``u_desc_queue.u_gate`` and the other finds no second spare on that gate.
 So the trial's mix serves the gates of this change but for one ``AND2x2`` and two ``INVx1`` by the ring node, and none of the six flops there.
 
