@@ -92,7 +92,7 @@ Empty patch
 
 ``make metal-change`` with no patch took 39 s from an empty folder. Synthesis onto the 17 spare kinds gave 94,279 cells.
 The netlist update found none of the 112,573 inputs of registers, memories and output ports with another signal, proved 9,185 nets equal and brought no cell, although the two netlists were mapped onto different cells.
-No spare was used and no net was routed, so detailed routing did not run. The DEF that the stage wrote equals the base's (``same layout: 2762470 lines alike``), and the DEF has no date line to normalize.
+No spare was used and no net was routed, so detailed routing did not run. The DEF that the stage wrote equals the base's (``same layout: 2762470 lines alike``), and the DEF has no date line to normalize. The netlist ``final.v`` is the same byte for byte. The database file is not, and was compared only through its DEF and netlist.
 
 ``make metal-frozen`` on the empty patch does not pass. The sign-off command refuses a start whose content is that of the final layout:
 
