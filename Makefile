@@ -130,12 +130,15 @@ ci-rtl:
 	status=0; \
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci || status=1; \
 	signoff run signoff/$(TOP)_1100.toml --only lock --out $(BUILD)/signoff/ci_1100 || status=1; \
+	signoff run signoff/$(TOP)_metal.toml --only lock --out $(BUILD)/signoff/ci_metal || status=1; \
+	signoff run signoff/$(TOP)_metal_1100.toml --only lock --out $(BUILD)/signoff/ci_metal_1100 || status=1; \
 	exit $$status
 
 # whole sign-off: layout to GDS and views, the sign-off command at each speed
-# grade, then the own checks, which read its extracted parasitics, and the
-# ECO stage's null update on the routed database; every step runs when one
-# before it fails. SIGNOFF_FLAGS=--record renews runs/signoff.csv
+# grade, then the own checks, which read its extracted parasitics, the ECO
+# stage's null update on the routed database, and the metal-only stage with
+# no patch, whose frozen check must find nothing changed; every step runs
+# when one before it fails. SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) final gds views check
@@ -144,6 +147,7 @@ signoff:
 	signoff run signoff/$(TOP)_1100.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) eco-null || status=1; \
+	$(MAKE) metal-frozen || status=1; \
 	exit $$status
 
 # start file of the frozen table: outline, macros and pins of release 1.4's

@@ -85,8 +85,15 @@ $(METAL_BUILD)/distance.txt: FORCE
 $(METAL_BUILD)/final.gds: $(METAL_BUILD)/final.def flow/gds_merge.py
 	$(call gds_merge,$<,$@,$(METAL_LOGS)/gds.log)
 
-# frozen check of the change against the base's routed layout
-metal-frozen: metal-change $(BUILD)/final.def
+# frozen check of the change against the base's routed layout. Sign-off
+# takes a start file that equals the final DEF byte for byte as the final
+# layout itself and refuses it, and an empty change writes exactly the
+# base's DEF, so the start is the base's layout as a database
+$(BUILD)/base.odb: $(BUILD)/final.def scripts/base_database.tcl
+	BASE_DEF=$(BUILD)/final.def BASE_ODB=$@ openroad -exit scripts/base_database.tcl > $(LOGS)/base_database.log 2>&1 \
+	  || { tail -20 $(LOGS)/base_database.log; rm -f $@; exit 1; }
+
+metal-frozen: metal-change $(BUILD)/base.odb
 	signoff run signoff/$(TOP)_metal.toml --only frozen --out build/signoff/metal_frozen
 
 # cells that the halt cause change of release 1.4 adds when both sides are

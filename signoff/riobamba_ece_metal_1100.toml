@@ -11,7 +11,7 @@ gds = "build/riobamba_ece_metal/final.gds"
 # layer below V0 stays as the base's mask set has it, and the top level's
 # pins and outline stay those that it placed
 [frozen]
-start = "build/riobamba_ece/final.def"
+start = "build/riobamba_ece/base.odb"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
 reason = "a change of function is made from the spare cells in the metal and via layers alone, so that the masks below V0 are reused, and the top level keeps its pins and outline"
 
