@@ -46,6 +46,7 @@ proc is_fill {inst} {
 
 set base_places {}
 set base_fill {}
+set held {}
 foreach inst [$block getInsts] {
   if {[is_fill $inst]} {
     lappend base_fill [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
@@ -54,6 +55,7 @@ foreach inst [$block getInsts] {
   dict set base_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus FIRM
+    lappend held $inst
   }
 }
 
@@ -111,11 +113,10 @@ puts "eco: placed and routed, $result"
 # keep their cells
 eco_repair $route_args 5
 
-# the base's cells return to their plain placed state
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "FIRM"} {
-    $inst setPlacementStatus PLACED
-  }
+# the base's cells return to their plain placed state, and the spares,
+# which the flow fixed, stay fixed
+foreach inst $held {
+  $inst setPlacementStatus PLACED
 }
 # the base's fill returns wherever no new cell stands, and the rest of
 # the gaps get fill of their own

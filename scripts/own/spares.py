@@ -23,6 +23,7 @@ ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 DATABASE_ORIENTS = {"R0": "N", "R90": "W", "R180": "S", "R270": "E",
                     "MY": "FN", "MYR90": "FE", "MX": "FS", "MXR90": "FW"}
 CLOCK_PORT = "clk"
+CLOCK_PORTS = ("clk", "clk_ring")
 SCAN_ENABLE = "scan_en"
 POWER_UNITS = {"W": 1e6, "mW": 1e3, "uW": 1.0, "nW": 1e-3, "pW": 1e-6, "fW": 1e-9}
 SHOWN = 12
@@ -585,18 +586,23 @@ def flop_links(name, links, spares, chains, place):
         found.append(("clock", f"{name}/CLK is on no net"))
         return found, copied
     gate, root = links.clock_path(clock)
-    if gate is None or root != CLOCK_PORT:
+    named = spares.clocks.get(name)
+    if named in CLOCK_PORTS:
+        # a spare flop on a port's own tree, for synchronizers and status registers
+        if gate is not None or root != named:
+            found.append(("clock", f"{name}/CLK is not on the ungated tree of {named} "
+                                   f"({'no gate' if gate is None else gate[0]}, ends at {root})"))
+    elif gate is None or root != CLOCK_PORT:
         found.append(("clock", f"{name}/CLK does not reach {CLOCK_PORT} through a clock gate "
                                f"({'no gate' if gate is None else gate[0]}, ends at {root})"))
-    elif name in spares.clocks:
+    elif named is not None:
         # a gate whose registers lie in two clusters is copied for the far one, and
         # a spare flop under that copy keeps the listed gate's enable
-        named = spares.clocks[name]
         listed_gate = None
         if named in links.layout.components and CLOCK_GATE.match(links.layout.components[named].master):
             listed_gate = named
         else:
-            found.append(("clock record", f"{name} names {named}, which is no clock gate of the layout"))
+            found.append(("clock record", f"{name} names {named}, which is no clock gate or clock port"))
         if gate[0] == f"{listed_gate}_copy":
             copied = True
         elif gate[0] != listed_gate:
@@ -882,6 +888,10 @@ def main():
         members = [name for name in ties if layout.components[name].master == kind]
         by_region = Counter(regions[name] for name in members)
         print(f"{short(kind):<10} {by_region['north']:>6} {by_region['south']:>6} {len(members):>6}  (ties)")
+    by_clock = Counter((spares.clocks.get(name, "none"), regions.get(name, "none")) for name in flops)
+    print(f"{'spare flops by clock':<56} {'north':>6} {'south':>6}")
+    for clock in sorted({clock for clock, _ in by_clock}):
+        print(f"{clock:<56} {by_clock[(clock, 'north')]:>6} {by_clock[(clock, 'south')]:>6}")
     group_regions = Counter(region for _, _, region in spares.groups.values())
     print(f"groups {len(spares.groups)} ({group_regions['north']} north, {group_regions['south']} south), "
           f"spare flops {len(flops)}, {under_copies} of them under a copy of their listed clock gate")
