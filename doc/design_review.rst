@@ -5,6 +5,7 @@ The plan was reviewed against the requirements before design work began, by work
 Rows 45 to 52 are the review of the release 1.4 change (the halt cause in STATUS) and its ECO plan, made before the patch was written.
 Rows 53 to 72 are the review of the release 1.5 layout plan (*Clock trees and hold repair of release 1.5*), made before its first layout run.
 Rows 73 to 80 are the review of the closure plan of the 1.1 GHz grade (*Closure of the 1.1 GHz grade*), made after its baseline run and before the layout of the release.
+Rows 81 to 85 are the findings of the design review of the architecture on spare cells and metal-only changes (its sections 15 to 19), and rows 86 to 94 the review of the spare plan (plan, section Spare cells), made after the first trial layout and before the mix was fixed.
 Each row gives a case that failed, its severity, the fix now in the plan or the reason for none, and the test or run that covers it.
 Bench runs are entries of the testbench's run list. Each named run passes on the RTL in the run recorded in the README.
 
@@ -417,3 +418,73 @@ Bench runs are entries of the testbench's run list. Each named run passes on the
      - minor
      - Corrected in the plan.
      - *Closure of the 1.1 GHz grade*
+   * - 81
+     - The ECO stages build their target netlist from synthesis, which has no spares, so the null update of a base with spares would remove every spare, and a spare flop on a chain would stop the target build as a base flop that is gone.
+     - serious
+     - The flow writes the spares with their tie nets, clocks and chain places to a list, and the functional ECO stage and the metal-only stage add them to their target netlists.
+     - ``make eco-null`` and ``make metal-frozen`` in the record run (no cell or net changed)
+   * - 82
+     - One spare stage 25 um from its logic costs 60 to 80 ps at SS, more than the +16.0 ps of setup at 909 ps on the worst path of release 1.6, and the stage can neither place nor size.
+     - serious
+     - The plan gives the setup room by region at both grades, and the metal-only stage times every mapped path at both grades before routing and stops on one that misses. A change that cannot close at 909 ps in the metal layers is not made as a metal-only change.
+     - plan, section Spare cells (setup room by region); the stage's stop on a test patch at the host bus gate enable (-21.5 ps at SS at 909 ps) in *Metal-only change*
+   * - 83
+     - A spare flip-flop with its clock tied stops the scan stitch and fails the chain checks, and clocked ones draw power against 0.40 mW of room under the 85.0 mW goal.
+     - moderate
+     - Spare flip-flops are scan flip-flops on the chains with their data input tied low, clocked from a unit gate (and in the north band also from a clock port's own tree), not dont_touch.
+     - sign-off ``power`` of the trial layout and the record run at 1.0 GHz; own checks ``own-scan-chains``, ``own-scan-shift``, ``own-spares``
+   * - 84
+     - An own check of the GDS layers below V0 would repeat the sign-off command's frozen and DRC checks.
+     - moderate
+     - No own GDS check. The metal-only stage has its own configurations, whose frozen table starts from the base's routed layout and keeps ``base_layers``, ports, pins, pin order and outline.
+     - ``make metal-frozen`` (sign-off ``frozen`` of ``riobamba_ece_metal``) on the empty change in the record run
+   * - 85
+     - The halt-cause change of release 1.4 needs AND-OR logic and eight flip-flops, six of them at one spot, which a group without AND, OR and AO cells and with one flop could not serve.
+     - moderate
+     - The mix takes AND, OR, AO and OA cells as the base netlist uses them, two inverters and two AND2 gates as the remapped change used most, and two flip-flops in each north group, one of them on a clock port's own tree.
+     - *Spare cells for the halt cause change* (the remapping of the change onto the group kinds)
+   * - 86
+     - A new register mapped onto the nearest free spare flip-flop could take a unit gate that does not open when the register must load, and 16 bits of one unit may not find 16 flops on its gate.
+     - serious
+     - The metal-only stage maps a new flip-flop only onto a free spare on the same clock gate or clock port, and stops naming the register otherwise. The own check prints the spare flops by clock and band. The plan sets no minimum for a unit, since the units of later changes are unknown; a register beyond the spares of its gate is not a metal-only change.
+     - the stage's flop test patch (*Metal-only change*); the table of ``own-spares`` in the record run
+   * - 87
+     - The spares had no flip-flop on ``clk_ring`` or on an ungated clock, so the six synchronizer and status flops of the halt-cause change found no spare, and the plan's remapping section did not exist.
+     - serious
+     - The second flop of each north group takes the ungated clock of its nearest register, ``clk_ring`` near the ring node. Clock gates and synchronizer cells are not in the mix: a change uses enable multiplexers, and a synchronizer made of two spare flops needs a crossing entry of its own in the change's configuration. The remapping section is in the plan.
+     - plan, section Spare cells (remapping); ``own-spares`` (flops by clock) in the record run
+   * - 88
+     - With an empty patch the functional ECO's source rule stops, no metal-only configuration existed, and the null update does not compare places, fill or wires; a base rebuilt for a change may also differ from the masks made.
+     - serious
+     - The metal-only stage takes an empty patch and writes the base's layout unchanged, and its configuration's frozen check compares cells, places, fill and wires with the base. The record of the release gives the checksums of the record run's DEF and GDS, which a rebuilt base must match before a change is made.
+     - ``make metal-frozen`` in the record run; the checksums in the release record
+   * - 89
+     - The router may move wires of nets that the change does not touch, such as a clock leaf, while the host bus input hold at FF is +6.59 ps and a metal-only change can add no buffer.
+     - serious
+     - The change is signed off by its own configurations at both grades, whose slack and clocks checks time the whole design after routing, with the count of rerouted nets reported by the frozen check. The stage's own timing before routing covers only the mapped paths.
+     - sign-off of the change's configurations (next release); the test patch of *Metal-only change* routed 14 nets and moved two more
+   * - 90
+     - The plan's 130 ps of room assumes 25 um, while the grid reaches 30 um in a straight line (up to 42 um Manhattan) and 60 um in the port row, the scoreboard's 5th percentile is 126.8 ps, and the stage's estimate before routing reads up to 20 ps better than sign-off.
+     - moderate
+     - The plan gives the reach in both measures and the unit table beside the region table, and says that changes in the port row and on the scoreboard's worst paths will mostly fail at 909 ps. The stage's estimate is no sign-off, which the change's configurations give.
+     - plan, section Spare cells; the stage's timing report on each change
+   * - 91
+     - The spare gates, the ties and their nets are dont_touch, which stops the edits of the stage itself, and the tie fanout was given as 17 or 18.
+     - moderate
+     - The stage clears dont_touch on the tie nets and spares that it edits, for the edit only. The tie fanout is 18 to 21 inputs with the two added gates.
+     - the stage's test patch (*Metal-only change*); plan corrected
+   * - 92
+     - The chosen configuration had only passed equivalence, its spare power was not measured, no trial ran the 1.1 GHz grade, and trial 1 carried 727 more hold buffers than release 1.6.
+     - moderate
+     - The third trial layout, at the configuration of the plan, went through the logic, timing and layout checks of both configurations and the scan checks, and its hold buffers are given against release 1.6.
+     - *Spare cells*, trial layouts
+   * - 93
+     - The functional ECO stage set every fixed cell back to placed, spares included, and the spare check fails every used spare of a changed layout.
+     - moderate
+     - The ECO stage restores only the cells that it fixed. The spare check of a changed layout, which must take used spares by the change's list, is left to the release that makes the first change, and is listed as open.
+     - ``make eco-null``; open item in the release notes
+   * - 94
+     - The Liberty models carried no leakage, and the integration notes gave neither the chain lengths nor what the spares and a metal-only revision change for the top level.
+     - moderate
+     - The views add the block's leakage at each corner to the model's cell group, and the integration notes give the chain lengths, the spares and the views that a metal-only revision changes.
+     - hand-off views of the record run; integration notes

@@ -712,12 +712,12 @@ The flow places them after the floorplan and before global placement (``flow/spa
 Mix
 ^^^
 
-A group holds one tie-high and one tie-low cell and the gates below, with one scan flip-flop in the south and two in the north band.
+A group holds one tie-high and one tie-low cell and the 17 gates below, with one scan flip-flop in the south and two in the north band.
 The mix follows the cell use of the release 1.6 netlist at synthesis (77,767 cells), in which AO22x1 (6,024), AND2x2 (5,946), the three-input AND-OR cells, INVx1 (9,240), OR2x2 (2,591), NOR2x1 (1,901) and XOR2x2 and XNOR2x2 (about 1,500 each, the parity arithmetic) lead.
 The kit has no two-input multiplexer, so an AO22x1 with an inverter stands in for one, and the second AO22x1 of a group serves as AO21 with one input tied high.
 OA22x2 serves as OA21 with one input tied low in the same way.
 The three-input and wider cells (AND3, OR3, OA222, AO222) are left out, since each can be built from two of the group's gates, and a wider spare would leave most of its inputs tied.
-The mix is sized by remapping the halt-cause change of release 1.4 onto these kinds alone (see *Remapping of the halt-cause change* below).
+The mix is sized by remapping the halt-cause change of release 1.4 onto these kinds alone (see Remapping of the halt-cause change below), which adds the second inverter and AND2 gate and the flip-flops on the clock ports' own trees.
 
 .. list-table::
    :header-rows: 1
@@ -729,9 +729,12 @@ The mix is sized by remapping the halt-cause change of release 1.4 onto these ki
    * - XOR2x2, XNOR2x2
      - 1 each
      - parity and compare logic
-   * - NAND2x1, NOR2x1, AND2x2, OR2x2
+   * - NAND2x1, NOR2x1, OR2x2
      - 1 each
      - decode and enables
+   * - AND2x2
+     - 2
+     - enables, the kind that changes use most after the inverter
    * - AOI21x1, OAI21x1
      - 1 each
      - inverting and-or terms
@@ -741,15 +744,18 @@ The mix is sized by remapping the halt-cause change of release 1.4 onto these ki
    * - OA22x2
      - 1
      - or-and terms, OA21
-   * - INVx1, INVx3
-     - 1 each
-     - inversion in two strengths
+   * - INVx1
+     - 2
+     - inversion, mostly of a flip-flop's QN
+   * - INVx3
+     - 1
+     - inversion of a larger load
    * - BUFx2, BUFx4
      - 1 each
      - buffering in two strengths, a hold delay
    * - SDFHx1
      - 1 (south), 2 (north)
-     - a register bit on the scan chains
+     - a register bit on the scan chains: the first on a unit gate, the second of a north group on the ungated ``clk`` or ``clk_ring``
    * - TIEHIx1, TIELOx1
      - 1 each
      - hold every data input
@@ -764,14 +770,14 @@ A place must keep clear of the macros and their halos, the host bus fences, the 
 A grid point over a macro moves to the nearest channel or edge beside it, and is dropped where another group already stands within 15 um.
 This leaves about 60 groups and about 1,000 spares (1,115 cells with the ties), near 1% of the placed cells and about 0.2% of the core's area.
 
-Every core row position outside the south port row lies within about 30 um, in a straight line, of a free spare of each kind.
+Every core row position outside the south port row lies within about 30 um, in a straight line, of a free spare of each kind, which is up to about 42 um of Manhattan wire.
 The south port row lies under the staging and accumulator macros, so its positions lie up to about 60 um from a group.
 The own check ``own-spares`` holds the layout to 30 um and 60 um, to 800 to 1,300 spares, and to the rules below.
 
 Inputs and ties
 ^^^^^^^^^^^^^^^
 
-Every gate input is tied, alternately to the group's tie-high and tie-low net, so each tie cell drives 17 or 18 inputs within about 7 um.
+Every gate input is tied, alternately to the group's tie-high and tie-low net, and each flip-flop's data input to the tie-low net, so each tie cell drives 18 to 21 inputs within about 7 um.
 Gate outputs are left open.
 The gates, the ties and the two tie nets are marked dont_touch, so that no repair sizes, buffers or removes them.
 A metal-only change moves a spare's input from its tie net to a net of the change and its output onto the change's load.
@@ -780,10 +786,24 @@ Spare flip-flops
 ^^^^^^^^^^^^^^^^
 
 A spare flip-flop is a scan flip-flop on the chains, with its data input on the tie-low net and its scan enable on ``scan_en``.
-It is clocked from the unit gate above its nearest core register, outside the host bus fences: that register's clock gate, or the gate that clocks that gate.
+The first flip-flop of a group is clocked from the unit gate above its nearest core register, outside the host bus fences: that register's clock gate, or the gate that clocks that gate.
+The second flip-flop of a north group is clocked from the ungated tree of the clock of its nearest register, ``clk_ring`` by the ring node and ``clk`` elsewhere, for synchronizers and status registers, which the halt-cause change put there.
+A new register can only take a spare flip-flop on its own gate or clock, so a unit's register wider than the spares on its gate nearby is not a metal-only change.
+Clock gates and synchronizer cells are not in the mix: a change loads a register through an enable multiplexer, and a synchronizer built from two spare flip-flops needs a crossing entry of its own in the change's configuration.
 A flip-flop under a gate deep inside a unit (an entry or word gate) left its next state undecided in sign-off's equivalence proof on the first trial layout, and on the unit gates it was proved, so the unit gate is the rule.
 The flip-flops are not marked dont_touch, since the tree builder must reach them, and they are stitched by location with the registers of their gate.
-About 95 spare flip-flops add about 0.04 mW at 1.0 GHz, clock pins included, and the spares' leakage is about 0.015 mW (sign-off power of the first trial layout), against 0.40 mW of room under the 85.0 mW goal in release 1.6.
+About 95 spare flip-flops added 0.037 mW at 1.0 GHz, clock pins included, and all spares 0.051 mW with 0.016 mW of leakage (sign-off power of the first trial layout, flops on gates deep in the units), against 0.40 mW of room under the 85.0 mW goal in release 1.6.
+On unit gates and the ports' trees a flip-flop clocks in more cycles, and the sign-off power of the third trial and the record run gives the figure.
+
+Remapping of the halt-cause change
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The halt-cause change of release 1.4 was synthesized before and after onto the provisional kinds alone, and the netlist update of the router found the cells that it adds (*Spare cells for the halt cause change*).
+It adds 33 cells: 8 flip-flops, 9 INVx1, 9 AND2x2, 3 OR2x2, 2 NOR2x1 and 2 AO22x1.
+22 of them lie within 15 um of the ring node at about (227, 146) um, among them six flip-flops within 4.4 um of one spot, four on ``clk_ring`` and two on the ungated ``clk``, and the two others sit on the descriptor queue's gate.
+With one gate of each kind in a group the change needs about ten groups, and six with two inverters and two AND2 gates, so the group holds two of each.
+Adding AND3x1, OR3x1, AOI22x1 and OAI22x1 to the kinds gave 48 gates for the same change instead of 25, so they are left out.
+Mapped onto the spares of the first trial layout, 30 of the 33 cells found a spare of their kind within 30 um, and none of the six flip-flops by the ring node found one on its clock, which the second flip-flop of the north groups now provides.
 
 Setup room by region
 ^^^^^^^^^^^^^^^^^^^^
@@ -833,7 +853,9 @@ Regions are four columns of the core, split at the north band.
      - 148.3 / 291.3
      - 239.3 / 382.3
 
-A change at 909 ps therefore has about 130 ps on 95% of the endpoints of every region, enough for one spare stage at the grid's reach, but not on the host bus stages (north 2) and the scoreboard's worst paths (north 3).
+A change at 909 ps therefore has about 130 ps on 95% of the endpoints of every region, enough for one spare stage 25 um away, but not on the host bus stages (north 2), on the scoreboard's worst paths (38.8 ps worst and 126.8 ps at the 5th percentile of its endpoints), nor at the grid's full reach of 42 um of Manhattan wire.
+A change in the south port row, up to 60 um from a group, will mostly miss at 909 ps.
+The stage's timing before routing rests on estimated wires, which the flow's extraction reads up to about 20 ps better than sign-off's at SS, so only the change's own sign-off at both grades decides it.
 The metal-only stage times every mapped path at both grades before routing and stops on one that misses, naming it, and a change that cannot close at 909 ps in the metal layers is not made as a metal-only change.
 
 Metal-only changes
