@@ -226,7 +226,12 @@ foreach mode {shift func} {
 }
 
 # the gates stay where the tree was built for them, so that no repair
-# lengthens the wires above the tree
+# lengthens the wires above the tree. The fence gates, fixed since the
+# tree, are legalized with the rest first, since the balance may have
+# sized them wider than the gap beside them.
+foreach pair $fence_pairs {
+  [lindex $pair 1] setPlacementStatus PLACED
+}
 detailed_placement
 foreach cell [get_cells -hierarchical * -filter "is_clock_gate==1"] {
   [[ord::get_db_block] findInst [get_full_name $cell]] setPlacementStatus FIRM

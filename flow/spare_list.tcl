@@ -18,11 +18,14 @@ proc spare_um {value} {
 # the first spare flop of a group takes the unit gate above the nearest
 # core register outside the host bus fences: that register's gate, or the
 # gate that clocks it where gates stand behind gates. A second flop, which
-# the north groups have, takes the ungated clock of the nearest register of
-# either clock, for synchronizers and status registers, which stand on the
-# clock ports' own trees. The gate or port is kept on the flop, since the
-# tree and the gate copies rename the net at its clock pin later, and
-# synthesis names the net anew at every run.
+# the north groups have, takes the clock of the nearest register of either
+# clock in the same way, or the clock port's own tree where that register
+# has no gate, as the synchronizers and status registers by the ring node
+# have. Ungated spares everywhere in the north made the tree reach 35 more
+# sinks from its root, and every register's clock came about 50 ps later.
+# The gate or port is kept on the flop, since the tree and the gate copies
+# rename the net at its clock pin later, and synthesis names the net anew
+# at every run.
 proc spare_clocks {} {
   set block [ord::get_db_block]
   set gated {}
@@ -34,17 +37,22 @@ proc spare_clocks {} {
     if {$net eq "NULL"} continue
     set root [clock_root $net]
     lassign [$inst getLocation] x y
-    lappend any [list $x $y $root]
     set driver [net_driver $net]
-    if {$root ne "clk" || $driver eq "" || ![string match ICG* [[$driver getMaster] getName]]} continue
-    lappend gated [list $x $y $net]
+    if {$driver eq "" || ![string match ICG* [[$driver getMaster] getName]]} {
+      lappend any [list $x $y $root]
+      continue
+    }
+    lappend any [list $x $y $net]
+    if {$root eq "clk"} {
+      lappend gated [list $x $y $net]
+    }
   }
   foreach inst [spare_cells] {
     if {[$inst getMaster] ne [[ord::get_db] findMaster ${::spare_flop}_ASAP7_75t_L]} continue
     lassign [$inst getLocation] x y
-    set ungated [string match *_flop_1 [$inst getName]]
+    set second [string match *_flop_1 [$inst getName]]
     set best ""
-    foreach register [expr {$ungated ? $any : $gated}] {
+    foreach register [expr {$second ? $any : $gated}] {
       set distance [expr {abs([lindex $register 0] - $x) + abs([lindex $register 1] - $y)}]
       if {$best eq "" || $distance < $best_distance} {
         set best [lindex $register 2]
@@ -54,7 +62,7 @@ proc spare_clocks {} {
     if {$best eq ""} {
       error "spares: no core register for [$inst getName]"
     }
-    if {$ungated} {
+    if {[$block findBTerm $best] ne "NULL"} {
       set source $best
       set net [[$block findBTerm $best] getNet]
     } else {
