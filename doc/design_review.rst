@@ -431,7 +431,7 @@ Bench runs are entries of the testbench's run list. Each named run passes on the
    * - 83
      - A spare flip-flop with its clock tied stops the scan stitch and fails the chain checks, and clocked ones draw power against 0.40 mW of room under the 85.0 mW goal.
      - moderate
-     - Spare flip-flops are scan flip-flops on the chains with their data input tied low, clocked from a unit gate (and in the north band also from a clock port's own tree), not dont_touch.
+     - Spare flip-flops are scan flip-flops on the chains with their data input tied low, clocked from a unit gate (in the north band the second from its nearest register's clock, gated or not), not dont_touch.
      - sign-off ``power`` of the trial layout and the record run at 1.0 GHz; own checks ``own-scan-chains``, ``own-scan-shift``, ``own-spares``
    * - 84
      - An own check of the GDS layers below V0 would repeat the sign-off command's frozen and DRC checks.
@@ -441,7 +441,7 @@ Bench runs are entries of the testbench's run list. Each named run passes on the
    * - 85
      - The halt-cause change of release 1.4 needs AND-OR logic and eight flip-flops, six of them at one spot, which a group without AND, OR and AO cells and with one flop could not serve.
      - moderate
-     - The mix takes AND, OR, AO and OA cells as the base netlist uses them, two inverters and two AND2 gates as the remapped change used most, and two flip-flops in each north group, one of them on a clock port's own tree.
+     - The mix takes AND, OR, AO and OA cells as the base netlist uses them, two inverters and two AND2 gates as the remapped change used most, and two flip-flops in each north group, the second on the clock of its nearest register, gated or not.
      - *Spare cells for the halt cause change* (the remapping of the change onto the group kinds)
    * - 86
      - A new register mapped onto the nearest free spare flip-flop could take a unit gate that does not open when the register must load, and 16 bits of one unit may not find 16 flops on its gate.
@@ -451,7 +451,7 @@ Bench runs are entries of the testbench's run list. Each named run passes on the
    * - 87
      - The spares had no flip-flop on ``clk_ring`` or on an ungated clock, so the six synchronizer and status flops of the halt-cause change found no spare, and the plan's remapping section did not exist.
      - serious
-     - The second flop of each north group takes the ungated clock of its nearest register, ``clk_ring`` near the ring node. Clock gates and synchronizer cells are not in the mix: a change uses enable multiplexers, and a synchronizer made of two spare flops needs a crossing entry of its own in the change's configuration. The remapping section is in the plan.
+     - The second flop of each north group takes the clock of its nearest register, gated or not, so that the groups by the ring node carry flops on the ungated ``clk`` and ``clk_ring`` trees. Clock gates and synchronizer cells are not in the mix: a change uses enable multiplexers, and a synchronizer made of two spare flops needs a crossing entry of its own in the change's configuration. The remapping section is in the plan.
      - plan, section Spare cells (remapping); ``own-spares`` (flops by clock) in the record run
    * - 88
      - With an empty patch the functional ECO's source rule stops, no metal-only configuration existed, and the null update does not compare places, fill or wires; a base rebuilt for a change may also differ from the masks made.

@@ -755,7 +755,7 @@ The mix is sized by remapping the halt-cause change of release 1.4 onto these ki
      - buffering in two strengths, a hold delay
    * - SDFHx1
      - 1 (south), 2 (north)
-     - a register bit on the scan chains: the first on a unit gate, the second of a north group on the ungated ``clk`` or ``clk_ring``
+     - a register bit on the scan chains: the first on a unit gate, the second of a north group on the clock of its nearest register
    * - TIEHIx1, TIELOx1
      - 1 each
      - hold every data input
@@ -787,7 +787,8 @@ Spare flip-flops
 
 A spare flip-flop is a scan flip-flop on the chains, with its data input on the tie-low net and its scan enable on ``scan_en``.
 The first flip-flop of a group is clocked from the unit gate above its nearest core register, outside the host bus fences: that register's clock gate, or the gate that clocks that gate.
-The second flip-flop of a north group is clocked from the ungated tree of the clock of its nearest register, ``clk_ring`` by the ring node and ``clk`` elsewhere, for synchronizers and status registers, which the halt-cause change put there.
+The second flip-flop of a north group takes the clock of its nearest register of either clock: the unit gate above it, or the clock port's own tree where that register has no gate, as the synchronizers and status registers by the ring node have, where the halt-cause change put its six ungated flip-flops.
+A third trial with the second flip-flops on the ungated trees everywhere in the north made the tree reach 35 more sinks from its root, and every register's clock came about 50 ps later.
 A new register can only take a spare flip-flop on its own gate or clock, so a unit's register wider than the spares on its gate nearby is not a metal-only change.
 Clock gates and synchronizer cells are not in the mix: a change loads a register through an enable multiplexer, and a synchronizer built from two spare flip-flops needs a crossing entry of its own in the change's configuration.
 A flip-flop under a gate deep inside a unit (an entry or word gate) left its next state undecided in sign-off's equivalence proof on the first trial layout, and on the unit gates it was proved, so the unit gate is the rule.
