@@ -77,3 +77,4 @@ set spare_edge_keepout 5.4
 set spare_south_keepout 10.8
 set spare_search 20.0
 set spare_merge 15.0
+set spare_ungated_reach 30.0

@@ -18,18 +18,32 @@ proc spare_um {value} {
 # the first spare flop of a group takes the unit gate above the nearest
 # core register outside the host bus fences: that register's gate, or the
 # gate that clocks it where gates stand behind gates. A second flop, which
-# the north groups have, takes the clock of the nearest register of either
-# clock in the same way, or the clock port's own tree where that register
-# has no gate, as the synchronizers and status registers by the ring node
-# have. Ungated spares everywhere in the north made the tree reach 35 more
+# the north groups have, takes the clock port's own tree where a register
+# without a gate (a synchronizer, a status or reset register) stands within
+# the spares' reach, and else the gate above its nearest register of either
+# clock. Ungated spares everywhere in the north made the tree reach 35 more
 # sinks from its root, and every register's clock came about 50 ps later.
 # The gate or port is kept on the flop, since the tree and the gate copies
 # rename the net at its clock pin later, and synthesis names the net anew
 # at every run.
+proc nearest_register {registers x y} {
+  set best ""
+  set best_distance ""
+  foreach register $registers {
+    set distance [expr {abs([lindex $register 0] - $x) + abs([lindex $register 1] - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best [lindex $register 2]
+      set best_distance $distance
+    }
+  }
+  list $best $best_distance
+}
+
 proc spare_clocks {} {
   set block [ord::get_db_block]
   set gated {}
   set any {}
+  set ungated {}
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_g* [$inst getName]]} continue
     if {[$inst getGroup] ne "NULL"} continue
@@ -39,7 +53,7 @@ proc spare_clocks {} {
     lassign [$inst getLocation] x y
     set driver [net_driver $net]
     if {$driver eq "" || ![string match ICG* [[$driver getMaster] getName]]} {
-      lappend any [list $x $y $root]
+      lappend ungated [list $x $y $root]
       continue
     }
     lappend any [list $x $y $net]
@@ -47,18 +61,19 @@ proc spare_clocks {} {
       lappend gated [list $x $y $net]
     }
   }
+  set reach [expr {$::spare_ungated_reach * [$block getDefUnits]}]
   foreach inst [spare_cells] {
     if {[$inst getMaster] ne [[ord::get_db] findMaster ${::spare_flop}_ASAP7_75t_L]} continue
     lassign [$inst getLocation] x y
-    set second [string match *_flop_1 [$inst getName]]
-    set best ""
-    foreach register [expr {$second ? $any : $gated}] {
-      set distance [expr {abs([lindex $register 0] - $x) + abs([lindex $register 1] - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best [lindex $register 2]
-        set best_distance $distance
+    set candidates $gated
+    if {[string match *_flop_1 [$inst getName]]} {
+      set candidates $any
+      lassign [nearest_register $ungated $x $y] port distance
+      if {$port ne "" && $distance <= $reach} {
+        set candidates $ungated
       }
     }
+    lassign [nearest_register $candidates $x $y] best best_distance
     if {$best eq ""} {
       error "spares: no core register for [$inst getName]"
     }
