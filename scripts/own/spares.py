@@ -592,8 +592,8 @@ def flop_links(name, links, spares, chains, place):
         if gate is not None or root != named:
             found.append(("clock", f"{name}/CLK is not on the ungated tree of {named} "
                                    f"({'no gate' if gate is None else gate[0]}, ends at {root})"))
-    elif gate is None or root != CLOCK_PORT:
-        found.append(("clock", f"{name}/CLK does not reach {CLOCK_PORT} through a clock gate "
+    elif gate is None or root not in CLOCK_PORTS:
+        found.append(("clock", f"{name}/CLK does not reach a clock port through a clock gate "
                                f"({'no gate' if gate is None else gate[0]}, ends at {root})"))
     elif named is not None:
         # a gate whose registers lie in two clusters is copied for the far one, and
