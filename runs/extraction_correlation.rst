@@ -634,6 +634,38 @@ North 2 holds the stage 1 fence and the descriptor side of the north band, and i
 Its 5th percentile is 164.7 ps, so spare cells there should serve paths other than the host bus stages.
 North 3 (retire scoreboard) has the lowest 5th percentile, 134.7 ps.
 
+The change made
+---------------
+
+The repair after routing now reads its constraints after a first extraction, so that the reference register of the port budgets is picked on extracted wires, and it pads hold to 10 ps: the 7.05 ps of the host bus inputs at FF plus a guard band of about 3 ps, which also covers the worst register-to-register difference at FF (9.50 ps).
+The remaining difference lies in the two extractors, as above, and no setting of the flow's extraction closes it; the margin covers it.
+
+What the change returns was measured on one routed layout of this release, the one before the repair of its fourth trial (flow at commit fa42c6e), by running the repair stage of release 1.6 (constraints read on bare wires, 12 ps) and the new one on the same database, and then timing both results with the new order.
+
+.. list-table:: Repair after routing on the same routed layout
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.6 stage (12 ps, constraints on bare wires)
+     - this release (10 ps, constraints after extraction)
+   * - hold buffers added by the repair
+     - 609
+     - 124
+   * - setup at SS, 909 ps, the flow's extraction, new order
+     - +35.4 ps
+     - +35.4 ps
+   * - hold at FF, the flow's extraction, new order
+     - +4.0 ps
+     - +10.2 ps
+   * - the stage's own reading of setup, hold after repair
+     - +17.7 ps, +12.1 ps
+     - +35.4 ps, +10.2 ps
+
+The stage of release 1.6 put 485 more buffers on paths that its bare-wire reference read as short, and still left other host bus inputs at +4.0 ps on the corrected reading, because the bare-wire pick moved the port budgets one way for some inputs and the other way for others.
+The worst setup path is not a path that the repair buffers, so its slack is the same in both.
+The sign-off figures of the record layout, which has this change, are in *Spare cells* and the README.
+
 Failing inputs
 --------------
 
@@ -655,7 +687,7 @@ Not checked
 
 One layout was compared, and TT was not timed.
 Sign-off's timer was not run, and its figures are those of its report of the record run.
-The proposed change to ``flow/eco.tcl`` was run only as the scratch sessions above, whose scripts are not in the project, and the 10 ps margin was not tried in a layout run.
+The order change was first tried in the scratch sessions above, whose scripts are not in the project, and then made in ``flow/eco.tcl``, measured as in The change made.
 The capacitance by layer comes from nets that run mostly on one layer, and why the flow's extraction puts more capacitance on M2 to M5 was not traced.
 The router's lower reading of the output ports against sign-off's report was not traced.
 The side by side covers one path, and the coupling of the wires on the launch side of the reference register was not examined.
