@@ -288,6 +288,19 @@ The models are written with a gate's inputs that carry one signal timed one by o
 In the record run of release 1.6 the models and the SDC views of each grade agreed with the netlist within 5 ps at every port figure (all but ``scan_in[6]`` setup at SS, which the model gives 5.80 ps pessimistic at both grades and which stands open in ``signoff/pending``).
 The scan inputs have no buffer beside their pins, so their models lump the wire into the pin capacitance; at the other ports the differences stay within 1.5 ps.
 
+Spare cells
+-----------
+
+From release 1.7 the block carries about 1,100 spare cells in 60 groups (*Riobamba-ECE plan*, section Spare cells), so that a later change of function can be made in the metal and via layers alone.
+None of their pins is a port, and the chip needs nothing for them.
+Their cells are in the netlist view (``spare_g*`` instances, with tie cells ``spare_g*_tiehi`` and ``spare_g*_tielo``), under the LEF abstract's obstructions, and in the leakage of the Liberty models, which now give the block's whole leakage at each corner as ``cell_leakage_power``.
+The gates' outputs are open and their inputs tied, so the stuck-at faults on their pins cannot be detected; a test program should leave the ``spare_g*`` cells out of its fault list.
+The spare flip-flops are scan flip-flops on the ten chains, with their data input tied low, so they always capture 0.
+The chains are CHAIN_LENGTHS flops long (the spare flip-flops among them), with the lockup latches where a chain passes between the two clocks.
+
+A metal-only revision keeps every cell, tap and filler in place, and with them the layers below V0, the LEF abstract, the pins, the pin order and the outline.
+It changes the netlist, the parasitics and therefore the Liberty models and the SDC views, which are delivered again with it; the top must time the revised views, since a spare stage can take tens of ps of a path at SS.
+
 Functional ECO
 --------------
 

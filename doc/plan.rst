@@ -792,7 +792,9 @@ A third trial with the second flip-flops on the ungated trees everywhere in the 
 A new register can only take a spare flip-flop on its own gate or clock, so a unit's register wider than the spares on its gate nearby is not a metal-only change.
 Clock gates and synchronizer cells are not in the mix: a change loads a register through an enable multiplexer, and a synchronizer built from two spare flip-flops needs a crossing entry of its own in the change's configuration.
 A flip-flop under a gate deep inside a unit (an entry or word gate) left its next state undecided in sign-off's equivalence proof on the first trial layout, and on the unit gates it was proved, so the unit gate is the rule.
-The flip-flops are not marked dont_touch, since the tree builder must reach them, and they are stitched by location with the registers of their gate.
+The flip-flops are not marked dont_touch, and they are stitched by location with the registers of their gate.
+The parity columns' registers are left out of that choice: on the fourth trial three spares on the gate of column 2 made its tree later, its port registers stood about 24 ps later against the mean than in release 1.6, and the port skew was 33 ps against the 21.7 ps goal.
+Hanging the spares on their gate's tree after it was built kept the trees but left spares up to 100 um from any net of their gate's tree, whose wires broke the clock slew limit, and their buffers moved gates and added hold buffers, so the spares stay in the trees.
 About 95 spare flip-flops added 0.037 mW at 1.0 GHz, clock pins included, and all spares 0.051 mW with 0.016 mW of leakage (sign-off power of the first trial layout, flops on gates deep in the units), against 0.40 mW of room under the 85.0 mW goal in release 1.6.
 On unit gates and the ports' trees a flip-flop clocks in more cycles, and the sign-off power of the third trial and the record run gives the figure.
 

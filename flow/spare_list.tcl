@@ -23,7 +23,9 @@ proc spare_um {value} {
 # the spares' reach, and else the gate above its nearest register of either
 # clock. Ungated spares everywhere in the north made the tree reach 35 more
 # sinks from its root, and every register's clock came about 50 ps later.
-# The gate or port is kept on the flop, since the tree and the gate copies
+# The parity columns' registers are left out, since three spares on the
+# gate of column 2 made its tree later and its port registers stood 33 ps
+# after the mean at SS. The gate or port is kept on the flop, since the tree and the gate copies
 # rename the net at its clock pin later, and synthesis names the net anew
 # at every run.
 proc nearest_register {registers x y} {
@@ -56,6 +58,7 @@ proc spare_clocks {} {
       lappend ungated [list $x $y $root]
       continue
     }
+    if {[string match g_column* [$inst getName]]} continue
     lappend any [list $x $y $net]
     if {$root eq "clk"} {
       lappend gated [list $x $y $net]

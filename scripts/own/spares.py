@@ -699,7 +699,7 @@ def main():
         return 1
 
     # list against layout
-    in_layout = {name for name in layout.components if name.startswith("spare_")}
+    in_layout = {name for name in layout.components if name.startswith("spare_g")}
     for name in sorted(set(spares.cells) - set(layout.components)):
         faults.add("list", f"{name} is listed and not in the layout")
     for name in sorted(in_layout - set(spares.cells)):
