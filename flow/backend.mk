@@ -116,8 +116,9 @@ $(VIEWS)/$(TOP)_pins.txt: $(BUILD)/final.def flow/pin_order.py
 	@mkdir -p $(VIEWS)
 	$(PYTHON_EXE) flow/pin_order.py $< $@
 
-# routed layout picture for the README
+# routed layout picture for the README, with the spare groups framed
 picture-final: $(BUILD)/final.png
-$(BUILD)/final.png: $(BUILD)/final.def flow/picture_final.tcl
+$(BUILD)/final.png: $(BUILD)/final.def $(BUILD)/spares.txt flow/picture_final.tcl scripts/spare_marks.py
 	QT_QPA_PLATFORM=offscreen openroad -exit flow/picture_final.tcl > $(LOGS)/picture_final.log 2>&1 || { tail -20 $(LOGS)/picture_final.log; exit 1; }
-	convert $(BUILD)/final_full.png -resize 900x $@
+	python3 scripts/spare_marks.py $(BUILD)/final_full.png $(BUILD)/final.def $(BUILD)/spares.txt $(BUILD)/final_marked.png
+	convert $(BUILD)/final_marked.png -resize 900x $@
