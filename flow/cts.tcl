@@ -108,6 +108,17 @@ foreach gate $port_gate_loads {
   puts "[balance_port_gate $name BUFx2_ASAP7_75t_L 4 8 $scenes], $taking of them on ports"
 }
 
+# the parity columns' product and bypass gates at the mean arrival too:
+# their registers reach the m1 port but are not most of a port gate's, and
+# with the spares in the trees the product registers of column 1 stood
+# 23.9 ps after the mean of the port registers at SS, over the 21.7 ps goal
+foreach gate [clock_gates_by_depth] {
+  set name [$gate getName]
+  if {![string match {g_column*u_product_gate*} $name] && ![string match {g_column*u_bypass_gate*} $name]} continue
+  if {![llength [gate_registers $gate]]} continue
+  puts "[balance_port_gate $name BUFx2_ASAP7_75t_L 4 8], a column's port registers"
+}
+
 # ring tree delayed to the core tree
 puts [balance_ring_clock placement]
 
