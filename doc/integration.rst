@@ -81,7 +81,7 @@ Clocks
 ``clk`` is the DDR buffer clock at 1:4 and enters at the middle of the south edge: 1.0 GHz (DDR5-8000) in the configuration ``riobamba_ece`` and 1.1 GHz (DDR5-8800, 909 ps) in ``riobamba_ece_1100``. The layout is closed at 909 ps and signed off at both periods.
 ``clk_ring`` is the 200 MHz ring clock, asynchronous to ``clk`` in ``func``, and enters on the north edge beside the ring pins.
 The port budgets count from the mean clock arrival at the port registers of each clock, which the chip's tree must balance against its own registers.
-The table gives those arrivals in the routed block of release 1.6, from the sign-off command's clock figures in its record run (``runs/signoff_release.rst``); they are the same at both grades.
+The table gives those arrivals in the routed block of release 1.7, from the sign-off command's clock figures in its record run (*Release runs*, section Release 1.7); they are the same at both grades.
 
 .. list-table::
    :header-rows: 1
@@ -92,12 +92,12 @@ The table gives those arrivals in the routed block of release 1.6, from the sign
      - FF
      - registers
    * - ``clk``
-     - 327.7 ps
-     - 202.3 ps
-     - 2,531
+     - 320.3 ps
+     - 194.2 ps
+     - 2,529
    * - ``clk_ring``
-     - 394.0 ps
-     - 230.4 ps
+     - 374.8 ps
+     - 218.5 ps
      - 600
 
 The ``clk`` pin drives one buffer beside it, which drives the wire to the root of the tree, so the pin's load is that buffer's input.
@@ -105,7 +105,7 @@ The ``clk`` pin drives one buffer beside it, which drives the wire to the root o
 In ``shift`` both clock ports must be driven from one tester clock at 100 MHz, with ``scan_en`` high, because paths between the two trees are then timed against each other.
 The ``clk_ring`` tree is therefore delayed at its pin to end about 15 ps after the latest ``clk`` register that it feeds at FF, which is why its insertion delay is larger than that of ``clk`` although it is the smaller tree.
 The tester clock may reach the ``clk_ring`` pin later or earlier than the ``clk`` pin by at most the figures below before a setup or hold check between the two clocks fails in ``shift``.
-The figures come from ``make clock-pin-skew`` on the routed block of release 1.6 with sign-off's extraction of its record run (*Clock pin skew in shift*), and they come on top of the uncertainty of the shift constraints.
+The figures come from ``make clock-pin-skew`` on the routed block of release 1.6 with sign-off's extraction of its record run (*Clock pin skew in shift*), and they come on top of the uncertainty of the shift constraints. They were not measured again on the layout of release 1.7, whose mean ``clk_ring`` port register arrival stands 3.8 ps (FF) and 11.8 ps (SS) nearer to that of ``clk`` than in release 1.6, so the figures may have moved by about that much.
 
 .. list-table::
    :header-rows: 1
@@ -127,9 +127,9 @@ The figures come from ``make clock-pin-skew`` on the routed block of release 1.6
 Hold at FF binds both ways, through the paths from ``clk`` into the ring synchronizers and the configuration copy from the ring into ``clk``, so the chip should deliver both pins from one point.
 In ``func`` ``scan_en`` must be held low.
 The tester must change ``scan_en`` only at the middle of its 10 ns period, and the chip's distribution must bring each change to the block's pin within 2.0 ns.
-Inside the block both edges reach every scan-enable pin of a flip-flop and every test-enable pin of a clock gate within 2.026 ns at SS in the record run of release 1.6, against the 2.5 ns that the plan gives (section Scan).
-Every clock gate, 196 in all (163 and 33 copies), is open while ``scan_en`` is high.
-The memory clock pins are clocked 41.4 to 52.6 ps at FF before the earliest register that feeds them, inside the block, and need nothing from the chip.
+Inside the block both edges reach every scan-enable pin of a flip-flop and every test-enable pin of a clock gate within 1.697 ns at SS in the record run of release 1.7, against the 2.5 ns that the plan gives (section Scan).
+Every clock gate, 199 in all (163 and 36 copies), is open while ``scan_en`` is high.
+The memory clock pins are clocked 34.3 to 50.4 ps at FF before the earliest register that feeds them, inside the block, and need nothing from the chip.
 
 Resets
 ------
@@ -207,10 +207,10 @@ After ``rst_ring_n`` alone, the ring registers hold their reset values, while th
 Power
 -----
 
-In the record run of release 1.6 the block draws 84.60 mW at SS in the sustained aligned copy at 1.0 GHz and 92.43 mW at 1.1 GHz, counting 2.5 and 2.0 mW (2.75 and 2.2 mW at 1.1 GHz) for each staging and accumulator memory on top of the memories' Liberty power.
+In the record run of release 1.7 the block draws 84.78 mW at SS in the sustained aligned copy at 1.0 GHz and 92.71 mW at 1.1 GHz, the spare cells' 0.09 mW included, counting 2.5 and 2.0 mW (2.75 and 2.2 mW at 1.1 GHz) for each staging and accumulator memory on top of the memories' Liberty power.
 Its supply pins are the M8 and M9 mesh straps, 1.6 um wide at a pitch of 10.8 um, and the chip's grid reaches them from above.
-Static IR drop from those pins down is 1.00% on VDD and 0.90% on VSS at SS at 1.1 GHz (0.91% and 0.83% at 1.0 GHz), with each pin shape on M9 taken as an ideal source.
-Of the 2.5% per rail (15.75 mV at 0.63 V), the chip's grid down to the M8 and M9 pins may therefore take 1.50% on VDD and 1.60% on VSS at the faster grade.
+Static IR drop from those pins down is 1.10% on VDD and 1.08% on VSS at SS at 1.1 GHz (1.01% and 0.99% at 1.0 GHz), with each pin shape on M9 taken as an ideal source.
+Of the 2.5% per rail (15.75 mV at 0.63 V), the chip's grid down to the M8 and M9 pins may therefore take 1.40% on VDD and 1.42% on VSS at the faster grade.
 Memory power and drop rest on the stated figures, not on a model, and are estimates.
 
 Hand-off views
@@ -285,8 +285,7 @@ The top must bound both pins itself in the same way and ignore the model's arcs 
 The ``min_clock_tree_path`` and ``max_clock_tree_path`` values of ``clk`` and ``clk_ring`` give the earliest and latest sink without on-chip derate.
 The own checks of ``make signoff`` hold the LEF, the DEF, the netlist and the pin order file to the same pins, and each Liberty model to the netlist and its parasitics port by port, once with the ``func`` views of each grade (run records *Hand-off views* and *Own sign-off checks*, section Speed grades).
 The models are written with a gate's inputs that carry one signal timed one by one, as the open timer times them.
-In the record run of release 1.6 the models and the SDC views of each grade agreed with the netlist within 5 ps at every port figure (all but ``scan_in[6]`` setup at SS, which the model gives 5.80 ps pessimistic at both grades and which stands open in ``signoff/pending``).
-The scan inputs have no buffer beside their pins, so their models lump the wire into the pin capacitance; at the other ports the differences stay within 1.5 ps.
+In the record run of release 1.7 the models and the SDC views of each grade agreed with the netlist within 1.3 ps at every port figure. Every input but the clocks now has a buffer beside its pin, the scan inputs and ``scan_en`` too, so no model lumps a long wire into a pin capacitance.
 
 Spare cells
 -----------
@@ -296,7 +295,7 @@ None of their pins is a port, and the chip needs nothing for them.
 Their cells are in the netlist view (``spare_g*`` instances, with tie cells ``spare_g*_tiehi`` and ``spare_g*_tielo``), under the LEF abstract's obstructions, and in the leakage of the Liberty models, which now give the block's whole leakage at each corner as ``cell_leakage_power``.
 The gates' outputs are open and their inputs tied, so the stuck-at faults on their pins cannot be detected; a test program should leave the ``spare_g*`` cells out of its fault list.
 The spare flip-flops are scan flip-flops on the ten chains, with their data input tied low, so they always capture 0.
-The chains are CHAIN_LENGTHS flops long (the spare flip-flops among them), with the lockup latches where a chain passes between the two clocks.
+The chains are 2,656 to 2,657 flops long (the 95 spare flip-flops among them), with two lockup latches in chain 5, where it passes between the two clocks.
 
 A metal-only revision keeps every cell, tap and filler in place, and with them the layers below V0, the LEF abstract, the pins, the pin order and the outline.
 It changes the netlist, the parasitics and therefore the Liberty models and the SDC views, which are delivered again with it; the top must time the revised views, since a spare stage can take tens of ps of a path at SS.

@@ -486,5 +486,50 @@ Slacks are setup at SS 0.63 V 100 C, with estimated parasitics and ideal clocks 
      -
      -
      - ``clk_ring`` up to 35.2 ps later or 17.2 ps earlier than ``clk`` at FF
+   * - extraction correlation on the release 1.6 layout (``extraction_correlation.rst``)
+     - analysis of the routed database
+     -
+     -
+     -
+     - flow's extraction up to 7.05 ps better at the host bus inputs (FF)
+     -
+     -
+     - cause: constraints read on bare wires in the repair after routing; margin 10 ps
+   * - spare trial 1, commit 112984f (``spares.rst``)
+     - sign-off at 1.0 GHz without clocks of the ring
+     - 91,263
+     - +114.7 (1,000 ps)
+     - 0
+     - +10.7 (FF)
+     -
+     - 0
+     - ``equiv`` failed on 43 spare flops; 1,895 hold buffers; port skew 23.0 ps
+   * - spare trial 4, commit fa42c6e (``spares.rst``)
+     - sign-off, logic, timing and layout of both configurations
+     - 90,908
+     - +32.2 (909 ps), +123.2 (1,000 ps)
+     - 0
+     - +9.1 (FF)
+     -
+     - 0
+     - 84.97 mW, 92.91 mW; port skew 33.0 ps over its goal; 1,256 hold buffers
+   * - whole sign-off, clean checkout of 17ed9ba (``signoff_release.rst``)
+     - sign-off, stopped in the second configuration
+     - 91,059
+     - +114.1 (1,000 ps)
+     - 0
+     - +7.5 (FF)
+     -
+     - 0
+     - SIGNOFF FAIL on the port skew goal, 23.9 ps
+   * - whole sign-off, clean checkout of cf10612, release 1.7 (``signoff_release.rst``, ``spares.rst``)
+     - sign-off, SIGNOFF PASS in both configurations (29 checks each)
+     - 91,119
+     - +22.2 (909 ps), +113.2 (1,000 ps)
+     - 0
+     - +7.2 (FF)
+     -
+     - 0
+     - 48.6%, 84.78 mW and 92.71 mW; port skew 16.9 ps; 16 own checks pass; null update and metal-only stage unchanged
 
 Overflow is the global placer's density overflow up to placement, and global-route gcell edges over capacity after it.

@@ -320,7 +320,7 @@ The bounds are make variables in ``scripts/own/own.mk`` (*Riobamba-ECE plan*, se
      - fault
      - bound
    * - ``list``
-     - a listed cell is not in the DEF, a ``spare_*`` cell of the DEF is not listed, or the master, origin, orientation or net of a pin differs between the two
+     - a listed cell is not in the DEF, a ``spare_g*`` cell of the DEF is not listed, or the master, origin, orientation or net of a pin differs between the two
      - 
    * - ``netlist``
      - a spare cell of the DEF is not in ``final.v``, or the net of one of its pins differs between the two
@@ -338,17 +338,17 @@ The bounds are make variables in ``scripts/own/own.mk`` (*Riobamba-ECE plan*, se
      - a flop is not at the chain and place of its ``chain`` record among the flops of ``scan_chains.txt``, its ``SI`` is not driven from the flop before it (or ``scan_in``), the ``SI`` of the flop after it (or ``scan_out``) is not driven from its ``QN``, or its ``SE`` is not reached from ``scan_en`` through an even number of inversions
      - 
    * - ``clock``
-     - ``CLK`` is on no net, the path above it does not pass a clock gate on its way to the ``clk`` port, or the first gate above it is neither the gate of its ``clock`` record nor a copy of that gate
+     - ``CLK`` is on no net; for a flop whose ``clock`` record names a clock port, the path above it passes a clock gate or does not reach that port; otherwise the path passes no clock gate on its way to a clock port, or the first gate above it is neither the gate of its ``clock`` record nor a copy of that gate
      - 
    * - ``clock record``
-     - a ``clock`` record gives the clock gate instead of the gate's output net
+     - a ``clock`` record names neither a clock gate of the layout nor a clock port
      - 
    * - ``count``
      - spare gates and flops, ties not counted
      - ``SPARE_COUNT_MIN`` 800, ``SPARE_COUNT_MAX`` 1,300
    * - ``kind``, ``distance``
-     - a kind has no free spare, or a core row point lies further in a straight line from the nearest free spare of a kind than the bound
-     - ``SPARE_DISTANCE_UM`` 30 um
+     - a kind has no free spare, or a core row point lies further in a straight line from the nearest free spare of a kind than the bound, which is of its own in the port row along the south edge, where no group stands
+     - ``SPARE_DISTANCE_UM`` 30 um, ``SPARE_PORT_ROW_DISTANCE_UM`` 60 um below ``SPARE_PORT_ROW_UM`` 10.8 um
    * - ``core``
      - the extent of the DEF's rows differs by more than 0.01 um from the die less ``die_margin_x`` and ``die_margin_y``
      - 

@@ -1,6 +1,60 @@
 Release runs
 ============
 
+Release 1.7
+-----------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran in a clean checkout of commit cf10612 with its own build folder and a copy of the locked limits beside it, from 17:37 to 18:55 UTC, and exited 0.
+It built the layout from the RTL to the 909 ps constraints with the spare cells, its GDS and views, ran the sign-off command for ``riobamba_ece`` and then for ``riobamba_ece_1100``, every own check with the clock-dependent ones once per grade, the ECO stage's null update, and the metal-only stage with no patch and the frozen check of ``riobamba_ece_metal``.
+The record wrote the rows of both configurations into ``runs/signoff.csv``.
+The final DEF is byte for byte that of the last trial build of the same flow (sha256 ``d915121287647ecc...``, GDS ``ad486c4614125f67...``).
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 294 s
+   PASS  clocks       16 of 16 items passed, 1840 s
+   PASS  goals        12 of 12 items passed, 0 s
+   SIGNOFF PASS riobamba_ece: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   PASS  slack        42 of 42 items passed, 303 s
+   PASS  clocks       16 of 16 items passed, 1849 s
+   PASS  goals        12 of 12 items passed, 0 s
+   SIGNOFF PASS riobamba_ece_1100: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Own checks, the null update and the metal-only stage in the run:
+
+.. code-block:: text
+
+   own-scan-chains         pass      3 s  scan chains: pass
+   own-scan-shift          pass      4 s  scan shift: pass
+   own-scan-enable         pass     46 s  scan enable: pass (26768 pins measured, latest 1.697 ns at u_stage_buffer.landed[71]$_DFFE_PP_/SE, limit 2.5 ns)
+   own-host-bus            pass      2 s  host bus: pass
+   own-vt-share            pass      2 s  vt share: pass
+   own-utilization         pass      1 s  utilization: pass
+   own-x-after-reset       pass      2 s  x after reset: pass
+   own-clock-slew          pass     97 s  clock slew: pass
+   own-clock-slew-target   pass      0 s  clock slew target: pass
+   own-hold-buffers        pass      2 s  hold buffers: pass
+   own-views-pins          pass      1 s  views pins: pass (2567 signal pins, 100 supply stripes, 0 faults)
+   own-clock-arrival-1000  pass     63 s  clock arrival: pass
+   own-clock-arrival-1100  pass     58 s  clock arrival: pass
+   own-views-timing-1000   pass     63 s  views timing: pass (0 over 5 ps, 2564 port bits at SS and FF; 0 faults in 4 SDC views; core period 1000 ps)
+   own-views-timing-1100   pass     60 s  views timing: pass (0 over 5 ps, 2564 port bits at SS and FF; 0 faults in 4 SDC views; core period 909 ps)
+   own-spares              pass      7 s  spares: pass (1115 spare cells, worst reach 27.3 um to a free OA22x2, limit 30 um, 52.7 um from the port row, limit 60 um)
+   own checks: pass (16 passed, 0 open, 0 failed of 16)
+   eco null update: 0 nets with other pins, 98427 cells before and 98427 after, fill aside
+   metal edits: 0 nets with other pins, 0 cells added, 0 removed, 0 pins moved, 0 nets touched
+   metal: 0 spares used, 0 nets routed again, 0 wiring faults
+   PASS  frozen       5 of 5 items passed, 126 s
+   SIGNOFF PARTIAL riobamba_ece_metal (not signed off): 1 passed; not run: ...
+
+The frozen check of ``riobamba_ece_metal`` gave 0 for cells added, removed, resized and moved and for nets rerouted, and 0 changes in base layers, ports, pins, pin order and outline.
+Before it, the run of commit 17ed9ba (16:50 UTC, stopped in its second configuration) gave SIGNOFF FAIL for ``riobamba_ece`` on one goal, the port skew (23.9 ps against 21.7 ps, ``g_column[1].u_column.product[126]``), which commit cf10612 answered (*Spare cells*).
+
+Release bars
+~~~~~~~~~~~~
+
+The run with the release bars on the release commit follows in the next commit.
+
 Release 1.6
 -----------
 

@@ -591,10 +591,20 @@ On a copy of the four views with ``clk`` 20 ps later in the ``func`` view at SS 
 
 The check's table of budgets stays in the script as the cross-check, so a change of a budget in ``constraints/`` must be made in both.
 
+Release 1.7: inputs buffered at the pin
+---------------------------------------
+
+On the release 1.6 layout ``scan_in[6]`` setup at SS differed by 5.80 ps between the model and the netlist at both grades, over the 5 ps bar, because the scan inputs ran unbuffered from the pin to the first flip-flop and the model lumps that wire into the pin capacitance.
+The placement stage now finds by query each input that has no buffer beside its pin, and measures the distance from the pin to its nearest load.
+On the first trial layout of release 1.7 the ten scan inputs' first flip-flops stood 85.2 to 391.1 um from their pins and ``scan_en``'s nearest load 21.4 um, all over the 5 um limit (``port_buffer_distance`` in ``flow/settings.tcl``), so all eleven got a BUFx4 beside the pin, as the functional inputs have.
+
+With the buffers the check passed on the fourth trial layout at both grades, with no figure over 1.4 ps: the scan ports' largest difference was 1.11 ps (``scan_out[9]`` setup at FF) and the inputs' 0.66 ps (``scan_in[1]`` hold at SS).
+The record run's figures are in the README, and the two rows of the check left ``signoff/pending``.
+
 Open items
 ----------
 
-* ``own-views-timing`` passes with the inputs timed one by one (above). The largest figure left is ``scan_in[5]`` setup at SS, 4.79 ps pessimistic, and the largest optimistic one ``scan_in[4]`` hold at SS, 4.11 ps, within the bar; their nets run unbuffered from the pin to the first cell.
+* ``own-views-timing`` passes with the inputs timed one by one (above). Until release 1.7 the scan inputs ran unbuffered from the pin to the first cell, and their figures were the largest (section Release 1.7).
 * Timing through the memories rests on their typical-only models, so these figures are estimates.
 * The outside loads are single flip-flop inputs rather than the 10 fF of the port budgets, so the output tables were compared at their smallest loads only.
 * The uniform offset of an early run in ``build/`` was not traced, because its views had been replaced.
