@@ -476,7 +476,7 @@ Bench runs are entries of the testbench's run list. Each named run passes on the
    * - 92
      - The chosen configuration had only passed equivalence, its spare power was not measured, no trial ran the 1.1 GHz grade, and trial 1 carried 727 more hold buffers than release 1.6.
      - moderate
-     - The third trial layout, at the configuration of the plan, went through the logic, timing and layout checks of both configurations and the scan checks, and its hold buffers are given against release 1.6.
+     - The fourth trial layout, with the mix of the plan, went through the logic, timing and layout checks of both configurations and the scan and spare checks before the mix was fixed; the later change of the spare flops' clock choice and the column gate balance were judged by a sign-off clocks run and the record run. The hold buffers are given against release 1.6.
      - *Spare cells*, trial layouts
    * - 93
      - The functional ECO stage set every fixed cell back to placed, spares included, and the spare check fails every used spare of a changed layout.

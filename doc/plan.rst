@@ -796,7 +796,7 @@ The flip-flops are not marked dont_touch, and they are stitched by location with
 The parity columns' registers are left out of that choice: on the fourth trial three spares on the gate of column 2 made its tree later, its port registers stood about 24 ps later against the mean than in release 1.6, and the port skew was 33 ps against the 21.7 ps goal.
 Hanging the spares on their gate's tree after it was built kept the trees but left spares up to 100 um from any net of their gate's tree, whose wires broke the clock slew limit, and their buffers moved gates and added hold buffers, so the spares stay in the trees.
 About 95 spare flip-flops added 0.037 mW at 1.0 GHz, clock pins included, and all spares 0.051 mW with 0.016 mW of leakage (sign-off power of the first trial layout, flops on gates deep in the units), against 0.40 mW of room under the 85.0 mW goal in release 1.6.
-On unit gates and the ports' trees a flip-flop clocks in more cycles, and the sign-off power of the third trial and the record run gives the figure.
+On unit gates and the ports' trees a flip-flop clocks in more cycles: in the record run of release 1.7 the spares drew 0.094 mW at 1.0 GHz, 0.080 mW of it the flip-flops, and the block 84.78 mW.
 
 Remapping of the halt-cause change
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -1,7 +1,7 @@
 Riobamba-ECE release 1.7
 ========================
 
-Release 1.7 of ``riobamba_ece`` adds the records of its sign-off run to commit cf10612. The repository holds no tags, so each release is named by its commit.
+Release 1.7 of ``riobamba_ece`` is commit c4c14de, which adds the records of its sign-off run to commit cf10612. The repository holds no tags, so each release is named by its commit.
 A clean checkout of commit cf10612 ran ``make signoff SIGNOFF_FLAGS=--record``, which builds the layout from the RTL, its GDS and views, and runs the sign-off command for both speed grades, every own check, the ECO stage's null update and the metal-only stage with no patch and its frozen check (*Release runs*, section Release 1.7).
 
 Both configurations gave SIGNOFF PASS in that run, every own check passed with ``signoff/pending`` empty, and the two stages on the routed database changed nothing:
@@ -14,6 +14,8 @@ Both configurations gave SIGNOFF PASS in that run, every own check passed with `
    eco null update: 0 nets with other pins, 98427 cells before and 98427 after, fill aside
    metal: 0 spares used, 0 nets routed again, 0 wiring faults
    PASS  frozen       5 of 5 items passed, 126 s        (riobamba_ece_metal)
+
+``make signoff SIGNOFF_FLAGS=--release`` on a checkout of c4c14de, with no stage rebuilt, gave SIGNOFF PASS for both configurations with 30 checks each (record 22 of 22 each), 16 of 16 own checks, and no change from the null update or the metal-only stage, and exited 0.
 
 Release 1.7 builds a new layout of the same block, with the function, ports, pins, pin order and outline of release 1.5, for use as a base for changes of function in the metal and via layers alone:
 

@@ -53,7 +53,19 @@ Before it, the run of commit 17ed9ba (16:50 UTC, stopped in its second configura
 Release bars
 ~~~~~~~~~~~~
 
-The run with the release bars on the release commit follows in the next commit.
+``make signoff SIGNOFF_FLAGS=--release`` on a checkout of the release commit c4c14de in the same clone, with no stage rebuilt, from 18:57 to 20:05 UTC, exited 0:
+
+.. code-block:: text
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS riobamba_ece: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS riobamba_ece_1100: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   own checks: pass (16 passed, 0 open, 0 failed of 16)
+   eco null update: 0 nets with other pins, 98427 cells before and 98427 after, fill aside
+   PASS  frozen       5 of 5 items passed, 120 s        (riobamba_ece_metal)
+
+CI (``.ci/run`` in a fresh clone with an empty home folder and the locked files beside it) exited 0 in 506 s at 146447e and in 538 s at c4c14de.
 
 Release 1.6
 -----------
