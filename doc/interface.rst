@@ -255,6 +255,32 @@ Both cases arise only from overlapping extents.
 Overlapping extents of one member in one segment are not detected unless that member's count passes 256.
 Their parity is then wrong, and both writes reach the destination in issue order.
 
+Flagged records
+~~~~~~~~~~~~~~~
+
+STATUS bit 7, FLAGGED, tells software that a record with an error flag was posted since the last configuration, without reading every record.
+It is set in the core cycle in which a retired or discarded record whose flags field (bits 55:48) is not zero is posted, that is when the record enters the record port.
+A rejected record carries no flags and never sets it.
+FLAGGED stays set until the next APPLY completes (the core cycle in which the core takes the copy), and clears then and on ``rst_n``.
+A flagged record posted in the cycle in which an APPLY completes sets it, so that no flagged record goes unreported. Such a cycle does not arise with the present core, because the copy is taken only after the engine has gone idle with no segment open, and no segment opens while the copy is pending.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - event while FLAGGED is set
+     - FLAGGED
+   * - a record without flags, or a rejected record
+     - stays set
+   * - the halt of a reject or an overflow, and its discarded records
+     - stays set. A discarded record with flags sets it if it was clear.
+   * - an APPLY that ends a halt during which flagged records were discarded
+     - clears when the copy completes, with HALTED and the cause bits
+   * - ``rst_ring_n`` alone
+     - stays set in the core. The first STATUS read after the ring reset shows it as the core holds it.
+   * - ``rst_n`` alone
+     - clears, and the ring shows it clear after the synchronizer's lag
+
 Register ring
 -------------
 
@@ -298,8 +324,8 @@ While ``rst_ring_n`` is asserted, frames are dropped and ``ring_out_valid`` is l
    * - 0x00
      - ID
      - R
-     - 0x0ECE0002
-     - identification. Release 1.3 and earlier read 0x0ECE0001.
+     - 0x0ECE0003
+     - identification. Releases 1.4 to 1.7 read 0x0ECE0002, and release 1.3 and earlier 0x0ECE0001.
    * - 0x01
      - CONTROL
      - W
@@ -309,7 +335,7 @@ While ``rst_ring_n`` is asserted, frames are dropped and ``ring_out_valid`` is l
      - STATUS
      - R
      - bits 1:0 are 0
-     - bit 0 PENDING, bit 1 SHADOW_VALID, bit 2 CONFIGURED (the core holds a valid copy), bit 3 HALTED, bit 4 IDLE, bit 5 HALT_REJECT, bit 6 HALT_OVERFLOW (see Errors)
+     - bit 0 PENDING, bit 1 SHADOW_VALID, bit 2 CONFIGURED (the core holds a valid copy), bit 3 HALTED, bit 4 IDLE, bit 5 HALT_REJECT, bit 6 HALT_OVERFLOW (see Errors), bit 7 FLAGGED (see Flagged records)
    * - 0x03
      - K
      - RW
@@ -337,11 +363,11 @@ While ``rst_ring_n`` is asserted, frames are dropped and ``ring_out_valid`` is l
      - ``[7:0]`` are bits 39:32 of ``base[m]``. Other bits read 0.
 
 Other indices read 0 and ignore writes. Member ``m`` runs from 0 to 10 (0x10 to 0x25).
-STATUS bits CONFIGURED, HALTED, IDLE, HALT_REJECT and HALT_OVERFLOW come from the core through synchronizers, one for each bit, so they lag the core by up to three ``clk_ring`` cycles.
+STATUS bits CONFIGURED, HALTED, IDLE, HALT_REJECT, HALT_OVERFLOW and FLAGGED come from the core through synchronizers, one for each bit, so they lag the core by up to three ``clk_ring`` cycles.
 Because each bit has its own synchronizer, a read whose response is formed in the ``clk_ring`` cycle in which some of these bits change can show the new value of some and the old value of others.
 A read one ``clk_ring`` cycle later or more shows them together, so software that sees HALTED set with neither cause bit reads STATUS again.
-These synchronizers take no reset, so bits 2 to 6 follow the core through a ring reset.
-When an APPLY ends a halt, HALTED and the cause bits clear at most one ``clk_ring`` cycle after PENDING falls.
+These synchronizers take no reset, so bits 2 to 7 follow the core through a ring reset.
+When an APPLY ends a halt, HALTED and the cause bits clear at most one ``clk_ring`` cycle after PENDING falls. FLAGGED clears within the same bound after any APPLY.
 
 Ring writes always land in the working registers.
 APPLY copies the working registers into the shadow set in one ``clk_ring`` cycle and raises PENDING.
@@ -397,10 +423,10 @@ Resets
      - effect
    * - ``rst_n`` alone
      - 8 ``clk`` cycles
-     - Core logic returns to its reset state. HALTED, HALT_REJECT and HALT_OVERFLOW clear, and the ring shows them clear after the synchronizers' lag. The copy is lost, so ``desc_ready`` stays low until the core has copied the shadow again. The AXI4 interfaces are not reset: they withdraw no valid, finish every owed W burst with zero ``wstrb``, accept and drop every owed R beat and B response, and start nothing new. ``desc_ready`` stays low until nothing is owed. ``rec_valid`` is low. The ring domain continues, and a copy in progress is abandoned by both sides.
+     - Core logic returns to its reset state. HALTED, HALT_REJECT, HALT_OVERFLOW and FLAGGED clear, and the ring shows them clear after the synchronizers' lag. The copy is lost, so ``desc_ready`` stays low until the core has copied the shadow again. The AXI4 interfaces are not reset: they withdraw no valid, finish every owed W burst with zero ``wstrb``, accept and drop every owed R beat and B response, and start nothing new. ``desc_ready`` stays low until nothing is owed. ``rec_valid`` is low. The ring domain continues, and a copy in progress is abandoned by both sides.
    * - ``rst_ring_n`` alone
      - 8 ``clk_ring`` cycles
-     - Ring registers return to reset values, the shadow set becomes invalid and PENDING clears. The ring ports drop frames. The core keeps its copy and runs on. A halt goes on, and the first STATUS read after the reset shows HALTED, HALT_REJECT and HALT_OVERFLOW as the core holds them. A copy in progress is discarded by the core, whose acknowledge falls before its request.
+     - Ring registers return to reset values, the shadow set becomes invalid and PENDING clears. The ring ports drop frames. The core keeps its copy and runs on. A halt goes on, and the first STATUS read after the reset shows HALTED, HALT_REJECT, HALT_OVERFLOW and FLAGGED as the core holds them. A copy in progress is discarded by the core, whose acknowledge falls before its request.
    * - both together
      - 8 ``clk_ring`` cycles, overlapping
      - Everything, the AXI4 interfaces included, returns to its reset state. ``desc_ready`` stays low until software applies a configuration.

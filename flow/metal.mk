@@ -13,12 +13,12 @@ METAL_LOGS := $(METAL_BUILD)/logs
 $(METAL_BUILD)/%.sum: FORCE
 	@scripts/content_sum $@ $(STAGE_INPUTS)
 
-# patched copy of the RTL; with no patch it is the base's RTL
-$(METAL_BUILD)/source.sum: STAGE_INPUTS = $(METAL_PATCHES) $(RTL)
+# patched copy of the RTL, bench and model; with no patch it is the base's
+$(METAL_BUILD)/source.sum: STAGE_INPUTS = $(METAL_PATCHES) $(RTL) $(wildcard tb/*.sv model/*.sv)
 $(METAL_SOURCE)/patched: $(METAL_BUILD)/source.sum
 	rm -rf $(METAL_SOURCE)
 	mkdir -p $(METAL_SOURCE)
-	cp -r rtl $(METAL_SOURCE)/
+	cp -r rtl tb model $(METAL_SOURCE)/
 	for patch in $(METAL_PATCHES); do patch -d $(METAL_SOURCE) -p1 --quiet < $$patch || exit 1; done
 	touch $@
 

@@ -1,0 +1,119 @@
+STATUS bit 7 FLAGGED and ID 0x0ECE0003, the metal-only change of release 1.8 (see the interface
+specification, sections Register ring and Errors). make metal-change applies it to a copy of rtl/.
+
+--- a/rtl/retire_scoreboard.sv
++++ b/rtl/retire_scoreboard.sv
+@@ -62,6 +62,7 @@
+   output logic                 rec_valid,
+   input  logic                 rec_ready,
+   output logic [63:0]          rec_data,
++  output logic                 record_flagged,
+ 
+   output logic                 scoreboard_idle
+ );
+@@ -490,6 +491,7 @@
+   end
+ 
+   assign record_push = (hold_valid & record_room) | release_head;
++  assign record_flagged = record_push & (record_word[55:48] != 8'd0);
+ 
+   sync_fifo #(
+     .WIDTH (64),
+--- a/rtl/ring_node.sv
++++ b/rtl/ring_node.sv
+@@ -26,7 +26,8 @@
+   input  logic        halted,
+   input  logic        idle,
+   input  logic        halt_reject,
+-  input  logic        halt_overflow
++  input  logic        halt_overflow,
++  input  logic        flagged
+ );
+ 
+   localparam logic [1:0] OP_WRITE = 2'd1;
+@@ -40,7 +41,7 @@
+   localparam int COEF_FIRST = 'h04;
+   localparam int BASE_FIRST = 'h10;
+ 
+-  localparam logic [31:0] ID_VALUE = 32'h0ECE0002;
++  localparam logic [31:0] ID_VALUE = 32'h0ECE0003;
+   localparam logic [3:0] K_RESET = 4'd8;
+ 
+   logic request_sync;
+@@ -49,6 +50,7 @@
+   logic idle_sync;
+   logic halt_reject_sync;
+   logic halt_overflow_sync;
++  logic flagged_sync;
+ 
+   logic [1:0] frame_op;
+   logic [5:0] frame_node;
+@@ -108,6 +110,12 @@
+     .q  (halt_overflow_sync)
+   );
+ 
++  sync_cell u_flagged_sync (
++    .clk(clk_ring),
++    .d  (flagged),
++    .q  (flagged_sync)
++  );
++
+   // frame decode
+   assign frame_op = ring_in_data[47:46];
+   assign frame_node = ring_in_data[45:40];
+@@ -126,7 +134,7 @@
+       read_value = ID_VALUE;
+     end
+     if (frame_index == INDEX_STATUS) begin
+-      read_value = {25'd0, halt_overflow_sync, halt_reject_sync, idle_sync, halted_sync, configured_sync, shadow_valid, pending};
++      read_value = {24'd0, flagged_sync, halt_overflow_sync, halt_reject_sync, idle_sync, halted_sync, configured_sync, shadow_valid, pending};
+     end
+     if (frame_index == INDEX_K) begin
+       read_value = {28'd0, working.k};
+--- a/rtl/riobamba_ece.sv
++++ b/rtl/riobamba_ece.sv
+@@ -129,6 +129,8 @@
+   logic status_idle;
+   logic status_halt_reject;
+   logic status_halt_overflow;
++  logic status_flagged;
++  logic record_flagged;
+ 
+   // descriptor table and window
+   logic queue_idle;
+@@ -288,7 +290,8 @@
+     .halted         (status_halted),
+     .idle           (status_idle),
+     .halt_reject    (status_halt_reject),
+-    .halt_overflow  (status_halt_overflow)
++    .halt_overflow  (status_halt_overflow),
++    .flagged        (status_flagged)
+   );
+ 
+   config_sync u_config_sync (
+@@ -324,6 +327,17 @@
+     end
+   end
+ 
++  // a flagged record posted while an APPLY completes still sets FLAGGED
++  always_ff @(posedge clk) begin
++    if (core_reset) begin
++      status_flagged <= 1'b0;
++    end else if (record_flagged) begin
++      status_flagged <= 1'b1;
++    end else if (copy_done) begin
++      status_flagged <= 1'b0;
++    end
++  end
++
+   // descriptors and pieces
+   desc_queue u_desc_queue (
+     .clk              (clk),
+@@ -647,6 +661,7 @@
+     .rec_valid        (rec_valid),
+     .rec_ready        (rec_ready),
+     .rec_data         (rec_data),
++    .record_flagged   (record_flagged),
+     .scoreboard_idle  (scoreboard_idle)
+   );
+ 
