@@ -1,5 +1,5 @@
-STATUS bit 7 FLAGGED and ID 0x0ECE0003, the metal-only change of release 1.8 (see the interface
-specification, sections Register ring and Errors). make metal-change applies it to a copy of rtl/.
+STATUS bit 7 FLAGGED and ID 0x0ECE0003, the metal-only change of release 1.8 (interface
+specification, sections Flagged records and Register ring). make metal-change applies it to a copy of rtl/.
 
 --- a/rtl/retire_scoreboard.sv
 +++ b/rtl/retire_scoreboard.sv
@@ -7,15 +7,34 @@ specification, sections Register ring and Errors). make metal-change applies it 
    output logic                 rec_valid,
    input  logic                 rec_ready,
    output logic [63:0]          rec_data,
-+  output logic                 record_flagged,
++  output logic                 flagged,
  
    output logic                 scoreboard_idle
  );
-@@ -490,6 +491,7 @@
+@@ -135,6 +136,7 @@
+   logic [63:0] hold_record;
+   logic record_room;
+   logic record_push;
++  logic record_flagged;
+   logic [63:0] record_word;
+   logic [63:0] record_head;
+   logic record_empty;
+@@ -490,6 +492,18 @@
    end
  
    assign record_push = (hold_valid & record_room) | release_head;
 +  assign record_flagged = record_push & (record_word[55:48] != 8'd0);
++
++  // summary of the flags since the last copy; a record posted with copy_done still sets it
++  always_ff @(posedge gated_clk) begin
++    if (core_reset) begin
++      flagged <= 1'b0;
++    end else if (record_flagged) begin
++      flagged <= 1'b1;
++    end else if (copy_done) begin
++      flagged <= 1'b0;
++    end
++  end
  
    sync_fifo #(
      .WIDTH (64),
@@ -72,16 +91,15 @@ specification, sections Register ring and Errors). make metal-change applies it 
        read_value = {28'd0, working.k};
 --- a/rtl/riobamba_ece.sv
 +++ b/rtl/riobamba_ece.sv
-@@ -129,6 +129,8 @@
+@@ -129,6 +129,7 @@
    logic status_idle;
    logic status_halt_reject;
    logic status_halt_overflow;
 +  logic status_flagged;
-+  logic record_flagged;
  
    // descriptor table and window
    logic queue_idle;
-@@ -288,7 +290,8 @@
+@@ -288,7 +289,8 @@
      .halted         (status_halted),
      .idle           (status_idle),
      .halt_reject    (status_halt_reject),
@@ -91,29 +109,11 @@ specification, sections Register ring and Errors). make metal-change applies it 
    );
  
    config_sync u_config_sync (
-@@ -324,6 +327,17 @@
-     end
-   end
- 
-+  // a flagged record posted while an APPLY completes still sets FLAGGED
-+  always_ff @(posedge clk) begin
-+    if (core_reset) begin
-+      status_flagged <= 1'b0;
-+    end else if (record_flagged) begin
-+      status_flagged <= 1'b1;
-+    end else if (copy_done) begin
-+      status_flagged <= 1'b0;
-+    end
-+  end
-+
-   // descriptors and pieces
-   desc_queue u_desc_queue (
-     .clk              (clk),
-@@ -647,6 +661,7 @@
+@@ -647,6 +649,7 @@
      .rec_valid        (rec_valid),
      .rec_ready        (rec_ready),
      .rec_data         (rec_data),
-+    .record_flagged   (record_flagged),
++    .flagged          (status_flagged),
      .scoreboard_idle  (scoreboard_idle)
    );
  

@@ -5,6 +5,7 @@ METAL_BUILD := build/$(TOP)_metal
 METAL_SOURCE := $(METAL_BUILD)/source
 METAL_PATCHES ?=
 METAL_SPARE_DISTANCE_UM ?= 30
+METAL_SPARE_FLOP_DISTANCE_UM ?= 60
 METAL_RTL := $(addprefix $(METAL_SOURCE)/,$(RTL))
 METAL_LOGS := $(METAL_BUILD)/logs
 
@@ -67,20 +68,22 @@ $(METAL_BUILD)/edits.txt: $(METAL_BUILD)/metal_edits.sum
 # patch the layout must come out as the base's
 metal-change: $(METAL_BUILD)/final.gds
 $(METAL_BUILD)/metal_change.sum: STAGE_INPUTS = $(METAL_BUILD)/edits.txt $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/spares.txt \
-  $(BACKEND_COMMON) flow/metal_change.tcl $(ROUTE_HOOK) scripts/same_layout.py $(METAL_BUILD)/distance.txt
+  $(BACKEND_COMMON) flow/metal_change.tcl $(ROUTE_HOOK) scripts/same_layout.py scripts/rerouted_nets.py $(METAL_BUILD)/distance.txt
 $(METAL_BUILD)/metal_change.sum: $(METAL_BUILD)/edits.txt $(METAL_BUILD)/distance.txt
 $(METAL_BUILD)/final.def: $(METAL_BUILD)/metal_change.sum
 	@mkdir -p $(METAL_LOGS)
 	rm -f $(METAL_BUILD)/final.odb $(METAL_BUILD)/final.def $(METAL_BUILD)/final.v $(METAL_BUILD)/final.gds
-	METAL_BUILD=$(METAL_BUILD) METAL_SPARE_DISTANCE_UM=$(METAL_SPARE_DISTANCE_UM) \
+	METAL_BUILD=$(METAL_BUILD) METAL_SPARE_DISTANCE_UM=$(METAL_SPARE_DISTANCE_UM) METAL_SPARE_FLOP_DISTANCE_UM=$(METAL_SPARE_FLOP_DISTANCE_UM) \
 	  $(PLACE_AND_ROUTE) flow/metal_change.tcl > $(METAL_LOGS)/metal_change.log 2>&1 || { tail -40 $(METAL_LOGS)/metal_change.log; exit 1; }
 	@grep "^metal:" $(METAL_BUILD)/reports/metal_change.txt
 	$(if $(strip $(METAL_PATCHES)),,$(PYTHON_EXE) scripts/same_layout.py $(BUILD)/final.def $@ || { rm -f $@; exit 1; })
+	$(if $(strip $(METAL_PATCHES)),python3 scripts/rerouted_nets.py $(BUILD)/final.def $@ --report $(METAL_BUILD)/reports/metal_change.txt \
+	  --out $(METAL_BUILD)/reports/rerouted_nets.txt || { rm -f $@; exit 1; })
 
 # the distance stands in a file of its own, so that a new one runs the change again
 $(METAL_BUILD)/distance.txt: FORCE
 	@mkdir -p $(@D)
-	@echo "$(METAL_SPARE_DISTANCE_UM)" | cmp -s - $@ || echo "$(METAL_SPARE_DISTANCE_UM)" > $@
+	@echo "$(METAL_SPARE_DISTANCE_UM) $(METAL_SPARE_FLOP_DISTANCE_UM)" | cmp -s - $@ || echo "$(METAL_SPARE_DISTANCE_UM) $(METAL_SPARE_FLOP_DISTANCE_UM)" > $@
 
 $(METAL_BUILD)/final.gds: $(METAL_BUILD)/final.def flow/gds_merge.py
 	$(call gds_merge,$<,$@,$(METAL_LOGS)/gds.log)
@@ -96,11 +99,13 @@ $(BUILD)/base.odb: $(BUILD)/final.def scripts/base_database.tcl
 metal-frozen: metal-change $(BUILD)/base.odb
 	signoff run signoff/$(TOP)_metal.toml --only frozen --out build/signoff/metal_frozen
 
-# cells that the halt cause change of release 1.4 adds when both sides are
-# synthesized onto the spare kinds: the RTL before it is that of de47c93^,
-# and the present rtl/ holds it. SPARE_REMAP_KINDS names the kinds, the
-# layout gives the places, and SPARE_REMAP_SPARES, if given, the spares to
-# map the new cells onto
+# cells that a change of RTL adds when both sides are synthesized onto the
+# spare kinds. By default the change is the halt cause of release 1.4, whose
+# RTL before it is that of de47c93^ and which the present rtl/ holds; with
+# SPARE_REMAP_PATCHES the present rtl/ is the side before and its patched
+# copy the side after. SPARE_REMAP_KINDS names the kinds, the layout gives
+# the places, and SPARE_REMAP_SPARES, if given, the spares to map the new
+# cells onto
 SPARE_REMAP := build/spare_remap
 SPARE_REMAP_BEFORE := de47c93^
 SPARE_REMAP_KINDS ?= XOR2x2 XNOR2x2 NAND2x1 NOR2x1 AND2x2 OR2x2 AOI21x1 OAI21x1 AO21x1 AO22x1 OA22x2 OA222x2 INVx1 INVx3 \
@@ -108,17 +113,23 @@ SPARE_REMAP_KINDS ?= XOR2x2 XNOR2x2 NAND2x1 NOR2x1 AND2x2 OR2x2 AOI21x1 OAI21x1 
 SPARE_REMAP_NAME ?= group
 SPARE_REMAP_LAYOUT ?= $(BUILD)/final.def
 SPARE_REMAP_SPARES ?=
+SPARE_REMAP_PATCHES ?=
 spare-remap:
 	@test -f $(SPARE_REMAP_LAYOUT) || { echo "spare-remap: no layout $(SPARE_REMAP_LAYOUT)"; exit 1; }
 	rm -rf $(SPARE_REMAP)/$(SPARE_REMAP_NAME)
 	mkdir -p $(SPARE_REMAP)/$(SPARE_REMAP_NAME)/before_source $(SPARE_REMAP)/$(SPARE_REMAP_NAME)/before $(SPARE_REMAP)/$(SPARE_REMAP_NAME)/after
-	git archive $(SPARE_REMAP_BEFORE) rtl | tar -x -C $(SPARE_REMAP)/$(SPARE_REMAP_NAME)/before_source
+	$(if $(strip $(SPARE_REMAP_PATCHES)),cp -r rtl $(SPARE_REMAP)/$(SPARE_REMAP_NAME)/before_source/,git archive $(SPARE_REMAP_BEFORE) rtl | tar -x -C $(SPARE_REMAP)/$(SPARE_REMAP_NAME)/before_source)
+	rm -rf $(SPARE_REMAP)/$(SPARE_REMAP_NAME)/after_source
+	mkdir -p $(SPARE_REMAP)/$(SPARE_REMAP_NAME)/after_source
+	cp -r rtl $(SPARE_REMAP)/$(SPARE_REMAP_NAME)/after_source/
+	for patch in $(SPARE_REMAP_PATCHES); do patch -d $(SPARE_REMAP)/$(SPARE_REMAP_NAME)/after_source -p1 --quiet < $$patch || exit 1; done
 	{ for kind in $(SPARE_REMAP_KINDS); do echo $${kind}_ASAP7_75t_L; done; echo DFFASRHQNx1_ASAP7_75t_L; } \
 	  | sed 's/^SDFH/DFFHQN/' > $(SPARE_REMAP)/$(SPARE_REMAP_NAME)/kinds.txt
 	SYNTH_ALLOWED_CELLS=$(SPARE_REMAP)/$(SPARE_REMAP_NAME)/kinds.txt $(SYNTHESIZE) $(SPARE_REMAP)/$(SPARE_REMAP_NAME)/before \
 	  $(addprefix $(SPARE_REMAP)/$(SPARE_REMAP_NAME)/before_source/,$(RTL)) > $(SPARE_REMAP)/$(SPARE_REMAP_NAME)/before/synth.log 2>&1 \
 	  || { tail -20 $(SPARE_REMAP)/$(SPARE_REMAP_NAME)/before/synth.log; exit 1; }
-	SYNTH_ALLOWED_CELLS=$(SPARE_REMAP)/$(SPARE_REMAP_NAME)/kinds.txt $(SYNTHESIZE) $(SPARE_REMAP)/$(SPARE_REMAP_NAME)/after $(RTL) \
+	SYNTH_ALLOWED_CELLS=$(SPARE_REMAP)/$(SPARE_REMAP_NAME)/kinds.txt $(SYNTHESIZE) $(SPARE_REMAP)/$(SPARE_REMAP_NAME)/after \
+	  $(addprefix $(SPARE_REMAP)/$(SPARE_REMAP_NAME)/after_source/,$(RTL)) \
 	  > $(SPARE_REMAP)/$(SPARE_REMAP_NAME)/after/synth.log 2>&1 || { tail -20 $(SPARE_REMAP)/$(SPARE_REMAP_NAME)/after/synth.log; exit 1; }
 	@grep -E "$(SYNTHESIS_SUMMARY)" $(SPARE_REMAP)/$(SPARE_REMAP_NAME)/before/synth.log $(SPARE_REMAP)/$(SPARE_REMAP_NAME)/after/synth.log
 	METAL_START=$(SPARE_REMAP)/$(SPARE_REMAP_NAME)/before/synth.v METAL_TARGET=$(SPARE_REMAP)/$(SPARE_REMAP_NAME)/after/synth.v \

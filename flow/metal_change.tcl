@@ -2,6 +2,7 @@ source flow/settings.tcl
 set base $build
 set build $::env(METAL_BUILD)
 set limit $::env(METAL_SPARE_DISTANCE_UM)
+set flop_limit $::env(METAL_SPARE_FLOP_DISTANCE_UM)
 set_thread_count 4
 
 set fast_libs [lmap lib $slow_libs {string map {_SS_ _FF_} $lib}]
@@ -108,11 +109,39 @@ proc is_flop {master} {
   regexp {^(SDF|DFF)} $master
 }
 
+# spares of another kind that serve a gate: the pins of the new gate on
+# pins of the spare, and the other inputs of the spare held at a level by
+# its group's tie nets
+set substitutes {
+  AND2x2_ASAP7_75t_L {
+    {AO22x1_ASAP7_75t_L {A A1 B A2 Y Y} {B1 zero B2 one}}
+    {OA22x2_ASAP7_75t_L {A A1 B B1 Y Y} {A2 zero B2 zero}}
+  }
+  OR2x2_ASAP7_75t_L {
+    {AO22x1_ASAP7_75t_L {A A1 B B1 Y Y} {A2 one B2 one}}
+    {OA22x2_ASAP7_75t_L {A A1 B A2 Y Y} {B1 one B2 zero}}
+  }
+  NOR2x1_ASAP7_75t_L {
+    {AOI21x1_ASAP7_75t_L {A A1 B B Y Y} {A2 one}}
+  }
+  NAND2x1_ASAP7_75t_L {
+    {OAI21x1_ASAP7_75t_L {A A1 B B Y Y} {A2 zero}}
+  }
+  INVx1_ASAP7_75t_L {
+    {INVx3_ASAP7_75t_L {A A Y Y} {}}
+    {NAND2x1_ASAP7_75t_L {A A Y Y} {B one}}
+    {NOR2x1_ASAP7_75t_L {A A Y Y} {B zero}}
+  }
+  BUFx2_ASAP7_75t_L {
+    {BUFx4_ASAP7_75t_L {A A Y Y} {}}
+  }
+}
+
 # mapping
-# each new gate takes the nearest free spare of its kind, each new flop the
-# nearest free spare flop on the same clock gate, by the distance between
-# cell origins from the place that the update gave it; a new tie becomes
-# the tie net of the nearest group
+# each new flop takes the nearest free spare flop on the same clock gate,
+# then each new gate the nearest free spare of its kind or of a kind that
+# serves it, by the distance between cell origins from the place that the
+# update gave it; a new tie becomes the tie net of the nearest group
 proc spare_is_free {name master} {
   set inst [[ord::get_db_block] findInst $name]
   if {[is_flop $master]} {
@@ -149,8 +178,11 @@ foreach name [lsort [dict keys $new_cells]] {
   lappend order [list [expr {![is_flop [lindex [dict get $new_cells $name] 0]]}] $name]
 }
 set map {}
+set pin_map {}
+set spare_ties {}
 set tie_nets {}
 set used {}
+set used_lines {}
 foreach name [lmap entry [lsort -integer -index 0 $order] {lindex $entry 1}] {
   lassign [dict get $new_cells $name] master x y
   if {[string match TIE* $master]} {
@@ -167,32 +199,48 @@ foreach name [lmap entry [lsort -integer -index 0 $order] {lindex $entry 1}] {
     puts $report "metal: constant $name on ${best}_$level"
     continue
   }
+  set kinds [list [list $master {} {}]]
+  if {[dict exists $substitutes $master]} {
+    lappend kinds {*}[dict get $substitutes $master]
+  }
+  set cell_limit [expr {[is_flop $master] ? $flop_limit : $limit}]
   set best ""
   set nearest ""
   dict for {spare entry} $spares {
     lassign $entry spare_master group spare_x spare_y
-    if {$spare_master ne $master || [dict exists $used $spare] || ![spare_is_free $spare $master]} continue
+    set kind [lsearch -inline -index 0 $kinds $spare_master]
+    if {$kind eq "" || [dict exists $used $spare] || ![spare_is_free $spare $spare_master]} continue
     if {[is_flop $master]} {
       set wanted [expr {[dict exists $clock_of_new $name] ? [dict get $clock_of_new $name] : ""}]
       if {![dict exists $spare_clocks $spare] || [dict get $spare_clocks $spare] ni $wanted} continue
     }
+    # a spare of the same kind wins a tie in distance
     set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
-    if {$nearest eq "" || $distance < $nearest} {
+    set rank [expr {$distance + ($spare_master eq $master ? 0.0 : 0.001)}]
+    if {$nearest eq "" || $rank < $nearest_rank} {
       set nearest $distance
-      if {$distance <= $limit} {
+      set nearest_rank $rank
+      if {$distance <= $cell_limit} {
         set best $spare
+        set best_kind $kind
       }
     }
   }
   if {$best eq ""} {
     set clock_text [expr {[is_flop $master] && [dict exists $clock_of_new $name] ? " on clock [lindex [dict get $clock_of_new $name] end]" : ""}]
     set nearest_text [expr {$nearest eq "" ? "none free in the layout" : [format "the nearest free one is %.1f um away" $nearest]}]
-    error "metal: no free spare $master$clock_text within $limit um of $name at ($x, $y), $nearest_text"
+    error "metal: no free spare $master$clock_text within $cell_limit um of $name at ($x, $y), $nearest_text"
   }
   dict set used $best 1
   dict set map $name $best
-  puts $report [format "metal: spare %s (%s, %s) for %s, %.1f um from its place" $best $master \
-    [lindex [dict get $spares $best] 1] $name $nearest]
+  lassign $best_kind spare_master pins ties
+  dict set pin_map $name $pins
+  dict set spare_ties $best $ties
+  set group [lindex [dict get $spares $best] 1]
+  set tie_text [join [lmap {pin level} $ties {string cat $pin = $level}] ,]
+  lappend used_lines [format "used %s %s %s %.1f %s" $best $master $name $nearest [expr {$tie_text eq "" ? "-" : $tie_text}]]
+  puts $report [format "metal: spare %s (%s, %s) for %s (%s), %.1f um from its place%s" $best $spare_master \
+    $group $name $master $nearest [expr {$tie_text eq "" ? "" : ", $tie_text"}]]
 }
 
 # spare gates and their tie nets are dont_touch, which is lifted while
@@ -230,6 +278,18 @@ proc real_inst {name} {
   return $inst
 }
 
+proc real_iterm {name pin} {
+  global pin_map
+  if {[dict exists $pin_map $name] && [dict exists [dict get $pin_map $name] $pin]} {
+    set pin [dict get [dict get $pin_map $name] $pin]
+  }
+  set iterm [[real_inst $name] findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "metal: no pin $pin on the cell that serves $name"
+  }
+  return $iterm
+}
+
 proc move_pin {iterm net} {
   global changes touched
   set old [$iterm getNet]
@@ -249,7 +309,7 @@ proc move_pin {iterm net} {
 # scan enable and clock are those of its spare, which its chain and clock
 # tree already reach, and its output joins the spare's chain net
 proc apply_edits {} {
-  global edit_nets tie_nets new_cells map disconnects changes touched created
+  global edit_nets tie_nets new_cells map disconnects changes touched created spare_ties spares
   set block [ord::get_db_block]
   set changes {}
   set touched {}
@@ -269,7 +329,7 @@ proc apply_edits {} {
     } elseif {[dict exists $tie_nets $inst]} {
       set net [$block findNet [dict get $tie_nets $inst]]
     } else {
-      set iterm [[real_inst $inst] findITerm $pin]
+      set iterm [real_iterm $inst $pin]
       set net [$iterm getNet]
       if {$net eq "NULL"} {
         set net_name "metal_$name"
@@ -291,12 +351,20 @@ proc apply_edits {} {
         continue
       }
       if {[dict exists $new_cells $inst] && [is_flop [lindex [dict get $new_cells $inst] 0]] && $pin in {SI SE CLK}} continue
-      move_pin [[real_inst $inst] findITerm $pin] $net
+      move_pin [real_iterm $inst $pin] $net
+    }
+  }
+
+  # inputs of a stand-in spare that the new gate leaves unused
+  dict for {spare ties} $spare_ties {
+    set group [lindex [dict get $spares $spare] 1]
+    foreach {pin level} $ties {
+      move_pin [[$block findInst $spare] findITerm $pin] [$block findNet ${group}_$level]
     }
   }
   foreach entry $disconnects {
     lassign $entry inst pin
-    set iterm [[real_inst $inst] findITerm $pin]
+    set iterm [real_iterm $inst $pin]
     set old [$iterm getNet]
     if {$old ne "NULL"} {
       lappend changes [list $iterm $old]
@@ -323,9 +391,14 @@ proc undo_edits {} {
   hold_spares 1
 }
 
-# timing of the mapped paths before routing
-# both speed grades at SS and FF, with every wire estimated from the
-# placement, so that a path through a spare far from its logic shows
+# timing of the change
+# both grades in func and the shift mode, each at SS and FF. The paths are
+# those through a mapped cell and those through a kept net that gains or
+# loses a pin, timed on the base's extracted wires, then with the edits on
+# wires estimated from the placement, and at last on the routed change
+source $platform/setRC.tcl
+use_extraction_rules $platform/rcx_patterns.rules
+extract_for_timing
 set ::clock_tree_built 1
 set scenes {}
 foreach period {909 1000} {
@@ -334,66 +407,129 @@ foreach period {909 1000} {
   set_mode func_$period
   set_propagated_clock [all_clocks]
 }
-foreach period {909 1000} {
-  define_scene ss_$period -mode func_$period -liberty $slow_libs
-  define_scene ff_$period -mode func_$period -liberty $fast_libs
-  lappend scenes ss_$period ff_$period
+read_sdc -mode shift constraints/shift.sdc
+set_mode shift
+set_propagated_clock [all_clocks]
+foreach mode {func_909 func_1000 shift} {
+  define_scene ${mode}_ss -mode $mode -liberty $slow_libs
+  define_scene ${mode}_ff -mode $mode -liberty $fast_libs
+  lappend scenes ${mode}_ss ${mode}_ff
 }
 set_mode func_909
-source $platform/setRC.tcl
 
+# the nets of the change: kept nets whose pins move, without the tie nets
+# and the nets of new cells
 apply_edits
-estimate_parasitics -placement
-set failures {}
-set worst {}
-dict for {name spare} $map {
-  set inst [$block findInst $spare]
+set kept_nets {}
+foreach name [lsort [dict keys $touched]] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [regexp {^spare_g\d+_(one|zero)$} $name] || [string match metal_* $name]} continue
+  lappend kept_nets $name
+}
+undo_edits
+
+proc change_checks {with_spares} {
+  global map kept_nets
+  set block [ord::get_db_block]
   set checks {}
-  if {[is_flop [[$inst getMaster] getName]]} {
-    lappend checks -to [get_pins $spare/D] -from [get_pins $spare/QN]
-  } else {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lappend checks -through [get_pins $spare/[[$iterm getMTerm] getName]]
-      }
-    }
-  }
-  foreach scene $scenes {
-    foreach delay {max min} {
-      foreach {option pins} $checks {
-        foreach path [find_timing_paths $option $pins -path_delay $delay -scenes $scene -group_path_count 1 -sort_by_slack] {
-          set slack [get_property $path slack]
-          set start [get_full_name [get_property $path startpoint]]
-          set end [get_full_name [get_property $path endpoint]]
-          set key "$scene $delay"
-          if {![dict exists $worst $key] || $slack < [lindex [dict get $worst $key] 0]} {
-            dict set worst $key [list $slack $start $end $spare]
-          }
-          if {$slack < 0} {
-            lappend failures [format "%s %s %.1f ps from %s to %s through %s" $scene [expr {$delay eq "max" ? "setup" : "hold"}] \
-              $slack $start $end $spare]
+  if {$with_spares} {
+    dict for {name spare} $map {
+      set inst [$block findInst $spare]
+      if {[is_flop [[$inst getMaster] getName]]} {
+        lappend checks [list $spare -to [get_pins $spare/D]] [list $spare -from [get_pins $spare/QN]]
+      } else {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isOutputSignal]} {
+            lappend checks [list $spare -through [get_pins $spare/[[$iterm getMTerm] getName]]]
           }
         }
       }
     }
   }
+  foreach name $kept_nets {
+    lappend checks [list "net $name" -through [get_nets $name]]
+  }
+  return $checks
 }
-foreach key [lsort [dict keys $worst]] {
-  lassign [dict get $worst $key] slack start end spare
-  puts $report [format "metal: timing %s %s worst %.1f ps, %s to %s through %s" {*}$key $slack $start $end $spare]
+
+# worst setup and hold of each check in each scene, written to the report;
+# returns the misses
+proc time_change {label with_spares} {
+  global scenes report timing_file
+  set failures {}
+  foreach check [change_checks $with_spares] {
+    lassign $check what option pins
+    foreach scene $scenes {
+      foreach delay {max min} {
+        set side [expr {$delay eq "max" ? "setup" : "hold"}]
+        set paths [find_timing_paths $option $pins -path_delay $delay -scenes $scene -group_path_count 1 -sort_by_slack]
+        if {![llength $paths]} {
+          puts $timing_file [format "%s %s %s %s none" $label $scene $side [string map {" " :} $what]]
+          continue
+        }
+        foreach path $paths {
+          set slack [expr {[get_property $path slack] * 1.0}]
+          set start [get_full_name [get_property $path startpoint]]
+          set end [get_full_name [get_property $path endpoint]]
+          puts $timing_file [format "%s %s %s %s %.1f %s %s" $label $scene $side [string map {" " :} $what] $slack $start $end]
+          if {$slack < 0} {
+            lappend failures [format "%s %s %s %.1f ps from %s to %s through %s" $label $scene $side $slack $start $end $what]
+          }
+        }
+      }
+    }
+  }
+  return $failures
 }
+
+proc worst_by_scene {label} {
+  global timing_file_name report
+  set worst {}
+  set file [open $timing_file_name]
+  while {[gets $file line] >= 0} {
+    lassign $line name scene side what slack start end
+    if {$name ne $label || $slack eq "none"} continue
+    set key "$scene $side"
+    if {![dict exists $worst $key] || $slack < [lindex [dict get $worst $key] 0]} {
+      dict set worst $key [list $slack $start $end $what]
+    }
+  }
+  close $file
+  foreach key [lsort [dict keys $worst]] {
+    lassign [dict get $worst $key] slack start end what
+    puts $report [format "metal: timing %s %s worst %.1f ps, %s to %s through %s" $label $key $slack $start $end [string map {: " "} $what]]
+  }
+}
+
+set timing_file_name $reports/metal_timing.txt
+set timing_file [open $timing_file_name w]
+puts $timing_file "# stage scene side check slack_ps from to"
+
+# the base, extracted
+extract_for_timing
+time_change base 0
+flush $timing_file
+worst_by_scene base
+
+# the edits on estimated wires
+apply_edits
+estimate_parasitics -placement
+set failures [time_change estimated 1]
+flush $timing_file
+worst_by_scene estimated
 if {![dict size $map]} {
   puts $report "metal: timing: no mapped path"
 }
 if {[llength $failures]} {
+  close $timing_file
   close $report
-  error "metal: mapped paths miss timing: [join [lsort -unique $failures] {; }]"
+  error "metal: the change misses timing before routing: [join [lsort -unique $failures] {; }]"
 }
 undo_edits
 
 # the change in metal
 # only the nets whose pins changed lose their wires and are routed again
-set_routing_layers -signal $signal_layers -clock M5-M7
+set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental
 apply_edits
 set rerouted {}
@@ -408,7 +544,21 @@ foreach name [lsort [dict keys $touched]] {
 global_route -end_incremental
 file delete $reports/metal_drc.rpt
 if {[llength $rerouted]} {
+  # the router's repair moved a clock wire beside a new net of the status
+  # test patch, so the clock nets that the change leaves are fixed while it
+  # routes and given back as routed after
+  set fixed_clocks {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && ![dict exists $touched [$net getName]] && [$net getWireType] ne "FIXED"} {
+      $net setWireType FIXED
+      lappend fixed_clocks $net
+    }
+  }
   detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/metal_drc.rpt
+  foreach net $fixed_clocks {
+    $net setWireType ROUTED
+  }
+  puts $report "metal: [llength $fixed_clocks] clock nets held fixed while the router ran"
   if {[file size $reports/metal_drc.rpt]} {
     error "metal: the router left violations, listed in $reports/metal_drc.rpt"
   }
@@ -416,6 +566,16 @@ if {[llength $rerouted]} {
 set faults [wiring_faults]
 if {$faults} {
   error "metal: $faults wiring faults after routing"
+}
+
+# the routed change, extracted
+extract_for_timing
+set failures [time_change routed 1]
+close $timing_file
+worst_by_scene routed
+if {[llength $failures]} {
+  close $report
+  error "metal: the routed change misses timing: [join [lsort -unique $failures] {; }]"
 }
 check_placement
 
@@ -446,4 +606,10 @@ close $report
 
 write_db $build/final.odb
 write_def $build/final.def
+set file [open $build/used_spares.txt w]
+puts $file "# spares used by the metal-only change, written by the flow: spare, kind served, new cell, distance in um, inputs held by ties"
+foreach line $used_lines {
+  puts $file $line
+}
+close $file
 write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $build/final.v

@@ -84,20 +84,35 @@ def main():
     cells, reach = read_edits(args.edits)
     places, ports = read_def(args.def_file)
 
+    # a new cell stands at the median of the placed registers and ports that
+    # it reaches; one that reaches only new registers takes theirs, once
+    # they are located
     located = {}
-    for name, master in cells.items():
-        if def_name(name) in places and re.match(r"^(DFF|SDF)", master):
-            located[name] = places[def_name(name)]
-            continue
-        points = []
-        for kind, other in reach.get(name, []):
-            if kind == "cell" and def_name(other) in places:
-                points.append(places[def_name(other)])
-            elif kind == "port" and other in ports:
-                points.append(ports[other])
-        if not points:
-            sys.exit(f"spare_remap: no placed register or port behind {name}")
-        located[name] = (statistics.median(p[0] for p in points), statistics.median(p[1] for p in points))
+    waiting = dict(cells)
+    while waiting:
+        for name, master in list(waiting.items()):
+            if def_name(name) in places and re.match(r"^(DFF|SDF)", master):
+                located[name] = places[def_name(name)]
+                del waiting[name]
+                continue
+            points = []
+            for kind, other in reach.get(name, []):
+                if kind == "cell" and def_name(other) in places:
+                    points.append(places[def_name(other)])
+                elif kind == "cell" and other in located:
+                    points.append(located[other])
+                elif kind == "port" and other in ports:
+                    points.append(ports[other])
+            if points:
+                located[name] = (statistics.median(p[0] for p in points), statistics.median(p[1] for p in points))
+                del waiting[name]
+        if waiting and not any(name in located for name in cells if name not in waiting) and len(located) == 0:
+            break
+        if all(not any(other in located or def_name(other) in places for kind, other in reach.get(name, []))
+               for name in waiting):
+            break
+    if waiting:
+        sys.exit(f"spare_remap: no placed register or port behind {' '.join(sorted(waiting))}")
 
     # single-link clusters
     names = sorted(located)
