@@ -9,7 +9,7 @@ METAL_SPARE_FLOP_DISTANCE_UM ?= 60
 METAL_RTL := $(addprefix $(METAL_SOURCE)/,$(RTL))
 METAL_LOGS := $(METAL_BUILD)/logs
 
-.PHONY: metal-change metal-frozen spare-remap
+.PHONY: metal-change metal-frozen spare-remap metal-picture
 
 $(METAL_BUILD)/%.sum: FORCE
 	@scripts/content_sum $@ $(STAGE_INPUTS)
@@ -139,3 +139,13 @@ spare-remap:
 	@grep "^metal edits" $(SPARE_REMAP)/$(SPARE_REMAP_NAME)/edits.log
 	$(PYTHON_EXE) scripts/spare_remap.py $(SPARE_REMAP)/$(SPARE_REMAP_NAME)/edits.txt --def $(SPARE_REMAP_LAYOUT) \
 	  --out $(SPARE_REMAP)/$(SPARE_REMAP_NAME)/clusters.txt $(if $(SPARE_REMAP_SPARES),--spares $(SPARE_REMAP_SPARES))
+
+# layout picture of the change, with the spare groups framed and the spares
+# that it used ringed
+metal-picture: $(METAL_BUILD)/final.png
+$(METAL_BUILD)/final.png: $(METAL_BUILD)/final.def $(BUILD)/spares.txt flow/picture_final.tcl scripts/spare_marks.py
+	QT_QPA_PLATFORM=offscreen LAYOUT_BUILD=$(METAL_BUILD) openroad -exit flow/picture_final.tcl > $(METAL_LOGS)/picture_final.log 2>&1 \
+	  || { tail -20 $(METAL_LOGS)/picture_final.log; exit 1; }
+	python3 scripts/spare_marks.py $(METAL_BUILD)/final_full.png $(METAL_BUILD)/final.def $(BUILD)/spares.txt $(METAL_BUILD)/final_marked.png \
+	  $(METAL_BUILD)/used_spares.txt
+	convert $(METAL_BUILD)/final_marked.png -resize 900x $@

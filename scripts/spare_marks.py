@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Draw a frame around each spare group on the routed layout picture.
+"""Draw a frame around each spare group on the routed layout picture, and a
+ring around each spare that a metal-only change used.
 
-Usage: spare_marks.py PICTURE DEF SPARES OUT
+Usage: spare_marks.py PICTURE DEF SPARES OUT [USED]
 
 The picture is the whole die with an even margin on every side, as the
 router's image writer draws it, so the scale and margin follow from its size
@@ -14,6 +15,7 @@ import sys
 
 def main():
     picture, def_path, spares_path, out = sys.argv[1:5]
+    used_path = sys.argv[5] if len(sys.argv) > 5 else None
     width, height = (int(value) for value in
                      subprocess.run(["identify", "-format", "%w %h", picture], check=True,
                                     capture_output=True, text=True).stdout.split())
@@ -37,11 +39,13 @@ def main():
         sys.exit(f"spare marks: a {width} x {height} picture does not fit a {die_width} x {die_height} um die")
 
     boxes = {}
+    places = {}
     with open(spares_path) as spares:
         for line in spares:
             fields = line.split()
             if fields and fields[0] == "cell":
                 group, x, y = fields[3], float(fields[4]), float(fields[5])
+                places[fields[1]] = (x, y)
                 box = boxes.setdefault(group, [x, y, x, y])
                 box[0], box[1] = min(box[0], x), min(box[1], y)
                 box[2], box[3] = max(box[2], x + 1.5), max(box[3], y + 0.54)
@@ -55,9 +59,24 @@ def main():
         top = margin + (die_height - y1 - 2) * scale
         bottom = margin + (die_height - y0 + 2) * scale
         draws += ["-draw", f"rectangle {left:.0f},{top:.0f} {right:.0f},{bottom:.0f}"]
-    subprocess.run(["convert", picture, "-fill", "none", "-stroke", "#ff00ff", "-strokewidth", "8", *draws, out],
-                   check=True)
-    print(f"spare marks: {len(boxes)} groups framed in {out}")
+    rings = []
+    if used_path:
+        with open(used_path) as used:
+            for line in used:
+                fields = line.split()
+                if not fields or fields[0].startswith("#"):
+                    continue
+                if fields[0] != "used" or fields[1] not in places:
+                    sys.exit(f"spare marks: unknown line in {used_path}: {line.strip()}")
+                x, y = places[fields[1]]
+                centre_x = margin + (x + 0.5) * scale
+                centre_y = margin + (die_height - y - 0.27) * scale
+                rings += ["-draw", f"circle {centre_x:.0f},{centre_y:.0f} {centre_x + 18:.0f},{centre_y:.0f}"]
+    command = ["convert", picture, "-fill", "none", "-stroke", "#ff00ff", "-strokewidth", "8", *draws]
+    if rings:
+        command += ["-stroke", "#ffff00", "-strokewidth", "6", *rings]
+    subprocess.run([*command, out], check=True)
+    print(f"spare marks: {len(boxes)} groups framed, {len(rings) // 2} used spares ringed in {out}")
 
 
 if __name__ == "__main__":
