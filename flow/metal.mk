@@ -6,6 +6,12 @@ METAL_SOURCE := $(METAL_BUILD)/source
 METAL_PATCHES ?=
 METAL_SPARE_DISTANCE_UM ?= 30
 METAL_SPARE_FLOP_DISTANCE_UM ?= 60
+# the free spares' reach that a change keeps, the own spare check's bars
+METAL_SPARE_REACH_UM ?= $(SPARE_DISTANCE_UM)
+METAL_SPARE_PORT_ROW_UM ?= $(SPARE_PORT_ROW_UM)
+METAL_SPARE_PORT_ROW_REACH_UM ?= $(SPARE_PORT_ROW_DISTANCE_UM)
+METAL_SETTINGS = $(METAL_SPARE_DISTANCE_UM) $(METAL_SPARE_FLOP_DISTANCE_UM) $(METAL_SPARE_REACH_UM) $(METAL_SPARE_PORT_ROW_UM) \
+  $(METAL_SPARE_PORT_ROW_REACH_UM)
 METAL_RTL := $(addprefix $(METAL_SOURCE)/,$(RTL))
 METAL_LOGS := $(METAL_BUILD)/logs
 
@@ -68,22 +74,24 @@ $(METAL_BUILD)/edits.txt: $(METAL_BUILD)/metal_edits.sum
 # patch the layout must come out as the base's
 metal-change: $(METAL_BUILD)/final.gds
 $(METAL_BUILD)/metal_change.sum: STAGE_INPUTS = $(METAL_BUILD)/edits.txt $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/spares.txt \
-  $(BACKEND_COMMON) flow/metal_change.tcl $(ROUTE_HOOK) scripts/same_layout.py scripts/rerouted_nets.py $(METAL_BUILD)/distance.txt
+  $(BACKEND_COMMON) flow/metal_change.tcl $(ROUTE_HOOK) scripts/same_layout.py scripts/rerouted_nets.py scripts/spare_map.py $(METAL_BUILD)/distance.txt
 $(METAL_BUILD)/metal_change.sum: $(METAL_BUILD)/edits.txt $(METAL_BUILD)/distance.txt
 $(METAL_BUILD)/final.def: $(METAL_BUILD)/metal_change.sum
 	@mkdir -p $(METAL_LOGS)
 	rm -f $(METAL_BUILD)/final.odb $(METAL_BUILD)/final.def $(METAL_BUILD)/final.v $(METAL_BUILD)/final.gds
 	METAL_BUILD=$(METAL_BUILD) METAL_SPARE_DISTANCE_UM=$(METAL_SPARE_DISTANCE_UM) METAL_SPARE_FLOP_DISTANCE_UM=$(METAL_SPARE_FLOP_DISTANCE_UM) \
+	  METAL_SPARE_REACH_UM=$(METAL_SPARE_REACH_UM) METAL_SPARE_PORT_ROW_UM=$(METAL_SPARE_PORT_ROW_UM) \
+	  METAL_SPARE_PORT_ROW_REACH_UM=$(METAL_SPARE_PORT_ROW_REACH_UM) \
 	  $(PLACE_AND_ROUTE) flow/metal_change.tcl > $(METAL_LOGS)/metal_change.log 2>&1 || { tail -40 $(METAL_LOGS)/metal_change.log; exit 1; }
 	@grep "^metal:" $(METAL_BUILD)/reports/metal_change.txt
 	$(if $(strip $(METAL_PATCHES)),,$(PYTHON_EXE) scripts/same_layout.py $(BUILD)/final.def $@ || { rm -f $@; exit 1; })
 	$(if $(strip $(METAL_PATCHES)),python3 scripts/rerouted_nets.py $(BUILD)/final.def $@ --report $(METAL_BUILD)/reports/metal_change.txt \
 	  --out $(METAL_BUILD)/reports/rerouted_nets.txt || { rm -f $@; exit 1; })
 
-# the distance stands in a file of its own, so that a new one runs the change again
+# the distances stand in a file of their own, so that a new one runs the change again
 $(METAL_BUILD)/distance.txt: FORCE
 	@mkdir -p $(@D)
-	@echo "$(METAL_SPARE_DISTANCE_UM) $(METAL_SPARE_FLOP_DISTANCE_UM)" | cmp -s - $@ || echo "$(METAL_SPARE_DISTANCE_UM) $(METAL_SPARE_FLOP_DISTANCE_UM)" > $@
+	@echo "$(strip $(METAL_SETTINGS))" | cmp -s - $@ || echo "$(strip $(METAL_SETTINGS))" > $@
 
 $(METAL_BUILD)/final.gds: $(METAL_BUILD)/final.def flow/gds_merge.py
 	$(call gds_merge,$<,$@,$(METAL_LOGS)/gds.log)

@@ -109,39 +109,13 @@ proc is_flop {master} {
   regexp {^(SDF|DFF)} $master
 }
 
-# spares of another kind that serve a gate: the pins of the new gate on
-# pins of the spare, and the other inputs of the spare held at a level by
-# its group's tie nets
-set substitutes {
-  AND2x2_ASAP7_75t_L {
-    {AO22x1_ASAP7_75t_L {A A1 B A2 Y Y} {B1 zero B2 one}}
-    {OA22x2_ASAP7_75t_L {A A1 B B1 Y Y} {A2 zero B2 zero}}
-  }
-  OR2x2_ASAP7_75t_L {
-    {AO22x1_ASAP7_75t_L {A A1 B B1 Y Y} {A2 one B2 one}}
-    {OA22x2_ASAP7_75t_L {A A1 B A2 Y Y} {B1 one B2 zero}}
-  }
-  NOR2x1_ASAP7_75t_L {
-    {AOI21x1_ASAP7_75t_L {A A1 B B Y Y} {A2 one}}
-  }
-  NAND2x1_ASAP7_75t_L {
-    {OAI21x1_ASAP7_75t_L {A A1 B B Y Y} {A2 zero}}
-  }
-  INVx1_ASAP7_75t_L {
-    {INVx3_ASAP7_75t_L {A A Y Y} {}}
-    {NAND2x1_ASAP7_75t_L {A A Y Y} {B one}}
-    {NOR2x1_ASAP7_75t_L {A A Y Y} {B zero}}
-  }
-  BUFx2_ASAP7_75t_L {
-    {BUFx4_ASAP7_75t_L {A A Y Y} {}}
-  }
-}
-
 # mapping
-# each new flop takes the nearest free spare flop on the same clock gate,
-# then each new gate the nearest free spare of its kind or of a kind that
-# serves it, by the distance between cell origins from the place that the
-# update gave it; a new tie becomes the tie net of the nearest group
+# scripts/spare_map.py picks a spare for each new cell from a request that
+# gives the new cells, the spares with their state and the core rows: the
+# nearest free spare of its kind, or of a kind that serves it with its other
+# inputs tied, that keeps the reach of the free spares within the plan's
+# bar. A new flop takes only a spare flop on its own clock gate. A new tie
+# becomes the tie net of the nearest group
 proc spare_is_free {name master} {
   set inst [[ord::get_db_block] findInst $name]
   if {[is_flop $master]} {
@@ -154,6 +128,10 @@ proc spare_is_free {name master} {
     }
   }
   return 1
+}
+
+proc json_string {text} {
+  return "\"[string map {\\ \\\\ \" \\\"} $text]\""
 }
 
 set clock_of_new {}
@@ -172,19 +150,11 @@ foreach entry $edit_nets {
   }
 }
 
-# flops go first, since only spare flops on their own clock gate serve them
-set order {}
-foreach name [lsort [dict keys $new_cells]] {
-  lappend order [list [expr {![is_flop [lindex [dict get $new_cells $name] 0]]}] $name]
-}
-set map {}
-set pin_map {}
-set spare_ties {}
+# the request
 set tie_nets {}
-set used {}
-set used_lines {}
-foreach name [lmap entry [lsort -integer -index 0 $order] {lindex $entry 1}] {
-  lassign [dict get $new_cells $name] master x y
+set cell_entries {}
+dict for {name entry} $new_cells {
+  lassign $entry master x y
   if {[string match TIE* $master]} {
     set best ""
     dict for {group centre} $groups {
@@ -199,48 +169,100 @@ foreach name [lmap entry [lsort -integer -index 0 $order] {lindex $entry 1}] {
     puts $report "metal: constant $name on ${best}_$level"
     continue
   }
-  set kinds [list [list $master {} {}]]
-  if {[dict exists $substitutes $master]} {
-    lappend kinds {*}[dict get $substitutes $master]
+  set clocks [expr {[dict exists $clock_of_new $name] ? [dict get $clock_of_new $name] : {}}]
+  lappend cell_entries "{\"name\": [json_string $name], \"master\": [json_string $master], \"x\": $x, \"y\": $y,\
+    \"clocks\": \[[join [lmap clock $clocks {json_string $clock}] {, }]\]}"
+}
+set dbu [$block getDbUnitsPerMicron]
+set spare_entries {}
+dict for {name entry} $spares {
+  lassign $entry master group x y
+  set inst [$block findInst $name]
+  set box [$inst getBBox]
+  set centre_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set centre_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set clock [expr {[dict exists $spare_clocks $name] ? [dict get $spare_clocks $name] : ""}]
+  lappend spare_entries "[json_string $name]: {\"master\": [json_string $master], \"group\": [json_string $group],\
+    \"x\": $x, \"y\": $y, \"cx\": $centre_x, \"cy\": $centre_y, \"clock\": [json_string $clock],\
+    \"free\": [expr {[spare_is_free $name $master] ? "true" : "false"}]}"
+}
+set row_entries {}
+set row_bottom ""
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set site_height [expr {[[$row getSite] getHeight] / double($dbu)}]
+  lappend row_entries "\[[expr {[$box xMin] / double($dbu)}], [expr {[$box yMin] / double($dbu)}],\
+    [expr {[$box xMax] / double($dbu)}], $site_height\]"
+  if {$row_bottom eq "" || [$box yMin] < $row_bottom} {
+    set row_bottom [$box yMin]
   }
-  set cell_limit [expr {[is_flop $master] ? $flop_limit : $limit}]
-  set best ""
-  set nearest ""
-  dict for {spare entry} $spares {
-    lassign $entry spare_master group spare_x spare_y
-    set kind [lsearch -inline -index 0 $kinds $spare_master]
-    if {$kind eq "" || [dict exists $used $spare] || ![spare_is_free $spare $spare_master]} continue
-    if {[is_flop $master]} {
-      set wanted [expr {[dict exists $clock_of_new $name] ? [dict get $clock_of_new $name] : ""}]
-      if {![dict exists $spare_clocks $spare] || [dict get $spare_clocks $spare] ni $wanted} continue
+}
+set macro_entries {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_entries "\[[expr {[$box xMin] / double($dbu)}], [expr {[$box yMin] / double($dbu)}],\
+      [expr {[$box xMax] / double($dbu)}], [expr {[$box yMax] / double($dbu)}]\]"
+  }
+}
+set file [open $build/spare_request.json w]
+puts $file "{\"distance_um\": $limit, \"flop_distance_um\": $flop_limit,\
+  \"reach_um\": $::env(METAL_SPARE_REACH_UM), \"port_row_reach_um\": $::env(METAL_SPARE_PORT_ROW_REACH_UM),\
+  \"port_row_top\": [expr {$row_bottom / double($dbu) + $::env(METAL_SPARE_PORT_ROW_UM)}],\
+  \"macro_halo\": $macro_halo, \"macro_top_halo\": $macro_top_halo,\
+  \"cells\": \[[join $cell_entries {, }]\],\
+  \"spares\": {[join $spare_entries {, }]},\
+  \"rows\": \[[join $row_entries {, }]\],\
+  \"macros\": \[[join $macro_entries {, }]\]}"
+close $file
+exec python3 scripts/spare_map.py $build/spare_request.json $build/spare_map.txt
+
+# the answer
+set map {}
+set pin_map {}
+set spare_ties {}
+set used_lines {}
+set errors {}
+set file [open $build/spare_map.txt]
+while {[gets $file line] >= 0} {
+  switch [lindex $line 0] {
+    error {
+      lappend errors [lrange $line 1 end]
     }
-    # a spare of the same kind wins a tie in distance
-    set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
-    set rank [expr {$distance + ($spare_master eq $master ? 0.0 : 0.001)}]
-    if {$nearest eq "" || $rank < $nearest_rank} {
-      set nearest $distance
-      set nearest_rank $rank
-      if {$distance <= $cell_limit} {
-        set best $spare
-        set best_kind $kind
-      }
+    map {
+      lassign $line - name spare spare_master distance pins ties inside row over
+      set master [lindex [dict get $new_cells $name] 0]
+      dict set map $name $spare
+      dict set pin_map $name [expr {$pins eq "-" ? {} : [concat {*}[lmap pair [split $pins ,] {split $pair =}]]}]
+      dict set spare_ties $spare [expr {$ties eq "-" ? {} : [concat {*}[lmap pair [split $ties ,] {split $pair =}]]}]
+      lappend used_lines [format "used %s %s %s %.1f %s" $spare $master $name $distance $ties]
+      puts $report [format "metal: spare %s (%s, %s) for %s (%s), %.1f um from its place%s, reach of its kind %.1f um after%s" \
+        $spare $spare_master [lindex [dict get $spares $spare] 1] $name $master $distance \
+        [expr {$ties eq "-" ? "" : ", $ties"}] $inside [expr {$over eq "over" ? ", over the bar" : ""}]]
+    }
+    reach {
+      lassign $line - kind inside_before row_before inside_after row_after
+      puts $report [format "metal: reach %s %.1f um before, %.1f um after, port row %.1f and %.1f um" \
+        $kind $inside_before $inside_after $row_before $row_after]
+    }
+    default {
+      error "metal: unknown line from the spare map: $line"
     }
   }
-  if {$best eq ""} {
-    set clock_text [expr {[is_flop $master] && [dict exists $clock_of_new $name] ? " on clock [lindex [dict get $clock_of_new $name] end]" : ""}]
-    set nearest_text [expr {$nearest eq "" ? "none free in the layout" : [format "the nearest free one is %.1f um away" $nearest]}]
-    error "metal: no free spare $master$clock_text within $cell_limit um of $name at ($x, $y), $nearest_text"
+}
+close $file
+if {[llength $errors]} {
+  error "metal: [join $errors {; }]"
+}
+dict for {name spare} $map {
+  if {![dict exists $new_cells $name]} {
+    error "metal: the spare map names $name, which the edits do not add"
   }
-  dict set used $best 1
-  dict set map $name $best
-  lassign $best_kind spare_master pins ties
-  dict set pin_map $name $pins
-  dict set spare_ties $best $ties
-  set group [lindex [dict get $spares $best] 1]
-  set tie_text [join [lmap {pin level} $ties {string cat $pin = $level}] ,]
-  lappend used_lines [format "used %s %s %s %.1f %s" $best $master $name $nearest [expr {$tie_text eq "" ? "-" : $tie_text}]]
-  puts $report [format "metal: spare %s (%s, %s) for %s (%s), %.1f um from its place%s" $best $spare_master \
-    $group $name $master $nearest [expr {$tie_text eq "" ? "" : ", $tie_text"}]]
+}
+foreach name [dict keys $new_cells] {
+  if {![dict exists $map $name] && ![dict exists $tie_nets $name]} {
+    error "metal: the spare map gives no spare for $name"
+  }
 }
 
 # spare gates and their tie nets are dont_touch, which is lifted while
