@@ -51,10 +51,14 @@ SPARE_PORT_ROW_DISTANCE_UM ?= 60
 SPARE_COUNT_MIN ?= 800
 SPARE_COUNT_MAX ?= 1300
 
+# the used spares of a metal-only change, such as build/riobamba_ece_metal/used_spares.txt
+SPARE_USED ?=
+
 own-spares:
 	$(OWN)/spares.py $(BUILD)/final.def --netlist $(BUILD)/final.v --spares $(BUILD)/spares.txt \
 	  --chains $(BUILD)/scan_chains.txt --distance $(SPARE_DISTANCE_UM) \
-	  --port-row $(SPARE_PORT_ROW_UM) --port-row-distance $(SPARE_PORT_ROW_DISTANCE_UM) --count $(SPARE_COUNT_MIN) $(SPARE_COUNT_MAX)
+	  --port-row $(SPARE_PORT_ROW_UM) --port-row-distance $(SPARE_PORT_ROW_DISTANCE_UM) --count $(SPARE_COUNT_MIN) $(SPARE_COUNT_MAX) \
+	  $(if $(SPARE_USED),--used $(SPARE_USED))
 
 # four-state reset
 own-x-after-reset:

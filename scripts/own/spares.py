@@ -433,6 +433,43 @@ def read_chains(path):
     return chains
 
 
+def read_used(path):
+    """spares that a metal-only change maps its new cells onto"""
+    used = {}
+    served = {}
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise InputError(f"cannot read {path}: {error}")
+    for index, line in enumerate(lines, 1):
+        where = f"{path} line {index}"
+        if not line.strip() or line.startswith("#"):
+            continue
+        words = line.split()
+        if len(words) != 6 or words[0] != "used":
+            raise InputError(f"{where}: cannot read {line[:80]}")
+        name, new_cell = plain(words[1]), plain(words[3])
+        if name in used:
+            raise InputError(f"{where}: spare {name} twice")
+        if new_cell in served:
+            raise InputError(f"{where}: new cell {new_cell} on {served[new_cell]} and {name}")
+        distance = number(words[4], where)
+        if distance < 0:
+            raise InputError(f"{where}: distance {words[4]} is negative")
+        tied = {}
+        if words[5] != "-":
+            for item in words[5].split(","):
+                pin, equals, level = item.partition("=")
+                if not pin or not equals or level not in ("zero", "one"):
+                    raise InputError(f"{where}: cannot read tied pin {item}")
+                if pin in tied:
+                    raise InputError(f"{where}: tied pin {pin} twice")
+                tied[pin] = level
+        used[name] = {"master": words[2], "cell": new_cell, "distance": distance, "tied": tied, "where": where}
+        served[new_cell] = name
+    return used
+
+
 # connectivity
 
 class Connectivity:
@@ -460,6 +497,16 @@ class Connectivity:
         if len(drivers) > 1:
             raise InputError(f"net {net} has {len(drivers)} drivers")
         return drivers[0] if drivers else None
+
+    def loads(self, net):
+        found = []
+        for instance, pin in self.layout.nets.get(net, []):
+            if instance == "PIN":
+                if self.layout.ports.get(pin, ("", ""))[1] == "output":
+                    found.append(("port", pin))
+            elif self.direction(self.layout.components[instance], pin) != "output":
+                found.append((instance, pin))
+        return found
 
     def trace(self, net, through_latches):
         """the port or scan flop behind a net, through buffers (and lockup latches), with the inversions"""
@@ -610,6 +657,48 @@ def flop_links(name, links, spares, chains, place):
     return found, copied
 
 
+def used_links(name, group, use, links, levels, tie_nets):
+    """faults of a used spare's pins in one view of the connections"""
+    def driver(net):
+        try:
+            return links.driver(net)
+        except InputError as error:
+            found.append(("connectivity", str(error)))
+            return ()
+
+    found = []
+    cell = links.layout.components[name]
+    pins = links.masters[cell.master].pins
+    flop = "CLK" in pins
+    for pin, direction in pins.items():
+        net = cell.pins.get(pin)
+        if direction == "output":
+            if net is None:
+                found.append(("output", f"{name}/{pin} is on no net"))
+                continue
+            if net in tie_nets:
+                found.append(("output", f"{name}/{pin} is on the tie net {net}"))
+                continue
+            if driver(net) not in ((name, pin), ()):
+                found.append(("output", f"{name}/{pin} does not drive {net}"))
+            # a spare flop's output already drives its chain link
+            loads = len(links.loads(net))
+            if loads < 1 + flop:
+                found.append(("output", f"{name}/{pin} drives {net} with {loads} load{'s' * (loads != 1)}"
+                                        f"{', its chain link alone' if flop and loads else ''}"))
+        elif pin in use["tied"]:
+            level = use["tied"][pin]
+            if net not in levels[group][level]:
+                found.append(("input", f"{name}/{pin} is on {net or 'no net'}, not the {level} tie net of {group}"))
+        elif net is None:
+            found.append(("input", f"{name}/{pin} is on no net"))
+        elif net in tie_nets:
+            found.append(("input", f"{name}/{pin} is on the tie net {net} and not listed as tied"))
+        elif driver(net) is None:
+            found.append(("input", f"{name}/{pin} is on {net}, which nothing drives"))
+    return found
+
+
 # checks
 
 def read_netlist_view(path):
@@ -667,6 +756,7 @@ def main():
     parser.add_argument("--port-row-distance", type=float, required=True,
                         help="worst reach of a free spare of each kind from the port row, um")
     parser.add_argument("--count", type=int, nargs=2, required=True, metavar=("LEAST", "MOST"))
+    parser.add_argument("--used", help="spares that a metal-only change uses")
     args = parser.parse_args()
 
     try:
@@ -678,6 +768,7 @@ def main():
         chains = read_chains(args.chains)
         layout = read_def(args.layout)
         final_netlist = read_netlist_view(args.netlist)
+        used = read_used(args.used) if args.used else {}
         margin_x = float(settings["die_margin_x"][0])
         margin_y = float(settings["die_margin_y"][0])
         halo = float(settings["macro_halo"][0])
@@ -721,8 +812,13 @@ def main():
         if not name.startswith(record["group"] + "_"):
             faults.add("list", f"{name} is listed in group {record['group']}")
         listed = {pin: net for (owner, pin), net in spares.pins.items() if owner == name}
-        if listed != cell.pins:
-            differing = sorted(set(listed.items()) ^ set(cell.pins.items()))
+        pins = cell.pins
+        if name in used:
+            kept = ("CLK", "SI", "SE") if "CLK" in masters[cell.master].pins else ()
+            listed = {pin: net for pin, net in listed.items() if pin in kept}
+            pins = {pin: net for pin, net in pins.items() if pin in kept}
+        if listed != pins:
+            differing = sorted(set(listed.items()) ^ set(pins.items()))
             pin = differing[0][0]
             faults.add("list", f"{name}/{pin} is on {cell.pins.get(pin, 'no net')} in the layout "
                                f"and on {listed.get(pin, 'no net')} in the list")
@@ -750,6 +846,7 @@ def main():
             gates[name] = record
 
     group_ties = defaultdict(set)
+    group_levels = defaultdict(lambda: {"zero": set(), "one": set()})
     all_ties = set()
     for name, record in ties.items():
         cell = layout.components[name]
@@ -757,29 +854,75 @@ def main():
         nets = [cell.pins.get(pin) for pin in outputs]
         if not outputs or None in nets:
             faults.add("tie", f"{name} drives no net")
+        level = "one" if masters[cell.master].kind == "CORE TIEHIGH" else "zero"
         for net in filter(None, nets):
             group_ties[record["group"]].add(net)
+            group_levels[record["group"]][level].add(net)
             all_ties.add(net)
+
+    # used list against the spare list
+    for name, use in sorted(used.items()):
+        if name not in spares.cells:
+            faults.add("used", f"{name} is no spare of the list ({use['where']})")
+            continue
+        if name in ties:
+            faults.add("used", f"{name} is a tie cell ({use['where']})")
+            continue
+        if name not in present:
+            continue
+        master = masters[layout.components[name].master]
+        inputs = [pin for pin, direction in master.pins.items() if direction != "output"]
+        for pin in sorted(use["tied"]):
+            if pin not in inputs:
+                faults.add("used", f"{name} has {pin} tied, which is no input of {short(master.name)}")
+            elif "CLK" in master.pins:
+                faults.add("used", f"{name} has {pin} tied, and a used flop keeps every input")
+        served = masters.get(use["master"])
+        if served is None:
+            faults.add("used", f"{name} serves {use['cell']} as {use['master']}, which has no LEF view")
+        elif "CLK" in master.pins:
+            if "CLK" not in served.pins:
+                faults.add("used", f"{name} is a flop and serves {use['cell']}, a {short(served.name)}")
+        else:
+            wanted = sum(direction != "output" for direction in served.pins.values())
+            if len(inputs) - len(use["tied"]) != wanted:
+                faults.add("used", f"{name} leaves {len(inputs) - len(use['tied'])} inputs to {use['cell']}, "
+                                   f"a {short(served.name)} of {wanted}")
+    used = {name: use for name, use in used.items() if name in present and name not in ties}
 
     # placement status
     for name in sorted(present):
         if layout.components[name].status != "FIXED":
             faults.add("fixed", f"{name} is {layout.components[name].status}, not FIXED")
 
+    # used spares in the DEF and the netlist
+    for name in sorted(used):
+        for view, links in (("", connectivity), ("netlist: ", netlist_links)):
+            if name not in links.layout.components:
+                continue
+            try:
+                found = used_links(name, present[name]["group"], used[name], links, group_levels, all_ties)
+            except InputError as error:
+                found = [("connectivity", str(error))]
+            for topic, text in found:
+                faults.add(topic, view + text)
+
     # held inputs and open outputs
     free = set()
     for name, record in sorted(gates.items()):
+        if name in used:
+            continue
         cell = layout.components[name]
         held = group_ties[record["group"]]
-        used = False
+        driving = False
         for pin, direction in masters[cell.master].pins.items():
             net = cell.pins.get(pin)
             if direction == "output" and net is not None:
                 faults.add("output", f"{name}/{pin} drives {net}")
-                used = True
+                driving = True
             elif direction != "output" and net not in held:
                 faults.add("input", f"{name}/{pin} is on {net or 'no net'}, not a tie net of {record['group']}")
-        if not used:
+        if not driving:
             free.add(name)
 
     # flops: data, chain and clock
@@ -790,10 +933,11 @@ def main():
     under_copies = 0
     for name, record in sorted(flops.items()):
         cell = layout.components[name]
-        if cell.pins.get("D") in all_ties:
-            free.add(name)
-        else:
-            faults.add("input", f"{name}/D is on {cell.pins.get('D', 'no net')}, not a tie net")
+        if name not in used:
+            if cell.pins.get("D") in all_ties:
+                free.add(name)
+            else:
+                faults.add("input", f"{name}/D is on {cell.pins.get('D', 'no net')}, not a tie net")
 
         place = spares.chains.get(name)
         listed = places.get(name, [])
@@ -888,6 +1032,16 @@ def main():
         members = [name for name in ties if layout.components[name].master == kind]
         by_region = Counter(regions[name] for name in members)
         print(f"{short(kind):<10} {by_region['north']:>6} {by_region['south']:>6} {len(members):>6}  (ties)")
+    if args.used:
+        print(f"{'used':<10} {'count':>6}  distance um")
+        for kind in sorted({layout.components[name].master for name in used}):
+            members = sorted((use["distance"], name) for name, use in used.items()
+                             if layout.components[name].master == kind)
+            print(f"{short(kind):<10} {len(members):>6}  {', '.join(f'{distance:.1f}' for distance, _ in members)}")
+        for name, use in sorted(used.items()):
+            tied = ", ".join(f"{pin} {level}" for pin, level in sorted(use["tied"].items()))
+            print(f"used {name} for {use['cell']} ({short(use['master'])}), {use['distance']:.1f} um"
+                  f"{', tied ' + tied if tied else ''}")
     by_clock = Counter((spares.clocks.get(name, "none"), regions.get(name, "none")) for name in flops)
     print(f"{'spare flops by clock':<56} {'north':>6} {'south':>6}")
     for clock in sorted({clock for clock, _ in by_clock}):
@@ -954,7 +1108,8 @@ def main():
     if faults:
         print(f"spares: FAIL ({', '.join(f'{topic} {len(texts)}' for topic, texts in faults.items.items())})")
         return 1
-    print(f"spares: pass ({count} spare cells, worst reach {worst[0]:.1f} um to a free {short(worst[1])}, "
+    used_text = f", {len(used)} used" if args.used else ""
+    print(f"spares: pass ({count} spare cells{used_text}, worst reach {worst[0]:.1f} um to a free {short(worst[1])}, "
           f"limit {args.distance:g} um, {port_worst[0]:.1f} um from the port row, limit {args.port_row_distance:g} um)")
     return 0
 
