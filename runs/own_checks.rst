@@ -598,6 +598,157 @@ A spare with a ``CLK`` pin is taken for a flop and one of LEF class ``TIEHIGH`` 
 The leakage is an unweighted mean over states and was not compared with the power figures of sign-off.
 The check was not run in a whole ``make own-checks`` with the other checks on the trial layout.
 
+Spare cells of a changed layout
+-------------------------------
+
+A metal-only change maps its new cells onto spares, so a used spare no longer sits on its tie nets and the checks above would fault it.
+``make own-spares SPARE_USED=FILE`` passes the change's list of used spares to the check (``--used``), which the stage writes as ``used_spares.txt`` beside its layout.
+The spare list and the chain listing are still those of the base, and the bars are unchanged.
+Without the list the check runs as before, and on the base its report was the same as before the change, line for line.
+
+Each line of the list names one used spare (``#`` starts a comment):
+
+.. code-block:: text
+
+   used SPARE MASTER NEW_CELL DISTANCE_UM TIED_PINS
+
+``MASTER`` is the master of the new cell, and ``TIED_PINS`` is ``-`` or a list such as ``B1=zero,B2=one`` of the inputs that the mapping leaves on the group's tie net of that level, as where an ``AO22x1`` stands in for an ``AND2x2``.
+A used spare is still held to its master, place, orientation and ``+ FIXED`` status in the spare list, to the netlist, and as a flop to its chain place and clock.
+In place of the tie nets it is held to the rules below, in the DEF and again in ``final.v``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - report
+     - fault
+   * - ``used``
+     - the list names a cell that is not a spare or is a tie cell, a tied pin that is no input of the spare or that belongs to a flop, a master without a LEF view, a gate whose untied inputs are not as many as the inputs of the new cell's master, or a flop serving a cell without ``CLK``
+   * - ``input``
+     - an untied input on no net, on a spare tie net or on a net that no cell output or input port drives, or a tied input off the tie net of its own group at the named level
+   * - ``output``
+     - the output on no net or a tie net, on a net with another driver, or with no load. The ``QN`` of a flop must have a load beside its chain link, because a free flop's ``QN`` already drives that link
+   * - ``list``
+     - a flop's ``CLK``, ``SI`` or ``SE`` on another net than the spare list gives
+
+Every spare that the list does not name is checked as free, and only free spares count for the reach.
+The report adds the used spares by kind with their distances and a line for each used spare, and the kind table gives the free spares and the reach after the change.
+A line of the list that cannot be read, a spare or a new cell named twice, a negative distance and a missing list stop the check with a failure.
+
+Run: ``own-spares`` at commit 686b537 on the stage's layout of the FLAGGED change (``eco/flagged_rtl.patch``) on the release 1.7 record layout (``final.def`` sha256 ``d91512128764...``), copied with its list into this work tree's build folder (``final.def`` ``90ddae37af92...``, ``final.v`` ``ae9c6168aa4e...``, ``used_spares.txt`` ``d75ed791a392...``), in 8 s.
+The stage that wrote them is newer than that of this commit, which writes no list.
+The change used 35 spares at 3.3 to 34.9 um from their new cells, 3 of them flops.
+12 gates stand in for another kind with tied pins (an ``AO22x1`` or ``OA22x2`` as ``OR2x2``, a ``NAND2x1`` or ``NOR2x1`` as ``INVx1``, an ``AOI21x1`` as ``NOR2x1``, an ``AO22x1`` as ``AND2x2``), and two ``INVx3`` serve as ``INVx1``.
+No used spare was faulted, and the layout failed the reach of two kinds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 16 10 16 32
+
+   * - kind
+     - used
+     - free, base
+     - free
+     - reach, base (um)
+     - reach after the change (um)
+   * - ``AO22x1``
+     - 8
+     - 120
+     - 112
+     - 27.0
+     - 40.9 at (183.3, 183.5), fail
+   * - ``OAI21x1``
+     - 4
+     - 60
+     - 56
+     - 27.2
+     - 41.2 at (186.3, 183.5), fail
+   * - ``OA22x2``
+     - 3
+     - 60
+     - 57
+     - 27.3
+     - 29.4
+   * - ``AOI21x1``
+     - 3
+     - 60
+     - 57
+     - 27.2
+     - 29.3
+   * - ``INVx3``
+     - 2
+     - 60
+     - 58
+     - 27.2
+     - 29.3
+   * - ``SDFHx1``
+     - 3
+     - 95
+     - 92
+     - 27.2
+     - 27.2
+   * - ``AND2x2``, ``INVx1``, ``NAND2x1``, ``NOR2x1``, ``OR2x2``
+     - 2, 4, 2, 2, 2
+     - 120, 120, 60, 60, 60
+     - 118, 116, 58, 58, 58
+     - 27.1, 27.2, 27.2, 27.2, 27.2
+     - the same
+   * - all kinds
+     - 35
+     - 1,115
+     - 1,080
+     - 27.3
+     - 41.2
+
+.. code-block:: text
+
+   used spare_g46_oa22_0 for _156000_ (OR2x2), 3.7 um, tied B1 one, B2 zero
+   worst reach 41.2 um to a free OAI21x1 at (186.3, 183.5) (limit 30 um)
+   FAIL distance: (183.3, 183.5) is 40.9 um from the nearest free AO22x1, over 30 um
+   FAIL distance: (186.3, 183.5) is 41.2 um from the nearest free OAI21x1, over 30 um
+   spares: FAIL (distance 2)
+
+The change took both ``AO22x1`` of groups ``spare_g46``, ``spare_g47`` and ``spare_g55`` and the ``OAI21x1`` of these three and ``spare_g38``, so the north edge above x = 185 um lies about 41 um from the nearest free one.
+With ``SPARE_DISTANCE_UM=42`` the same run passed (``spares: pass (1115 spare cells, 35 used, worst reach 41.2 um ...)``), and without the list it gave ``spares: FAIL (list 35, input 72, output 32, distance 2)``.
+The run through make read links to the base's ``spares.txt`` and ``scan_chains.txt`` placed beside the copy, since the stage's folder holds neither.
+
+The status test patch (``eco/metal_test_status.patch``) was also taken through the stage's steps on the same base, with the commands of ``flow/metal.mk`` run by hand because make would have rebuilt the copied base.
+Its third ``NOR2x1`` found no spare within 30 um (the nearest was 34.6 um away), so the stage ran at ``METAL_SPARE_DISTANCE_UM=40`` and used four spares.
+With a list written from the stage's report, the check passed every used spare and failed the ``NOR2x1`` reach at 40.9 um, since the three ``NOR2x1`` were those of the groups at x = 226.0 um.
+
+The check failed, exiting with 1, on each of these copies of the FLAGGED layout and its list:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - fault
+     - report, besides the two reach faults of the layout
+   * - ``A1`` of ``spare_g46_ao22_0`` (an ``OR2x2``) moved back onto ``spare_g46_zero`` in the DEF
+     - ``FAIL input: spare_g46_ao22_0/A1 is on the tie net spare_g46_zero and not listed as tied``, and a ``netlist`` fault for the pin
+   * - the free ``spare_g46_xor2_0`` added to the list
+     - ``FAIL output: spare_g46_xor2_0/Y is on no net``, and both inputs ``on the tie net ... and not listed as tied``, in the DEF and the netlist
+   * - ``spare_g30_flop_1`` left out of the list
+     - the flop is checked as free, ``FAIL input: spare_g30_flop_1/D is on metal_eco_net16738, not a tie net``, and a ``list`` fault
+   * - ``B=zero`` for ``spare_g46_nand2_0`` in the list, which is on the one net
+     - ``FAIL input: spare_g46_nand2_0/B is on spare_g46_one, not the zero tie net of spare_g46``
+   * - ``SI`` of ``spare_g46_flop_1`` moved to ``_070899_``, DEF and netlist
+     - ``FAIL list: spare_g46_flop_1/SI is on _070899_ in the layout and on _022843_ in the list``, and two ``chain`` faults
+   * - the one gate input on the ``QN`` net of ``spare_g46_flop_1`` moved away, DEF and netlist
+     - ``FAIL output: spare_g46_flop_1/QN drives spare_g46_flop_1.scan with 1 load, its chain link alone``
+   * - a line of the list with five fields
+     - ``spares: FAIL .../short.txt line 37: cannot read used spare_g46_xor2_0 ...``
+   * - a missing list
+     - ``spares: FAIL cannot read .../absent.txt: [Errno 2] No such file or directory``
+
+The copies changed only the connections in the DEF's ``NETS`` section and in ``final.v``, not the wires, which the check does not read.
+
+The check does not know where a new cell stood, so the distance of the list is printed and not checked.
+It does not prove that a used spare computes its new cell's function either. It sees driven inputs, tied pins at their levels and a loaded output, and only equivalence of the changed netlist with the patched RTL, which was not run here, shows the connections right.
+A constant input of a new cell that the stage puts on the tie net of another group fails the check, since a tied pin must be on its own group's net.
+The make rule takes the spare list and chain listing from ``BUILD``, so a changed layout is checked with the base's files beside it or by calling the script.
+The check was not run in a whole ``make own-checks`` on a changed layout.
+
 Runner and pending list
 -----------------------
 
