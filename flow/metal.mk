@@ -84,6 +84,7 @@ $(METAL_BUILD)/final.def: $(METAL_BUILD)/metal_change.sum
 	  METAL_SPARE_PORT_ROW_REACH_UM=$(METAL_SPARE_PORT_ROW_REACH_UM) \
 	  $(PLACE_AND_ROUTE) flow/metal_change.tcl > $(METAL_LOGS)/metal_change.log 2>&1 || { tail -40 $(METAL_LOGS)/metal_change.log; exit 1; }
 	@grep "^metal:" $(METAL_BUILD)/reports/metal_change.txt
+	cp $(BUILD)/spares.txt $(BUILD)/scan_chains.txt $(BUILD)/gate_copies.txt $(METAL_BUILD)/
 	$(if $(strip $(METAL_PATCHES)),,$(PYTHON_EXE) scripts/same_layout.py $(BUILD)/final.def $@ || { rm -f $@; exit 1; })
 	$(if $(strip $(METAL_PATCHES)),python3 scripts/rerouted_nets.py $(BUILD)/final.def $@ --report $(METAL_BUILD)/reports/metal_change.txt \
 	  --out $(METAL_BUILD)/reports/rerouted_nets.txt || { rm -f $@; exit 1; })

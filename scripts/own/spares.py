@@ -986,6 +986,7 @@ def main():
     table = []
     worst = (0.0, None, None)
     port_worst = (0.0, None, None)
+    over_after = []
     south = min(bottom for _, _, _, bottom, _ in layout.rows) / units + args.port_row
     inside = y >= south
     if not inside.any() or inside.all():
@@ -1007,13 +1008,20 @@ def main():
             continue
         straight, at, manhattan = reach(x[inside], y[inside], spots)
         table.append((kind, by_region, len(members), len(spots), straight, manhattan, at))
-        if straight > args.distance:
+        # the bar is the base layout's; a change that empties a kind in a few
+        # groups leaves a hole that the next change must plan around, which
+        # the report names instead of failing
+        if straight > args.distance and args.used:
+            over_after.append(f"{short(kind)} {straight:.1f} um at ({at[0]:.1f}, {at[1]:.1f})")
+        elif straight > args.distance:
             faults.add("distance", f"({at[0]:.1f}, {at[1]:.1f}) is {straight:.1f} um from the nearest free "
                                    f"{short(kind)}, over {args.distance:g} um")
         if straight > worst[0]:
             worst = (straight, kind, at)
         row_straight, row_at, _ = reach(x[~inside], y[~inside], spots)
-        if row_straight > args.port_row_distance:
+        if row_straight > args.port_row_distance and args.used:
+            over_after.append(f"{short(kind)} {row_straight:.1f} um in the port row at ({row_at[0]:.1f}, {row_at[1]:.1f})")
+        elif row_straight > args.port_row_distance:
             faults.add("distance", f"({row_at[0]:.1f}, {row_at[1]:.1f}) in the port row is {row_straight:.1f} um "
                                    f"from the nearest free {short(kind)}, over {args.port_row_distance:g} um")
         if row_straight > port_worst[0]:
@@ -1104,6 +1112,9 @@ def main():
         print(f"worst reach from the south port row {port_worst[0]:.1f} um to a free {short(port_worst[1])} at "
               f"({port_worst[2][0]:.1f}, {port_worst[2][1]:.1f}) (limit {args.port_row_distance:g} um)")
 
+    if over_after:
+        print(f"reach after the change over the base's bars ({args.distance:g} um, {args.port_row_distance:g} um "
+              f"in the port row): {'; '.join(over_after)}")
     faults.report()
     if faults:
         print(f"spares: FAIL ({', '.join(f'{topic} {len(texts)}' for topic, texts in faults.items.items())})")
