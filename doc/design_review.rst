@@ -6,6 +6,7 @@ Rows 45 to 52 are the review of the release 1.4 change (the halt cause in STATUS
 Rows 53 to 72 are the review of the release 1.5 layout plan (*Clock trees and hold repair of release 1.5*), made before its first layout run.
 Rows 73 to 80 are the review of the closure plan of the 1.1 GHz grade (*Closure of the 1.1 GHz grade*), made after its baseline run and before the layout of the release.
 Rows 81 to 85 are the findings of the design review of the architecture on spare cells and metal-only changes (its sections 15 to 19), and rows 86 to 94 the review of the spare plan (plan, section Spare cells), made after the first trial layout and before the mix was fixed.
+Rows 95 to 104 are the review of the release 1.8 change (STATUS bit 7 FLAGGED and ID 0x0ECE0003), of its interface and plan (*Metal-only change of release 1.8*), made after the stage's dry runs and before the bench patch and the sign-off runs.
 Each row gives a case that failed, its severity, the fix now in the plan or the reason for none, and the test or run that covers it.
 Bench runs are entries of the testbench's run list. Each named run passes on the RTL in the run recorded in the README.
 
@@ -488,3 +489,53 @@ Bench runs are entries of the testbench's run list. Each named run passes on the
      - moderate
      - The views add the block's leakage at each corner to the model's cell group, and the integration notes give the chain lengths, the spares and the views that a metal-only revision changes.
      - hand-off views of the record run; integration notes
+   * - 95
+     - The new crossing from the FLAGGED register (``spare_g46_flop_1``) into the first synchronizer stage (``spare_g38_flop_1``) is timed for hold in shift, where one tester clock drives both trees; the plan gave no figure for it, and release 1.4 needed 12 hold buffers at two new first stages.
+     - serious
+     - The stage times shift as well as func at SS and FF, through every mapped cell, before and after routing. The routed change reads +26.9 ps of hold at FF and +64.1 ps at SS on that path with the flow's extraction, which reads hold up to 9.5 ps better than sign-off's, so no spare buffer is needed. A miss would stop the stage, and the sign-off configurations of the change time it with their own extraction.
+     - the stage's timing report (*Metal-only change of release 1.8*); ``slack`` of ``riobamba_ece_metal`` and ``riobamba_ece_metal_1100``
+   * - 96
+     - The synchronizer is built from two spare flops whose names are spare names, so the crossing check of the change needs an entry of its own, and equivalence must pair registers whose names differ.
+     - serious
+     - The change's configurations carry a synchronizer entry from ``spare_g46_flop_1`` to ``spare_g38_flop_1``. Equivalence and the RTL comparison pair renamed registers themselves and read the change's netlist against the patched RTL and its synthesis onto the spare kinds.
+     - ``crossings``, ``equiv`` and ``rtl`` of both change configurations
+   * - 97
+     - The interface did not say when software can trust FLAGGED. IDLE and FLAGGED cross on synchronizers of their own, so a read that first shows IDLE can show FLAGGED stale, and an APPLY written while records are still posted clears the summary of the old set.
+     - moderate
+     - The interface gives the procedure (wait for IDLE, read STATUS again a ``clk_ring`` cycle later, then write APPLY), says that an APPLY written earlier gives up the old set's summary, and that old records can leave the port after the copy, having been counted before it.
+     - interface, section Flagged records; bench run ``flagged``
+   * - 98
+     - Whether the discarded record of a segment whose member overflowed carries flag bit 6 was not stated, so FLAGGED after an overflow halt without error responses was undefined.
+     - moderate
+     - The RTL sets bit 6 for such a segment, and the interface now says so in the record table and in the outcomes of FLAGGED.
+     - interface, sections Records and Flagged records; bench run ``flagged`` (member overflow)
+   * - 99
+     - The rule that a flagged record posted in the cycle in which an APPLY completes sets FLAGGED defines a cycle that the interface says does not arise, so no simulation can reach it, and a mutant that gives the clear priority can survive.
+     - moderate
+     - The rule stays in the RTL, where the set is written ahead of the clear. The bench counts every cycle in which the copy completes while a record is posted and checks the bit where one occurs. No proof that the two never meet was written.
+     - bench run ``flagged`` (coincidence count); open item in the release notes
+   * - 100
+     - The slack of the kept nets was measured on the base's wires, while the stage reroutes each of them whole with new loads, and the flow's extraction reads hold up to 11 ps better than sign-off's.
+     - moderate
+     - The stage times the kept nets again on the extracted routed change and stops on a miss. The sign-off configurations of the change time every path with their own extraction, the moved neighbour included.
+     - the stage's timing report; ``slack`` of both change configurations
+   * - 101
+     - No test of FLAGGED was planned.
+     - moderate
+     - A bench patch in ``eco/`` adds the run ``flagged`` (set by retired and discarded records, no set by a rejected record, the clear at APPLY, each reset alone, ID), which the change's configurations run on the patched copy with every other bench run.
+     - bench run ``flagged``; ``bench`` of both change configurations
+   * - 102
+     - The plan's counts did not add up: nine ``INVx1`` were said to take ten spares, and the tie nets were not listed.
+     - minor
+     - The nine ``INVx1`` take four ``INVx1``, two ``INVx3``, two ``NAND2x1`` and one ``NOR2x1``. The 12 tie nets are the zero nets of groups 30 and 37 and both nets of groups 38, 46, 47, 48 and 55.
+     - plan corrected; the stage's list of routed nets
+   * - 103
+     - The metal-only record still described the stage before this release (one kind per spare, one distance, func timing only), and the empty patch and stops were not run again with the new stage.
+     - minor
+     - The record describes the stage as it now stands. The empty patch, the stops and the frozen check were run again with it.
+     - *Metal-only change*, updated; ``make signoff`` runs the change and its configurations
+   * - 104
+     - The wording on lag said FLAGGED clears after any APPLY, which is false for an APPLY whose copy a ring reset discards.
+     - minor
+     - The interface says FLAGGED clears after an APPLY whose copy completes.
+     - interface, section Register ring

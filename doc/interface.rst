@@ -150,7 +150,7 @@ Records
      - 0 retired, 1 discarded, 2 rejected
 
 A retired record is posted once the segment's data bytes from all k data members are accumulated, its parity has been written on ``m1_`` and every write response of the segment, data and parity, has returned.
-The flags of a retired or discarded record are the OR of the error responses of every read burst, data write burst and parity write burst of that segment.
+The flags of a retired or discarded record are the OR of the error responses of every read burst, data write burst and parity write burst of that segment. Bit 6 is set for a segment in which a member's count passed 256 or that a piece reached after the segment had closed (see Errors).
 Records leave in the order in which they are posted. Retired and discarded records are in zone order.
 The record port holds up to four records, and retirement waits while it is full.
 
@@ -264,6 +264,11 @@ A rejected record carries no flags and never sets it.
 FLAGGED stays set until the next APPLY completes (the core cycle in which the core takes the copy), and clears then and on ``rst_n``.
 A flagged record posted in the cycle in which an APPLY completes sets it, so that no flagged record goes unreported. Such a cycle does not arise with the present core, because the copy is taken only after the engine has gone idle with no segment open, and no segment opens while the copy is pending.
 
+To take the summary of a configuration, software waits until STATUS shows IDLE, reads STATUS again at least one ``clk_ring`` cycle later and takes FLAGGED from that read, and only then writes APPLY.
+IDLE and FLAGGED cross on synchronizers of their own, so the first read that shows IDLE can still show FLAGGED as it stood before the last records were posted.
+An APPLY written while records are still being posted gives up the summary of the old set, because FLAGGED clears when the copy completes.
+The record port is not part of the idle condition, so records of the old set can still leave the port after the copy. They were posted, and counted in FLAGGED, before it.
+
 .. list-table::
    :header-rows: 1
    :widths: 45 55
@@ -273,7 +278,7 @@ A flagged record posted in the cycle in which an APPLY completes sets it, so tha
    * - a record without flags, or a rejected record
      - stays set
    * - the halt of a reject or an overflow, and its discarded records
-     - stays set. A discarded record with flags sets it if it was clear.
+     - stays set. A discarded record with flags sets it if it was clear. The segment whose member overflowed is discarded with flag bit 6, so a halt by a member overflow always sets it.
    * - an APPLY that ends a halt during which flagged records were discarded
      - clears when the copy completes, with HALTED and the cause bits
    * - ``rst_ring_n`` alone
@@ -367,7 +372,7 @@ STATUS bits CONFIGURED, HALTED, IDLE, HALT_REJECT, HALT_OVERFLOW and FLAGGED com
 Because each bit has its own synchronizer, a read whose response is formed in the ``clk_ring`` cycle in which some of these bits change can show the new value of some and the old value of others.
 A read one ``clk_ring`` cycle later or more shows them together, so software that sees HALTED set with neither cause bit reads STATUS again.
 These synchronizers take no reset, so bits 2 to 7 follow the core through a ring reset.
-When an APPLY ends a halt, HALTED and the cause bits clear at most one ``clk_ring`` cycle after PENDING falls. FLAGGED clears within the same bound after any APPLY.
+When an APPLY ends a halt, HALTED and the cause bits clear at most one ``clk_ring`` cycle after PENDING falls. FLAGGED clears within the same bound after any APPLY whose copy completes.
 
 Ring writes always land in the working registers.
 APPLY copies the working registers into the shadow set in one ``clk_ring`` cycle and raises PENDING.

@@ -55,7 +55,7 @@ A group holds one ``OR2x2`` and one ``NOR2x1``, so the stage now lets a spare of
      - ``spare_g46_or2_0``, ``spare_g47_or2_0``, four ``AO22x1`` and one ``OA22x2`` standing in (g46, g37, g55)
      - 3.3 to 20.8
    * - 9 ``INVx1``
-     - five ``INVx1``, two ``INVx3``, two ``NAND2x1`` and one ``NOR2x1`` standing in
+     - four ``INVx1``, two ``INVx3``, two ``NAND2x1`` and one ``NOR2x1`` standing in
      - 4.7 to 19.0
    * - 4 ``NOR2x1``
      - ``spare_g48_nor2_0`` and three ``AOI21x1`` standing in
@@ -114,6 +114,6 @@ The new path into FLAGGED reads +9.9 ps at SS at 909 ps on wires estimated from 
 Rerouting
 ~~~~~~~~~
 
-The change routes the nets whose pins move: 32 new nets, the 42 kept nets and 12 tie nets of the groups used, 86 in all.
+The change routes the nets whose pins move: 32 new nets, the 42 kept nets and 12 tie nets of the groups used (the zero nets of groups 30 and 37 and both nets of groups 38, 46, 47, 48 and 55), 86 in all.
 The router may move neighbours beside new wires; the dry run moved one signal net (``_024794_``, 0.144 um from a new net on M5) and, with the clock nets held fixed, no clock net.
 The estimate is 90 nets rerouted, so the bar of the sign-off goal is 180.
