@@ -566,21 +566,22 @@ foreach name [lsort [dict keys $touched]] {
 global_route -end_incremental
 file delete $reports/metal_drc.rpt
 if {[llength $rerouted]} {
-  # the router's repair moved a clock wire beside a new net of the status
-  # test patch, so the clock nets that the change leaves are fixed while it
-  # routes and given back as routed after
-  set fixed_clocks {}
+  # the first pass of the router left spacing faults between new wires and
+  # wires of other nets, and its repair rerouted those nets too (a clock
+  # leaf and a signal net for the status test patch), so every routed net
+  # that the change leaves is fixed while it runs and given back as routed
+  set fixed_nets {}
   foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK" && ![dict exists $touched [$net getName]] && [$net getWireType] ne "FIXED"} {
+    if {[$net getSigType] in {CLOCK SIGNAL} && ![dict exists $touched [$net getName]] && [$net getWireType] ne "FIXED" && [$net getWire] ne "NULL"} {
       $net setWireType FIXED
-      lappend fixed_clocks $net
+      lappend fixed_nets $net
     }
   }
   detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/metal_drc.rpt
-  foreach net $fixed_clocks {
+  foreach net $fixed_nets {
     $net setWireType ROUTED
   }
-  puts $report "metal: [llength $fixed_clocks] clock nets held fixed while the router ran"
+  puts $report "metal: [llength $fixed_nets] nets outside the change held fixed while the router ran"
   if {[file size $reports/metal_drc.rpt]} {
     error "metal: the router left violations, listed in $reports/metal_drc.rpt"
   }
