@@ -1,9 +1,9 @@
-include = ["signoff/riobamba_ece.limits.toml", "signoff/riobamba_ece_common.toml"]
+include = ["signoff/riobamba_ece.limits.toml", "signoff/riobamba_ece_metal_common.toml"]
 
-# the metal-only change of the routed layout, judged at 1.0 GHz; with no
-# patch it is the base layout itself
+# the metal-only change of the routed layout, judged at 1.0 GHz, and the
+# synthesis of the patched RTL onto the spare kinds from which it was made
 [files]
-synth = "build/riobamba_ece/synth.v"
+synth = "build/riobamba_ece_metal/synth.v"
 def = "build/riobamba_ece_metal/final.def"
 gds = "build/riobamba_ece_metal/final.gds"
 
@@ -24,3 +24,43 @@ vars = { CLK_PERIOD_PS = "1000" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# no cell is added, removed, resized or moved
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# twice the nets that the plan expects the change to route again; 40 holds
+# until the plan gives its estimate for FLAGGED
+[[goal]]
+figure = "nets_rerouted"
+max = 40
+
+# the base's targets of the grade, which the change must keep
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.040
+
+[[goal]]
+figure = "power_mw"
+max = 85.0
+
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.0545
+
+[[goal]]
+figure = "port_skew_ns"
+max = 0.0217
