@@ -1,6 +1,8 @@
 OWN_WORK := $(BUILD)/own_checks
 SIGNOFF_PARASITICS_DIR ?= build/signoff/$(TOP)/parasitics
 SIGNOFF_PARASITICS_1100_DIR ?= build/signoff/$(TOP)_1100/parasitics
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+SIGNOFF_CONFIG_1100 ?= signoff/$(TOP)_1100.toml
 OWN_PENDING ?= signoff/pending
 OWN := PYTHONDONTWRITEBYTECODE=1 python3 scripts/own
 
@@ -63,11 +65,11 @@ own-x-after-reset:
 # clocks on the final layout
 own-clock-arrival-1000:
 	$(OWN)/timing_checks.py arrival $(OWN_WORK)/timing_1000 --layout $(BUILD)/final.def --netlist $(BUILD)/final.v \
-	  --config signoff/$(TOP).toml --signoff-parasitics $(SIGNOFF_PARASITICS_DIR)
+	  --config $(SIGNOFF_CONFIG) --signoff-parasitics $(SIGNOFF_PARASITICS_DIR)
 
 own-clock-arrival-1100:
 	$(OWN)/timing_checks.py arrival $(OWN_WORK)/timing_1100 --layout $(BUILD)/final.def --netlist $(BUILD)/final.v \
-	  --config signoff/$(TOP)_1100.toml --signoff-parasitics $(SIGNOFF_PARASITICS_1100_DIR)
+	  --config $(SIGNOFF_CONFIG_1100) --signoff-parasitics $(SIGNOFF_PARASITICS_1100_DIR)
 
 own-clock-slew:
 	$(OWN)/timing_checks.py slew $(OWN_WORK)/timing --layout $(BUILD)/final.def --netlist $(BUILD)/final.v \
@@ -84,8 +86,8 @@ own-views-pins:
 	  --pins $(VIEWS)/$(TOP)_pins.txt
 
 own-views-timing-1000:
-	$(OWN)/views_timing.py $(OWN_WORK)/views_1000 --views $(VIEWS) --config signoff/$(TOP).toml --func-view $(TOP)_func
+	$(OWN)/views_timing.py $(OWN_WORK)/views_1000 --views $(VIEWS) --config $(SIGNOFF_CONFIG) --func-view $(TOP)_func
 
 own-views-timing-1100:
-	$(OWN)/views_timing.py $(OWN_WORK)/views_1100 --views $(VIEWS) --config signoff/$(TOP)_1100.toml \
+	$(OWN)/views_timing.py $(OWN_WORK)/views_1100 --views $(VIEWS) --config $(SIGNOFF_CONFIG_1100) \
 	  --func-view $(TOP)_1100_func
