@@ -119,9 +119,10 @@ model:
 	sh murphi/run.sh
 
 # continuous integration
-# the checks of the RTL run beside the flow to placement
+# the checks of the RTL and of the release's patched copy run beside the
+# flow to placement
 ci:
-	$(MAKE) -j2 ci-rtl place formal
+	$(MAKE) -j2 ci-rtl place formal ci-metal
 	$(MAKE) -j2 equiv early
 	$(MAKE) check
 
@@ -130,24 +131,25 @@ ci-rtl:
 	status=0; \
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci || status=1; \
 	signoff run signoff/$(TOP)_1100.toml --only lock --out $(BUILD)/signoff/ci_1100 || status=1; \
-	signoff run signoff/$(TOP)_metal.toml --only lock --out $(BUILD)/signoff/ci_metal || status=1; \
-	signoff run signoff/$(TOP)_metal_1100.toml --only lock --out $(BUILD)/signoff/ci_metal_1100 || status=1; \
 	exit $$status
 
-# whole sign-off: layout to GDS and views, the sign-off command at each speed
-# grade, then the own checks, which read its extracted parasitics, the ECO
-# stage's null update on the routed database, and the metal-only stage with
-# no patch, whose frozen check must find nothing changed; every step runs
-# when one before it fails. SIGNOFF_FLAGS=--record renews runs/signoff.csv
+# whole sign-off: the base layout to GDS and views and the sign-off command
+# at each speed grade, then the metal-only change of the release, its views
+# and its sign-off at each grade, the own checks of the changed layout, which
+# read its extracted parasitics, and the ECO stage's null update on the base;
+# every step runs when one before it fails. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv, and SIGNOFF_JOBS=2 runs the two grades side by side
 SIGNOFF_FLAGS ?=
 signoff:
-	$(MAKE) final gds views check
 	status=0; \
-	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/$(TOP)_1100.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) own-checks || status=1; \
+	$(MAKE) final gds views check || status=1; \
+	$(call signoff_pair,$(TOP) $(TOP)_1100) || status=1; \
+	$(MAKE) metal-change $(BUILD)/base.odb METAL_PATCHES="$(METAL_RELEASE_PATCHES)" \
+	  || { status=1; echo "signoff: the metal-only change failed, and the steps after it read what an earlier change left"; }; \
+	$(MAKE) metal-views || status=1; \
+	$(call signoff_pair,$(TOP)_metal $(TOP)_metal_1100) || status=1; \
+	$(MAKE) metal-own-checks || status=1; \
 	$(MAKE) eco-null || status=1; \
-	$(MAKE) metal-frozen || status=1; \
 	exit $$status
 
 # start file of the frozen table: outline, macros and pins of release 1.4's
@@ -164,6 +166,7 @@ pin-outline:
 include flow/backend.mk
 include flow/eco.mk
 include flow/metal.mk
+include flow/metal_signoff.mk
 
 clean:
 	rm -rf $(BUILD)
