@@ -37,6 +37,12 @@ Stage
    * - GDS
      - ``flow/gds_merge.py``
      - ``final.gds``
+   * - hand-off views of the changed layout
+     - ``flow/views.tcl``, ``flow/views_sdc.tcl`` and ``flow/pin_order.py`` (``make metal-views``)
+     - ``views/``
+   * - own checks of the changed layout
+     - ``scripts/own`` (``make metal-own-checks``), with copies of the base's spare list and chains, which the change keeps
+     - ``spares.txt``, ``scan_chains.txt``, ``own_checks/``
    * - with no patch, the layout against the base
      - ``scripts/same_layout.py``
      - the make run stops on a difference
@@ -72,12 +78,20 @@ The stage stops with an error, before it writes anything, where a new cell has n
      - ``signoff run signoff/riobamba_ece_metal.toml --only frozen --out build/signoff/metal_frozen``, after the stage and ``build/riobamba_ece/base.odb``, the base's layout as a database
    * - ``make spare-remap``
      - the cells that a change of RTL adds on the spare kinds (``runs/spare_remap.rst``)
+   * - ``make metal-views``
+     - the hand-off views of the changed layout in ``views/``, from the layout as it stands, without running the stage
+   * - ``make metal-own-checks``
+     - every own check on the changed layout, with the metal configurations and their sign-off parasitics
+   * - ``make metal-design``
+     - ``designs/riobamba_ece_metal.json``, the design description of the patched copy in ``source/``
    * - ``METAL_PATCHES``
      - patches of ``rtl/``, applied with ``-p1`` in order, empty by default
    * - ``METAL_SPARE_DISTANCE_UM``
      - the farthest a spare may stand from its new cell, 30 by default
+   * - ``METAL_RELEASE_PATCHES``
+     - the patches of the release's change, which ``make signoff`` and ``make ci`` apply (``eco/flagged_rtl.patch`` and ``eco/flagged_tb.patch``)
 
-``signoff/riobamba_ece_metal.toml`` and ``signoff/riobamba_ece_metal_1100.toml`` judge the change at the two grades. They include the grade's locked limits and ``signoff/riobamba_ece_common.toml``, read the base's ``synth.v`` and the change's DEF and GDS, and hold ``base_layers``, ports, pins, pin order and outline to the base's routed layout, with no exception for spares.
+``signoff/riobamba_ece_metal.toml`` and ``signoff/riobamba_ece_metal_1100.toml`` judge the change at the two grades. They include the grade's locked limits and ``signoff/riobamba_ece_metal_common.toml``, read the change's synthesis, DEF and GDS, and hold ``base_layers``, ports, pins, pin order and outline to the base's routed layout, with no exception for spares (*Metal-only sign-off*).
 Their modes and the 1.1 GHz workload are those of the base configurations. Both pass ``signoff validate``.
 Only the frozen check was run with them.
 
@@ -102,7 +116,7 @@ No spare was used and no net was routed, so detailed routing did not run. The DE
            error run: frozen.start is the final layout itself
 
 The stage must write the base's DEF unchanged on an empty patch, so the frozen table now starts from the base's routed layout as a database, which ``make`` writes from the base's DEF with the kit's LEFs (``scripts/base_database.tcl``, ``build/riobamba_ece/base.odb``); the router's own database is of a schema that sign-off's tools cannot read.
-With that start the frozen check of the empty patch passed on trial layout 1 (5 of 5 items, 142 s), and ``make signoff`` runs it on the record layout (*Release runs*, section Release 1.7).
+With that start the frozen check of the empty patch passed on trial layout 1 (5 of 5 items, 142 s), and ``make signoff`` of release 1.7 ran it on the record layout (*Release runs*, section Release 1.7).
 
 Test patch on a status bit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
