@@ -42,11 +42,10 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# twice the nets that the plan expects the change to route again; 40 holds
-# until the plan gives its estimate for FLAGGED
+# twice the 90 nets that the plan of the change expects it to route again
 [[goal]]
 figure = "nets_rerouted"
-max = 40
+max = 180
 
 # the base's targets of the grade, which the change must keep
 [[goal]]

@@ -80,15 +80,13 @@ to = ["u_ring_node.u_*_sync.*"]
 modes = ["func"]
 reason = "the acknowledge and the status bits, the two halt causes among them, reach the ring domain through two-flop synchronizers"
 
-# in the changed layout the three registers of FLAGGED are spare flops,
-# which keep their spare names. The names below are the patched RTL's and
-# match nothing there, so the check fails until they are replaced by the
-# spares that used_spares.txt of the change gives for status_flagged,
-# u_ring_node.u_flagged_sync.first and u_ring_node.u_flagged_sync.q
+# in the changed layout the FLAGGED register and the first stage of its
+# synchronizer are the spare flops that the change's used_spares.txt gives
+# for u_retire_scoreboard.flagged and u_ring_node.u_flagged_sync.first
 [[crossing]]
 scheme = "synchroniser"
-from = ["status_flagged"]
-to = ["u_ring_node.u_flagged_sync.*"]
+from = ["spare_g46_flop_1"]
+to = ["spare_g38_flop_1"]
 modes = ["func"]
 reason = "FLAGGED reaches the ring domain through a two-flop synchronizer of its own, as the other status bits do"
 
