@@ -135,8 +135,9 @@ ci-rtl:
 
 # whole sign-off: the base layout to GDS and views and the sign-off command
 # at each speed grade, then the metal-only change of the release, its views
-# and its sign-off at each grade, the own checks of the changed layout, which
-# read its extracted parasitics, and the ECO stage's null update on the base;
+# and its sign-off at each grade, the own checks and the clock pin skew of
+# the changed layout, which read its extracted parasitics, and the ECO
+# stage's null update on the base;
 # every step runs when one before it fails. SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv, and SIGNOFF_JOBS=2 runs the two grades side by side
 SIGNOFF_FLAGS ?=
@@ -146,9 +147,11 @@ signoff:
 	$(call signoff_pair,$(TOP) $(TOP)_1100) || status=1; \
 	$(MAKE) metal-change $(BUILD)/base.odb METAL_PATCHES="$(METAL_RELEASE_PATCHES)" \
 	  || { status=1; echo "signoff: the metal-only change failed, and the steps after it read what an earlier change left"; }; \
-	$(MAKE) metal-views || status=1; \
+	$(MAKE) metal-views metal-picture || status=1; \
 	$(call signoff_pair,$(TOP)_metal $(TOP)_metal_1100) || status=1; \
 	$(MAKE) metal-own-checks || status=1; \
+	$(MAKE) clock-pin-skew SKEW_BUILD=$(METAL_BUILD) SKEW_REPORT=$(METAL_BUILD)/reports/clock_pin_skew \
+	  SIGNOFF_PARASITICS_DIR=build/signoff/$(TOP)_metal/parasitics || status=1; \
 	$(MAKE) eco-null || status=1; \
 	exit $$status
 
