@@ -16,7 +16,7 @@ Stage
    * - step
      - script
      - output in ``build/riobamba_ece_metal``
-   * - patched copy of ``rtl/``
+   * - patched copy of ``rtl/``, ``tb/`` and ``model/``
      - ``flow/metal.mk``, ``METAL_PATCHES`` (files in ``eco/``)
      - ``source/``
    * - spare kinds
@@ -31,9 +31,15 @@ Stage
    * - edits
      - ``flow/metal_edits.tcl``, the router's netlist update on a scratch copy of the base
      - ``edits.txt``
-   * - mapping, timing and routing
+   * - mapping
+     - ``flow/metal_change.tcl`` and ``scripts/spare_map.py``
+     - ``spare_request.json``, ``spare_map.txt``, ``used_spares.txt``
+   * - timing and routing
      - ``flow/metal_change.tcl``
-     - ``final.odb``, ``final.def``, ``final.v``, ``reports/metal_change.txt``
+     - ``final.odb``, ``final.def``, ``final.v``, ``reports/metal_change.txt``, ``reports/metal_timing.txt``
+   * - nets moved outside the change
+     - ``scripts/rerouted_nets.py``
+     - ``reports/rerouted_nets.txt``
    * - GDS
      - ``flow/gds_merge.py``
      - ``final.gds``
@@ -58,13 +64,40 @@ The update runs with every cell but the spare kinds barred.
 
 ``flow/metal_change.tcl`` then works on a fresh copy of the base database:
 
-- Each new flop takes the nearest free spare flop on the same clock gate, and then each new gate the nearest free spare of exactly its kind. A spare gate is free when its output is on no net, and a spare flop when its data input is on a tie net. Distance is Manhattan between cell origins, from the place that the update gave the new cell, which lies among the cells that it joins but is not legal. A new tie becomes the tie net of the nearest group.
-- A net that the update drives from a new cell gets a net of its own (``metal_`` and the update's name). A net driven by a kept cell or a port stays that driver's net in the base. A new flop keeps its spare's scan input, scan enable and clock, and its output joins the spare's chain net.
-- The edits are applied, and every path through a mapped cell is timed in ``func`` at SS and FF at 909 and 1000 ps, with every wire estimated from the placement. The edits are then taken back.
-- Only then does the stage open an incremental global route, apply the edits again, destroy the wires of every net whose pins changed, close the global route and run detailed routing on M2 to M7.
+- ``scripts/spare_map.py`` gives each new flop the nearest free spare flop on the same clock gate within ``METAL_SPARE_FLOP_DISTANCE_UM``, and then each new gate the nearest free spare within ``METAL_SPARE_DISTANCE_UM`` of its own kind or of a kind that serves it with its other inputs tied (table below), one of its own kind winning a tie. A spare gate is free when its output is on no net, and a spare flop when its data input is on a tie net. Distance is Manhattan between cell origins, from the place that the update gave the new cell, which lies among the cells that it joins but is not legal. A new tie becomes the tie net of the nearest group. The script also gives the reach of the free spares of each kind before and after the change, measured as the own spare check measures it.
+- A net that the update drives from a new cell gets a net of its own (``metal_`` and the update's name). A net driven by a kept cell or a port stays that driver's net in the base. A new flop keeps its spare's scan input, scan enable and clock, and its output joins the spare's chain net. The unused inputs of a stand-in spare move to its group's tie net of the level that the table gives.
+- The change is timed three times in ``func`` at 909 and 1000 ps and in ``shift``, each at SS and FF: every path through a kept net that gains or loses a pin on the base's extracted wires, then with the edits applied on wires estimated from the placement every path through a mapped cell or such a net, and after routing the same paths on the extracted change. The edits are taken back after the second.
+- Only then does the stage open an incremental global route, apply the edits again, destroy the wires of every net whose pins changed, close the global route and run detailed routing on M2 to M7 with every other routed net held fixed, which is given back as routed after.
 - Spare gates and tie nets are dont_touch in the base. That is lifted while their pins move and given back after.
 
-The stage stops with an error, before it writes anything, where a new cell has no free spare of its kind within ``METAL_SPARE_DISTANCE_UM`` (the error names the cell, its kind and the distance of the nearest free one), where a mapped path misses setup or hold in any of the four scenes (the error names each path, its scene and slack and the spare it passes), where the router leaves a violation or a wiring fault, and where any cell of the base was added, removed, moved or resized.
+.. list-table:: Spares that stand in for another kind
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - new cell
+     - spare
+     - inputs held by ties
+   * - ``AND2x2``
+     - ``AO22x1``, ``OA22x2``
+     - ``B1`` low (``AO22x1``), ``A2`` and ``B2`` low (``OA22x2``)
+   * - ``OR2x2``
+     - ``AO22x1``, ``OA22x2``
+     - ``A2`` and ``B2`` high (``AO22x1``), ``B1`` high (``OA22x2``)
+   * - ``NOR2x1``
+     - ``AOI21x1``
+     - ``A2`` high
+   * - ``NAND2x1``
+     - ``OAI21x1``
+     - ``A2`` low
+   * - ``INVx1``
+     - ``INVx3``, ``NAND2x1``, ``NOR2x1``
+     - ``B`` high (``NAND2x1``), ``B`` low (``NOR2x1``)
+   * - ``BUFx2``
+     - ``BUFx4``
+     - none
+
+The stage stops with an error, before it writes anything, where a new cell has no free spare within its distance (the error names the cell, its kind and the distance of the nearest free one), where a path misses setup or hold in any of the six scenes before or after routing (the error names each path, its scene and slack and the spare or net it passes), where the router leaves a violation or a wiring fault, and where any cell of the base was added, removed, moved or resized. After the stage, ``scripts/rerouted_nets.py`` compares the nets of the two DEFs, names each net outside the change whose wires moved with the nearest new wire, and stops the make run on a clock net among them.
+The stage fixes no timing miss itself. A hold miss can be mended by a patch that adds delay cells, which the stage maps like any other gate, and a setup miss by a nearer spare or a changed patch.
 
 .. list-table:: Targets and variables
    :header-rows: 1
@@ -84,16 +117,22 @@ The stage stops with an error, before it writes anything, where a new cell has n
      - every own check on the changed layout, with the metal configurations and their sign-off parasitics
    * - ``make metal-design``
      - ``designs/riobamba_ece_metal.json``, the design description of the patched copy in ``source/``
+   * - ``make metal-picture``
+     - the layout picture of the change, with the spare groups framed and the used spares ringed
    * - ``METAL_PATCHES``
-     - patches of ``rtl/``, applied with ``-p1`` in order, empty by default
+     - patches of ``rtl/``, ``tb/`` and ``model/``, applied with ``-p1`` in order, empty by default
    * - ``METAL_SPARE_DISTANCE_UM``
-     - the farthest a spare may stand from its new cell, 30 by default
+     - the farthest a spare gate may stand from its new cell, 30 by default
+   * - ``METAL_SPARE_FLOP_DISTANCE_UM``
+     - the farthest a spare flop may stand from its new flop, 60 by default, since only a spare flop on the register's own clock serves it
+   * - ``METAL_SPARE_REACH_UM``, ``METAL_SPARE_PORT_ROW_UM``, ``METAL_SPARE_PORT_ROW_REACH_UM``
+     - the bars of the reach that the stage reports, those of the own spare check (30, 10.8 and 60)
    * - ``METAL_RELEASE_PATCHES``
      - the patches of the release's change, which ``make signoff`` and ``make ci`` apply (``eco/flagged_rtl.patch`` and ``eco/flagged_tb.patch``)
 
 ``signoff/riobamba_ece_metal.toml`` and ``signoff/riobamba_ece_metal_1100.toml`` judge the change at the two grades. They include the grade's locked limits and ``signoff/riobamba_ece_metal_common.toml``, read the change's synthesis, DEF and GDS, and hold ``base_layers``, ports, pins, pin order and outline to the base's routed layout, with no exception for spares (*Metal-only sign-off*).
 Their modes and the 1.1 GHz workload are those of the base configurations. Both pass ``signoff validate``.
-Only the frozen check was run with them.
+Until release 1.8 only the frozen check was run with them. Release 1.8 runs them in full on its change (*Metal-only change of release 1.8*).
 
 Runs
 ----
