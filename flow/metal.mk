@@ -78,7 +78,8 @@ $(METAL_BUILD)/metal_change.sum: STAGE_INPUTS = $(METAL_BUILD)/edits.txt $(BUILD
 $(METAL_BUILD)/metal_change.sum: $(METAL_BUILD)/edits.txt $(METAL_BUILD)/distance.txt
 $(METAL_BUILD)/final.def: $(METAL_BUILD)/metal_change.sum
 	@mkdir -p $(METAL_LOGS)
-	rm -f $(METAL_BUILD)/final.odb $(METAL_BUILD)/final.def $(METAL_BUILD)/final.v $(METAL_BUILD)/final.gds
+	rm -f $(METAL_BUILD)/final.odb $(METAL_BUILD)/final.def $(METAL_BUILD)/final.v $(METAL_BUILD)/final.gds $(METAL_BUILD)/used_spares.txt \
+	  $(METAL_BUILD)/reports/rerouted_nets.txt
 	METAL_BUILD=$(METAL_BUILD) METAL_SPARE_DISTANCE_UM=$(METAL_SPARE_DISTANCE_UM) METAL_SPARE_FLOP_DISTANCE_UM=$(METAL_SPARE_FLOP_DISTANCE_UM) \
 	  METAL_SPARE_REACH_UM=$(METAL_SPARE_REACH_UM) METAL_SPARE_PORT_ROW_UM=$(METAL_SPARE_PORT_ROW_UM) \
 	  METAL_SPARE_PORT_ROW_REACH_UM=$(METAL_SPARE_PORT_ROW_REACH_UM) \
