@@ -134,10 +134,10 @@ The stage fixes no timing miss itself. A hold miss can be mended by a patch that
 Their modes and the 1.1 GHz workload are those of the base configurations. Both pass ``signoff validate``.
 Until release 1.8 only the frozen check was run with them. Release 1.8 runs them in full on its change (*Metal-only change of release 1.8*).
 
-Runs
-----
+Runs of release 1.7
+-------------------
 
-Every run below is on trial layout 1 with spares (60 groups, 1,115 spare and tie cells with 95 spare flops), copied into ``build/riobamba_ece``, with four threads (synthesis given ``SYNTH_THREADS=4`` through ``SYNTHESIZE``).
+Every run below used the stage as it stood in release 1.7 (a spare of exactly the cell's kind, timing of ``func`` on estimated wires, routing with the other nets free), on trial layout 1 with spares (60 groups, 1,115 spare and tie cells with 95 spare flops), copied into ``build/riobamba_ece``, with four threads (synthesis given ``SYNTH_THREADS=4`` through ``SYNTHESIZE``).
 The trial's groups hold one of each gate kind but two ``AO22x1``, and one spare flop (25 groups) or two (35 groups). Its spare list names a flop's clock gate by the gate cell.
 
 Empty patch
@@ -242,15 +242,59 @@ Stops and checks seen to fail
 
 The stops on router violations, wiring faults and a changed base cell were not seen to fail, since no run gave one.
 
+Runs of release 1.8
+-------------------
+
+The stage as described above was run with four threads on two layouts: trial layout 1, rebuilt from commit 112984f with the same DEF as in release 1.7 (its status test patch brought the same four gates and the same slacks, 1972.0 and 185.9 ps), and the record layout of release 1.7.
+
+Nets moved by the router
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+On trial layout 1 the stage of release 1.7 (commit 161c8ad) moved ``_025835_`` and the clock leaf ``clknet_leaf_8__028567_`` with the status test patch, as its record says.
+The router's log and the two DEFs give the cause. Its first pass routed the 14 nets with three faults left, two ``Metal Spacing`` on M2 and one ``Cut Spacing`` on V4, and its repair pass cleared them by routing again the nets that the faults named, the two neighbours among them:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+   [INFO DRT-0199]   Number of violations = 3.
+   Viol/Layer          M2     V4
+   Cut Spacing          0      1
+   Metal Spacing        2      0
+   [INFO DRT-0195] Start 1st optimization iteration.
+   [INFO DRT-0199]   Number of violations = 0.
+
+``scripts/rerouted_nets.py`` on the two DEFs put the changed wires of ``_025835_`` 0.090 um from a new wire of ``_075448_`` on M2, and those of the clock leaf 0.138 um from a new wire of ``metal__076207_`` on M4, and failed on the clock net.
+The stage now holds every routed net outside the change fixed while the router runs. With the same patch on the same layout the router's first pass left two M2 spacing faults, its repair moved only new wires, and the stage routed 12 nets (a stand-in ``AOI21x1`` kept one group's tie nets out) and moved none outside them.
+Holding only the clock nets fixed, a first version, still let the router move one signal net beside the FLAGGED change.
+
+Record layout of release 1.7
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - run
+     - result
+   * - empty patch
+     - no spare used, no net routed, ``same layout: 2755672 lines alike``
+   * - ``eco/metal_test_status.patch``
+     - four spares, one of them an ``AOI21x1`` standing in for a ``NOR2x1``, 11 nets routed, none moved outside them; at 30 um, where the stage of release 1.7 found no third ``NOR2x1`` (34.6 um)
+   * - the same with ``METAL_SPARE_DISTANCE_UM=10``
+     - ``no free spare NOR2x1_ASAP7_75t_L within 10 um of eco17411 at (235.972, 151.065), the nearest free one is 15.5 um away``, exit 2, nothing written
+   * - ``eco/metal_test_timing.patch``
+     - ``the change misses timing before routing: estimated func_909_ss setup -34.4 ps from hbi_valid to u_host_bus_pipe.u_stage1_gate.u_icg/ENA through spare_g46_ao22_0``, exit 2
+   * - ``eco/metal_test_flop.patch``
+     - the flop took ``spare_g46_flop_1`` on the scoreboard's gate, 11.7 um away, and one ``INVx3`` stood in for an ``INVx1``; 4 nets routed, none moved outside them, +370.8 ps setup at SS at 909 ps after routing
+   * - ``eco/flagged_rtl.patch``, the change of release 1.8
+     - *Metal-only change of release 1.8*
+
 Weak or untested
 ----------------
 
-- The frozen check's start is the base's layout written as a database from its DEF, since sign-off refuses a start equal byte for byte to the final DEF (see above).
-- No change with a new flop went through to a routed layout. The flop mapping and its clock check were seen only up to the timing stop.
-- Timing covers ``func`` alone. Hold in ``shift``, which the functional ECO of release 1.4 had to repair with 12 buffers before two new synchronizer first stages, is not checked, and a metal-only change cannot add such buffers.
-- Only paths through a mapped cell are timed. A kept net that gains loads slows other paths through it, which are not checked.
-- Every wire is estimated from the placement when the stage times, routed nets included, and the routed change was not timed on extracted wires or by the sign-off command.
-- The router moved two nets that the change did not touch, one of them a clock leaf net.
-- The distance is taken from the update's place of each new cell, which put all four gates of the test patch on one point. Mapping is greedy in name order, flops first, and does not search for the best assignment.
-- A spare serves only a cell of exactly its kind, so an ``INVx3`` does not stand in for an ``INVx1``.
-- The changed netlist was not proved equal to the patched RTL, and the rest of the sign-off checks were not run on the change.
+- The frozen check's start is the base's layout written as a database from its DEF, since sign-off refuses a start equal byte for byte to the final DEF.
+- The stage's timing uses the flow's extraction, which reads hold up to 9.5 ps better than sign-off's on registers (*Extraction correlation on the release 1.6 layout*). The sign-off configurations of the change time it with their own.
+- The distance is taken from the update's place of each new cell, which can put several gates on one point. Mapping takes the nearest spare in order, flops first, and does not search for the best assignment or weigh the reach that it leaves. A first version that kept every kind's reach within 30 um took spares 25 um from the FLAGGED logic and missed setup by 31.2 ps on estimated wires.
+- A stand-in spare with tied inputs is proved by the equivalence checks of the change's configurations, not by the stage.
+- The stage mends no timing miss. No change so far has needed a delay cell from the spares.
+- Holding every other net fixed leaves the router less room; a change in a crowded region may end with faults that only a release of some neighbours would clear, and the stage then stops.
