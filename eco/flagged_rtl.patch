@@ -38,6 +38,27 @@ specification, sections Flagged records and Register ring). make metal-change ap
  
    sync_fifo #(
      .WIDTH (64),
+@@ -542,6 +556,20 @@
+         else $error("%m: write response for a slot that owes none");
+     end
+   end
++
++  // a flagged record sets FLAGGED, also in a cycle in which a copy completes
++  logic flagged_expected;
++
++  always_ff @(posedge clk) begin
++    flagged_expected <= !core_reset && record_flagged;
++  end
++
++  always_ff @(posedge clk) begin
++    if (flagged_expected && !core_reset) begin
++      assert (flagged)
++        else $error("%m: FLAGGED clear after a flagged record was posted");
++    end
++  end
+ `endif
+ 
+ endmodule
 --- a/rtl/ring_node.sv
 +++ b/rtl/ring_node.sv
 @@ -26,7 +26,8 @@
