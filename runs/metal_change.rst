@@ -117,3 +117,37 @@ Rerouting
 The change routes the nets whose pins move: 32 new nets, the 42 kept nets and 12 tie nets of the groups used (the zero nets of groups 30 and 37 and both nets of groups 38, 46, 47, 48 and 55), 86 in all.
 The router may move neighbours beside new wires; the dry run moved one signal net (``_024794_``, 0.144 um from a new net on M5) and, with the clock nets held fixed, no clock net.
 The estimate is 90 nets rerouted, so the bar of the sign-off goal is 180.
+
+Review
+------
+
+The changed interface and this plan were reviewed before the bench patch and the sign-off runs, by a reviewer who had only the requirements, the interface, the plan of the block and the metal-only record.
+Its ten findings are rows 95 to 104 of *Riobamba-ECE design review*. They led to the interface's procedure for taking the summary (wait for IDLE, read STATUS again a ``clk_ring`` cycle later, then write APPLY), to flag bit 6 of an overflowing segment stated in the record table, to the corrected counts above, and to the shift hold of the new crossing given below.
+
+What the stage found and fixed
+------------------------------
+
+Each entry below is a dry run of ``make metal-change METAL_PATCHES=eco/flagged_rtl.patch`` on the release 1.7 record layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - run
+     - outcome
+   * - FLAGGED at the top level on the ungated clock
+     - ``no free spare SDFHx1_ASAP7_75t_L on clock clk within 30 um of status_flagged$_DFFE_PP_ at (178.605, 159.321), the nearest free one is 46.5 um away``. The register moved into the scoreboard, onto its gate.
+   * - spares of exactly the cell's kind
+     - the seven ``OR2x2`` and four ``NOR2x1`` found no third spare of their kind within 30 um. The stage took stand-in kinds with tied inputs.
+   * - spares chosen to keep every kind's reach within 30 um
+     - the ``OR2x2`` tree of the flags took spares in group 37, 21 to 25 um away, and the stage stopped on ``estimated func_909_ss setup -31.2 ps from u_retire_scoreboard.hold_valid$_DFFE_PP_/QN to spare_g46_flop_1/D``. The nearest spare is taken again, and the reach reported.
+   * - routing with the other nets free
+     - the router moved the clock net ``clknet_0__028651_`` and the signal nets ``_031068_``, ``_035536_`` and ``net13775`` beside new wires
+   * - global routes of the change held to M2 to M4
+     - the detailed router still used M5 to M7 and moved the same clock net
+   * - detailed routing held to M2 to M4
+     - 155,266 violations on the wires of the base above M4, which the router then took as faults. Dropped.
+   * - clock nets held fixed while the router runs
+     - no clock net moved, one signal net (``_024794_``, 0.144 um from a new net on M5) did
+   * - every routed net outside the change held fixed
+     - no net outside the 86 moved, and the router's repair took four passes; the FLAGGED path read +37.5 ps at SS at 909 ps after routing, against +45.3 ps with the other nets free
