@@ -865,11 +865,11 @@ Metal-only changes
 ^^^^^^^^^^^^^^^^^^
 
 A change of function is given as an RTL patch in ``eco/``, applied to a copy, as the functional ECO of release 1.4 was.
-The stage on the routed database synthesizes the patched RTL onto the group's kinds alone, finds what differs from the base netlist, maps each new gate onto the nearest free spare of its kind and each new register onto a free spare flip-flop, and times every mapped path at both grades before routing.
-Only then does it move the spares' pins from their ties to the change's nets and route the nets whose pins changed.
+The stage on the routed database synthesizes the patched RTL onto the group's kinds alone, finds what differs from the base netlist, maps each new gate onto the nearest free spare of its kind, or of a kind that serves it with its other inputs tied (an ``AO22x1`` or ``OA22x2`` for an ``AND2x2`` or ``OR2x2``, an ``AOI21x1`` for a ``NOR2x1``, an ``OAI21x1`` for a ``NAND2x1``, an ``INVx3``, ``NAND2x1`` or ``NOR2x1`` for an ``INVx1``), and each new register onto a free spare flip-flop on its clock within 60 um, and times the change in both modes at both grades, at SS and FF, through every mapped cell and every kept net that gains or loses a pin, before and after routing.
+Only then does it move the spares' pins from their ties to the change's nets and route the nets whose pins changed, with every other net held fixed.
 It places, sizes and removes no cell.
-Its own sign-off configuration keeps ``base_layers`` with the ports, pins, pin order and outline in its frozen table, whose start is the base's routed layout.
-``make signoff`` runs it on the record layout with an empty patch, and that configuration's frozen check must find no cell, place or wire changed.
+Its own sign-off configurations judge the changed layout in full at both grades, and keep ``base_layers`` with the ports, pins, pin order and outline in their frozen table, whose start is the base's routed layout.
+A change uses up spares where its logic stands, so the reach of the free spares after it is reported against the plan's bars, which hold for the base. The change of release 1.8 leaves ``AO22x1`` and ``OAI21x1`` 41 um from the north edge above x = 185 um (*Metal-only change of release 1.8*).
 
 
 RTL freeze
