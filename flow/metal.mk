@@ -153,7 +153,11 @@ spare-remap:
 # layout picture of the change, with the spare groups framed and the spares
 # that it used ringed
 metal-picture: $(METAL_BUILD)/final.png
-$(METAL_BUILD)/final.png: $(METAL_BUILD)/final.def $(BUILD)/spares.txt flow/picture_final.tcl scripts/spare_marks.py
+# it follows the layout's content and never starts the change, which would
+# run again with whatever METAL_PATCHES the command line gives
+$(METAL_BUILD)/picture.sum: STAGE_INPUTS = $(METAL_BUILD)/final.def $(METAL_BUILD)/used_spares.txt $(BUILD)/spares.txt \
+  flow/picture_final.tcl scripts/spare_marks.py
+$(METAL_BUILD)/final.png: $(METAL_BUILD)/picture.sum
 	QT_QPA_PLATFORM=offscreen LAYOUT_BUILD=$(METAL_BUILD) openroad -exit flow/picture_final.tcl > $(METAL_LOGS)/picture_final.log 2>&1 \
 	  || { tail -20 $(METAL_LOGS)/picture_final.log; exit 1; }
 	python3 scripts/spare_marks.py $(METAL_BUILD)/final_full.png $(METAL_BUILD)/final.def $(BUILD)/spares.txt $(METAL_BUILD)/final_marked.png \
