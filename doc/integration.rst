@@ -191,12 +191,13 @@ Software sequence
 
 The registers and their indices are listed in *Riobamba-ECE interface*, section Register ring.
 
-#. Read ID. Releases 1.4 and 1.5 read 0x0ECE0002, and release 1.3 and earlier read 0x0ECE0001, which have no halt cause in STATUS.
+#. Read ID. Release 1.8 reads 0x0ECE0003. Releases 1.4 to 1.7 read 0x0ECE0002 and have no FLAGGED bit in STATUS, and release 1.3 and earlier read 0x0ECE0001, which have no halt cause either.
 #. After both resets, ``desc_ready`` is low until a configuration has been applied.
 #. Write K, the three COEF_LO and COEF_HI pairs, and the BASE_LO and BASE_HI pair of each member in use (data members 0 to k - 1, parity members at 8 to 10).
 #. Write APPLY. The engine copies the configuration once it is idle, STATUS.CONFIGURED is set, and ``desc_ready`` rises.
 #. Post the descriptors of the zone in the order of their first segment. The first descriptor sets the first segment of the window. An extent may cover at most 16 segments, and a zone must end at least 16 segments below 2^24.
 #. Read the records. Each segment retires in zone order with a record whose pointer is its index plus one, and whose flags report the error responses of its reads and writes.
+#. To learn whether any record since the last configuration carried a flag without reading every record, wait until STATUS shows IDLE, read STATUS again at least one ``clk_ring`` cycle later, and take bit 7 (FLAGGED) from that read before writing APPLY, which clears it (interface, section Flagged records).
 #. To change the configuration, write the registers and APPLY, then finish describing the segments already touched. ``desc_ready`` falls once they are complete, the open segments retire, and the new configuration applies from the next descriptor, which starts a new window.
 #. After a rejected descriptor or a member overflow, the engine halts (STATUS.HALTED), retires what closes, posts the other open segments as discarded and drops further descriptors. STATUS.HALT_REJECT or STATUS.HALT_OVERFLOW (both where both came in one cycle) tells which began the halt, without draining the record port. Read STATUS again if HALTED shows with neither cause bit, since each bit has its own synchronizer. Write APPLY to restart, which clears all three, and post again from the first segment that did not retire.
 #. An APPLY that is already pending when the halt begins ends it, and clears its cause bits, as soon as the engine is idle. A rejected descriptor still leaves its rejected record.
@@ -217,6 +218,7 @@ Hand-off views
 --------------
 
 Each view is built from the signed-off layout by ``make views`` and by ``make signoff``.
+Release 1.8 is the metal-only change of the release 1.7 layout, and its views are built from the changed layout into ``build/riobamba_ece_metal/views/`` by ``make metal-views`` and by ``make signoff``, with the same names; its GDS is ``build/riobamba_ece_metal/final.gds``. The LEF abstract and the pin order of the two layouts are the same, and the netlist, SPEF, Liberty and SDC views differ.
 
 .. list-table::
    :header-rows: 1
@@ -293,8 +295,9 @@ Spare cells
 From release 1.7 the block carries about 1,100 spare cells in 60 groups (*Riobamba-ECE plan*, section Spare cells), so that a later change of function can be made in the metal and via layers alone.
 None of their pins is a port, and the chip needs nothing for them.
 Their cells are in the netlist view (``spare_g*`` instances, with tie cells ``spare_g*_tiehi`` and ``spare_g*_tielo``), under the LEF abstract's obstructions, and in the leakage of the Liberty models, which now give the block's whole leakage at each corner as ``cell_leakage_power``.
-The gates' outputs are open and their inputs tied, so the stuck-at faults on their pins cannot be detected; a test program should leave the ``spare_g*`` cells out of its fault list.
-The spare flip-flops are scan flip-flops on the ten chains, with their data input tied low, so they always capture 0.
+The gates' outputs are open and their inputs tied, so the stuck-at faults on their pins cannot be detected; a test program should leave the free ``spare_g*`` cells out of its fault list.
+The spare flip-flops are scan flip-flops on the ten chains, with their data input tied low, so the free ones always capture 0.
+Release 1.8 uses 35 spares (32 gates and 3 flip-flops) and the tie nets of seven groups for STATUS bit 7 FLAGGED and ID 0x0ECE0003. Those spares are listed in ``used_spares.txt`` beside the changed layout, are part of the function, and belong in the fault list; the three used flip-flops (``spare_g46_flop_1``, ``spare_g38_flop_1`` and ``spare_g30_flop_1``) hold FLAGGED and its synchronizer and keep their chain places.
 The chains are 2,656 to 2,657 flops long (the 95 spare flip-flops among them), with two lockup latches in chain 5, where it passes between the two clocks.
 
 A metal-only revision keeps every cell, tap and filler in place, and with them the layers below V0, the LEF abstract, the pins, the pin order and the outline.
