@@ -81,7 +81,7 @@ Clocks
 ``clk`` is the DDR buffer clock at 1:4 and enters at the middle of the south edge: 1.0 GHz (DDR5-8000) in the configuration ``riobamba_ece`` and 1.1 GHz (DDR5-8800, 909 ps) in ``riobamba_ece_1100``. The layout is closed at 909 ps and signed off at both periods.
 ``clk_ring`` is the 200 MHz ring clock, asynchronous to ``clk`` in ``func``, and enters on the north edge beside the ring pins.
 The port budgets count from the mean clock arrival at the port registers of each clock, which the chip's tree must balance against its own registers.
-The table gives those arrivals in the routed block of release 1.7, from the sign-off command's clock figures in its record run (*Release runs*, section Release 1.7); they are the same at both grades.
+The table gives those arrivals in the routed block of release 1.7, from the sign-off command's clock figures in its record run (*Release runs*, section Release 1.7); they are the same at both grades, and the changed layout of release 1.8 gives them within 0.1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -105,7 +105,8 @@ The ``clk`` pin drives one buffer beside it, which drives the wire to the root o
 In ``shift`` both clock ports must be driven from one tester clock at 100 MHz, with ``scan_en`` high, because paths between the two trees are then timed against each other.
 The ``clk_ring`` tree is therefore delayed at its pin to end about 15 ps after the latest ``clk`` register that it feeds at FF, which is why its insertion delay is larger than that of ``clk`` although it is the smaller tree.
 The tester clock may reach the ``clk_ring`` pin later or earlier than the ``clk`` pin by at most the figures below before a setup or hold check between the two clocks fails in ``shift``.
-The figures come from ``make clock-pin-skew`` on the routed block of release 1.6 with sign-off's extraction of its record run (*Clock pin skew in shift*), and they come on top of the uncertainty of the shift constraints. They were not measured again on the layout of release 1.7, whose mean ``clk_ring`` port register arrival stands 3.8 ps (FF) and 11.8 ps (SS) nearer to that of ``clk`` than in release 1.6, so the figures may have moved by about that much.
+The figures come from ``make clock-pin-skew`` on the changed layout of release 1.8 with sign-off's extraction of its record run (*Release runs*, section Release 1.8), and they come on top of the uncertainty of the shift constraints.
+The late bound at FF is set by the new crossing from the FLAGGED register (``spare_g46_flop_1``) into the first stage of its synchronizer (``spare_g38_flop_1``); on release 1.6 it was 35.2 ps.
 
 .. list-table::
    :header-rows: 1
@@ -116,18 +117,18 @@ The figures come from ``make clock-pin-skew`` on the routed block of release 1.6
      - SS
      - both
    * - later, at most
-     - 35.2 ps
-     - 67.8 ps
-     - 35.2 ps
+     - 21.4 ps
+     - 53.2 ps
+     - 21.4 ps
    * - earlier, at most
-     - 17.2 ps
-     - 68.6 ps
-     - 17.2 ps
+     - 17.6 ps
+     - 59.4 ps
+     - 17.6 ps
 
 Hold at FF binds both ways, through the paths from ``clk`` into the ring synchronizers and the configuration copy from the ring into ``clk``, so the chip should deliver both pins from one point.
 In ``func`` ``scan_en`` must be held low.
 The tester must change ``scan_en`` only at the middle of its 10 ns period, and the chip's distribution must bring each change to the block's pin within 2.0 ns.
-Inside the block both edges reach every scan-enable pin of a flip-flop and every test-enable pin of a clock gate within 1.697 ns at SS in the record run of release 1.7, against the 2.5 ns that the plan gives (section Scan).
+Inside the block both edges reach every scan-enable pin of a flip-flop and every test-enable pin of a clock gate within 1.698 ns at SS on the changed layout in the record run of release 1.8, against the 2.5 ns that the plan gives (section Scan).
 Every clock gate, 199 in all (163 and 36 copies), is open while ``scan_en`` is high.
 The memory clock pins are clocked 34.3 to 50.4 ps at FF before the earliest register that feeds them, inside the block, and need nothing from the chip.
 

@@ -531,5 +531,23 @@ Slacks are setup at SS 0.63 V 100 C, with estimated parasitics and ideal clocks 
      -
      - 0
      - 48.6%, 84.78 mW and 92.71 mW; port skew 16.9 ps; 16 own checks pass; null update and metal-only stage unchanged
+   * - metal-only change of release 1.8, dry runs on the release 1.7 layout (``metal_change.rst``, ``metal_only.rst``)
+     - routed change, the stage's timing
+     - 91,119
+     - +37.5 (909 ps, the change's paths)
+     - 0
+     - +20.4 (FF)
+     -
+     - 0
+     - 35 spares, 86 nets routed, none other moved; first versions: no flop within 30 um, no third OR2x2, -31.2 ps with reach kept, a clock net moved
+   * - whole sign-off, clean checkout of 5d07db4, release 1.8 (``signoff_release.rst``, ``metal_change.rst``)
+     - sign-off, SIGNOFF PASS in all four configurations (29 checks each)
+     - 91,119
+     - +22.5 (909 ps), +113.5 (1,000 ps), changed layout
+     - 0
+     - +7.1 (FF)
+     -
+     - 0
+     - 48.6%, 84.78 mW and 92.71 mW; 0 cells added or moved, 86 nets rerouted; own checks pass (16 passed, 0 open, 0 failed of 16)
 
 Overflow is the global placer's density overflow up to placement, and global-route gcell edges over capacity after it.

@@ -1,6 +1,68 @@
 Release runs
 ============
 
+Release 1.8
+-----------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran in a clean checkout of commit 5d07db4 with its own build folder and a copy of the locked limits beside it, from 23:22 to 02:02 UTC, and exited 0.
+It rebuilt the base from the RTL, its GDS and views, ran the sign-off command for ``riobamba_ece`` and ``riobamba_ece_1100``, made the change with ``eco/flagged_rtl.patch`` and ``eco/flagged_tb.patch``, built the changed layout's views and picture, ran ``riobamba_ece_metal`` and ``riobamba_ece_metal_1100``, every own check and the clock pin skew on the changed layout, and the ECO stage's null update on the base.
+The record wrote the rows of all four configurations into ``runs/signoff.csv``; those of the base configurations are release 1.7's.
+The base's DEF is byte for byte that of release 1.7 (sha256 ``d915121287647ecc...``), and its GDS differs from release 1.7's only in the dates of its headers (sha256 with them zeroed ``614fb856db7a2c55...`` for both, ``scripts/gds_checksum.py``).
+
+An earlier record run of commit a523212 (22:05 UTC) was stopped after its base configurations had passed: its rule for the changed layout's picture ran the stage again without the patches after the views were built, so both metal configurations would have judged the base layout with an unpatched bench (``BENCH FAIL ... unknown test flagged``). Commit 5d07db4 draws the picture from the layout's content alone.
+
+.. code-block:: text
+
+   SIGNOFF PASS riobamba_ece: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS riobamba_ece_1100: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   metal: 35 spares used, 86 nets routed again, 0 wiring faults
+   rerouted nets: 86 nets differ, 86 routed by the change, 0 outside it
+   PASS  frozen       5 of 5 items passed, 382 s
+   PASS  goals        17 of 17 items passed, 0 s
+   SIGNOFF PASS riobamba_ece_metal: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS riobamba_ece_metal_1100: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Own checks on the changed layout, its clock pin skew and the null update in the run:
+
+.. code-block:: text
+
+   own-scan-chains         pass      3 s  scan chains: pass
+   own-scan-shift          pass      5 s  scan shift: pass
+   own-scan-enable         pass     58 s  scan enable: pass (26768 pins measured, latest 1.698 ns at u_stage_buffer.landed[71]$_DFFE_PP_/SE, limit 2.5 ns)
+   own-host-bus            pass      3 s  host bus: pass
+   own-vt-share            pass      2 s  vt share: pass
+   own-utilization         pass      1 s  utilization: pass
+   own-x-after-reset       pass      3 s  x after reset: pass
+   own-clock-slew          pass    111 s  clock slew: pass
+   own-clock-slew-target   pass      0 s  clock slew target: pass
+   own-hold-buffers        pass      3 s  hold buffers: pass
+   own-views-pins          pass      1 s  views pins: pass (2567 signal pins, 100 supply stripes, 0 faults)
+   own-clock-arrival-1000  pass     76 s  clock arrival: pass
+   own-clock-arrival-1100  pass     69 s  clock arrival: pass
+   own-views-timing-1000   pass     73 s  views timing: pass (0 over 5 ps, 2564 port bits at SS and FF; 0 faults in 4 SDC views; core period 1000 ps)
+   own-views-timing-1100   pass     72 s  views timing: pass (0 over 5 ps, 2564 port bits at SS and FF; 0 faults in 4 SDC views; core period 909 ps)
+   own-spares              pass      9 s  spares: pass (1115 spare cells, 35 used, worst reach 41.2 um to a free OAI21x1, limit 30 um, 52.7 um from the port row, limit 60 um)
+   own checks: pass (16 passed, 0 open, 0 failed of 16)
+   clock pin skew FF: clk -> clk_ring: 8 endpoints, 1 at a scan input, setup +4765.17 ps, hold +21.45 ps
+   clock pin skew FF: clk_ring -> clk: 552 endpoints, 1 at a scan input, setup +4770.54 ps, hold +17.59 ps
+   clock pin skew FF: clk_ring may reach its pin up to 21.45 ps later or 17.59 ps earlier than clk
+   clock pin skew FF: clk_ring 21.45 ps late: setup clk -> clk_ring +4786.62, hold clk -> clk_ring +0.00, setup clk_ring -> clk +4749.08, hold clk_ring -> clk +39.05 ps
+   clock pin skew FF: clk 17.59 ps late: setup clk -> clk_ring +4747.58, hold clk -> clk_ring +39.04, setup clk_ring -> clk +4788.13, hold clk_ring -> clk +0.00 ps
+   clock pin skew FF: pass
+   clock pin skew SS: clk -> clk_ring: 8 endpoints, 1 at a scan input, setup +4714.71 ps, hold +53.22 ps
+   clock pin skew SS: clk_ring -> clk: 552 endpoints, 1 at a scan input, setup +4587.59 ps, hold +59.42 ps
+   clock pin skew SS: clk_ring may reach its pin up to 53.22 ps later or 59.42 ps earlier than clk
+   clock pin skew SS: clk_ring 53.22 ps late: setup clk -> clk_ring +4767.93, hold clk -> clk_ring +0.00, setup clk_ring -> clk +4534.37, hold clk_ring -> clk +112.64 ps
+   clock pin skew SS: clk 59.42 ps late: setup clk -> clk_ring +4655.29, hold clk -> clk_ring +112.64, setup clk_ring -> clk +4647.01, hold clk_ring -> clk +0.00 ps
+   clock pin skew SS: pass
+   clock pin skew: pass (logs in build/riobamba_ece_metal/reports/clock_pin_skew)
+   eco null update: 0 nets with other pins, 98427 cells before and 98427 after, fill aside
+
+Release bars
+~~~~~~~~~~~~
+
+The run with the release bars on the release commit is described in the commit that follows it.
+
 Release 1.7
 -----------
 

@@ -190,6 +190,6 @@ The hold buffers against release 1.6: the layout holds 1,519 against 1,168, over
 Not checked
 -----------
 
-* The spare check reads the routed DEF and netlist; the spares of a changed layout, which the first metal-only change will make, are not accepted by it yet, since a used spare has its output on a net.
+* The spare check reads the routed DEF and netlist. From release 1.8 it takes the used spares of a changed layout from the change's list (``SPARE_USED``) and reports the reach of the free spares after the change against the base's bars (*Own checks*, section Spare cells of a changed layout).
 * The port skew fix was judged by the sign-off clocks check of one build and the record run, not by a sweep; the column gates' balance uses the mean of all registers, as the port gates' does.
 * Trial 5's variants of the tree stage were judged on the flow's own reports only.
