@@ -1,7 +1,7 @@
 Riobamba-ECE release 1.8
 ========================
 
-Release 1.8 of ``riobamba_ece`` is the commit that adds the records of its sign-off run to commit 5d07db4. The repository holds no tags, so each release is named by its commit.
+Release 1.8 of ``riobamba_ece`` is commit 1769688, which adds the records of its sign-off run to commit 5d07db4. The repository holds no tags, so each release is named by its commit.
 It is the first change of function made in the metal and via layers alone, on the routed layout of release 1.7: STATUS bit 7, FLAGGED, and ID 0x0ECE0003 (*Riobamba-ECE interface*, sections Flagged records and Register ring).
 ``rtl/``, ``tb/`` and ``model/`` stay those of release 1.7, and the change is ``eco/flagged_rtl.patch`` with its bench ``eco/flagged_tb.patch``, which ``make`` applies to a copy.
 
@@ -19,7 +19,7 @@ A clean checkout of commit 5d07db4 ran ``make signoff SIGNOFF_FLAGS=--record``, 
    clock pin skew: pass
    eco null update: 0 nets with other pins, 98427 cells before and 98427 after, fill aside
 
-The run with the release bars is recorded in *Release runs*, section Release 1.8.
+The run with the release bars on a checkout of 1769688, with no stage rebuilt, ran the four configurations with ``--release`` by hand, staggered to fit the machine's memory, rather than through ``make signoff``: SIGNOFF PASS for all four with 30 checks each, the comparison with the record (22 of 22 figures) among them, 16 of 16 own checks on the changed layout and no change from the null update (*Release runs*, section Release 1.8).
 
 .. list-table:: The changed layout against release 1.7 (record runs)
    :header-rows: 1

@@ -61,7 +61,23 @@ Own checks on the changed layout, its clock pin skew and the null update in the 
 Release bars
 ~~~~~~~~~~~~
 
-The run with the release bars on the release commit is described in the commit that follows it.
+The run with the release bars on the release commit 1769688 used the same clone, in which no stage was rebuilt (``make final gds views check metal-change metal-views`` with the release's patches ran no tool), from 02:05 to 03:36 UTC.
+To fit the session, it ran ``signoff run signoff/NAME.toml --release`` for the four configurations by hand rather than ``make signoff``, each started 17 minutes after the one before, so that no more than one was in the heavy first part of its run at a time (one run takes about 31 GB there and 13 GB after), and then ``make metal-own-checks`` and ``make eco-null``. Every one exited 0:
+
+.. code-block:: text
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS riobamba_ece: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS riobamba_ece_1100: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS riobamba_ece_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS riobamba_ece_metal_1100: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   own checks: pass (16 passed, 0 open, 0 failed of 16)
+   eco null update: 0 nets with other pins, 98427 cells before and 98427 after, fill aside
+
+The clock pin skew was not measured again in this run.
 
 Release 1.7
 -----------
