@@ -121,7 +121,7 @@ The estimate is 90 nets rerouted, so the bar of the sign-off goal is 180.
 Review
 ------
 
-The changed interface and this plan were reviewed before the bench patch and the sign-off runs, by a reviewer who had only the requirements, the interface, the plan of the block and the metal-only record.
+The changed interface and this plan were reviewed before the bench patch and the sign-off runs, with only the requirements, the interface, the plan of the block and the metal-only record as input.
 Its ten findings are rows 95 to 104 of *Riobamba-ECE design review*. They led to the interface's procedure for taking the summary (wait for IDLE, read STATUS again a ``clk_ring`` cycle later, then write APPLY), to flag bit 6 of an overflowing segment stated in the record table, to the corrected counts above, and to the shift hold of the new crossing given below.
 
 What the stage found and fixed
