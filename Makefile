@@ -18,7 +18,7 @@ include scripts/extraction_compare.mk
 RTL := $(shell scripts/design_field files)
 FLOW_COMMON := flow/settings.tcl flow/kit.tcl flow/checks.tcl constraints/func.sdc
 
-.PHONY: all synth floorplan place picture equiv check early sim sim-verilator sim-simulator sim-lanes16 model ci ci-rtl signoff pin-outline \
+.PHONY: all synth floorplan place picture equiv check early sim sim-verilator sim-simulator sim-lanes16 rate-by-length model ci ci-rtl signoff pin-outline \
         cts route final views gds lef lib spef netlist sdc clean FORCE
 
 all: place
@@ -114,6 +114,13 @@ sim-simulator:
 # every run with 16 lanes, where the rate floors halve
 sim-lanes16:
 	BENCH_LANES=16 scripts/run_bench verilator $(BUILD)/bench_lanes16
+
+# aligned and 2+3 rates against the length of the run, from a scratch copy of the bench
+rate-by-length:
+	@mkdir -p $(BUILD)
+	SEEDS="1 2 3 4 5 6 7 8" scripts/rate_by_length verilator $(BUILD)/rate_by_length > $(BUILD)/rate_by_length.txt
+	BENCH_LANES=16 ROWS="64 256 512" scripts/rate_by_length verilator $(BUILD)/rate_by_length_lanes16 > $(BUILD)/rate_by_length_lanes16.txt
+	ROWS="64 512" scripts/rate_by_length $(BUILD)/rate_by_length_simulator $(SIMULATE) > $(BUILD)/rate_by_length_simulator.txt
 
 model:
 	sh murphi/run.sh
