@@ -199,8 +199,8 @@ The registers and their indices are listed in *Riobamba-ECE interface*, section 
 #. Post the descriptors of the zone in the order of their first segment. The first descriptor sets the first segment of the window. An extent may cover at most 16 segments, and a zone must end at least 16 segments below 2^24.
 #. Read the records. Each segment retires in zone order with a record whose pointer is its index plus one, and whose flags report the error responses of its reads and writes.
 #. To learn whether any record since the last configuration carried a flag without reading every record, wait until STATUS shows IDLE, read STATUS again at least one ``clk_ring`` cycle later, and take bit 7 (FLAGGED) from that read before writing APPLY, which clears it (interface, section Flagged records).
-#. To change the configuration, write the registers and APPLY, then finish describing the segments already touched. ``desc_ready`` falls once they are complete, the open segments retire, and the new configuration applies from the next descriptor, which starts a new window.
-#. After a rejected descriptor or a member overflow, the engine halts (STATUS.HALTED), retires what closes, posts the other open segments as discarded and drops further descriptors. STATUS.HALT_REJECT or STATUS.HALT_OVERFLOW (both where both came in one cycle) tells which began the halt, without draining the record port. Read STATUS again if HALTED shows with neither cause bit, since each bit has its own synchronizer. Write APPLY to restart, which clears all three, and post again from the first segment that did not retire.
+#. To change the configuration, write the registers and APPLY, then finish describing the segments already touched. ``desc_ready`` stays low once they are complete, the open segments retire, and the core takes the new configuration. Post the descriptors meant for the new set only once STATUS shows PENDING 0, because until the APPLY has crossed to the core a descriptor at a row boundary joins the old window with the old set. The first of them starts a new window.
+#. After a rejected descriptor or a member overflow, the engine halts (STATUS.HALTED), retires what closes, posts the other segments that did not retire as discarded and drops further descriptors. STATUS.HALT_REJECT or STATUS.HALT_OVERFLOW (both where both came in one cycle) tells which began the halt, without draining the record port. Read STATUS again if HALTED shows with neither cause bit, since each bit has its own synchronizer. Write APPLY to restart, which clears all three, and once STATUS shows PENDING 0, post again from the first segment that did not retire. Descriptors posted before then can be dropped by the halt without a record.
 #. An APPLY that is already pending when the halt begins ends it, and clears its cause bits, as soon as the engine is idle. A rejected descriptor still leaves its rejected record.
 
 After ``rst_n`` alone, the engine copies the applied configuration again by itself and raises ``desc_ready`` once nothing is owed on the AXI4 ports.

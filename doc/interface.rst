@@ -164,7 +164,7 @@ Software writes k, the coefficients and the 11 member base addresses over the ri
 Data member ``j`` (0 to k - 1) uses ``base[j]``, and parity member ``p`` (0 to 2) uses ``base[8 + p]``.
 Parity byte ``b`` of parity member ``p`` in a segment is the XOR over ``j < k`` of ``coef[p][j] * D[j][b]`` in GF(2^8) with the polynomial 0x11D, where ``D[j][b]`` is byte ``b`` of data member ``j``'s segment.
 
-The engine takes the applied set (the copy) only when it is idle, that is with the descriptor queue empty, no segment open and nothing owed on either manager.
+The engine takes the applied set (the copy) only when it is idle, that is with the descriptor queue empty, no segment open, no rejected record waiting for the record port and nothing owed on either manager.
 ``desc_ready`` stays low until the core holds a valid copy.
 
 Window and issue order
@@ -176,8 +176,9 @@ The command processor must post descriptors in the order of their first segment.
 
 The descriptor queue holds eight descriptors.
 Each extent is cut into pieces, one for each destination segment that it touches.
-The read issuer issues the pieces of all queued descriptors oldest segment first, and pieces of one segment in the order in which their descriptors were accepted.
-A piece is held until its segment is inside the window. A held piece holds back only the pieces of later segments.
+The read issuer takes one piece at a time, oldest segment first and then oldest descriptor, among the descriptors queued when it chooses, and holds it until staging space and read IDs are free.
+The entry is freed when its last piece is taken.
+A piece is taken only once its segment is inside the window. A piece waiting for the window holds back only the pieces of later segments.
 The window moves on by one segment as its first segment retires.
 
 A segment closes when each of the k data members has exactly 256 bytes accumulated in it and every piece issued to it has been accumulated.
@@ -201,24 +202,28 @@ With ``m1_`` always ready and no other backpressure, the expected rates are:
    :header-rows: 1
    :widths: 60 20
 
-   * - workload (at least 64 segments)
+   * - workload
      - beats per 1,000 cycles
-   * - aligned 8+3 copy, 256-byte extents row by row
+   * - aligned 8+3 copy, 256-byte extents row by row, 64 segments or more
      - 1,000
    * - the same with source offsets 16 bytes from the destination's
      - 500 at least
-   * - aligned 8+3 copy, 4 KiB extents per member
-     - near 1,000
-   * - aligned 2+3 copy, 256-byte extents (limited by ``m1_``: 16 source beats against 24 parity beats a segment)
-     - about 667
+   * - aligned 8+3 copy, 4 KiB extents per member, 64 segments or more
+     - 1,000
+   * - aligned 2+3 copy, 256-byte extents, 512 segments or more
+     - 580 to 667
+
+At k = 2 a segment has 16 source beats and 24 parity beats, so ``m1_`` allows 667.
+The drain does not keep ``m1_`` busy in every cycle, because it reads parity words only in cycles that the parity columns leave free and holds at most four segments waiting for their write responses, so a long run gives 580 to 667, depending on how the drain and the accumulation fall into step.
+Reads may run up to 16 segments ahead of the parity drain, so shorter 2+3 runs read higher, about 690 over 64 segments.
 
 Configuration apply during traffic
 ----------------------------------
 
-Setting APPLY while descriptors are flowing lowers ``desc_ready`` only at a row boundary.
+Setting APPLY while descriptors are flowing closes the descriptor port only at a row boundary.
 From the first descriptor after the window was armed, the engine counts the bytes described by accepted descriptors.
-While an apply is pending, ``desc_ready`` stays high until every segment touched by an accepted descriptor is fully described (described bytes equal k x 256 times the number of segments from the window's first to the last one touched).
-``desc_ready`` then falls, the open segments complete and retire, and the copy is taken when the engine is idle.
+While an apply is pending, ``desc_ready`` is low for up to six cycles after each accepted descriptor, while its bytes are counted, and otherwise stays high until every segment touched by an accepted descriptor is fully described (described bytes equal k x 256 times the number of segments from the window's first to the last one touched).
+``desc_ready`` then stays low, the open segments complete and retire, and the copy is taken when the engine is idle.
 Descriptors accepted after the copy use the new set, and the first of them arms the window afresh.
 
 Errors
@@ -231,10 +236,10 @@ EXOKAY is not expected and counts as OKAY.
 
 A rejected descriptor or a member overflow (more than 256 bytes of one member in one segment) halts the engine:
 
-#. A rejected descriptor posts a rejected record at once. An overflow posts nothing yet.
+#. A rejected descriptor posts a rejected record as soon as the record port has room. An overflow posts nothing yet.
 #. No further piece is issued. Reads already issued complete, and their beats are accumulated and written as usual.
 #. Segments that close in zone order meanwhile retire as usual.
-#. Once nothing is in flight and nothing is owed, each segment still open is posted as discarded, in zone order, with no parity write. Queued descriptors are dropped without a record.
+#. Once nothing is in flight and nothing is owed, each segment that has not retired, up to the last one touched by an accepted descriptor (queued descriptors included), is posted as discarded, in zone order, with no parity write. A segment among them whose k x 256 bytes have all been accumulated still closes, drains and retires in its turn. Queued descriptors are dropped without a record.
 #. Descriptors offered while halted are accepted and dropped without a record.
 #. The halt ends when the next APPLY completes. The window is then unarmed.
 
@@ -267,7 +272,7 @@ A flagged record posted in the cycle in which an APPLY completes sets it, so tha
 To take the summary of a configuration, software waits until STATUS shows IDLE, reads STATUS again at least one ``clk_ring`` cycle later and takes FLAGGED from that read, and only then writes APPLY.
 IDLE and FLAGGED cross on synchronizers of their own, so the first read that shows IDLE can still show FLAGGED as it stood before the last records were posted.
 An APPLY written while records are still being posted gives up the summary of the old set, because FLAGGED clears when the copy completes.
-The record port is not part of the idle condition, so records of the old set can still leave the port after the copy. They were posted, and counted in FLAGGED, before it.
+Records already in the record port are not part of the idle condition, so records of the old set can still leave the port after the copy. They were posted, and counted in FLAGGED, before it.
 
 .. list-table::
    :header-rows: 1
@@ -311,11 +316,13 @@ Frames are 48 bits wide and move one node per ``clk_ring`` cycle.
      - data
      - write data, or read data in a response
 
-``ring_out_valid`` and ``ring_out_data`` are ``ring_in_valid`` and ``ring_in_data`` one ``clk_ring`` cycle later, with two changes for a valid frame whose node equals ``ring_node_id``.
+``ring_out_valid`` is ``ring_in_valid`` one ``clk_ring`` cycle later.
+For a valid frame ``ring_out_data`` is ``ring_in_data`` one cycle later, with two changes for a frame whose node equals ``ring_node_id``.
 A write is performed and passed on unchanged.
 A read request is passed on as a read response carrying the register's value.
 Frames with op 0 or for another node pass unchanged.
 While ``rst_ring_n`` is asserted, frames are dropped and ``ring_out_valid`` is low.
+``ring_out_data`` has no meaning while ``ring_out_valid`` is 0.
 
 .. list-table::
    :header-rows: 1

@@ -23,7 +23,7 @@ The register ring and the configuration registers run on ``clk_ring``.
 The host bus passes straight through two register stages and shares nothing with the engine but the clock and the scan controls.
 
 Each parity column has ``LANES`` GF(2^8) multipliers, 32 as built.
-The parameter accepts 16 to 32, but at 16 a beat takes two passes and the rates below halve, so the throughput target holds it at 32.
+The parameter takes 16 or 32. At 16 a beat takes two passes, so the 8+3 rates below halve and the 2+3 rate is about 500, limited by the passes. The throughput target holds it at 32.
 
 .. list-table::
    :header-rows: 1
@@ -156,7 +156,7 @@ Descriptor queue
 
 The queue holds eight descriptors, one for each data member of a row at k = 8.
 A row of 256-byte extents, or a set of 4 KiB extents with one per member, is then present in full, and the read issuer can cut it row by row.
-An entry is freed when its last piece has been issued.
+An entry is freed when the read issuer takes its last piece (*Riobamba-ECE interface*, section Window and issue order).
 With 4 KiB extents the entry of member 0 frees at the start of the last row, seven pieces (56 cycles at full rate) before the issuer needs the next row, and the command processor has that long to post the next descriptor without a gap.
 
 Window
@@ -237,8 +237,8 @@ Issue order and scheduling
 
 The window is unarmed after a core reset and after a completed configuration copy.
 The first descriptor accepted then arms it, and its segment becomes the first segment of the window.
-The read issuer issues pieces of all queued descriptors oldest segment first, and pieces of one segment in acceptance order.
-Each one-segment piece is held on its own until its segment lies inside the window.
+The read issuer takes pieces one at a time in the order given in *Riobamba-ECE interface*, section Window and issue order.
+Each one-segment piece waits on its own until its segment lies inside the window.
 A held piece holds back only the pieces of later segments, so a 4 KiB extent enters the window one segment at a time as the window moves on, and the pipeline does not empty at extent boundaries.
 
 The scheduler starts a piece only when the slot FIFO of its member in the data writer has room (``dw_member_ok``).
@@ -251,15 +251,15 @@ Configuration apply and copy
 
 Ring writes land in the working registers.
 Writing APPLY copies them into the shadow set in one ``clk_ring`` cycle and raises PENDING.
-The core raises its copy request when the shadow is valid, the core is idle (queue empty, no segment open, nothing owed on either manager), and either PENDING is set or the core holds no valid copy.
+The core raises its copy request when the shadow is valid, the core is idle (queue empty, no segment open, no rejected record waiting for the record port, nothing owed on either manager), and either PENDING is set or the core holds no valid copy.
 The ring side freezes the shadow and raises the acknowledge, and the core captures the shadow (``config_t``, 548 bits) under its synchronized acknowledge and lowers the request.
 A round whose acknowledge falls while the request is still high is discarded.
 An APPLY written while the acknowledge is high loads the shadow when it falls and raises PENDING again.
 
 An APPLY during traffic must not cut a row in two, because the segment would then never close, or would close with parity from two coefficient sets.
-From the first descriptor after the window was armed, the descriptor queue counts the described bytes.
-While an apply is pending, ``desc_ready`` stays high until each segment touched so far is fully described, that is k x 256 bytes for each segment from the first of the window to the last one touched.
-It then falls, the open segments retire, and the copy is taken when the core is idle.
+From the first descriptor after the window was armed, the descriptor queue counts the described bytes in a four-stage pipeline.
+While an apply is pending, the queue takes the next descriptor only once that pipeline has settled, so that the row boundary is known before another descriptor can enter, and closes the port at the boundary (*Riobamba-ECE interface*, section Configuration apply during traffic).
+The open segments then retire, and the copy is taken when the core is idle.
 The first descriptor after the copy arms the window afresh.
 
 Errors
@@ -268,7 +268,7 @@ Errors
 AXI4 error responses set flags in the records of their segments and do not stop the engine.
 A rejected descriptor (member of k or more, zero length, more than 16 segments, or a first segment behind the window) or a member overflow raises ``halt``.
 Halting stops piece issue, lets the issued reads complete and accumulate, and retires whatever closes in zone order.
-Once nothing is in flight and nothing is owed, the open segments are posted as discarded, in zone order, without a parity write.
+Once nothing is in flight and nothing is owed, the segments that have not retired, up to the last one touched by an accepted descriptor, are posted as discarded, in zone order, without a parity write.
 Queued descriptors and any offered while halted are dropped without a record.
 The next completed APPLY ends the halt and leaves the window unarmed.
 The record fields and the order of these steps are given in *Riobamba-ECE interface*, section Errors.
@@ -410,7 +410,7 @@ Both aims stand as goals in the sign-off configuration.
      - ``reset_sync`` (``ring_reset_core``)
 
 The shadow is captured no earlier than the second ``clk`` edge after the acknowledge changes.
-Each crossing path is therefore bounded to one ``clk`` period (1.0 ns) counted without clock latency, which leaves a full cycle of margin on the shadow bus, and only its hold check is cut.
+Each crossing path is therefore bounded to the ``clk`` period of the run (909 ps in the layout flow and the 1.1 GHz grade, 1,000 ps in the 1.0 GHz grade) counted without clock latency, which leaves a full cycle of margin on the shadow bus, and only its hold check is cut.
 
 Throughput
 ----------
@@ -438,12 +438,12 @@ The sustained runs are at least 64 segments long, with ``m1_`` always ready and 
      - the E0 withhold rule, at worst
    * - aligned 8+3, 4 KiB extents per member
      - ``FIGURE coarse_beats_per_kcycle N``
-     - near 1,000
-     - descriptor refill and start-up
+     - 1,000
+     - one op per cycle
    * - aligned 2+3, 256-byte extents
      - ``FIGURE k2_beats_per_kcycle N``
-     - about 667
-     - ``m1_``
+     - 580 to 667 over 512 segments or more
+     - ``m1_`` and the parity drain
 
 Aligned, 1,000.
 Each source beat is one op, and aligned pieces hold no bytes at their end, so no flush op is issued.
@@ -457,13 +457,16 @@ Its first beat completes no word and its last leaves no bytes held, so no flush 
 The withhold rule delays an op by one cycle at most, after which the write that blocked it has passed, so at least one op, and with it one source beat, issues in every two cycles.
 The words of a shifted piece still alternate banks, so the figure is expected between 500 and 1,000, and only 500 is targeted by the specification.
 
-Coarse, near 1,000.
+Coarse, 1,000.
 The eight 4 KiB descriptors of a set are queued together and cut into one-segment pieces, so the op stream is the same as in the aligned run.
 The next set enters as entries free (see Descriptor queue), and each of its pieces waits for the window on its own.
-The figure stays below 1,000 by the start-up of the first row and any gap in descriptor refill.
+The start-up of the first row lies before the first accepted beat, so it is not counted, and the refill leaves no gap as long as the command processor posts within the 56 cycles that the queue allows.
 
-k = 2, about 667.
-A segment then has 16 source beats and 24 parity words, and ``m1_`` takes one word per cycle, so ``m1_`` allows 16 source beats per 24 cycles.
+k = 2, 580 to 667.
+A segment then has 16 source beats and 24 parity words, and ``m1_`` takes one word per cycle, so ``m1_`` allows 16 source beats per 24 cycles (667).
+The drain reaches that only while its reads of the accumulator banks fall in cycles that the columns leave free and the write responses of the four segments that it may hold return in time.
+In the 8+3 copy the drain has 64 cycles for a segment's 24 words, while at k = 2 it sets the pace, so over 512 segments and more the rate settles between 580 and 667, depending on how the drain and the accumulation fall into step.
+Reads may run up to 16 segments ahead of the drain, which lifts the figure of a shorter run, and the bench's 64-segment run reads about 690.
 The target covers 8+3 copies only, and this rate is stated for reference.
 
 Port timing
