@@ -15,7 +15,7 @@ set_clock_uncertainty -setup 150 [get_clocks clk_ring]
 set_clock_uncertainty -hold 8 [get_clocks clk_ring]
 
 # clock-path slew
-# the trees are built to 55 ps at SS, and the limit leaves margin for the
+# the trees are built to 45 ps at SS, and the limit leaves margin for the
 # routed wires
 set_max_transition -clock_path 80 [get_clocks {clk clk_ring}]
 

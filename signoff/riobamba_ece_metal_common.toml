@@ -63,7 +63,7 @@ reason = "the shadow's valid flag reaches the core through a two-flop synchroniz
 scheme = "qualified"
 from = ["u_ring_node.shadow*"]
 modes = ["func"]
-reason = "the shadow set is frozen while the acknowledge is high, and the core copies it only after the synchronized request"
+reason = "the shadow set is frozen while the acknowledge is high, and the core captures it on the synchronized acknowledge"
 
 [[crossing]]
 scheme = "synchroniser"
