@@ -166,7 +166,8 @@ The memory fabric on ``m0_`` and ``m1_`` must meet the following requirements:
 
 * The beats of one read burst must not be interleaved with the beats of another burst. Bursts may complete in any order. Interleaved beats are handled correctly but cut the rate, to 912 beats per 1,000 cycles in the bench's interleaved run (``+test=reorder``, seed 1) and toward 667 where the beats of many bursts alternate.
 * A read burst that is ready must not be passed by one that became ready after it. A fabric that returns ready bursts in a random order can hold back the oldest burst, which the block reads first.
-* The full rate of one beat per cycle holds for read latencies from a shortest Lmin of 20 cycles up to a longest Lmax with 2 Lmax - Lmin <= 248 cycles, whatever the order of completion, for example 20 to 134 cycles or 100 to 174 cycles. Beyond that the read-ahead of 33 pieces runs dry and the rate falls. At each start from empty, the first Lmax cycles lose some beats while the read-ahead fills.
+* The full rate of one beat per cycle holds for read latencies from a shortest Lmin of 20 cycles up to a longest Lmax of 240 cycles with 2 Lmax - Lmin <= 248 cycles, whatever the order of completion, for example 20 to 134 cycles, 100 to 174 cycles or 240 cycles for every burst. Beyond that the read-ahead of 33 pieces or the 32 read IDs run dry and the rate falls. At each start from empty, the first Lmax cycles lose some beats while the read-ahead fills.
+* The rates of *Riobamba-ECE interface*, section Data path and rates, hold for write responses on both managers within 200 cycles after the last beat of their burst. The parity drain holds at most four segments waiting for their write responses, so later responses hold back the drain and with it the copy.
 * Write responses of different IDs must be independent. ``awid`` names the destination member (0 to 7 on ``m0_``, 8 to 10 on ``m1_``), and an interconnect that orders responses across IDs would hold each member behind the slowest target.
 * Up to 32 read bursts are outstanding, each with its own ``arid``.
 * Member base addresses are aligned to 256 bytes, since the base registers ignore bits 7:0. No burst then crosses a 4 KiB boundary.

@@ -196,7 +196,7 @@ Read data may return out of order between bursts, but the beats of one burst mus
 ``m0_bready`` and ``m1_bready`` are always high outside reset.
 
 The throughput figure is the number of source beats accepted on ``m0_`` R per 1,000 ``clk`` cycles, counted from the first accepted beat to the last and rounded to the nearest integer.
-With ``m1_`` always ready and no other backpressure, the expected rates are:
+With every read burst returned whole a fixed 20 to 240 cycles after its request, write responses within 200 cycles after the last beat of their burst, ``m1_`` always ready and no other backpressure, the expected rates are:
 
 .. list-table::
    :header-rows: 1
@@ -210,12 +210,13 @@ With ``m1_`` always ready and no other backpressure, the expected rates are:
      - 500 at least
    * - aligned 8+3 copy, 4 KiB extents per member, 64 segments or more
      - 1,000
-   * - aligned 2+3 copy, 256-byte extents, 512 segments or more
-     - 580 to 667
+   * - aligned 2+3 copy, 256-byte extents
+     - not specified; ``m1_`` allows 667 in a long run
 
-At k = 2 a segment has 16 source beats and 24 parity beats, so ``m1_`` allows 667.
-The drain does not keep ``m1_`` busy in every cycle, because it reads parity words only in cycles that the parity columns leave free and holds at most four segments waiting for their write responses, so a long run gives 580 to 667, depending on how the drain and the accumulation fall into step.
-Reads may run up to 16 segments ahead of the parity drain, so shorter 2+3 runs read higher, about 690 over 64 segments.
+At k = 2 a segment has 16 source beats and 24 parity beats, so ``m1_`` allows 667 in a long run.
+The drain reads parity words only in cycles that the parity columns leave free and holds at most four segments waiting for their write responses, so how near a 2+3 copy comes to 667 depends on the read and write-response latencies, and its rate is not specified.
+Reads may run up to 16 segments ahead of the parity drain, so a shorter run can read above 667.
+Read bursts that complete out of order, within the latencies that *Riobamba-ECE integration notes* (section Fabric) allow, lose some beats while the read-ahead fills, and an aligned 8+3 copy then gives 1,000 counted from one longest latency after its first beat.
 
 Configuration apply during traffic
 ----------------------------------

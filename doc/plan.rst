@@ -23,7 +23,7 @@ The register ring and the configuration registers run on ``clk_ring``.
 The host bus passes straight through two register stages and shares nothing with the engine but the clock and the scan controls.
 
 Each parity column has ``LANES`` GF(2^8) multipliers, 32 as built.
-The parameter takes 16 or 32. At 16 a beat takes two passes, so the 8+3 rates below halve and the 2+3 rate is about 500, limited by the passes. The throughput target holds it at 32.
+The parameter takes 16 or 32. At 16 a beat takes two passes, so the 8+3 rates below halve and the 2+3 rate of a long run is at most about 500. The throughput target holds it at 32.
 
 .. list-table::
    :header-rows: 1
@@ -111,6 +111,7 @@ Read IDs and staging
 
 At one source beat per cycle, the number of beats in flight equals the read latency in cycles.
 An aligned piece is one burst of eight beats, so 32 read IDs can keep 256 beats in flight.
+A burst keeps its ID from its request until its last beat is taken, which adds the burst's eight beats and a few cycles of issue and release to the latency, so the 32 IDs keep one beat per cycle for latencies up to 240 cycles.
 A beat keeps its staging reservation from its read request until the scheduler reads it, which is later than the release of its ID whenever a younger burst lands before an older one.
 The staging RAMs hold 512 beats, twice what the IDs can keep in flight.
 Issue is held back first by the piece FIFO, however, which takes 31 pieces before the issuer stops, so at most 33 aligned pieces (264 beats) are issued and not yet read, counting the two in the scheduler.
@@ -128,7 +129,7 @@ Its own latency takes up to Lmax, and it can wait at the fabric behind bursts th
 At worst those are the younger bursts issued within one spread after it, one for each 8 cycles of S, whose shorter latencies make them ready just before it, so it lands up to Lmax + S + 8 cycles after its request.
 Full rate therefore holds in the steady state for every order of completion while Lmax + S + 8 <= 256 cycles, that is 2 Lmax - Lmin <= 248 cycles, which leaves one burst of the 264 cycles for the scheduler's own two pieces.
 With Lmin = 20 cycles the longest latency may be 134 cycles, and with Lmin = 100 cycles it may be 174.
-The full rate is specified over that range for Lmin of 20 cycles or more, and the sustained reorder run of the bench draws each latency from 20 to 134 cycles.
+The full rate is specified over that range for Lmin of 20 cycles or more and, for the read IDs, Lmax of 240 cycles or less, and the sustained reorder run of the bench draws each latency from 20 to 134 cycles.
 Bench sweeps with random latencies and the age-ordered landing buffer, over seeds 1 to 6, lost no R cycle after the first Lmax cycles wherever Lmax was 180 cycles or less and the spread 100 cycles or less, and lost 1 to 5 cycles in a few runs with Lmin = 4 cycles, which is why the range starts at 20 cycles.
 At the start of a copy only the first bursts are at the fabric, and R idles until the read-ahead has filled, within the first Lmax cycles in those sweeps.
 That loss recurs whenever the engine starts again from empty (after an apply, a halt or a core reset, or a gap in descriptors), and it is not part of the sustained rate, so the figure of the reorder run is measured from one Lmax after its first beat.
@@ -442,8 +443,8 @@ The sustained runs are at least 64 segments long, with ``m1_`` always ready and 
      - one op per cycle
    * - aligned 2+3, 256-byte extents
      - ``FIGURE k2_beats_per_kcycle N``
-     - 580 to 667 over 512 segments or more
-     - ``m1_`` and the parity drain
+     - not specified, 667 at most in a long run
+     - ``m1_``, the parity drain and the latencies
 
 Aligned, 1,000.
 Each source beat is one op, and aligned pieces hold no bytes at their end, so no flush op is issued.
@@ -462,12 +463,12 @@ The eight 4 KiB descriptors of a set are queued together and cut into one-segmen
 The next set enters as entries free (see Descriptor queue), and each of its pieces waits for the window on its own.
 The start-up of the first row lies before the first accepted beat, so it is not counted, and the refill leaves no gap as long as the command processor posts within the 56 cycles that the queue allows.
 
-k = 2, 580 to 667.
-A segment then has 16 source beats and 24 parity words, and ``m1_`` takes one word per cycle, so ``m1_`` allows 16 source beats per 24 cycles (667).
+k = 2, not specified.
+A segment then has 16 source beats and 24 parity words, and ``m1_`` takes one word per cycle, so ``m1_`` allows 16 source beats per 24 cycles (667) in a long run.
 The drain reaches that only while its reads of the accumulator banks fall in cycles that the columns leave free and the write responses of the four segments that it may hold return in time.
-In the 8+3 copy the drain has 64 cycles for a segment's 24 words, while at k = 2 it sets the pace, so over 512 segments and more the rate settles between 580 and 667, depending on how the drain and the accumulation fall into step.
-Reads may run up to 16 segments ahead of the drain, which lifts the figure of a shorter run, and the bench's 64-segment run reads about 690.
-The target covers 8+3 copies only, and this rate is stated for reference.
+In the 8+3 copy the drain has 64 cycles for a segment's 24 words, while at k = 2 it sets the pace, so the rate depends on the read and write-response latencies (*Riobamba-ECE interface*, section Data path and rates).
+Reads may run up to 16 segments ahead of the drain, which lifts the figure of a shorter run.
+The target covers 8+3 copies only.
 
 Port timing
 -----------

@@ -205,7 +205,7 @@ Known limits
 * The memory macros have no layout in the kit and typical-only timing views. DRC and LVS take them as their LEF pins, and timing through them, power and IR drop are estimates.
 * LVS traces the GDS's metal and vias to the cells' pins, since the kit has no LVS deck with device extraction.
 * The ``LANES`` = 16 build was simulated at the top level only (``runs/bench_lanes16.rst``), with no synthesis or layout.
-* The full rate with out-of-order read completion holds for read latencies with 2 Lmax - Lmin <= 248 cycles from Lmin = 20 cycles, with ready bursts returned in the order in which they became ready (*Riobamba-ECE integration notes*, section Fabric).
+* The full rate with out-of-order read completion holds for read latencies with 2 Lmax - Lmin <= 248 cycles from Lmin = 20 cycles up to Lmax = 240 cycles, with ready bursts returned in the order in which they became ready (*Riobamba-ECE integration notes*, section Fabric).
 * The Liberty models carry no usable timing for the two asynchronous reset pins, which the top bounds itself.
 * The record port register (64 bits) keeps its enable multiplexers, because ``rec_ready`` leaves too little time to reach a clock gate.
 * Six of the 50 mutants that sign-off draws survive (28 of 30 over all modules and 16 of 20 in control logic), the same six as in release 1.5, traced in ``runs/mutants.rst``. No new test catches them.
